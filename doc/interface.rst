@@ -143,8 +143,8 @@ of frame N (cycle 3 of the next frame, the depth of the write pipeline) and last
 slot cycles 0 to 150, so the last read of slot N reaches its bank at least ten
 cycles before the first write of the event two frames later, which uses the same
 half of every memory. A track is complete when its result, passed or failed,
-reaches the duplicate table. A slot that ends with tracks still incomplete drops
-them, and the ``OVERRUNS`` count rises by one.
+reaches the duplicate table, in slot cycle 161 at the latest. A slot that ends
+with tracks still incomplete drops them, and the ``OVERRUNS`` count rises by one.
 
 Processing
 ----------
@@ -277,23 +277,23 @@ block. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low while
 the core is in reset, and ``prdata``, ``pready`` and ``pslverr`` are low while
 the APB side is.
 
-================  ===================================================  ==============
-Reset             What it does                                          Least length
-================  ===================================================  ==============
-``rst_n`` alone   Clears the core: every slot, packet and count, the      4 pclk and
-                  grid and the armed inputs. A packet being sent stops    8 clk cycles
-                  at once, and ``cand_valid`` falling before
-                  ``cand_last`` cancels it. The working thresholds
-                  return to the reset values, and the APB side sends its
-                  register set again, which the core applies before its
-                  first slot. APB registers keep their values.
-``presetn``       Returns the APB registers to their reset values, and    4 pclk and
-alone             the status copies to 0. The APB side then sends the     8 clk cycles
-                  reset values, which the core applies at its next slot
-                  start. The core's processing and counts go on.
-both              Both of the above.                                      4 pclk and
-                                                                          8 clk cycles
-================  ===================================================  ==============
+================  ========================================================  ==============
+Reset             What it does                                              Least length
+================  ========================================================  ==============
+``rst_n`` alone   Clears the core: every slot, packet and count, the grid   4 pclk and
+                  and the armed inputs. A packet being sent stops at once,  8 clk cycles
+                  and ``cand_valid`` falling before ``cand_last`` cancels
+                  it. The working thresholds return to the reset values,
+                  and the APB side sends its register set again, which the
+                  core applies before its first slot. APB registers keep
+                  their values.
+``presetn``       Returns the APB registers to their reset values, and the  4 pclk and
+alone             status copies to 0. The APB side then sends the reset     8 clk cycles
+                  values, which the core applies at its next slot start.
+                  The core's processing and counts go on.
+both              Both of the above.                                        4 pclk and
+                                                                            8 clk cycles
+================  ========================================================  ==============
 
 The least lengths hold with both clocks running. They cover the two-stage reset
 synchronizers, the clock gates' latch cycle and the handshake registers of both

@@ -1,0 +1,170 @@
+eg_finder design review
+=======================
+
+The plan was checked against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Only faults shown
+with a failing case are kept. Rows R1 to R7 come from the first round and rows
+S1 to S3 from a second round on the revised plan. Rows A1 to A5 are
+changes found while the specification was written. Each row gives the fix as
+``doc/interface.rst`` and ``doc/plan.rst`` now state it, and the bench run,
+assertion or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slots were timed from each event's last words. An event that idles
+       before its last word, followed by one that does not idle, opened the
+       next slot 128 cycles after the last one. The two slots then shared 290
+       cycles, and one half select flipped under tracks still in flight.
+     - serious
+     - Events sit on a fixed grid of 162-cycle frames with the first tower
+       word in frame cycle 0. Slot N opens at a fixed offset into frame N+1,
+       and a word off the grid is a framing error.
+     - ``test=idle_skew``, and the slot overwrite order assertion
+       (``eg_finder``, ``slot_control``)
+   * - R2
+     - A core reset asserted at word 60 of an event and released at word 80
+       let word 80 be stored where word 0 belongs. The stream's
+       ``tower_last`` then closed a normal-looking event, and wrong
+       candidates went out.
+     - serious
+     - After a reset each input discards words up to and including its first
+       ``*_last``. A frame gets a slot only when all five inputs are armed.
+     - ``test=reset_core``
+   * - R3
+     - With toggle crossings a core reset alone cleared one side's state. The
+       core then reloaded after one later write but ran on defaults after
+       two, while ``prdata`` showed the programmed values. The status
+       crossing failed the same way after an APB reset alone.
+     - serious
+     - Both crossings are four-phase handshakes whose registers either reset
+       clears in both domains. The APB side sends its whole register set
+       again after either reset.
+     - ``test=reset_core`` and ``test=reset_apb``, each after one and after
+       two writes
+   * - R4
+     - Two threshold writes before the links started found no slot boundary
+       at which to apply the first, so the second write either held
+       ``pready`` low with no end or changed a bus still being transferred.
+     - serious
+     - The core copies the bus into shadows and acknowledges at once. The
+       shadows become the working thresholds at the next slot start, or at
+       once while no slot is open.
+     - ``test=apb`` and ``test=reset_apb``
+   * - R5
+     - A synchronous reset could not reach a register behind a closed clock
+       gate. The sorter's word counter kept 7 through a reset at word 7, and
+       the next packet put ``cand_last`` on its ninth word.
+     - serious
+     - ``clock_gate`` ORs the synchronized reset into its enable, and the
+       least reset length counts the gate's latch cycle.
+     - ``test=reset_output`` and the four-state reset check
+       (``make reset-check``)
+   * - R6
+     - Failing tracks never reached the duplicate table, so the slot figure
+       counted passing tracks only. With 29 of 32 tracks failing E/p the
+       figure showed about 50 while track 31 finished near cycle 110, and a
+       slot that overran still reported about 50.
+     - serious
+     - Every track ends with one result at the table's input carrying a pass
+       bit. The slot figure, the overrun count and the 22-cycle bound count
+       that result, and a slot without tracks has the figure 0.
+     - ``test=failing``, ``test=conflict`` and the 22-cycle bound assertion
+       (``gather_engine``, ``cluster_test``)
+   * - R7
+     - Advancing the macro clocks by 30 to 50 ps to save hold spent most of
+       the 80 ps skew cap. With 5% OCV on about 250 ps of unshared tree the
+       macro and bank register pair alone carried 54 to 72 ps of skew, to
+       save about 1% of cell area in delay cells.
+     - serious
+     - Macro clock pins are balanced with the registers to within 10 ps,
+       macro-input hold is met by delay cells, and hold cells are budgeted
+       at 2% of cell area.
+     - the clock report of the first routed layout (``make clock-report``),
+       not yet run
+   * - S1
+     - Stream 2 sent 127 words inside the frame with ``tower_last`` on the
+       last one. The event was processed as good data, while the bank place
+       of the missing word still held a tower of event N-2.
+     - serious
+     - A stream without exactly 128 words in the frame is a framing error.
+       The frame's packet is 16 zero words, and the grid is taken again as
+       after a reset. A link that relocks one cycle late puts its first word
+       off the grid, which is the same error.
+     - ``test=framing``
+   * - S2
+     - A core reset alone could change the status bus while ``pclk`` copied
+       it, so the status registers could hold a mixture of old and cleared
+       bits.
+     - serious
+     - The held status bus has no reset and is loaded only when the
+       handshake is idle and its acknowledge has been seen low since the
+       reset. The full status is sent again after either reset.
+     - ``test=status`` and ``test=reset_core``
+   * - S3
+     - A core reset after 7 of the 16 candidate words merged two packets at a
+       receiver that frames on ``cand_last``.
+     - serious
+     - The 16 words occupy consecutive cycles, and ``cand_valid`` falling
+       before ``cand_last`` cancels the packet, as ``doc/interface.rst``
+       states.
+     - ``test=reset_output``
+   * - A1
+     - Every bank arbiter had 2N request ports and every engine port a 16:1
+       select over all banks, although the three etas of a window row always
+       span two eta pairs of opposite parity.
+     - none (refinement)
+     - Port 0 of each engine reads the parity-0 banks of the north row and
+       port 1 the parity-1 banks of the south row. Each arbiter serves
+       ``N_ENGINES`` ports, and each engine has two 8:1 selects, with the
+       same 1,024 wires and half the select depth.
+     - ``test=conflict`` and the three-cycle read assertion
+       (``read_crossbar``)
+   * - A2
+     - An engine that held its track until the result left four engines 8 x
+       22 = 176 cycles of work for 32 tracks, more than the 151-cycle read
+       window, so every full event overran.
+     - serious
+     - An engine takes its next track as soon as every read of the current
+       one is granted. The fixed three-cycle read keeps the data of two
+       tracks apart.
+     - ``test=workload`` and ``test=conflict`` (``FIGURE slot_cycles``)
+   * - A3
+     - The 12-bit closeness quotient had no stage budget. At one quotient bit
+       a cycle the result missed the 22-cycle bound on every track.
+     - serious
+     - The divider is pipelined at two quotient bits a stage after a
+       saturation test.
+     - the 22-cycle bound assertion, and the placed timing run
+   * - A4
+     - After a framing error a new grid that reused the failed frame's half
+       could fill the candidate half while the sorter walked it for the
+       failed packet, so the 16 zero words became the new event's
+       candidates.
+     - serious
+     - The half toggles at every frame start, across a restart of the grid
+       too.
+     - ``test=framing``
+   * - A5
+     - A result in slot cycle 161, the last slot cycle, was counted as an
+       overrun because the pipeline flush of that cycle also discarded it.
+     - moderate
+     - The tables accept a result in slot cycle 161. The flush clears only
+       the engine, crossbar and test pipelines.
+     - ``test=workload`` and ``test=conflict``
+
+The plan's budgets were recomputed for the specification. Every cycle at the
+slow corner keeps at least 226 ps of the 925.9 ps period, with the E/p test the
+tightest. The crossbar's 512 horizontal crossings take 18% of the 2,843 M4 and
+M6 tracks in the band, the M7 reservation takes vertical tracks only, and the
+delay cells for macro-input hold come to about 1.4% of cell area. The unit
+estimates add up to about 35,000 cells at four engines rather than 36,000.
+Static IR drop was not recomputed and is left to the sign-off run on the routed
+grid. The figures that rest on the macro model are estimates.

@@ -1,0 +1,707 @@
+eg_finder design
+================
+
+``eg_finder`` is the electron and photon finder of one detector region in the
+Level-1 correlator. Each event brings the region's 32 x 32 calorimeter towers on
+four 64-bit streams and up to 32 tracks on a fifth. Every track seeds a window
+of 3 x 7 towers, the window sums are tested against thresholds, overlapping
+candidates are reduced to the one closest to E/p = 1, and the 16 highest-ET
+survivors leave on a 64-bit stream. The block is one flat ASAP7 level at
+1.08 GHz with about 50,000 standard cells and 17 ``fakeregfile_64x64`` macros,
+16 of them tower banks and one the track store. Each macro has two clocks, one
+read port and one write port, and holds 64 words of 64 bits.
+
+What is seen at the ports and registers, with every cycle number that a
+testbench checks, is fixed in ``doc/interface.rst``. This document explains how
+the block meets it.
+
+Data flow
+---------
+
+Events arrive one every 162 cycles, which is six bunch crossings of 27 cycles.
+Every memory is split into two halves. While event N+1 loads into one half,
+event N is processed from the other, in a processing slot of its own. In a slot
+the work goes as follows:
+
+1. The tower loader has written each stream's words into four of the 16 tower
+   banks, and the track store holds the tracks.
+2. The track store hands each track to a free gather engine.
+3. The engine reads its window row by row through the bank arbiters and the
+   read crossbar, and sums the towers.
+4. The cluster test applies the E/p window and the shape cut and computes the
+   closeness to E/p = 1.
+5. The duplicate table marks candidates that lose to an overlapping, closer one.
+6. After the slot the sorter walks the event's results and sends the 16 highest
+   ET.
+
+The thresholds sit in APB registers on their own clock and reach the core
+through a handshake. ::
+
+   towers (west) -> tower_loader -> tower_bank x16 <-- bank_arbiter x16
+                                          |                  ^
+                                          v                  | requests
+                                    read_crossbar ----> gather_engine xN <-- track_store <-- tracks (south)
+                                                             |
+                                                             v
+                                                       cluster_test xN
+                                                             |
+                                                             v
+                                                  dup_table and cand_store
+                                                             |
+                                                             v
+                                              cand_sorter -> candidates (east)
+
+   APB (south) -> apb_regs -> cfg_sync ----> slot_control (working thresholds)
+                  apb_regs <- status_sync <- slot_control (counters)
+
+The tower, track and candidate words are defined in ``doc/interface.rst`` (Word
+formats). Only the towers' ``ecal_et`` enters the sums. The other tower fields
+are stored and not used.
+
+Units
+-----
+
+Every unit is a module in a file named after it, and the SRAMs, clock gates and
+synchronizers sit behind wrappers. The cell and flop figures below are the
+first estimates at four engines, made for sizing before any synthesis. They are
+estimates, and the first synthesis will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - Unit
+     - Work
+     - Cells (estimate)
+     - Flops (estimate)
+   * - ``tower_loader``
+     - four input streams, event framing, one write port per bank
+     - 1,000
+     - 400
+   * - ``tower_bank`` x16
+     - ``sram_1r1w_64x64`` wrapper and the 64-bit bank register
+     - 1,100 for all 16
+     - 1,024 for all 16
+   * - ``track_store``
+     - track input, store writes, hands tracks to free engines
+     - 600
+     - 200
+   * - ``slot_control``
+     - frame grid, slot start, half select, overrun and framing errors
+     - 400
+     - 100
+   * - ``gather_engine`` xN
+     - seed tower, row sequence, read requests, window sums
+     - 1,500 each
+     - 250 each
+   * - ``cluster_test`` xN
+     - E/p window, core-to-strip cut, closeness to E/p = 1
+     - 2,000 each
+     - 150 each
+   * - ``bank_arbiter`` x16
+     - grants one read a cycle among the N engine ports of its row
+     - 130 each
+     - 10 each
+   * - ``read_crossbar``
+     - two 8:1 selects of 64 bits per engine, with the engine-side registers
+     - 4,100
+     - 512
+   * - ``dup_table``
+     - overlap and closeness flags, two halves
+     - 3,200
+     - 1,536
+   * - ``cand_store``
+     - 64-bit candidate records, two halves
+     - 4,300
+     - 4,096
+   * - ``cand_sorter``
+     - insertion sort of the top 16 by ET, output framing
+     - 2,700
+     - 1,100
+   * - ``apb_regs``, ``cfg_sync``, ``status_sync``
+     - registers on ``pclk``, configuration and status crossings
+     - 1,000
+     - 400
+   * - wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - 200
+     - 20
+   * - total at N = 4
+     -
+     - about 35,000
+     - about 11,000
+
+The arbiter and crossbar figures were made for an earlier read path with 16:1
+selects (see The read path), so they are high. The number of engines,
+``N_ENGINES``, is 4 by default and legal from 3 to 6. One more engine costs
+about 4,600 cells (engine, test, two crossbar ports and arbiter inputs). We
+expect placement, the clock tree, repair and hold fixing to add 15 to 20%. The
+trial placement's cell count, without taps, fill and decap, sets ``N_ENGINES``
+to the legal value nearest 50,000 cells. At these estimates four engines place
+about 40,000 to 42,000 cells, so five or six engines are likely.
+
+Frames and slots
+----------------
+
+Frame N starts in the cycle in which event N's first tower word arrives, and
+frames follow every 162 cycles. During frame N the event is written into one
+half (A) of every bank and of the track store. The write pipeline is three
+stages deep (input register, bank write register beside the column pair, macro
+write), so the last possible word, in frame cycle 161, is in its bank at the
+edge ending cycle 163.
+
+Slot N opens in cycle 165 counted from frame N's cycle 0 and lasts 162 cycles,
+so slots do not overlap. Engines take tracks and make reads only in slot cycles 0
+to 150. Event N+2 writes half A again. Its first word arrives in cycle 324 and
+reaches the macro at the edge ending cycle 326. The last read of slot N is made
+at the latest at the edge ending cycle 315 (slot cycle 150), 11 cycles before
+that write, with ten whole cycles between them. An assertion in
+``slot_control`` checks this order. ::
+
+   cycle from frame N      0                          162                        324
+                           |                          |                          |
+   frames                  |-------- frame N ---------|------- frame N+1 --------|--- frame N+2 ...
+   tower writes              event N, half A            event N+1, half B          event N+2, half A
+
+   slot N, half A                                      [------- 165 to 326 ------]
+   engine reads                                        [------ 165 to 315 ------]
+   first write of N+2                                                            ^ edge ending 326
+   packet N                                                                              [--] 373 to 388
+
+The duplicate table and the candidate store are kept in halves by event parity
+as well. Slot N fills its half until slot cycle 161, the sorter walks that half
+from slot cycle 170, and packet N leaves in cycles 373 to 388. Slot N+2, which
+clears the half again, opens in cycle 489.
+
+Consecutive frames always use opposite halves of every memory, also when a new
+grid is taken after a framing error (see Framing errors). A new grid's first
+frame can start within a few cycles of the failed frame's end, and it then
+behaves like a late next frame, which the margins above already cover. Had it
+reused the failed frame's half, its slot would clear and fill the candidate half
+that the sorter was still walking for the failed frame's packet.
+
+Tower banks
+-----------
+
+A tower word holds the two towers of one eta pair at one phi. The bank number
+is ``{eta_pair[0], phi[2:0]}`` and the address inside the bank is
+``{half, eta_pair[3:1], phi[4:3]}``, so each bank holds 32 words of each half.
+Stream s carries the phi values with ``phi[2:1] == s`` (``doc/interface.rst``,
+Events and frames). It therefore writes only the four banks of phi mod 8 = 2s
+and 2s+1, and no two streams share a write port. Whole words are written, so the
+write masks are all ones.
+
+For example, word 37 of stream 1 (k = 0100101) holds eta pair 5, the towers of
+eta 10 and 11, at phi 10. It goes to bank 10, in the south row (pair parity 1)
+and column 2, at address 9 of its half.
+
+The read path
+-------------
+
+A window row is one phi value across three eta towers. Those three towers
+always span two neighbouring eta pairs, one even and one odd, so a row is
+two words, one from a parity-0 bank and one from a parity-1 bank of the
+same column. The seven rows of a window have seven different values of phi
+mod 8, so a window touches fourteen banks. Towers outside the region read as
+zero and are not requested.
+
+Each engine has two read ports. Port 0 reads the parity-0 banks, which form the
+north row, and port 1 the parity-1 banks of the south row. Each bank arbiter
+therefore serves one port of every engine, ``N_ENGINES`` request inputs in all,
+and grants one a cycle in round-robin order. The crossbar gives every engine
+two 8:1 selects of 64 bits, one over the eight north bank registers and one
+over the eight south ones. An earlier version of this plan had 2N request ports
+at every arbiter and a 16:1 select at every port. Since port 0 only needs north
+banks and port 1 only south ones, the split loses nothing. The same
+1,024 wires run into the centre, but the select depth and the fanout of every
+bank register bit are halved.
+
+For example, a positive track with its seed at eta 10, phi 12 reads phi 10 to 16
+across eta 9 to 11. Eta 9 lies in pair 4 (parity 0) and eta 10 and 11 in pair 5
+(parity 1). Its first row, phi 10, is word 9 of bank 2 on port 0 and word 9 of
+bank 10 on port 1.
+
+A granted read takes three cycles, with one register stage each:
+
+1. Grant and address. The request registers sit in the engines, the arbiter
+   grants in the same cycle, and the winning address goes straight to the
+   macro's ``raddr_in`` and ``ren_in`` pins.
+2. Macro read. ``rdata_out``, 218 ps after the clock in the macro model (an
+   estimate), is loaded into the bank register beside the macro.
+3. Crossbar. The bank register bits run to the centre, pass the one-hot 8:1
+   select taken from the grant two cycles earlier, and are loaded into the
+   engine port register.
+
+::
+
+                    cycle g              cycle g+1            cycle g+2            cycle g+3
+   engine           request register
+   bank arbiter     grant, ren_in,
+                    raddr_in
+   macro            address taken at     rdata_out after
+                    the edge ending g    218 ps
+   bank register                         loaded at the edge
+                                         ending g+1
+   read crossbar                                              8:1 select by the
+                                                              grant of cycle g
+   engine port                                                loaded at the edge   word in the
+                                                              ending g+2           engine
+
+An engine that loses a bank asks again in a later cycle, for the same word or
+for a later row. Which port wins is free and shows only in timing
+(``doc/interface.rst``, Contention outcomes). The arbiters' conflict tracking
+relies on the fixed three cycles, and an assertion in ``read_crossbar`` checks
+that every granted word reaches its engine port three cycles after its grant.
+
+Engines and tests
+-----------------
+
+The window, the sums E and C, the five tests and the closeness are defined in
+``doc/interface.rst`` (Processing). The engine takes a track, requests its rows
+one a cycle, and adds the towers of each arriving word into E and C. The
+cluster test applies the tests, with a pipeline stage for each multiply, and
+forms the closeness. Every track, passed or failed, ends with exactly one result
+at the duplicate table's input, carrying a pass bit. The slot figure, the
+overrun count and the 22-cycle bound all count that result.
+
+Without contention a result arrives at most 22 cycles after the engine takes the
+track. We budget the cycles as follows, and an assertion checks the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15
+
+   * - Step
+     - Cycles
+   * - take the track from the store
+     - 1
+   * - request and grant the seven rows
+     - 7
+   * - three-cycle read of the last row
+     - 3
+   * - add the last row into the sums
+     - 1
+   * - tests and closeness, result register
+     - 10
+   * - total
+     - 22
+
+The closeness is a quotient of 12 bits. A divider that forms one bit a cycle
+would need 12 cycles, so it must form at least two bits a cycle or be
+pipelined.
+
+An engine is ready for its next track once every word of its window has been
+granted. The reads in flight, the sums and the tests of the earlier track finish
+behind it, so without contention an engine takes a track every eight cycles.
+The track store starts one engine a cycle, so four engines take the 32 tracks of
+a full event by slot cycle 59 and the last result reaches the table by slot
+cycle 81. The rest of the slot absorbs bank conflicts. If an engine waited for
+its result instead, four engines would need 8 x 22 = 176 cycles for 32 tracks,
+more than the 151 cycles of the read window. The cluster test must accept its
+engine's next track eight cycles after the last one for the same reason.
+
+Duplicates
+----------
+
+Only passing results make an entry, in the half of the open slot. An entry holds
+the seed eta and phi, the closeness, the track index and a drop flag. A new
+result is compared with every entry already present and with the other results
+of the same cycle. For each overlapping pair, the loser (larger closeness, or
+equal closeness and larger index) has its drop flag set. Once set, a drop flag
+stays set until the next slot of the same parity clears the half.
+
+This makes the outcome independent of arrival order. The drop flag of a
+candidate A ends as the OR, over every other passing candidate B, of "B overlaps
+A and beats it". Each term depends only on the two records, and each pair is
+compared once, when the later of the two arrives or when both arrive together.
+Whatever the order, the same terms are ORed, and an OR does not depend on the
+order of its terms. The rule that B need not survive is what allows this, since
+a dropped candidate keeps its power to drop others.
+
+An example shows why. Take three passing candidates A, B and C at one eta and at
+phi 10, 12 and 14, with closeness 10, 20 and 30. A overlaps B and B overlaps C,
+but A and C are four apart. By the rule B and C are dropped and A alone
+survives. If a dropped entry were removed instead, the order A, B, C would
+remove B on its arrival, and C would then find no overlapping entry and survive,
+whereas the order C, B, A would remove C and then B.
+
+Sorting and output
+------------------
+
+At slot cycle 170 the slot's half is frozen, and the sorter walks its 32 records
+in track order, one a cycle. Each surviving candidate is inserted into a list of
+16 kept in descending ET, behind any entry of equal ET. Since the walk runs in
+track order, equal ET leaves the lower track index first. The 16 words leave in
+slot cycles 208 to 223 on consecutive cycles, whatever the bank conflicts were,
+and empty places are zero words.
+
+Framing errors
+--------------
+
+The framing rules are listed in ``doc/interface.rst`` (Events and frames). A
+frame breaks them when a stream's first word is off the grid, when a tower stream
+sends other than 128 words with ``tower_last`` on the 128th alone, or when the
+track stream does not end its words inside the frame with ``track_last``. An
+eligible frame that breaks them is counted once in ``FRAME_ERRORS``. Its slot takes no tracks, so its
+packet is 16 zero words at the usual time. In the frame's last cycle every input
+is disarmed and the grid stops. Each input then discards words up to and
+including its next ``*_last``, so the next event is lost as well, and the grid
+is taken again from the first event after it, as after a reset. Slots and
+packets already under way complete on time.
+
+Two cases show why. If stream 2 sends 127 words with ``tower_last`` on the last
+one, the place of the missing word in its bank still holds a tower of event N-2,
+and processing the event would give wrong sums. If a link relocks one cycle
+late, its first word arrives in frame cycle 1, off the grid, and the grid is
+taken again on the new timing.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 16 52
+
+   * - Clock
+     - Function
+     - Shift
+     - Domain
+   * - ``clk``
+     - 925.9 ps (1.08 GHz)
+     - 10 ns
+     - everything but the APB side
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers and their side of both crossings
+
+The two clocks are asynchronous. Configuration moves from ``pclk`` to ``clk``,
+and status from ``clk`` to ``pclk``, each by a four-phase request and
+acknowledge. Each of the two signals passes a ``sync_2ff`` into the other
+clock, and the sender holds its data bus from before it raises the request until
+it has seen the acknowledge.
+
+After every write and after either reset, the APB side loads a held copy of its
+whole register set and raises the request. The core copies the bus into shadow
+registers as soon as the synchronized request arrives and acknowledges at once,
+so a write does not wait for traffic. The shadows become the working thresholds at
+the next slot start, or at once while no slot is open, so an event does not see
+a change halfway. A write while a transfer is pending changes the register at
+once, and the whole set is sent again when the pending transfer ends.
+
+For status, the core loads a held bus from its counters and raises the request,
+and the APB side copies the bus into the registers that software reads. The held
+status bus has no reset. It is loaded only when the handshake is idle and its
+acknowledge has been seen low since the last reset, so a core reset alone cannot
+change the bus while ``pclk`` copies it. The full status is sent again after
+either reset.
+
+The receiving side uses a bus at least two cycles of its clock after the request
+changes, so each bus path is constrained by ``set_max_delay`` of one ``clk``
+period with the hold check removed. The asynchronous inputs get the same
+constraint.
+
+Resets
+------
+
+The resets are ``rst_n`` for the core and ``presetn`` for the APB side, both
+active low. The kit's scan flops have no asynchronous reset, so each reset
+passes a ``reset_sync``, which asserts at once and releases after two stages.
+Behind it every register is reset synchronously. A synchronous reset needs clock edges, so
+``clock_gate`` ORs its domain's synchronized reset into the enable. The top has
+four synchronizers: ``rst`` (``rst_n`` on ``clk``), ``prst`` (``presetn`` on
+``pclk``), and ``rst_any`` and ``prst_any``, which carry the AND of both resets
+into ``clk`` and ``pclk`` for the handshake registers of both crossings.
+
+``doc/interface.rst`` (Resets) states what each reset does. ``rst_n`` alone
+clears the core and leaves the APB registers as they are. The APB side then
+sends its register set again, and the core applies it before its first slot.
+``presetn`` alone returns the APB registers and the status copies to their reset
+values while the core goes on, and the core applies the defaults at its next
+slot start. Both together clear everything. The thresholds in use therefore
+always equal what software reads back once the transfer and the next slot start
+have passed.
+
+The least length of each reset is 4 ``pclk`` and 8 ``clk`` cycles, with both
+clocks running. We derive it as follows.
+
+* A register behind a closed clock gate sees the reset only after the gate's
+  latch has passed the enable, which it does while the clock is low. The first
+  clearing edge can therefore come up to two cycles after the reset is asserted,
+  one for the latch and one for the edge.
+* Either reset clears the handshake registers of both crossings in both
+  domains. Each handshake register is sampled in the other domain by two
+  synchronizer stages, and both stages must hold the cleared value before
+  either domain leaves reset. Otherwise a domain can leave reset and act on a
+  stale request or acknowledge.
+* A handshake register thus needs up to two cycles of its clock to clear and
+  two cycles of the other clock to pass the stages, which is 2 T_pclk + 2 T_clk
+  in either direction.
+
+The longer of 4 T_pclk and 8 T_clk is at least 2 T_pclk + 2 T_clk whichever
+clock is slower, so the length holds at any ratio of the two clocks. In function
+the 4 ``pclk`` cycles (40 ns) set it, against 21.9 ns needed. The two release
+stages of the reset synchronizers come on top and are not counted.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0, 0
+     - ``clk`` 925.9 ps, ``pclk`` 10 ns
+     - in use
+   * - ``shift``
+     - 1, 1
+     - both 10 ns
+     - held inactive
+
+Scan is full, covering every flop but those of the reset synchronizers.
+``test_mode`` takes the reset synchronizers out of the path, so the reset ports
+act directly during test. There are eight chains. Chains 0 to 6 hold the ``clk``
+flops, about 1,550 each at the estimates, and chain 7 the few hundred ``pclk``
+flops. No chain mixes clocks. No chain ends on a synchronizer's first stage, so
+that no scan output is driven straight from a flop that can be metastable. The
+clock gates are ``ICGx1`` cells through ``clock_gate``, with the test enable on
+``scan_en``, so every gate is open during shift.
+
+Floorplan
+---------
+
+The plan's area is about 12,500 um2, made of the 17 macros of 8.36 x 28 um
+(3,980 um2) and about 8,500 um2 of standard cells for 50,000 cells. At 46%
+utilization that needs 27,200 um2, and at 3:2 a core of 202 x 135 um, which we
+round to 200 x 134 um (46.6%). The outline is fixed at RTL freeze from the first
+synthesis.
+
+Each macro has all its pins on its west edge on M4. In ``R0`` the read data lie
+nearest the south edge of the macro and the clock pins nearest its north edge.
+The banks stand in two rows flush with the core's north and south edges. The
+north row holds the parity-0 banks in ``R0`` and the south row the parity-1
+banks in ``MX``, so the read data of both rows face the middle band, and the
+clock pins lie near the core's edges. Column m, counted from the west, holds
+phi mod 8 = m in both rows, so the two words of one window row come from one
+column. Each macro keeps a pin channel of at least 8 um on its west side.
+
+A macro with its channel takes 16.4 um of width, so the eight columns and the
+track store need about 147 um of the south edge. We place the columns at a
+pitch of about 18 um from the west edge. The track store stands on the south
+edge east of column 7, in ``MX`` like the south row, beside the track pins. That
+leaves about 40 um of the south edge for the track, APB, clock and reset pins.
+
+The middle band between the rows is 134 - 2 x 28 = 78 um high. The arbiters,
+the crossbar and the engines sit in its centre, under the middle of the bank
+columns, with the arbiters of the north banks on the north side and those of
+the south banks on the south side. The tower loader's write registers stand
+near each column pair (columns 2s and 2s+1 for stream s). The duplicate table,
+the candidate store, the sorter and the output registers fill the east end
+beside the candidate pins, and the APB registers sit near their pins in the
+south-east. ::
+
+   north edge: test pins
+   +---------------------------------------------------------------------------+
+   |[ 0 ][ 1 ][ 2 ][ 3 ][ 4 ][ 5 ][ 6 ][ 7 ]   north row, parity 0, R0        |
+   |                                                                           |
+   | write registers by column pair                           dup_table        |
+   | towers        arbiters for the north row                 cand_store       | candidates
+   | (west)        crossbar and gather engines                cand_sorter      | (east)
+   |               arbiters for the south row                 output registers |
+   |                                                                           |
+   |[ 8 ][ 9 ][10 ][11 ][12 ][13 ][14 ][15 ][TS ]   south row, MX    apb_regs  |
+   +---------------------------------------------------------------------------+
+   south edge: tracks, APB, clocks and resets east of the track store (TS)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Interface
+     - Pins
+     - Edge
+     - Room
+   * - tower streams
+     - 264
+     - west
+     - the band's 78 um, where 1,625 M4 tracks leave room for a pin every
+       fourth track (51 um)
+   * - tracks
+     - 66
+     - south
+     - beside the track store
+   * - APB3, clocks, resets
+     - 85
+     - south
+     - south-east. With the track pins, 151 pins need about 29 um of the
+       40 um there at a pin every fourth M5 track
+   * - candidates
+     - 66
+     - east
+     - beside the output registers
+   * - test
+     - 18
+     - north
+     - over the pin channels or east of the north row
+
+The top level routes its layer-2 links across the region on M7. One third of
+the M7 tracks are left to it as evenly spaced routing blockages over the whole
+block, and the block's LEF states them. Signals use M1 to M7, and M8 and M9
+carry only power.
+
+Power grid
+----------
+
+M1 and M2 carry the standard-cell rails. M5 straps run north to south over the
+whole core, macros included, and meet the macros' supply pins, which are M4
+stripes across the full width of each macro (19 VDD and 20 VSS, alternating at
+0.77 um). M6 straps run east to west. M8 and M9 form the top mesh, and the M9
+straps are the block's supply pins. M7 carries no straps, and the via stacks
+from M6 to M8 stand off the reserved M7 tracks.
+
+The static drop must stay within 3% of each rail, 19 mV of 0.63 V at the slow
+corner, with 1.0 mW for each macro. The macro figure is an estimate, because the
+macro model states no power. For the cells the drop is computed with the
+workload run's activity.
+
+Clock tree
+----------
+
+Every ``clk`` flop and the 34 macro clock pins (``rclk`` and ``wclk`` of 17
+macros) hang on the ``clk`` tree, and a small ``pclk`` tree serves the APB side.
+The specification limits insertion to 350 ps and skew to 80 ps over every flop
+and every macro clock pin, counting each macro's internal clock arrival. The
+kit's macro Liberty states no internal clock delay, so that figure is zero and
+an estimate.
+
+The tree builder's separate macro tree is not used. The macro clock pins hang on
+the register tree and are balanced with the registers to within 10 ps, because
+advancing them to save hold takes most of the skew cap (``doc/design_review.rst``,
+R7). A macro clock pin loads the tree with 25 fF, as much as about 54 flop clock
+pins. The pins of the two rows lie near the north and south edges, so the tree
+reaches both edges in any case.
+
+The macros ask about 63 ps of hold on every input, which is 50 ps from the
+model, the 10% derate of a typical-only view and the 8 ps uncertainty. An
+``SDFHx1`` driving a macro pin gives about 86 ps at the slow corner but only
+40 to 45 ps at the fast corner, so delay cells make up the rest there. About
+1,200 inputs need them, the write data, write address and write enable of 17
+macros. One ``HB4xp67`` of about 35 ps at the fast corner (0.10 um2) on each
+comes to about 120 um2, or 1.4% of the cell area. We budget 2% of cell area for
+hold cells against the specification's 10% cap. These hold figures rest on the
+macro model and are estimates.
+
+Budgets at the slow corner
+--------------------------
+
+Each cycle's budget below includes the 28 ps setup uncertainty and is taken
+against the 925.9 ps period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 12 12 12
+
+   * - Cycle
+     - Path
+     - Budget
+     - Spare
+     - Macro model
+   * - grant and address
+     - request register, arbiter, address select, up to 122 um to the far
+       columns' ``raddr_in``, 55 ps setup
+     - 500 ps
+     - 426 ps
+     - estimate (setup)
+   * - macro read
+     - 240 ps read (the model's 218 ps with the 10% derate), register beside
+       the macro
+     - 310 ps
+     - 616 ps
+     - estimate (read)
+   * - crossbar
+     - bank register, about 90 um to the centre, 8:1 select, engine register
+     - 340 ps
+     - 586 ps
+     - no
+   * - E/p test
+     - one 16 x 8 multiply and compare (the shape cut's 17 x 8 multiply has a
+       stage of its own)
+     - 700 ps
+     - 226 ps
+     - no
+
+The tightest cycle is the E/p test, with 226 ps to spare. The far address wire
+of 122 um has an RC product of about 57 ps on M4 at the platform's 20 ohm and
+0.19 fF per um, so it adds about 25 ps beyond its driver. The crossbar figure was
+set for a 16:1 select, and the 8:1 select with half the fanout leaves it margin.
+With the columns packed to the west the far address wire is nearer 95 um, and
+122 um remains the bound.
+
+The crossbar's 1,024 wires come down each column to the band, 64 bits from each
+row, and turn toward the centre. The 512 wires of the four columns on either
+side cross the band horizontally into the centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 24
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Tracks in 78 um
+   * - M4
+     - horizontal
+     - 48 nm
+     - 1,625
+   * - M6
+     - horizontal
+     - 64 nm
+     - 1,218
+   * - total
+     -
+     -
+     - 2,843
+
+The pitches are those of the ASAP7 technology LEF and the platform's track
+definitions, and M2 is left to the cells. Against 2,843 tracks the 512 crossbar
+wires take 18%. With the 56 address wires of the banks on that side, the tower
+data passing to the far column pairs and the engines' results on their way east,
+a cut through the band carries under 1,000 wires even at six engines, about a
+third of the tracks.
+
+M7 runs vertically, so its reservation takes no horizontal track. Of the 3,125
+M7 tracks across 200 um (64 nm pitch) it takes 1,042, which lowers the block's
+vertical capacity on M3, M5 and M7 from 12,846 to 11,804 tracks, by 8%. In a
+macro's 8 um pin channel the vertical tracks fall from 513 to 471, against about
+145 signals that leave each macro.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - level
+     - ``eg_finder`` (``signoff/eg_finder.toml``)
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk``, ``pclk``
+   * - throughput figure
+     - ``FIGURE slot_cycles N``, printed by the workload run of the testbench
+   * - throughput goal
+     - ``bench_slot_cycles`` at most 162
+
+The workload run reads the largest slot figure and the overrun count from
+``SLOT_CYCLES`` and ``OVERRUNS`` and prints the figure, and it fails on any
+overrun. Utilization, the Vt mix (the specification allows at most 32% SLVT
+cells), skew, insertion, hold-buffer area, pin sides
+and the M7 reservation are measured by the project's own scripts.

@@ -156,8 +156,9 @@ assertion or flow run that covers it.
      - A result in slot cycle 161, the last slot cycle, was counted as an
        overrun because the pipeline flush of that cycle also discarded it.
      - moderate
-     - The tables accept a result in slot cycle 161. The flush clears only
-       the engine, crossbar and test pipelines.
+     - Slot cycle 160 is the last in which a result counts, and slot cycle
+       161 clears the engine, crossbar and test pipelines. The specification
+       states both, and the slot figure of a complete slot is at most 160.
      - ``test=workload`` and ``test=conflict``
 
 The plan's budgets were recomputed for the specification. Every cycle at the

@@ -143,8 +143,10 @@ of frame N (cycle 3 of the next frame, the depth of the write pipeline) and last
 slot cycles 0 to 150, so the last read of slot N reaches its bank at least ten
 cycles before the first write of the event two frames later, which uses the same
 half of every memory. A track is complete when its result, passed or failed,
-reaches the duplicate table, in slot cycle 161 at the latest. A slot that ends
-with tracks still incomplete drops them, and the ``OVERRUNS`` count rises by one.
+reaches the duplicate table, in slot cycle 160 at the latest. Slot cycle 161
+clears the engine pipelines, and a result that would reach the table then is
+lost. A slot that ends with tracks still incomplete drops them, and the
+``OVERRUNS`` count rises by one.
 
 Processing
 ----------
@@ -273,9 +275,11 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously inside the
-block. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low while
-the core is in reset, and ``prdata``, ``pready`` and ``pslverr`` are low while
-the APB side is.
+block. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low from
+the first ``clk`` edge after ``rst_n`` falls until the core leaves reset, and
+``prdata``, ``pready`` and ``pslverr`` are low from the first ``pclk`` edge after
+``presetn`` falls until the APB side leaves reset. Every output comes straight
+from a register.
 
 ================  ========================================================  ==============
 Reset             What it does                                              Least length

@@ -1,0 +1,46 @@
+# Floorplan and power grid settings
+
+# Outline
+# The core is sized from the synthesized cells and macros until RTL freeze,
+# when core_size takes the width and height that the floorplan printed.
+set core_utilization 0.46
+set core_aspect 1.5
+set core_size {}
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# Macros
+set bank_pattern {u_bank_([0-9]+)\.}
+set track_store_pattern {u_track_store\.}
+set bank_columns 8
+set pin_channel 8.1
+set macro_halo 1.08
+
+# Taps
+set tap_distance 25
+set tap_row_min_width 14
+
+# Pins by edge
+# The south edge takes the tracks beside the track store, the APB port east
+# of them, and the core clock and reset in the middle column's pin channel.
+set pins_west {tower_*}
+set pins_south_track {track_*}
+set pins_south_apb {psel penable pwrite paddr* pwdata* prdata* pready pslverr pclk presetn}
+set pins_south_core {clk rst_n}
+set pins_south [concat $pins_south_track $pins_south_apb $pins_south_core]
+set pins_east {cand_*}
+set pins_north {test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Reserved routing
+set reserved_layer M7
+set reserved_track_step 3
+
+# Power grid
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_m7 5.376
+set strap_pitch_top 21.6
+set strap_width_top 1.6

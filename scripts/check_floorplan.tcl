@@ -1,0 +1,526 @@
+# Floorplan and scan targets, checked on a floorplan or placed DEF
+set settings_dir [file join [file dirname [info script]] .. flow settings]
+foreach stage {common floorplan place scan} {
+  source $settings_dir/$stage.tcl
+}
+
+# Targets of the specification
+set target_utilization 0.46
+set target_aspect 1.5
+set target_channel 8.0
+set target_top_signal_layer M7
+set target_reserved_share [expr {1.0 / 3}]
+set target_chains 8
+set target_edges {
+  west {tower_*}
+  south {track_* psel penable pwrite paddr* pwdata* prdata* pready pslverr pclk presetn clk rst_n}
+  east {cand_*}
+  north {test_mode scan_en scan_in* scan_out*}
+}
+set target_chain_clocks {clk clk clk clk clk clk clk pclk}
+
+set violations 0
+proc violation {message} {
+  global violations
+  puts "VIOLATION: $message"
+  incr violations
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+set tolerance [expr {round(0.05 * $dbu)}]
+
+# Settings against the targets
+if {abs($core_utilization - $target_utilization) > 1e-6} {
+  violation "core_utilization is $core_utilization, the target is $target_utilization"
+}
+if {abs($core_aspect - $target_aspect) > 1e-6} {
+  violation "core_aspect is $core_aspect, the target is $target_aspect"
+}
+if {$pin_channel < $target_channel} {
+  violation "pin_channel is $pin_channel um, under $target_channel um"
+}
+if {$reserved_track_step != 3} {
+  violation "reserved_track_step is $reserved_track_step, not every third track"
+}
+if {$scan_clocks ne $target_chain_clocks} {
+  violation "scan_clocks is {$scan_clocks}, not {$target_chain_clocks}"
+}
+set top_number [[$tech findLayer $target_top_signal_layer] getRoutingLevel]
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+  foreach layer [split $range -] {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $top_number} {
+      violation "$kind routing reaches $layer, above $target_top_signal_layer"
+    }
+  }
+}
+foreach {edge patterns} $target_edges {
+  if {[lsort [set pins_$edge]] ne [lsort $patterns]} {
+    violation "pins_$edge is {[set pins_$edge]}, not {$patterns}"
+  }
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
+  [um [$die dx]] [um [$die dy]] $core_width $core_height $aspect]
+if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
+  violation [format "core aspect %.3f is not %.1f" $aspect $target_aspect]
+}
+if {[llength $core_size] == 2} {
+  lassign $core_size width height
+  if {abs($core_width - $width) > 0.3 || abs($core_height - $height) > 0.3} {
+    violation [format "core %.3f x %.3f um is not the frozen %s" $core_width $core_height $core_size]
+  }
+}
+
+# Cells by kind
+set macros {}
+set cells {}
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+    if {[$inst isPlaced]} {
+      incr placed
+    }
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+set stage [expr {$placed > [llength $cells] / 2 ? "placed" : "floorplan"}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: %s, %d cells %.1f um2, macros %.1f um2, taps %.1f um2: %.2f%% without taps, %.2f%% with them" \
+  $stage [llength $cells] $cell_area $macro_area $tap_area [expr {100 * $utilization}] \
+  [expr {100 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
+if {$stage eq "floorplan" && [llength $core_size] != 2 && abs($utilization - $target_utilization) > 0.005} {
+  violation [format "utilization at the floorplan is %.2f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+
+# Macros
+set banks {}
+set track_store {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    violation "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[regexp $bank_pattern $name -> bank]} {
+    if {[dict exists $banks $bank]} {
+      violation "bank $bank has two macros"
+    }
+    dict set banks $bank $inst
+  } elseif {[regexp $track_store_pattern $name]} {
+    lappend track_store $inst
+  } else {
+    violation "macro $name is neither a bank nor the track store"
+  }
+}
+if {[dict size $banks] != 16 || [llength $track_store] != 1} {
+  violation "[dict size $banks] banks and [llength $track_store] track stores, not 16 and 1"
+}
+set north_edge [$core yMax]
+set south_edge [$core yMin]
+foreach bank [lsort -integer [dict keys $banks]] {
+  set inst [dict get $banks $bank]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set column [expr {$bank % $bank_columns}]
+  if {$bank < $bank_columns} {
+    if {$orient ne "R0"} {
+      violation "bank $bank is $orient, the north row is R0"
+    }
+    if {abs([$box yMax] - $north_edge) > $tolerance} {
+      violation "bank $bank is not flush with the north edge of the core"
+    }
+  } else {
+    if {$orient ne "MX"} {
+      violation "bank $bank is $orient, the south row is MX"
+    }
+    if {abs([$box yMin] - $south_edge) > $tolerance} {
+      violation "bank $bank is not flush with the south edge of the core"
+    }
+    set partner [[dict get $banks [expr {$bank - $bank_columns}]] getBBox]
+    if {abs([$partner xMin] - [$box xMin]) > $tolerance} {
+      violation "banks $bank and [expr {$bank - $bank_columns}] do not share column $column"
+    }
+  }
+  if {$column > 0} {
+    set west [[dict get $banks [expr {$bank - 1}]] getBBox]
+    if {[$west xMin] >= [$box xMin]} {
+      violation "bank $bank is not east of bank [expr {$bank - 1}]"
+    }
+  }
+}
+foreach inst $track_store {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MX}} {
+    violation "track store is [$inst getOrient], its pins must stay on the west edge"
+  }
+  if {abs([$box yMin] - $south_edge) > $tolerance} {
+    violation "track store is not on the south edge"
+  }
+  dict for {bank other} $banks {
+    if {[$box xMin] <= [[$other getBBox] xMax]} {
+      violation "track store is not east of bank $bank"
+    }
+  }
+}
+
+# Keep-outs
+# Each macro needs its pin channel to the west free of macros and cells, and
+# its halo free of cells.
+set channel [expr {round($target_channel * $dbu)}]
+set halo [expr {round($macro_halo * $dbu) - $tolerance}]
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    violation "macro [$inst getName] leaves the core"
+  }
+  set west [expr {[$box xMin] - $channel}]
+  if {$west < [$core xMin] - $tolerance} {
+    violation "macro [$inst getName] has [format %.2f [um [expr {[$box xMin] - [$core xMin]}]]] um to the core edge, under the pin channel"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $west && [$other_box xMin] < [$box xMax] && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+      violation "macro [$other getName] is within the pin channel or outline of [$inst getName]"
+    }
+  }
+  lappend keepouts [list [$inst getName] [expr {min($west, [$box xMin] - $halo)}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set intruders 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout name x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      if {[incr intruders] <= 10} {
+        violation "cell [$inst getName] is inside the keep-out of $name"
+      }
+    }
+  }
+}
+if {$intruders > 10} {
+  violation "[expr {$intruders - 10}] more cells inside keep-outs"
+}
+
+# Rows
+# A row piece shorter than the tap rule's reach beside a macro gets no tap.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box dx]] < $tap_row_min_width} {
+    violation [format "row %s is %.2f um long, under %.0f um" [$row getName] [um [$box dx]] $tap_row_min_width]
+  }
+}
+
+# Pins by edge
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set edge ""
+  foreach {side patterns} $target_edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set edge $side
+      }
+    }
+  }
+  if {$edge eq ""} {
+    violation "port $name has no edge in the specification"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    violation "port $name has no pin"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
+        violation "port $name is on [[$box getTechLayer] getName], above $target_top_signal_layer"
+      }
+      set on_edge [dict create \
+        west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]]
+      if {![dict get $on_edge $edge]} {
+        violation "port $name is not on the $edge edge"
+      }
+    }
+  }
+}
+
+# Supply layers
+# M8 and M9 carry only the supplies.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_number} {
+      violation "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Reserved tracks
+set layer [$tech findLayer $reserved_layer]
+set track_x [[$block findTrackGrid $layer] getGridX]
+set half_width [expr {[$layer getWidth] / 2}]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $layer} {
+    continue
+  }
+  if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+    violation "a $reserved_layer blockage at x [um [$box xMin]] does not span the die"
+  }
+  set covered {}
+  foreach x $track_x {
+    if {$x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]} {
+      lappend covered [lsearch -exact $track_x $x]
+    }
+  }
+  if {[llength $covered] != 1} {
+    violation "a $reserved_layer blockage at x [um [$box xMin]] covers [llength $covered] tracks"
+  }
+  lappend blocked {*}$covered
+}
+set blocked [lsort -integer -unique $blocked]
+set share [expr {[llength $blocked] / double([llength $track_x])}]
+puts [format "reservation: %d of %d %s tracks blocked, %.1f%%" [llength $blocked] [llength $track_x] $reserved_layer [expr {100 * $share}]]
+if {abs($share - $target_reserved_share) > 0.01} {
+  violation [format "%.1f%% of the %s tracks are blocked, not a third" [expr {100 * $share}] $reserved_layer]
+}
+set first [lindex $blocked 0]
+for {set index $first} {$index < [llength $track_x]} {incr index 3} {
+  if {[lsearch -sorted -integer $blocked $index] < 0} {
+    violation "$reserved_layer track $index is not blocked, so the blocked tracks are not every third"
+    break
+  }
+}
+if {[llength $blocked] > 0 && $first > 2} {
+  violation "the first blocked $reserved_layer track is $first, so the west end is unreserved"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+        continue
+      }
+      set middle [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set index [lsearch -exact $track_x $middle]
+      if {$index < 0 || ($index - $first) % 3 == 0} {
+        violation "[$net getName] strap at x [um $middle] is not on a free $reserved_layer track"
+      }
+    }
+  }
+}
+
+# Scan chains
+# A chain link may pass buffers and inverters that repair put in.
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc next_links {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clock_port {inst} {
+  global clock_of_net
+  set net [[$inst findITerm CLK] getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    if {[info exists clock_of_net($net)]} {
+      set port $clock_of_net($net)
+      break
+    }
+    lappend path $net
+    set port ""
+    if {[llength [$net getBTerms]]} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach pin {CLK A} {
+          set input [$driver findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  foreach traced $path {
+    set clock_of_net($traced) $port
+  }
+  return $port
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops $inst 0
+  } elseif {[string match DFF* $master] || [string match ASYNC_DFF* $master]} {
+    lappend plain_flops $inst
+  }
+}
+set reset_flops 0
+foreach inst $plain_flops {
+  set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master]} {
+    incr reset_flops
+  } elseif {[dict size $scan_flops] > 0} {
+    violation "flop [$inst getName] ($master) is not a scan flop"
+  }
+}
+puts "scan: [dict size $scan_flops] scan flops, $reset_flops flops with an asynchronous reset left out"
+
+set stitched 0
+foreach inst [dict keys $scan_flops] {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {[dict size $scan_flops] == 0} {
+  puts "scan: flops not replaced yet"
+} elseif {$stitched == 0} {
+  puts "scan: chains not stitched yet"
+} else {
+  for {set chain 0} {$chain < $target_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set links [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [next_links [$port getNet]]}]
+    set length 0
+    set clocks {}
+    set last ""
+    set ended 0
+    while {1} {
+      if {[llength $links] != 1} {
+        violation "chain $chain breaks after $length flops at [expr {$last eq "" ? "its input" : [$last getName]}] with [llength $links] next links"
+        break
+      }
+      lassign [lindex $links 0] kind object
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$chain\]"} {
+          violation "chain $chain ends on port $object"
+        }
+        set ended 1
+        break
+      }
+      if {[dict get $scan_flops $object]} {
+        violation "chain $chain meets flop [$object getName] a second time"
+        break
+      }
+      dict set scan_flops $object 1
+      incr length
+      dict set clocks [clock_port $object] 1
+      set last $object
+      set links [next_links [[$object findITerm QN] getNet]]
+    }
+    set clock_list [dict keys $clocks]
+    puts "scan: chain $chain, $length flops on {$clock_list}"
+    if {$ended && $clock_list ne [list [lindex $target_chain_clocks $chain]]} {
+      violation "chain $chain is on {$clock_list}, not [lindex $target_chain_clocks $chain]"
+    }
+    if {$last ne "" && [string match $sync_first_stage_pattern [$last getName]]} {
+      violation "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+  }
+  set outside 0
+  dict for {inst visited} $scan_flops {
+    if {!$visited} {
+      incr outside
+    }
+  }
+  if {$outside} {
+    violation "$outside scan flops are on no chain"
+  }
+}
+
+if {$violations} {
+  puts "check_floorplan: $violations violations in $::env(DEF)"
+  exit 1
+}
+puts "check_floorplan: $::env(DEF) meets the floorplan and scan targets"

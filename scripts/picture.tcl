@@ -1,0 +1,27 @@
+# Layout picture from a DEF
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+read_def $::env(DEF)
+
+# The grid, its pins and the M7 reservation would cover the cells, and the
+# display controls need a window, so they are taken out of this session's
+# copy.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+save_image -resolution 0.08 $::env(IMAGE)

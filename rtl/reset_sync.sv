@@ -7,6 +7,9 @@ module reset_sync (
 );
 
   logic [1:0] stage;
+  logic       arst;
+  logic       test_off;
+  logic       released_n;
 
   // These are the only flops with an asynchronous reset. They are left out
   // of the scan chains.
@@ -18,7 +21,19 @@ module reset_sync (
     end
   end
 
-  // In test the reset port acts directly
-  assign rst = test_mode ? !arst_n : !stage[1];
+  // In test the reset port acts directly. The bypass is one kit cell, so that
+  // holding test_mode low cuts the port's path in timing; synthesis would
+  // otherwise add a consensus term that keeps the port's arc live.
+  assign arst       = !arst_n;
+  assign test_off   = !test_mode;
+  assign released_n = !stage[1];
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (arst),
+    .B1 (test_off),
+    .B2 (released_n),
+    .Y  (rst)
+  );
 
 endmodule

@@ -1,0 +1,43 @@
+# Synthesis and equivalence checking
+
+BUILD ?= build/eg_finder
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SYNTH_PARAMETERS ?=
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+SYNTH_NETLIST = $(BUILD)/synth.v
+SYNTH_CONSTRAINTS = constraints/func.sdc constraints/eg_finder.sdc
+
+.PHONY: synth equiv
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/synth_stages
+	$(GATESYN) tools/synth.tcl $(BUILD) $(SYNTH_PARAMETERS) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042" $(BUILD)/synth.log || true
+	@cat $(BUILD)/synth_results.txt $(BUILD)/synth_vt.txt
+
+# Equivalence of a netlist with the RTL, by default the synthesized one.
+# eqcheck refuses paths through links and inputs in its own folder, so the job
+# runs in the real build folder with its inputs copied one level below.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_DIR = $(abspath $(shell mkdir -p $(BUILD) && readlink -f $(BUILD)))/equiv_$(EQUIV_NAME)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top eg_finder $(addprefix --lib ,$(shell cat $(BUILD)/synth_libraries.txt)) \
+	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/without_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v eg_finder scan_out
+	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
+	sed "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(BUILD)/synth_libraries.txt | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out || tail -5 $(EQUIV_DIR)/eqcheck.out; exit $$status

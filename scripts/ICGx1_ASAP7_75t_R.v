@@ -1,0 +1,20 @@
+// Zero-delay model of the kit's clock gate cell, for netlist simulation
+module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  // The latch is open while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -1,0 +1,242 @@
+# Clock insertion, skew and hold cells of a clock tree or routed layout
+set settings_dir [file join [file dirname [info script]] .. flow settings]
+source $settings_dir/common.tcl
+source $settings_dir/cts.tcl
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Targets of the specification
+set insertion_limit 350.0
+set skew_limit 80.0
+set hold_share_limit 10.0
+set hold_share_budget 2.0
+set clocks {clk pclk}
+set macro_count 17
+
+# The macro's Liberty has no clock tree path arcs, so its internal clock
+# arrival counts as zero, an estimate. The run stops if such arcs appear.
+set macro_internal 0.0
+
+# Hold cells are the repair's buffers, which it names hold<N>, and every HB
+# delay cell, which the flow allows only for hold repair.
+set hold_name_pattern {^hold[0-9]+$}
+set hold_master_pattern {^HB[0-9]xp67_ASAP7_75t_}
+
+set failures {}
+proc failure {message} {
+  global failures
+  puts "FAIL: $message"
+  lappend failures "FAIL: $message"
+}
+
+foreach name {DEF REPORT} {
+  if {![info exists ::env($name)]} {
+    error "clock_report: $name is not set"
+  }
+}
+
+# Libraries by corner
+define_corners slow fast
+foreach flavour $vt_flavours {
+  set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+  foreach {corner process} {slow SS fast FF} {
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+}
+read_liberty -corner slow $lib_dir/$macro_master.lib
+read_liberty -corner fast $lib_dir/$macro_master.lib
+set liberty [open $lib_dir/$macro_master.lib]
+if {[regexp {clock_tree_path} [read $liberty]]} {
+  error "clock_report: the macro's Liberty now states an internal clock delay, which this report counts as zero"
+}
+close $liberty
+
+# Layout
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $lef_dir/$macro_master.lef
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Functional constraints with the tree propagated
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+
+# Parasitics
+# A routed layout without a given SPEF is extracted here. Before routing the
+# wires are estimated from placement as in the flow.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "SPEF $::env(SPEF)"
+} elseif {$routed} {
+  set spef [file rootname $::env(REPORT)].spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routing"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock wires on $clock_wire_layer"
+}
+
+# Late arrival of the rising edge at a pin, with the clock that brings it
+proc rising_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+    return {}
+  }
+  list $clock $late
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]
+if {[llength $macros] != $macro_count} {
+  failure "[llength $macros] $macro_master macros, not $macro_count"
+}
+
+set lines {}
+lappend lines "Clock report of $::env(DEF)" ""
+lappend lines "Parasitics: $parasitics."
+lappend lines "Arrivals are the late rising edge with the 5% derate, in ps from the clock port."
+lappend lines [format "Macro clock pins count an internal arrival of %.0f ps, because the macro's Liberty states none. This is an estimate." $macro_internal]
+lappend lines [format "Limits: insertion %.0f ps, skew %.0f ps over every flop and macro clock pin of a clock." $insertion_limit $skew_limit]
+lappend lines "A macro's row gives its rclk and wclk pins, and its skew is their spread together with the flops."
+
+foreach corner {slow fast} {
+  lappend lines "" [format "Corner %s (%s)" $corner [dict get {slow {SS, 0.63 V, 100 C} fast {FF}} $corner]] ""
+  lappend lines [format "%-34s %6s %9s %9s %9s %9s" sinks pins "min" mean "max" skew]
+  foreach clock $clocks {
+
+    # Flops
+    set flops {}
+    set missing 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      # The timer lists the macro's rclk among the registers
+      if {[get_property [$pin instance] ref_name] eq $macro_master} {
+        continue
+      }
+      set arrival [rising_arrival $pin $corner]
+      if {$arrival eq ""} {
+        incr missing
+        continue
+      }
+      lappend flops [lindex $arrival 1]
+    }
+    if {$missing} {
+      failure "$missing $clock flop clock pins have no rising arrival at $corner"
+    }
+    if {[llength $flops] == 0} {
+      failure "no flops on $clock at $corner"
+      continue
+    }
+    set flop_low [tcl::mathfunc::min {*}$flops]
+    set flop_high [tcl::mathfunc::max {*}$flops]
+    set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f" "$clock flops" [llength $flops] \
+      $flop_low $flop_mean $flop_high [expr {$flop_high - $flop_low}]]
+    set sinks $flops
+
+    # Macro clock pins on this clock
+    foreach inst $macros {
+      set arrivals {}
+      foreach pin $macro_clock_pins {
+        set arrival [rising_arrival [get_pins [get_full_name $inst]/$pin] $corner]
+        if {$arrival eq ""} {
+          failure "[get_full_name $inst]/$pin has no rising arrival at $corner"
+          continue
+        }
+        lassign $arrival pin_clock late
+        if {$pin_clock eq $clock} {
+          lappend arrivals [expr {$late + $macro_internal}]
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      lappend sinks {*}$arrivals
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   %+.1f from the flop mean" [get_full_name $inst] \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+        [spread [concat $flops $arrivals]] [expr {$mean - $flop_mean}]]
+    }
+
+    # Every sink of the clock
+    set insertion [tcl::mathfunc::max {*}$sinks]
+    set skew [spread $sinks]
+    lappend lines [format "%-34s %6d %9.1f %9s %9.1f %9.1f" "$clock all sinks" [llength $sinks] \
+      [tcl::mathfunc::min {*}$sinks] "" $insertion $skew]
+    if {$insertion > $insertion_limit} {
+      failure [format "%s insertion %.1f ps at %s, over %.0f ps" $clock $insertion $corner $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      failure [format "%s skew %.1f ps at %s, over %.0f ps" $clock $skew $corner $skew_limit]
+    }
+  }
+}
+
+# Hold cells against the cell area, without taps, fill and decap
+set cell_area 0.0
+set hold_area 0.0
+set hold_by_name 0
+set hold_by_master 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} $master_name]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  set named [regexp $hold_name_pattern [$inst getName]]
+  set delay [regexp $hold_master_pattern $master_name]
+  incr hold_by_name $named
+  incr hold_by_master $delay
+  if {$named || $delay} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
+lappend lines "" "Hold cells" ""
+lappend lines "A hold cell is named hold<N> by the repair, or is an HB delay cell, which the flow allows only for hold."
+lappend lines [format "%d hold cells (%d by name, %d delay cells), %.1f um2 of %.1f um2 cell area: %.2f%%" \
+  $hold_cells $hold_by_name $hold_by_master $hold_area $cell_area $hold_share]
+lappend lines [format "Budget %.0f%%: %s. Limit %.0f%%: %s." $hold_share_budget \
+  [expr {$hold_share <= $hold_share_budget ? "within" : "over"}] $hold_share_limit \
+  [expr {$hold_share < $hold_share_limit ? "met" : "missed"}]]
+if {$hold_share >= $hold_share_limit} {
+  failure [format "hold cells take %.2f%% of the cell area, the limit is under %.0f%%" $hold_share $hold_share_limit]
+}
+
+lappend lines "" [expr {[llength $failures] ? "Result: [llength $failures] misses" : "Result: every target met"}]
+lappend lines {*}$failures
+set report [open $::env(REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $failures]} {
+  exit 1
+}

@@ -258,13 +258,15 @@ Address  Name              Access  Reset       Fields
 The slot figure is the slot cycle in which the slot's last result reached the
 duplicate table (0 for a slot with no tracks), and 255 for a slot that overran.
 The registers from 0x040 up are copies of the core's counters, renewed by the
-status transfer about every 100 ns. They read 0 after an APB reset until the
+status transfer. A copy is never more than 250 ns older than the counters it
+reads back. They read 0 after an APB reset until the
 first copy arrives, and after a core reset they return to 0 with the next copy.
 
 Configuration transfer. The core works with thresholds that change only at a
 slot start, or at once while no slot is open, so an event never sees a change
 partway through. The APB side sends its whole register set to the core after
-every write, and after either reset. The core takes the set into shadow
+every write, and after either reset, and the set reaches the core within
+100 ns of the write's access phase. The core takes the set into shadow
 registers as soon as it arrives and acknowledges at once, so a write never waits
 for traffic. The shadows become the working thresholds at the next slot start,
 or at once while no slot is open. ``CORE_STATE`` bit 1 is set once a set has
@@ -276,10 +278,11 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously inside the
 block. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low from
-the first ``clk`` edge after ``rst_n`` falls until the core leaves reset, and
-``prdata``, ``pready`` and ``pslverr`` are low from the first ``pclk`` edge after
-``presetn`` falls until the APB side leaves reset. Every output comes straight
-from a register.
+the first ``clk`` edge after ``rst_n`` falls until the core leaves reset. They
+come straight from registers, so in the cycle in which ``rst_n`` falls they may
+still carry a word. ``prdata``, ``pready`` and ``pslverr`` fall as soon as
+``presetn`` falls and stay low until the APB side leaves reset, so no APB
+transfer can complete while that side is in reset.
 
 ================  ========================================================  ==============
 Reset             What it does                                              Least length

@@ -134,10 +134,12 @@ module apb_regs
     end
   end
 
-  // Outputs straight from registers
-  assign pready  = ready_q;
-  assign prdata  = read_q;
-  assign pslverr = error_q;
+  // The reset is asserted asynchronously, so the responses are masked with
+  // it at once. Otherwise a transfer could complete at the first edge of the
+  // reset and be lost.
+  assign pready  = ready_q && !prst;
+  assign prdata  = prst ? '0 : read_q;
+  assign pslverr = error_q && !prst;
 
   // Threshold registers
   assign cfg_write = access && pwrite && writable && !prst;

@@ -119,21 +119,25 @@ module eg_finder_tb;
     typedef struct {
       longint earliest;
       longint latest;
+      longint cleared;
       logic [31:0] value;
     } change_t;
 
     string name;
     change_t changes [$];
     int last_index;
+    longint copies_cleared_at;
 
     function new(input string value_name);
       change_t first;
       name = value_name;
       first.earliest = -NEVER;
       first.latest = -NEVER;
+      first.cleared = -NEVER;
       first.value = '0;
       changes.push_back(first);
       last_index = 0;
+      copies_cleared_at = -NEVER;
     endfunction
 
     function void change(input longint earliest, input longint latest, input logic [31:0] value);
@@ -143,15 +147,19 @@ module eg_finder_tb;
       end
       next.earliest = earliest;
       next.latest = latest;
+      next.cleared = latest;
       next.value = value;
       changes.push_back(next);
     endfunction
 
-    // A reset clears the value at once, and the copy may show the old one until the reset ends
+    // A reset clears the value at once, and the copy may show the old one until the reset ends.
+    // The counter itself is 0 from two cycles into the reset, which is what a copy taken after
+    // an APB reset must show.
     function void reset_begin(input longint now);
       change_t next;
       next.earliest = now;
       next.latest = NEVER;
+      next.cleared = now + 2;
       next.value = '0;
       changes.push_back(next);
     endfunction
@@ -164,17 +172,26 @@ module eg_finder_tb;
       end
     endfunction
 
-    function void copies_cleared();
+    function void copies_cleared(input longint now);
       last_index = 0;
+      copies_cleared_at = now;
     endfunction
 
-    // The copy read at cycle now was taken no earlier than cycle from
+    // The copy read at cycle now was taken no earlier than cycle from. An old copy outlives a
+    // core reset only while no APB reset has cleared the copies since the core reset began.
     function bit possible(input int index, input longint now, input longint from);
+      longint ended;
       if (changes[index].earliest > now) begin
         return 0;
       end
-      if (index + 1 < changes.size() && changes[index + 1].latest <= from) begin
-        return 0;
+      if (index + 1 < changes.size()) begin
+        ended = changes[index + 1].latest;
+        if (copies_cleared_at > changes[index + 1].earliest) begin
+          ended = changes[index + 1].cleared;
+        end
+        if (ended <= from) begin
+          return 0;
+        end
       end
       return 1;
     endfunction
@@ -464,12 +481,12 @@ module eg_finder_tb;
       apb_reset_held = 0;
       apb_zero_until = now + status_lag;
       apb_released = now;
-      events_value.copies_cleared();
-      frame_errors_value.copies_cleared();
-      grid_value.copies_cleared();
-      received_value.copies_cleared();
-      last_figure_value.copies_cleared();
-      largest_figure_value.copies_cleared();
+      events_value.copies_cleared(now);
+      frame_errors_value.copies_cleared(now);
+      grid_value.copies_cleared(now);
+      received_value.copies_cleared(now);
+      last_figure_value.copies_cleared(now);
+      largest_figure_value.copies_cleared(now);
       config_quiet_from = now + 2 * config_latency;
       if (!core_reset_held) begin
         send_registers(now);
@@ -1430,6 +1447,116 @@ module eg_finder_tb;
     endfunction
 
 
+    // Full events of seeds on the phi edges in random order, so that under full load a window
+    // cut by the top of the region is often followed by one cut by the bottom. The bottom seeds
+    // stand on isolated eta places and pass with a high ET, so a row lost from their windows
+    // shows in the packet. Variant v pairs top windows that keep v + 1 rows with bottom windows
+    // that start v rows in.
+    static function EventStimulus edge_load_event(input int variant);
+      EventStimulus stimulus;
+      int top_phi [$];
+      int top_charge [$];
+      int bottom_phi [$];
+      int bottom_charge [$];
+      int places [$];
+      int bottoms;
+      int offset;
+      stimulus = new_event();
+      case (variant)
+        2: begin
+          top_phi = '{31, 28};
+          top_charge = '{0, 0};
+          bottom_phi = '{0, 2};
+          bottom_charge = '{0, 1};
+        end
+        3: begin
+          top_phi = '{30, 30};
+          top_charge = '{0, 1};
+          bottom_phi = '{1, 1};
+          bottom_charge = '{1, 0};
+        end
+        default: begin
+          top_phi = '{29, 31};
+          top_charge = '{0, 1};
+          bottom_phi = '{0, 0};
+          bottom_charge = '{1, 1};
+        end
+      endcase
+      for (int eta = 0; eta < REGION_SIZE; eta++) begin
+        for (int phi = 0; phi < REGION_SIZE; phi++) begin
+          if (phi < 3) begin
+            set_energy(stimulus, eta, phi, Random::range(600, 1200));
+          end else begin
+            set_energy(stimulus, eta, phi, (phi < 8) ? Random::range(60, 300) : Random::range(0, 20));
+          end
+        end
+      end
+      offset = Random::range(0, 1);
+      bottoms = Random::range(9, 11);
+      for (int place = 0; place < bottoms; place++) begin
+        places.insert(Random::range(0, places.size()), offset + 3 * place);
+      end
+      for (int index = 0; index < MAX_TRACKS; index++) begin
+        int eta;
+        int phi;
+        int charge;
+        int pick;
+        int energy;
+        int quality;
+        if (places.size() > 0 && Random::range(1, MAX_TRACKS - index) <= places.size()) begin
+          eta = places.pop_front();
+          pick = (Random::range(0, 3) == 0) ? 1 : 0;
+          phi = bottom_phi[pick];
+          charge = bottom_charge[pick];
+          quality = Random::range(1, 15);
+        end else begin
+          eta = Random::range(0, 31);
+          pick = (Random::range(0, 3) == 0) ? 1 : 0;
+          phi = top_phi[pick];
+          charge = top_charge[pick];
+          quality = (Random::range(0, 2) == 0) ? Random::range(1, 15) : 0;
+        end
+        energy = window_of(stimulus, eta, phi, charge);
+        stimulus.track_words.push_back(track_word(energy + Random::range(-energy / 4, energy / 4),
+                                                  eta, phi, charge, quality));
+      end
+      return stimulus;
+    endfunction
+
+
+    // Two events for one half, two frames apart. The first passes 20 isolated tracks with
+    // closeness 0. The second has 8 tracks on the seeds of the first one's indices 12 to 19,
+    // with a worse closeness, so only its own candidates may decide its packet.
+    static function void stale_pair(output EventStimulus earlier, output EventStimulus later);
+      int places [$];
+      int charges [$];
+      earlier = new_event();
+      later = new_event();
+      for (int place = 0; place < ISOLATED_PLACES; place++) begin
+        places.insert(Random::range(0, places.size()), place);
+      end
+      for (int index = 0; index < 20; index++) begin
+        int energy;
+        charges.push_back(Random::range(0, 1));
+        energy = Random::range(500, 3000);
+        shape_window(earlier, places[index], charges[index], energy, energy - Random::range(0, energy / 4));
+        earlier.track_words.push_back(track_word(energy, isolated_eta(places[index]),
+                                                 isolated_seed_phi(places[index], charges[index]),
+                                                 charges[index], 15));
+      end
+      for (int index = 0; index < 8; index++) begin
+        int place;
+        int energy;
+        place = index + 12;
+        energy = Random::range(500, 3000);
+        shape_window(later, places[place], charges[place], energy, energy - Random::range(0, energy / 4));
+        later.track_words.push_back(track_word(energy + energy / 8, isolated_eta(places[place]),
+                                               isolated_seed_phi(places[place], charges[place]),
+                                               charges[place], 15));
+      end
+    endfunction
+
+
     // Overlapping seeds with equal closeness, in a band uniform in eta
     static function EventStimulus tie_event();
       EventStimulus stimulus;
@@ -2025,6 +2152,9 @@ module eg_finder_tb;
     drain_and_finish();
   endtask
 
+  localparam int EDGE_LOAD_EVENTS = 18;
+  localparam int STALE_ROUNDS = 2;
+
   task automatic test_edges();
     EventStimulus stimuli [$];
     EventStimulus stimulus;
@@ -2059,6 +2189,19 @@ module eg_finder_tb;
       stimulus.track_words[index][23:19] = 5'(12 + index % 3);
     end
     stimuli.push_back(stimulus);
+    for (int index = 0; index < EDGE_LOAD_EVENTS; index++) begin
+      stimuli.push_back(Builder::edge_load_event(2 + index % 3));
+    end
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      EventStimulus earlier [2];
+      EventStimulus later [2];
+      Builder::stale_pair(earlier[0], later[0]);
+      Builder::stale_pair(earlier[1], later[1]);
+      stimuli.push_back(earlier[0]);
+      stimuli.push_back(earlier[1]);
+      stimuli.push_back(later[0]);
+      stimuli.push_back(later[1]);
+    end
     foreach (stimuli[index]) begin
       Builder::layout_event(stimuli[index], (index % 3 == 0) ? LAYOUT_PACKED : LAYOUT_RANDOM);
     end
@@ -2081,7 +2224,7 @@ module eg_finder_tb;
     end
     run_traffic(stimuli, first);
     wait_packets_done();
-    final_status(18, 2);
+    final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS, 2);
     drain_and_finish();
   endtask
 
@@ -2622,6 +2765,7 @@ module eg_finder_tb;
     EventStimulus stimuli [$];
     longint first;
     longint anchor;
+    longint held_until;
     Report::note("core resets swept across a status copy while the status is read back to back");
     start_reader(0);
     for (int round = 0; round < 8; round++) begin
@@ -2636,6 +2780,33 @@ module eg_finder_tb;
       reset_pulse(1, 0, reset_cycles);
       wait_cycles(config_latency + 4);
     end
+    stop_reader();
+
+    // The copies were cleared after the counters were, so only 0 may show until the core is out
+    Report::note("an APB reset inside a long core reset, with the status read throughout");
+    stimuli.delete();
+    for (int index = 0; index < 2; index++) begin
+      stimuli.push_back(Builder::workload_event(4, RESET_THRESHOLDS));
+      Builder::layout_event(stimuli[index], LAYOUT_PACKED);
+    end
+    run_traffic(stimuli, first);
+    wait_packets_done();
+    wait_cycles(status_lag + 20);
+    read_all_registers();
+    @(posedge clk);
+    #(0.25 * period_ns);
+    core_reset_assert();
+    wait_cycles(reset_cycles + 20);
+    reset_pulse(0, 1, reset_cycles);
+    apb_free_time = $realtime;
+    held_until = cycle + 2 * status_lag;
+    while (cycle < held_until) begin
+      read_all_registers();
+    end
+    core_reset_release();
+    wait_cycles(config_latency + 4);
+    read_all_registers();
+    start_reader(0);
     stimuli.delete();
     for (int index = 0; index < 3; index++) begin
       stimuli.push_back(Builder::workload_event(6, RESET_THRESHOLDS));

@@ -3,6 +3,11 @@
 LAYOUT_TOOL ?= laypnr
 LAYOUT_THREADS ?= 8
 
+# The router's tree builder spends skew on timing unless it is bounded. At
+# 40 ps the tree keeps half of the specification's 80 ps for the macros and
+# for routing.
+export CTS_TOOL_OPTIONS = -max_skew 40
+
 # One flow script a stage, logged under the stage's name. The run fails where
 # a constraint matched nothing, which the router only warns of.
 UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471

@@ -9,13 +9,15 @@ OPENROAD ?= openroad -exit -no_init -threads 4
 SIGNOFF ?= signoff
 export BUILD NETLIST FUNC_SDC
 
-.PHONY: all ci floorplan global_place place early check-floorplan picture FORCE
+.PHONY: all ci floorplan global_place place cts global_route route eco final gds handoff doc-image
+.PHONY: early check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
 
 # Stage inputs
 # A stage reruns when the content of one of its inputs changes. Its stamp
@@ -25,6 +27,15 @@ SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl
 GLOBAL_PLACE_INPUTS = $(SETUP_INPUTS) flow/global_place.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl
 PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/settings/place.tcl
+CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+  tools/layout.mk
+GLOBAL_ROUTE_INPUTS = $(SETUP_INPUTS) flow/global_route.tcl flow/report.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl
+ROUTE_INPUTS = $(SETUP_INPUTS) flow/route.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
+ECO_INPUTS = $(SETUP_INPUTS) flow/eco.tcl flow/clock.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  flow/settings/eco.tcl
+FINAL_INPUTS = $(SETUP_INPUTS) flow/final.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
+VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/route.tcl $(CONSTRAINTS)
 
 define stamp
 @mkdir -p $(@D)
@@ -41,12 +52,68 @@ $(BUILD)/stamps/global_place: $(GLOBAL_PLACE_INPUTS) FORCE
 $(BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
 	$(stamp)
 
+$(BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/final: $(FINAL_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/views: $(VIEWS_INPUTS) FORCE
+	$(stamp)
+
 # Stages
 floorplan: $(BUILD)/2_floorplan.odb
 
 global_place: $(BUILD)/3_1_global_place.odb
 
 place: $(BUILD)/3_place.odb
+
+cts: $(BUILD)/4_cts.odb
+
+global_route: $(BUILD)/5_1_grt.odb
+
+route: $(BUILD)/5_2_route.odb
+
+eco: $(BUILD)/5_3_eco.odb
+
+final: $(BUILD)/6_final.odb
+
+# Final layout
+# The register file has no layout of its own, so its empty cell is allowed.
+# The technology file is copied with the LEF paths seen from the DEF's folder,
+# or the signal vias would be lost.
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/klayout_tech.log
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=eg_finder -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(BUILD)/logs/gds.log || true
+
+# Hand-off views
+HANDOFF = $(BUILD)/handoff
+handoff: $(HANDOFF)/eg_finder_slow.lib $(HANDOFF)/eg_finder_fast.lib
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/3_place.odb
@@ -67,12 +134,22 @@ check-floorplan: $(BUILD)/3_place.odb
 	! DEF=$(BUILD)/tests/pin_on_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_wrong_edge.log
 	grep 'VIOLATION: port cand_valid is not on the east edge' $(BUILD)/logs/check_wrong_edge.log
 
-# Picture of the placed layout
-picture: $(BUILD)/place.png
+# Pictures of the placed and the final layout
+picture: $(BUILD)/place.png $(BUILD)/final.png
 
 $(BUILD)/place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	@mkdir -p $(BUILD)/logs
 	DEF=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log
+
+# About 800 pixels across, for the README
+$(BUILD)/final.png: $(BUILD)/final.def scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.24 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
+	  > $(BUILD)/logs/final_picture.log
+
+doc-image: $(BUILD)/final.png
+	mkdir -p doc/images
+	cp $< doc/images/eg_finder.png
 
 # Continuous integration
 ci:
@@ -81,3 +158,97 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# Sign-off
+# The full run rebuilds the layout to GDS, runs the sign-off command and then
+# every own check, one after the other, and fails where any of them fails.
+.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final
+.PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
+
+signoff: $(BUILD)/final.gds
+	$(MAKE) -k -j1 signoff-run own-checks
+
+signoff-run:
+	$(SIGNOFF) run signoff/eg_finder.toml -j 4 --out build/signoff_full
+
+# Own checks
+# Targets of the specification that sign-off does not measure, on the final
+# layout unless OWN_DEF and OWN_NETLIST name an earlier stage (4_cts.def,
+# 3_place.v). The clock report reads the final SPEF, extracts any other routed
+# layout and estimates the wires of one without routing.
+OWN_DEF ?= $(BUILD)/final.def
+OWN_NETLIST ?= $(BUILD)/final.v
+OWN_SPEF ?= $(if $(filter $(BUILD)/final.def,$(OWN_DEF)),$(BUILD)/final.spef)
+OWN_DIR = $(BUILD)/own
+YOSYS ?= yosys -q
+SCAN_FLUSH ?= tools/scan_flush.sh
+
+own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check
+
+# The report goes to runs/ whenever the script wrote one, passed or not.
+clock-report: $(OWN_DEF) $(OWN_SPEF)
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/clock_report.txt
+	@DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) REPORT=$(OWN_DIR)/clock_report.txt timeout 1800 $(OPENROAD) \
+	  scripts/clock_report.tcl > $(OWN_DIR)/clock_report.log 2>&1; status=$$?; \
+	if [ -f $(OWN_DIR)/clock_report.txt ]; then cp $(OWN_DIR)/clock_report.txt runs/clock_report.txt; \
+	  grep -E 'all sinks|^[0-9]+ hold cells|^Budget|^Result' runs/clock_report.txt; fi; \
+	if [ $$status -ne 0 ]; then grep -E '^FAIL|Error' $(OWN_DIR)/clock_report.log || tail -5 $(OWN_DIR)/clock_report.log; fi; \
+	exit $$status
+
+vt-mix: $(OWN_DEF)
+	@mkdir -p $(OWN_DIR)
+	@DEF=$(OWN_DEF) timeout 600 $(OPENROAD) scripts/vt_mix.tcl > $(OWN_DIR)/vt_mix.log 2>&1; status=$$?; \
+	grep -E '^(vt_mix|FAIL)' $(OWN_DIR)/vt_mix.log || tail -5 $(OWN_DIR)/vt_mix.log; \
+	exit $$status
+
+# Cell models from the kit's Liberty, written for each run and never kept
+$(OWN_DIR)/scan_flush/cells.v: scripts/scan_cell_models.tcl
+	@mkdir -p $(@D)
+	MODELS=$@ timeout 300 $(YOSYS) -c scripts/scan_cell_models.tcl > $(@D)/cells.log 2>&1 || { tail -5 $(@D)/cells.log; exit 1; }
+
+scan-flush: $(OWN_NETLIST) $(OWN_DIR)/scan_flush/cells.v
+	NETLIST=$(OWN_NETLIST) timeout 300 $(OPENROAD) scripts/scan_chains.tcl > $(OWN_DIR)/scan_flush/chains.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(OWN_DIR)/scan_flush/chains.log; exit 1; }
+	grep '^chain' $(OWN_DIR)/scan_flush/chains.log > $(OWN_DIR)/scan_flush/chains.txt
+	$(SCAN_FLUSH) $(abspath $(OWN_NETLIST)) $(OWN_DIR)/scan_flush/chains.txt $(OWN_DIR)/scan_flush/cells.v $(OWN_DIR)/scan_flush
+
+check-floorplan-final: $(OWN_DEF)
+	@mkdir -p $(OWN_DIR)
+	DEF=$(OWN_DEF) timeout 600 $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -E 'VIOLATION|check_floorplan|Error' $(OWN_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(outline|utilization|reservation|check_floorplan):' $(OWN_DIR)/check_floorplan.log
+
+# Each own check must fail on a bad input: a macro clocked through eight more
+# buffers, SLVT at 40% of the cells, and a flop whose scan enable is tied low.
+OWN_TEST_DEF ?= $(BUILD)/4_cts.def
+OWN_TEST_NETLIST ?= $(BUILD)/3_place.v
+OWN_TEST_DIR = $(BUILD)/tests/own
+
+own-checks-test: clock-report-test vt-mix-test scan-flush-test
+
+clock-report-test: $(OWN_TEST_DEF)
+	@mkdir -p $(OWN_TEST_DIR)
+	DEF=$(OWN_TEST_DEF) OUT=$(OWN_TEST_DIR)/slow_macro_clock.def timeout 300 $(OPENROAD) tests/cases/slow_macro_clock.tcl \
+	  > $(OWN_TEST_DIR)/slow_macro_clock.log 2>&1
+	! DEF=$(OWN_TEST_DIR)/slow_macro_clock.def REPORT=$(OWN_TEST_DIR)/slow_macro_clock.txt timeout 1800 $(OPENROAD) \
+	  scripts/clock_report.tcl > $(OWN_TEST_DIR)/clock_report.log 2>&1
+	grep -E '^FAIL: clk skew [0-9.]+ ps at slow' $(OWN_TEST_DIR)/slow_macro_clock.txt
+
+vt-mix-test: $(OWN_TEST_DEF)
+	@mkdir -p $(OWN_TEST_DIR)
+	DEF=$(OWN_TEST_DEF) OUT=$(OWN_TEST_DIR)/slvt_over_limit.def timeout 300 $(OPENROAD) tests/cases/slvt_over_limit.tcl \
+	  > $(OWN_TEST_DIR)/slvt_over_limit.log 2>&1
+	! DEF=$(OWN_TEST_DIR)/slvt_over_limit.def timeout 600 $(OPENROAD) scripts/vt_mix.tcl > $(OWN_TEST_DIR)/vt_mix.log 2>&1
+	grep -E '^FAIL: SLVT is [0-9.]+% of the cells' $(OWN_TEST_DIR)/vt_mix.log
+
+scan-flush-test: $(OWN_TEST_NETLIST) $(OWN_DIR)/scan_flush/cells.v
+	@mkdir -p $(OWN_TEST_DIR)/scan_flush
+	NETLIST=$(OWN_TEST_NETLIST) OUT=$(OWN_TEST_DIR)/scan_enable_cut.v timeout 300 $(OPENROAD) tests/cases/scan_enable_cut.tcl \
+	  > $(OWN_TEST_DIR)/scan_enable_cut.log 2>&1
+	NETLIST=$(OWN_TEST_DIR)/scan_enable_cut.v timeout 300 $(OPENROAD) scripts/scan_chains.tcl \
+	  > $(OWN_TEST_DIR)/scan_flush/chains.log 2>&1
+	grep '^chain' $(OWN_TEST_DIR)/scan_flush/chains.log > $(OWN_TEST_DIR)/scan_flush/chains.txt
+	! $(SCAN_FLUSH) $(abspath $(OWN_TEST_DIR)/scan_enable_cut.v) $(OWN_TEST_DIR)/scan_flush/chains.txt \
+	  $(OWN_DIR)/scan_flush/cells.v $(OWN_TEST_DIR)/scan_flush
+	grep -E '^scan flush: chain 4 on clk, [0-9]+ flops, 96 bits checked, [1-9][0-9]* wrong' $(OWN_TEST_DIR)/scan_flush/scan_flush.log

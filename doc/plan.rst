@@ -133,12 +133,25 @@ estimates, and the first synthesis will replace them.
 
 The arbiter and crossbar figures were made for an earlier read path with 16:1
 selects (see The read path), so they are high. The number of engines,
-``N_ENGINES``, is 4 by default and legal from 3 to 6. One more engine costs
-about 4,600 cells (engine, test, two crossbar ports and arbiter inputs). We
-expect placement, the clock tree, repair and hold fixing to add 15 to 20%. The
-trial placement's cell count, without taps, fill and decap, sets ``N_ENGINES``
-to the legal value nearest 50,000 cells. At these estimates four engines place
-about 40,000 to 42,000 cells, so five or six engines are likely.
+``N_ENGINES``, is legal from 3 to 6. We expected placement, the clock tree,
+repair and hold fixing to add 15 to 20%, and the trial placement's cell count,
+without taps, fill and decap, sets ``N_ENGINES`` to the legal value nearest
+50,000 cells.
+
+The first synthesis replaced these estimates (``runs/n_engines.rst``). Each
+engine with its test and ports adds about 4,300 cells, close to the estimate,
+but the duplicate table and the candidate store came out two to three times
+larger, because every one of the 32 table entries compares a new result in one
+cycle. The trial placements gave 29,999, 34,451, 39,094 and 43,319 standard
+cells for three to six engines, so ``N_ENGINES`` is 6, the largest legal value
+and still 13% under 50,000. At six engines synthesis gives 41,007 cells, of
+which 11,531 are flops, 143 clock gates and 17 macros, on 10,523 um2 of cell
+and macro area (6,624 um2 of standard cells). The planned size of the block is
+therefore about 43,000 placed standard cells rather than 50,000.
+
+Only the ``ecal_et`` field of each tower is read by the engines, so synthesis
+removes the bank-register bits of the other fields. The crossbar carries 384
+bits through the middle band (24 bits a bank) rather than 1,024.
 
 Frames and slots
 ----------------
@@ -672,7 +685,9 @@ definitions, and M2 is left to the cells. Against 2,843 tracks the 512 crossbar
 wires take 18%. With the 56 address wires of the banks on that side, the tower
 data passing to the far column pairs and the engines' results on their way east,
 a cut through the band carries under 1,000 wires even at six engines, about a
-third of the tracks.
+third of the tracks. These are the plan's figures for the full 64-bit words.
+The built design carries 384 crossbar bits, and the first routed layout used
+26% of M4 and 24% of M6 (``runs/first_route.rst``).
 
 M7 runs vertically, so its reservation takes no horizontal track. Of the 3,125
 M7 tracks across 200 um (64 nm pitch) it takes 1,042, which lowers the block's

@@ -24,4 +24,5 @@ foreach net {VDD VSS} {
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 0.08 $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.08}]
+save_image -resolution $resolution $::env(IMAGE)

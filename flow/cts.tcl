@@ -1,0 +1,183 @@
+# Clock tree, macro clock pins, setup and hold repair
+set flow_dir [file dirname [info script]]
+set design_db $::env(BUILD)/3_place.odb
+source $flow_dir/setup.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/report.tcl
+source $flow_dir/clock.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# The platform's clock wire estimate is several times the resistance of the
+# layer that the tree is routed on.
+set_wire_rc -clock -layer $clock_wire_layer
+
+unset_dont_use $hold_cells
+
+# Macro clock pins off the tree
+# The tree builder would put the macros on a tree of their own, far from the
+# registers' arrival, so their pins stay off it until the register tree stands.
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "cts: [$inst getName]/$pin is not on clk"
+    }
+    $iterm disconnect
+  }
+  lappend macro_insts $inst
+}
+puts "cts: [llength $macro_insts] macros taken off the clock"
+
+# Register tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_tool_options
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Macro clock pins onto the register tree
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A tap net must lie on the ungated part of the tree, reached from the clock
+# port through buffers alone.
+proc ungated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Buffers of the ungated tree that drive flop clock pins
+set leaves {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq ""} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  if {[ungated_clock_net [[$leaf findITerm A] getNet]]} {
+    dict set leaves [$leaf getName] [$leaf getLocation]
+  }
+}
+puts "cts: [dict size $leaves] ungated leaf buffers"
+
+# Each macro gets two buffers in series on a net some levels above the
+# nearest leaf: the first beside the tree buffer that the net feeds, the
+# second as near the macro's clock pins as rows allow.
+proc new_clock_buffer {name master net location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set macro_buffers {}
+foreach inst $macro_insts {
+  set clock_iterm [$inst findITerm [lindex $macro_clock_pins 0]]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  dict for {name location} $leaves {
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set parent [$block findInst $best]
+  for {set level 0} {$level < $macro_clock_tap_level} {incr level} {
+    set driver [net_driver [[$parent findITerm A] getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [$driver getInst]
+  }
+  set tap_net [[$parent findITerm A] getNet]
+  set first [new_clock_buffer "[$inst getName]_clock_trunk" [[$parent getMaster] getName] $tap_net \
+    [$parent getLocation]]
+  set second [new_clock_buffer "[$inst getName]_clock_leaf" $macro_clock_first_size \
+    [[$first findITerm Y] getNet] [list [expr {$pin_x - round(2.0 * $dbu)}] $pin_y]]
+  foreach pin $macro_clock_pins {
+    [$inst findITerm $pin] connect [[$second findITerm Y] getNet]
+  }
+  dict set macro_buffers [$inst getName] [list [$first getName] [$second getName]]
+  puts [format "cts: %s taps %s, %.1f um away" [$inst getName] [$tap_net getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# The pin channels hold no rows, so the buffers are legalized before they
+# are sized, or they would move far from the pins afterwards.
+detailed_placement
+
+balance_macro_clocks cts $macro_buffers $macro_clock_sizes [lindex $macro_clock_pins 0] $macro_balance_limit \
+  {estimate_parasitics -placement}
+detailed_placement
+
+# Repair must keep the balanced buffers as they are.
+dict for {macro names} $macro_buffers {
+  set_dont_touch [get_cells $names]
+}
+
+# Budgets again, now that the macros hang on the tree
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_arrivals cts_tree $macro_master $macro_clock_pins
+report_stage_timing cts_tree
+
+# Setup and hold repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells_added [new_instances $before_hold]
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Figures
+estimate_parasitics -placement
+set cell_area [report_cells cts]
+set hold_area [instances_area $hold_cells_added]
+puts [format "cts: %d hold cells, %.1f um2, %.2f%% of cell area" [llength $hold_cells_added] $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
+report_clock_skew -clock clk
+report_clock_arrivals cts $macro_master $macro_clock_pins
+report_stage_timing cts
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def

@@ -1,0 +1,3 @@
+# ECO settings on the routed layout
+set eco_setup_margin 5
+set eco_hold_margin 5

@@ -1,11 +1,12 @@
 # Floorplan and power grid settings
 
 # Outline
-# The core is sized from the synthesized cells and macros until RTL freeze,
-# when core_size takes the width and height that the floorplan printed.
+# Fixed at RTL freeze from the netlist of that commit, which gave 46% at 3:2
+# (the floorplan printed core 184.896 x 123.390 um at 45.95%). The first two
+# settings size the core only while core_size is empty.
 set core_utilization 0.46
 set core_aspect 1.5
-set core_size {}
+set core_size {184.896 123.390}
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27

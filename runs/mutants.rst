@@ -125,46 +125,151 @@ mutated netlist and were not proven by equivalence checking.
 Draw of seed 2
 --------------
 
-The same bench fails the mutant check with the draw of seed 2. Control mutants
-pass (18 of 20 caught), but the whole-design group has 23 of 30 caught, under
+The same bench failed the mutant check with the draw of seed 2. Control mutants
+passed (18 of 20 caught), but the whole-design group had 23 of 30 caught, under
 its limit of 85%::
 
    fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
 
-These survivors were not worked on and are still open.
+We reproduced the nine survivors with the same numbers and read each change in
+the mutated netlist. Two of them change results that the specification fixes, and
+the bench now catches both.
+
+Mutant 9 turns the constant 29 of the index tie-break into 31. A candidate of
+index 30 or 31 then beats an earlier entry of index 29 with the same closeness,
+where the lower index must survive. The old tie events gave equal closeness only
+to indices 0 to 23, and the random tracks after them never tie exactly. The
+``edges`` run now adds six tie-group events. Every track has a pT equal to its
+window ET, so every passing track has closeness 0 and every overlap is a tie.
+The tracks stand in groups of consecutive indices on overlapping seeds, groups
+apart from each other, and the first group holds 0, 1 or 2 tracks, so every index
+pair (i, i + 1) and (i, i + 2) shares a group in some event::
+
+   ERROR cycle 2506: output: expected valid 1 last 0 data 0055b0005f34055b, seen valid 1 last 0 data 0055f000f75b055f
+
+Mutant 11 inverts the synchronized-request term of the configuration copy. The
+shadow then follows the held set whenever the handshake is idle, and the core
+marks a set as received a few cycles after a core reset, before the APB side has
+sent anything. A frame that opens in that time is processed with the set from before
+the reset, where the specification makes it ineligible. No run opened a frame so
+soon after a core reset, because the bench took a set as possibly arrived from
+the release on. The APB side of the crossing leaves reset through its own
+two-stage synchronizer on ``pclk``, so no set sent after a reset can reach the
+core within one ``pclk`` period of the release. The bench model now takes the
+earliest arrival as the release plus one ``pclk`` period less two ``clk``
+cycles. The ``reset_core`` run then primes the inputs four cycles after a core
+reset is released and sends an event whose frame opens four cycles later. It
+expects no packet from that frame and a processed event in the next one::
+
+   ERROR cycle 3743: output: expected nothing, seen valid 1 last 0 data 00844042259f061f
+
+The other seven survivors cannot be told apart from the design at the ports by a
+test that keeps to the specification. Each of them passed all twelve runs with
+bench seeds 1 to 3.
+
+* 2 drops port 2 from the round-robin mask of the arbiter of bank 13. After a
+  grant to engine 0 or 1, engine 2 waits until neither of them asks for that
+  bank. Every engine asks for a bank at most once a track, so engine 2 loses a
+  few cycles and the slot still ends far from its limit (the largest slot
+  figure in ``workload`` is 72). The specification leaves the order free and
+  says that it shows only in timing. It gives no slot figure for a given
+  workload, so the bench cannot check one.
+* 8 forces the write of bank 14 (stream 3, word numbers with bit 0 set and bit
+  4 clear) whenever the stream pauses. The write register still holds the last
+  word k, so word k is written to the place of word k + 1 in the same half. Word
+  k + 1 must arrive later in the same frame and overwrites it before any slot
+  reads that half. A stream that stops before its 128th word makes a framing
+  error, and the slot of such a frame reads nothing.
+* 15 holds ``test_mode`` low in the bypass of the synchronizer of the combined
+  reset on ``clk``, which resets only the core side of the two crossings. With
+  ``test_mode`` at 0, as in function, the cell is unchanged. With ``test_mode``
+  at 1 that side leaves reset two ``clk`` cycles later. This delay is hidden
+  because the APB side waits two ``pclk`` cycles after its own reset before it
+  starts a transfer, and a status copy two ``clk`` cycles later stays far inside
+  its 250 ns bound. The specification defines ``test_mode`` at 1 only in scan
+  shift, with both resets held high, so no functional run can show it.
+* 19 leaves the ``sum_valid`` flag of engine 5 set through a flush or reset.
+  Engines are granted reads only in slot cycles 0 to 150, so the last tag of a
+  window passes by slot cycle 153. At the flush in slot cycle 161 the flag is
+  always clear. At a reset the flag stays high for one cycle, and every later
+  stage is held clear for the whole reset, at least eight cycles.
+* 24 holds the closeness saturation flag of engine 5 at 0. A track passes only
+  if 16E is at most 255p, so |E - p| reaches 16p only with p = 0 and E = 0. The
+  divider then takes every quotient digit as 3 and gives 4095, the saturated
+  value. The closeness of a failed track never leaves the engine.
+* 94 (control) holds bit 11 of the ``OVERRUNS`` counter at 0, so it shows only
+  after 2,048 overruns. No workload that the bench can build overruns a slot at
+  six engines, and every run fails on any overrun. A core reset that cuts a slot
+  clears the count with the slot.
+* 100 (control) keeps the word count of a stream at a frame start without a word
+  on that stream. Such a frame already has a framing error from its first cycle,
+  its slot processes no tracks, and the next frame that starts a stream on time
+  restarts the count at 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 44 48
+   :widths: 8 30 14 48
 
    * - Mutant
      - Place
-     - First reading
-   * - 2
-     - ``rtl/bank_arbiter.sv:57``, arbiter 13 ``mask_next[2]`` stuck at 0
-     - arbitration order, which the specification leaves free
-   * - 8
-     - ``rtl/tower_loader.sv:150``, stream 3 write enable
-     - not yet read
+     - Verdict
+     - Test that catches it, or why none can
    * - 9
-     - ``rtl/dup_table.sv:177``, constant of the index tie-break
-     - visible in principle, needs equal closeness on particular index pairs
+     - ``rtl/dup_table.sv:177``, tie-break constant of entry 29
+     - caught
+     - ``edges``: tie-group events, every overlap a tie in closeness
    * - 11
-     - ``rtl/cfg_sync.sv:85``, ``copy`` inverted
-     - not yet read
+     - ``rtl/cfg_sync.sv:85``, ``copy``
+     - caught
+     - ``reset_core``: a frame opening eight cycles after a core reset is
+       ignored
+   * - 2
+     - ``rtl/bank_arbiter.sv:57``, arbiter 13 ``mask_next[2]``
+     - not observable
+     - changes only the grant order, which shows only in timing
+   * - 8
+     - ``rtl/tower_loader.sv:150``, bank 14 write enable
+     - not observable
+     - the extra write is overwritten by the next word of the same frame
    * - 15
-     - ``rtl/reset_sync.sv:28``, ``test_mode`` stuck at 0
-     - needs a run with ``test_mode`` high, which no run has
+     - ``rtl/reset_sync.sv:28``, ``test_mode`` of ``u_rst_any_sync``
+     - not observable
+     - acts only with ``test_mode`` at 1, and then the APB side's own wait hides
+       it
    * - 19
-     - ``rtl/gather_engine.sv:250``, engine 5 ``sum_valid`` not cleared
-     - needs a result cut off by the end of a slot or by a core reset
+     - ``rtl/gather_engine.sv:250``, engine 5 ``sum_valid``
+     - equivalent in function
+     - no window ends after slot cycle 153, and a reset lasts at least eight
+       cycles
    * - 24
-     - ``rtl/cluster_test.sv:169``, engine 5 saturation flag stuck at 0
-     - a trial with 16 more saturated isolated seeds still passed, because
-       the ties at 65535 fill the packet with lower indices
+     - ``rtl/cluster_test.sv:169``, engine 5 closeness saturation
+     - equivalent in function
+     - a passing track saturates only with p = 0, where the divider also gives
+       4095
    * - 94 (control)
-     - ``rtl/slot_control.sv:220``, ``OVERRUNS`` bit 11 stuck at 0
-     - needs more than 2,047 overruns
+     - ``rtl/slot_control.sv:220``, ``OVERRUNS`` bit 11
+     - not observable
+     - no workload overruns a slot at six engines
    * - 100 (control)
-     - ``rtl/tower_loader.sv:103``, word count not cleared at frame start
-     - not yet read
+     - ``rtl/tower_loader.sv:103``, word count at frame start
+     - not observable
+     - differs only in frames that already have a framing error
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (seed 2)
+     - before
+     - after
+   * - mutants caught, whole design
+     - 23 of 30
+     - 25 of 30
+   * - control mutants caught
+     - 18 of 20
+     - 18 of 20
+
+The draw of seed 2 still fails its whole-design bar by one mutant (83.3%
+against 85%), and stays open in ``signoff/pending``. The draw of seed 1, which
+sign-off uses, passes with the same four survivors as before (3, 25, 90 and
+107). Both figures come from ``signoff run --only mutants`` on the bench of this
+commit, with and without ``--seed 2``.

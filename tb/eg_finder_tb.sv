@@ -33,6 +33,8 @@ module eg_finder_tb;
   // Crossing bounds and the least reset length
   // The specification gives no latency for the two crossings, so the bench assumes these
   // bounds and keeps every slot start and frame start that depends on them outside the window.
+  // A set sent after a reset cannot reach the core within one pclk period of the release,
+  // because the APB side of the crossing leaves reset through its own two-stage synchronizer.
   localparam real CONFIG_LATENCY_NS = 100.0;
   localparam real STATUS_LAG_NS = 250.0;
   localparam real RESET_LENGTH_NS = 40.5;
@@ -333,6 +335,7 @@ module eg_finder_tb;
   class Scoreboard;
     static longint config_latency = 108;
     static longint status_lag = 270;
+    static longint reset_crossing = 9;
 
     // Configuration
     static thresholds_t registers = RESET_THRESHOLDS;
@@ -377,9 +380,10 @@ module eg_finder_tb;
     static logic [64:0] expected_output [longint];
     static bit output_checks = 0;
 
-    static function void init(input longint latency, input longint lag);
+    static function void init(input longint latency, input longint lag, input longint crossing);
       config_latency = latency;
       status_lag = lag;
+      reset_crossing = crossing;
       events_value = new("EVENTS");
       frame_errors_value = new("FRAME_ERRORS");
       grid_value = new("grid running");
@@ -393,9 +397,9 @@ module eg_finder_tb;
     endfunction
 
     // The APB side sends its whole register set
-    static function void send_registers(input longint now);
+    static function void send_registers(input longint now, input longint earliest);
       config_event_t next;
-      next.earliest = now;
+      next.earliest = earliest;
       next.latest = now + config_latency;
       next.value = registers;
       config_events.push_back(next);
@@ -404,7 +408,7 @@ module eg_finder_tb;
       end
       if (received_pending) begin
         received_pending = 0;
-        received_value.change(now, now + config_latency, 32'd1);
+        received_value.change(earliest, now + config_latency, 32'd1);
       end
     endfunction
 
@@ -461,7 +465,7 @@ module eg_finder_tb;
       config_events.delete();
       received_pending = 1;
       if (!apb_reset_held) begin
-        send_registers(now);
+        send_registers(now, now + reset_crossing);
       end
     endfunction
 
@@ -489,7 +493,7 @@ module eg_finder_tb;
       largest_figure_value.copies_cleared(now);
       config_quiet_from = now + 2 * config_latency;
       if (!core_reset_held) begin
-        send_registers(now);
+        send_registers(now, now + reset_crossing);
       end
     endfunction
 
@@ -862,7 +866,7 @@ module eg_finder_tb;
       if (core_reset_held) begin
         config_quiet_from = NEVER;
       end else begin
-        send_registers(done);
+        send_registers(done, done);
       end
     endfunction
 
@@ -1583,6 +1587,46 @@ module eg_finder_tb;
     endfunction
 
 
+    // Groups of consecutive track indices on overlapping seeds, every track with pT equal to
+    // its window ET, so every overlap is a tie in closeness and only the lowest index of a group
+    // survives. The first group holds offset tracks, so offsets 0 to 2 put every index pair
+    // (i, i + 1) and (i, i + 2) into one group. Groups stand on three energy rows around four
+    // phi bands and on eta places five apart, so no two groups overlap.
+    static function EventStimulus tie_group_event(input int offset);
+      EventStimulus stimulus;
+      int places [$];
+      int group_place;
+      int group_left;
+      stimulus = new_event();
+      for (int eta = 0; eta < REGION_SIZE; eta++) begin
+        for (int phi = 0; phi < REGION_SIZE; phi++) begin
+          set_energy(stimulus, eta, phi, (phi % 8 >= 1 && phi % 8 <= 3) ? Random::range(100, 190) : 0);
+        end
+      end
+      for (int place = 0; place < 24; place++) begin
+        places.insert(Random::range(0, places.size()), place);
+      end
+      group_left = (offset > 0) ? offset : 3;
+      group_place = places.pop_front();
+      for (int index = 0; index < MAX_TRACKS; index++) begin
+        int eta;
+        int phi;
+        int charge;
+        if (group_left == 0) begin
+          group_left = 3;
+          group_place = places.pop_front();
+        end
+        group_left--;
+        eta = 5 * (group_place % 6) + Random::range(0, 2);
+        phi = 8 * (group_place / 6) + 2 + Random::range(-1, 1);
+        charge = Random::range(0, 1);
+        stimulus.track_words.push_back(track_word(window_of(stimulus, eta, phi, charge), eta, phi,
+                                                  charge, Random::range(1, 15)));
+      end
+      return stimulus;
+    endfunction
+
+
     // Saturated window ET and a zero pT, for a configuration that lets them pass
     static function EventStimulus saturation_event();
       EventStimulus stimulus;
@@ -2154,6 +2198,7 @@ module eg_finder_tb;
 
   localparam int EDGE_LOAD_EVENTS = 18;
   localparam int STALE_ROUNDS = 2;
+  localparam int TIE_GROUP_EVENTS = 6;
 
   task automatic test_edges();
     EventStimulus stimuli [$];
@@ -2180,6 +2225,9 @@ module eg_finder_tb;
     stimuli.push_back(Builder::survivors_event(20, 2));
     stimuli.push_back(Builder::tie_event());
     stimuli.push_back(Builder::tie_event());
+    for (int index = 0; index < TIE_GROUP_EVENTS; index++) begin
+      stimuli.push_back(Builder::tie_group_event(index % 3));
+    end
     configs = '{RESET_THRESHOLDS};
     stimuli.push_back(Builder::threshold_event(configs));
     stimuli.push_back(Builder::threshold_event(configs));
@@ -2224,7 +2272,7 @@ module eg_finder_tb;
     end
     run_traffic(stimuli, first);
     wait_packets_done();
-    final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS, 2);
+    final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS + TIE_GROUP_EVENTS, 2);
     drain_and_finish();
   endtask
 
@@ -2398,6 +2446,20 @@ module eg_finder_tb;
     Builder::layout_event(stimuli[0], LAYOUT_PACKED);
     first = cycle + config_latency + 20;
     InputPlan::add_event(stimuli[0], first);
+    wait_packets_done();
+
+    Report::note("a frame that opens right after a core reset is ignored, the next one is processed");
+    reset_pulse(1, 0, reset_cycles);
+    InputPlan::add_priming(cycle + IGNORED_AFTER_RESET + 1);
+    configs = '{Scoreboard::registers};
+    stimuli.delete();
+    stimuli.push_back(Builder::threshold_event(configs));
+    stimuli.push_back(Builder::threshold_event(configs));
+    Builder::layout_event(stimuli[0], LAYOUT_PACKED);
+    Builder::layout_event(stimuli[1], LAYOUT_RANDOM);
+    first = cycle + IGNORED_AFTER_RESET + 5;
+    InputPlan::add_event(stimuli[0], first);
+    InputPlan::add_event(stimuli[1], first + FRAME_CYCLES);
     wait_packets_done();
 
     Report::note("core resets at random points of continuous traffic");
@@ -2846,7 +2908,7 @@ module eg_finder_tb;
     config_latency = cycles_for(CONFIG_LATENCY_NS);
     status_lag = cycles_for(STATUS_LAG_NS);
     reset_cycles = int'(cycles_for(RESET_LENGTH_NS));
-    Scoreboard::init(config_latency, status_lag);
+    Scoreboard::init(config_latency, status_lag, cycles_for(PCLK_PERIOD_NS) - 2);
     bring_up();
     case (test_name)
       "workload": test_workload();

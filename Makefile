@@ -141,19 +141,26 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	@mkdir -p $(BUILD)/logs
 	DEF=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log
 
-# About 800 pixels across, for the README
+# About 800 pixels across
 $(BUILD)/final.png: $(BUILD)/final.def scripts/picture.tcl
 	@mkdir -p $(BUILD)/logs
 	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.24 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
 	  > $(BUILD)/logs/final_picture.log
 
-doc-image: $(BUILD)/final.png
+# The README's picture: about 500 pixels across in 48 colours (ImageMagick)
+$(BUILD)/final_small.png: $(BUILD)/final.def scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
+	  > $(BUILD)/logs/final_small_picture.log
+
+doc-image: $(BUILD)/final_small.png
 	mkdir -p doc/images
-	cp $< doc/images/eg_finder.png
+	convert $< -strip -colors 48 PNG8:doc/images/eg_finder.png
 
 # Continuous integration
 ci:
-	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
+	$(MAKE) reset-check
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v
 	$(MAKE) early

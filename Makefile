@@ -175,8 +175,10 @@ ci:
 signoff: $(BUILD)/final.gds
 	$(MAKE) -k -j1 signoff-run own-checks
 
+SIGNOFF_JOBS ?= 8
+
 signoff-run:
-	$(SIGNOFF) run signoff/eg_finder.toml -j 4 --out build/signoff_full
+	$(SIGNOFF) run signoff/eg_finder.toml -j $(SIGNOFF_JOBS) --out build/signoff_full
 
 # Own checks
 # Targets of the specification that sign-off does not measure, on the final

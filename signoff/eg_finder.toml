@@ -44,3 +44,20 @@ reason = "four-phase handshakes: each request and acknowledge enters the other c
 scheme = "qualified"
 from = ["u_cfg_sync.held", "u_status_sync.held"]
 reason = "held buses, stable while their request is high; the receiving side loads them only on its synchronized request"
+
+# Inputs that the register map and the track word leave unread
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB accesses are whole words, so address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a field above bit 16, and bits that a register does not list ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["track_data[29]", "track_data[30]",
+         "track_data[32]", "track_data[33]", "track_data[34]", "track_data[35]", "track_data[36]", "track_data[37]", "track_data[38]", "track_data[39]", "track_data[40]", "track_data[41]", "track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]", "track_data[58]", "track_data[59]", "track_data[60]", "track_data[61]", "track_data[62]", "track_data[63]"]
+reason = "the track word format ignores bits 30:29 and 63:32"

@@ -260,11 +260,21 @@ A granted read takes three cycles, with one register stage each:
    engine port                                                loaded at the edge   word in the
                                                               ending g+2           engine
 
+Each arbiter keeps a mask of the ports numbered above its last winner. In a
+cycle with requests, the masked ports have priority and the lowest-numbered of
+them that asks wins. When none of them asks, the lowest-numbered requesting port
+wins. A reset sets the mask to all ports, so port 0 leads, and the mask moves
+only in a cycle with a request. At six engines, for example, a grant to port 3
+followed by requests from ports 1 and 5 grants port 5, and the next cycle with
+the same requests grants port 1. One port is granted in every cycle with a
+request, and none in a cycle without one.
+
 An engine that loses a bank asks again in a later cycle, for the same word or
-for a later row. Which port wins is free and shows only in timing
-(``doc/interface.rst``, Contention outcomes). The arbiters' conflict tracking
-relies on the fixed three cycles, and an assertion in ``read_crossbar`` checks
-that every granted word reaches its engine port three cycles after its grant.
+for a later row. The interface leaves the order free, because it shows only in
+timing (``doc/interface.rst``, Contention outcomes). The arbiters' conflict
+tracking relies on the fixed three cycles, and an assertion in ``read_crossbar``
+checks that every granted word reaches its engine port three cycles after its
+grant.
 
 Engines and tests
 -----------------

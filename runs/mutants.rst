@@ -173,7 +173,12 @@ bench seeds 1 to 3.
   few cycles and the slot still ends far from its limit (the largest slot
   figure in ``workload`` is 72). The specification leaves the order free and
   says that it shows only in timing. It gives no slot figure for a given
-  workload, so the bench cannot check one.
+  workload, so the bench cannot check one. The plan now states the arbiters'
+  rule (The read path). A monitor of the 16 arbiters written from that rule
+  failed seven of the twelve runs on a scratch copy of the RTL with this mutant
+  applied by hand, but it cannot be part of the bench. The design check rejects
+  a bench that reaches inside the design, and the mutant check simulates a
+  flattened netlist in which the arbiters' names are gone.
 * 8 forces the write of bank 14 (stream 3, word numbers with bit 0 set and bit
   4 clear) whenever the stream pauses. The write register still holds the last
   word k, so word k is written to the place of word k + 1 in the same half. Word

@@ -581,16 +581,28 @@ Power grid
 ----------
 
 M1 and M2 carry the standard-cell rails. M5 straps run north to south over the
-whole core, macros included, and meet the macros' supply pins, which are M4
-stripes across the full width of each macro (19 VDD and 20 VSS, alternating at
-0.77 um). M6 straps run east to west. M8 and M9 form the top mesh, and the M9
-straps are the block's supply pins. M7 carries no straps, and the via stacks
-from M6 to M8 stand off the reserved M7 tracks.
+core at a 5.4 um pitch, and M6 straps east to west. M7 straps take the two free
+tracks between reserved ones, at the layer's minimum width. M8 and M9 form the
+top mesh, 1.6 um straps at a 10.8 um pitch for each net, and the M9 straps are
+the block's supply pins.
 
-The static drop must stay within 3% of each rail, 19 mV of 0.63 V at the slow
-corner, with 1.0 mW for each macro. The macro figure is an estimate, because the
-macro model states no power. For the cells the drop is computed with the
-workload run's activity.
+The macros' supply pins are M4 stripes across the full width of each macro (18
+VDD and 19 VSS, 0.1 um wide). Each macro has its own grid of M5 straps at a
+1.08 um pitch, which meet every stripe about seven times and the core M6
+straps above. With one core strap a macro, each stripe was fed from one point,
+and the stripe and its single via stack took about 10 mV on their own.
+
+The static drop must stay within 3% of each rail. Sign-off takes the macros'
+clock-pin power from their Liberty, about 5.9 mW each at 1.08 GHz, and adds the
+1.0 mW per macro that the specification assumes, so each macro draws 6.9 mW in
+the analysis. Seventeen macros then take 118 mW of the block's 136 mW, all in
+the two bank rows. These figures rest on the macro model and are estimates. For
+the cells the drop is computed with the workload run's activity.
+
+A top mesh at a 21.6 um pitch left the north row 15 um from its nearest M8
+strap, and the drop reached 4.8% on VDD and 5.8% on VSS at the north-west
+macros (``runs/ir_drop.rst``). The 10.8 um mesh and the macro grids bring it
+to 1.95% and 2.25%.
 
 Clock tree
 ----------

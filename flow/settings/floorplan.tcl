@@ -43,5 +43,7 @@ set reserved_track_step 3
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 5.376
-set strap_pitch_top 21.6
+set strap_pitch_macro_m5 1.08
+set strap_offset_macro_m5 0.9
+set strap_pitch_top 10.8
 set strap_width_top 1.6

@@ -11,8 +11,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_tie_fanout
 
 # Electrical repair
+# Later repairs may otherwise take a port buffer out and hang logic on the
+# port itself, so the nets between ports and their buffers are frozen.
 estimate_parasitics -placement
 buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 
 # Legalization

@@ -27,8 +27,8 @@ SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl
 GLOBAL_PLACE_INPUTS = $(SETUP_INPUTS) flow/global_place.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl
 PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/settings/place.tcl
-CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/settings/place.tcl flow/settings/cts.tcl \
-  tools/layout.mk
+CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/scan.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl flow/settings/scan.tcl tools/layout.mk
 GLOBAL_ROUTE_INPUTS = $(SETUP_INPUTS) flow/global_route.tcl flow/report.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl
 ROUTE_INPUTS = $(SETUP_INPUTS) flow/route.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
@@ -178,7 +178,7 @@ signoff: $(BUILD)/final.gds
 SIGNOFF_JOBS ?= 8
 
 signoff-run:
-	$(SIGNOFF) run signoff/eg_finder.toml -j $(SIGNOFF_JOBS) --out build/signoff_full
+	$(SIGNOFF) run signoff/eg_finder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full
 
 # Own checks
 # Targets of the specification that sign-off does not measure, on the final

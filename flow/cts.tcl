@@ -4,6 +4,8 @@ set design_db $::env(BUILD)/3_place.odb
 source $flow_dir/setup.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/scan.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -39,6 +41,11 @@ puts "cts: [llength $macro_insts] macros taken off the clock"
 
 # Register tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_tool_options
+
+# Scan chains by leaf
+# The chains are stitched by location before the tree exists, so many hops
+# cross leaves and would need hold cells for the skew between them.
+scan_order_by_leaf
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

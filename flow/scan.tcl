@@ -168,6 +168,189 @@ proc scan_stitch_chains {} {
   }
 }
 
+# SI pins and scan_out ports that a net reaches through buffers and inverters
+proc scan_links {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hops across leaves and their length
+proc scan_hops {flops} {
+  set across 0
+  set length 0
+  lassign [inst_center [lindex $flops 0]] x y
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr across
+    }
+    lassign [inst_center $to] next_x next_y
+    incr length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  list $across $length
+}
+
+# Order each chain by clock tree leaf once the tree stands, so that most hops
+# stay within one leaf. A leaf is the net on the flops' clock pins, behind a
+# clock gate too. The flops, the chain ends and the rule for the last flop stay
+# as stitched.
+proc scan_order_by_leaf {} {
+  global scan_clocks scan_lane_width sync_first_stage_pattern
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane [expr {round($scan_lane_width * $dbu)}]
+  set old_nets {}
+  for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+
+    # Chain as it stands
+    set flops {}
+    set links [scan_links [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head_net [[lindex $links 0 1] getNet]
+    while {[llength $links] == 1 && [lindex $links 0 0] eq "flop"} {
+      set inst [[lindex $links 0 1] getInst]
+      lappend flops $inst
+      set links [scan_links [[$inst findITerm QN] getNet]]
+    }
+    if {[llength $links] != 1 || [[lindex $links 0 1] getName] ne "scan_out\[$chain\]"} {
+      error "scan: chain $chain breaks after [llength $flops] flops"
+    }
+    set before [scan_hops $flops]
+
+    # Repair may have buffered the way to scan_out. Its first cell that
+    # serves nothing else moves to the new last flop.
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set tail_load ""
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set tail_load [$driver findITerm A]
+      set net [$tail_load getNet]
+      if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+        break
+      }
+    }
+    if {$tail_load eq ""} {
+      error "scan: scan_out\[$chain\] has no buffer"
+    }
+
+    # Leaves, each in lanes
+    set leaves {}
+    foreach inst $flops {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set groups {}
+    dict for {clock_net insts} $leaves {
+      lappend groups [scan_chain_order $insts $lane]
+    }
+
+    # From the chain's old start, the leaf that has an end nearest the last
+    # flop comes next, entered at that end.
+    set ordered {}
+    lassign [inst_center [lindex $flops 0]] x y
+    while {[llength $groups]} {
+      set best_distance inf
+      set index 0
+      foreach group $groups {
+        foreach end {0 end} {
+          lassign [inst_center [lindex $group $end]] group_x group_y
+          set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+            set best_end $end
+          }
+        }
+        incr index
+      }
+      set group [lindex $groups $best]
+      set groups [lreplace $groups $best $best]
+      if {$best_end eq "end"} {
+        set group [lreverse $group]
+      }
+      lappend ordered {*}$group
+      lassign [inst_center [lindex $group end]] x y
+    }
+    set tail [lindex $ordered end]
+    if {[string match $sync_first_stage_pattern [$tail getName]]} {
+      set ordered [lreplace $ordered end-1 end $tail [lindex $ordered end-1]]
+      set tail [lindex $ordered end]
+    }
+
+    # Stitch in the new order
+    set net $head_net
+    foreach inst $ordered {
+      set scan_input [$inst findITerm SI]
+      lappend old_nets [[$scan_input getNet] getName]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend old_nets [[$tail_load getNet] getName]
+    $tail_load disconnect
+    $tail_load connect $net
+    if {[string match scan_out_buffer_* [[$tail_load getInst] getName]]} {
+      [$tail_load getInst] setLocation {*}[inst_center $tail]
+    }
+
+    set after [scan_hops $ordered]
+    puts [format "scan: chain %d, %d flops in %d leaves, %d hops across leaves before, %d after,\
+ %.0f um of hops before, %.0f after" $chain [llength $ordered] [dict size $leaves] [lindex $before 0] \
+      [lindex $after 0] [expr {[lindex $before 1] / double($dbu)}] [expr {[lindex $after 1] / double($dbu)}]]
+  }
+
+  # Buffers left without loads
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      odb::dbNet_destroy $net
+      scan_remove_dead $driver
+      incr removed
+    }
+  }
+  puts "scan: $removed unloaded buffers removed"
+}
+
 # Remove a cell that drives nothing any more, and the tie behind it
 proc scan_remove_dead {inst} {
   foreach iterm [$inst getITerms] {

@@ -37,6 +37,13 @@ set_dont_touch $macro_buffer_cells
 # Repair runs only where an end misses its margin, since hold repair pads
 # ends that already meet it.
 global_route -start_incremental
+
+# Slew and load on extracted wires
+# A weak hold cell from global route can drive several loads over wires
+# longer than their estimate, so slew and capacitance keep a margin to the
+# library limits here.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -243,6 +243,7 @@ clock-report-test: $(OWN_TEST_DEF)
 	! DEF=$(OWN_TEST_DIR)/slow_macro_clock.def REPORT=$(OWN_TEST_DIR)/slow_macro_clock.txt timeout 1800 $(OPENROAD) \
 	  scripts/clock_report.tcl > $(OWN_TEST_DIR)/clock_report.log 2>&1
 	grep -E '^FAIL: clk skew [0-9.]+ ps at slow' $(OWN_TEST_DIR)/slow_macro_clock.txt
+	grep -E '^FAIL: u_bank_0.u_sram.u_macro clock pins \+[0-9.]+ ps from the clk flop mean at slow' $(OWN_TEST_DIR)/slow_macro_clock.txt
 
 vt-mix-test: $(OWN_TEST_DEF)
 	@mkdir -p $(OWN_TEST_DIR)

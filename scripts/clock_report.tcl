@@ -8,6 +8,7 @@ set lef_dir $platform_dir/lef
 # Targets of the specification
 set insertion_limit 350.0
 set skew_limit 80.0
+set macro_balance_limit 10.0
 set hold_share_limit 10.0
 set hold_share_budget 2.0
 set clocks {clk pclk}
@@ -121,7 +122,7 @@ lappend lines "Clock report of $::env(DEF)" ""
 lappend lines "Parasitics: $parasitics."
 lappend lines "Arrivals are the late rising edge with the 5% derate, in ps from the clock port."
 lappend lines [format "Macro clock pins count an internal arrival of %.0f ps, because the macro's Liberty states none. This is an estimate." $macro_internal]
-lappend lines [format "Limits: insertion %.0f ps, skew %.0f ps over every flop and macro clock pin of a clock." $insertion_limit $skew_limit]
+lappend lines [format "Limits: insertion %.0f ps, skew %.0f ps over every flop and macro clock pin of a clock, and each macro within %.0f ps of the flop mean." $insertion_limit $skew_limit $macro_balance_limit]
 lappend lines "A macro's row gives its rclk and wclk pins, and its skew is their spread together with the flops."
 
 foreach corner {slow fast} {
@@ -180,6 +181,10 @@ foreach corner {slow fast} {
       lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   %+.1f from the flop mean" [get_full_name $inst] \
         [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
         [spread [concat $flops $arrivals]] [expr {$mean - $flop_mean}]]
+      if {abs($mean - $flop_mean) > $macro_balance_limit} {
+        failure [format "%s clock pins %+.1f ps from the %s flop mean at %s, over %.0f ps" [get_full_name $inst] \
+          [expr {$mean - $flop_mean}] $clock $corner $macro_balance_limit]
+      }
     }
 
     # Every sink of the clock

@@ -13,13 +13,14 @@ set clock_wire_layer M5
 # the pins arrive nearest the mean register arrival at both corners. The pin
 # channels hold no rows, so the last buffer stands at the macro's end, about
 # 25 um from the pins, and that wire costs about a tree level. The buffers
-# therefore tap the tree two levels above the nearest leaf, one level higher
-# than their own depth.
+# tap the tree three levels above the nearest leaf. Two levels left the pins
+# 13 to 21 ps late at the fast corner on the placement's wire estimate even
+# with the largest sizes, and hold repair padded the macro inputs for it.
 set macro_clock_pins {rclk wclk}
 set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_first_size BUFx6f_ASAP7_75t_L
-set macro_clock_tap_level 2
+set macro_clock_tap_level 3
 set macro_balance_limit 10
 
 # Hold repair

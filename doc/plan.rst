@@ -504,6 +504,12 @@ utilization that needs 27,200 um2, and at 3:2 a core of 202 x 135 um, which we
 round to 200 x 134 um (46.6%). The outline is fixed at RTL freeze from the first
 synthesis.
 
+At RTL freeze (commit 993a203) synthesis gives 39,853 cells of 6,503 um2, so
+standard cells and macros take 10,483 um2. At 46% and 3:2 that is a core of
+184.896 x 123.390 um (22,814 um2, 45.95% once snapped to the rows and sites),
+and with the 2.16 um margin a die of 189.216 x 127.710 um, or 24,165 um2. The
+floorplan script holds these figures (``flow/settings/floorplan.tcl``).
+
 Each macro has all its pins on its west edge on M4. In ``R0`` the read data lie
 nearest the south edge of the macro and the clock pins nearest its north edge.
 The banks stand in two rows flush with the core's north and south edges. The
@@ -514,12 +520,12 @@ phi mod 8 = m in both rows, so the two words of one window row come from one
 column. Each macro keeps a pin channel of at least 8 um on its west side.
 
 A macro with its channel takes 16.4 um of width, so the eight columns and the
-track store need about 147 um of the south edge. We place the columns at a
-pitch of about 18 um from the west edge. The track store stands on the south
+track store need about 147 um of the south edge. The columns stand at a pitch
+of 16.47 um (macro and channel, rounded to the site grid) from the west edge. The track store stands on the south
 edge east of column 7, in ``MX`` like the south row, beside the track pins. That
 leaves about 40 um of the south edge for the track, APB, clock and reset pins.
 
-The middle band between the rows is 134 - 2 x 28 = 78 um high. The arbiters,
+The middle band between the rows is 123.4 - 2 x 28 = 67 um high. The arbiters,
 the crossbar and the engines sit in its centre, under the middle of the bank
 columns, with the arbiters of the north banks on the north side and those of
 the south banks on the south side. The tower loader's write registers stand
@@ -552,7 +558,7 @@ south-east. ::
    * - tower streams
      - 264
      - west
-     - the band's 78 um, where 1,625 M4 tracks leave room for a pin every
+     - the band's 67 um, where 1,395 M4 tracks leave room for a pin every
        fourth track (51 um)
    * - tracks
      - 66
@@ -688,32 +694,32 @@ side cross the band horizontally into the centre.
    * - Layer
      - Direction
      - Pitch
-     - Tracks in 78 um
+     - Tracks in 67 um
    * - M4
      - horizontal
      - 48 nm
-     - 1,625
+     - 1,395
    * - M6
      - horizontal
      - 64 nm
-     - 1,218
+     - 1,046
    * - total
      -
      -
-     - 2,843
+     - 2,441
 
 The pitches are those of the ASAP7 technology LEF and the platform's track
-definitions, and M2 is left to the cells. Against 2,843 tracks the 512 crossbar
-wires take 18%. With the 56 address wires of the banks on that side, the tower
+definitions, and M2 is left to the cells. Against 2,441 tracks the 512 crossbar
+wires take 21%. With the 56 address wires of the banks on that side, the tower
 data passing to the far column pairs and the engines' results on their way east,
-a cut through the band carries under 1,000 wires even at six engines, about a
-third of the tracks. These are the plan's figures for the full 64-bit words.
+a cut through the band carries under 1,000 wires even at six engines, about
+40% of the tracks. These are the plan's figures for the full 64-bit words.
 The built design carries 384 crossbar bits, and the first routed layout used
 26% of M4 and 24% of M6 (``runs/first_route.rst``).
 
-M7 runs vertically, so its reservation takes no horizontal track. Of the 3,125
-M7 tracks across 200 um (64 nm pitch) it takes 1,042, which lowers the block's
-vertical capacity on M3, M5 and M7 from 12,846 to 11,804 tracks, by 8%. In a
+M7 runs vertically, so its reservation takes no horizontal track. Of the 2,957
+M7 tracks across the 189.2 um die (64 nm pitch) it takes 986, which lowers the
+block's vertical capacity on M3, M5 and M7 from 12,155 to 11,169 tracks, by 8%. In a
 macro's 8 um pin channel the vertical tracks fall from 513 to 471, against about
 145 signals that leave each macro.
 

@@ -41,8 +41,12 @@ global_route -start_incremental
 # Slew and load on extracted wires
 # A weak hold cell from global route can drive several loads over wires
 # longer than their estimate, so slew and capacitance keep a margin to the
-# library limits here.
+# library limits here. The functional case analysis holds scan_en and
+# test_mode constant, which hides their trees from the repair, so it is lifted
+# for this step.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin

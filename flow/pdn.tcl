@@ -25,7 +25,8 @@ while {[lindex $m7_tracks $index] / double($dbu) - $m7_width <= $core_llx} {
 }
 set m7_offset [expr {[lindex $m7_tracks $index] / double($dbu) - $core_llx}]
 set m7_spacing [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu) - $m7_width}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $strap_pitch_m7 -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $strap_pitch_m7 -offset $m7_offset \
+  -extend_to_boundary
 
 add_pdn_stripe -grid core -layer M8 -width $strap_width_top -spacing $strap_width_top -pitch $strap_pitch_top -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width_top -spacing $strap_width_top -pitch $strap_pitch_top -offset 2.0

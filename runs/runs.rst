@@ -89,4 +89,85 @@ here is an estimate.
      - 0
      - 8,036
      - same flow on the netlist of 39,853 cells; macros -7 to +6 ps at both
-       corners, hold cells 371 um2 (4.6%)
+       corners, hold cells 371 um2 (4.6%); whole sign-off failed structure
+       (51 unread inputs not listed) and ir (4.8% and 5.8%)
+   * - pdn-1
+     - final, GDS
+     - 18.2
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 8,063
+     - top mesh at 10.8 um; drop 3.36% and 3.34% (:doc:`ir_drop`)
+   * - route-4 (pdn-2)
+     - final, GDS
+     - 23.2 (sign-off 26.7)
+     - 0
+     - 9.9 (sign-off 9.8)
+     - 0
+     - 0
+     - 8,036
+     - and M5 macro grids; drop 1.95% and 2.25%; whole sign-off failed
+       electrical, a repair had removed the port buffer of ``presetn``
+   * - route-4b
+     - final, GDS
+     - 15.5
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 8,062
+     - port nets frozen after ``buffer_ports``; hold cells 4.99%
+   * - route-5
+     - final, GDS
+     - 15.5 (sign-off 21.2)
+     - 0
+     - 5.1 (sign-off 5.5)
+     - 0
+     - 0
+     - 7,830
+     - scan chains ordered by leaf (:doc:`scan_by_leaf`), hold cells 2.32%;
+       whole sign-off failed electrical, one hold cell at 327 ps of slew
+   * - route-6
+     - final, GDS
+     - 15.5 (sign-off 21.2)
+     - 0
+     - 5.1 (sign-off 5.5)
+     - 0
+     - 0
+     - 7,830
+     - slew repair in the ECO; whole sign-off PASS; banks 0 to 2 at +10.5
+       to +11.7 ps from the flop mean at the fast corner (clock report)
+   * - route-7
+     - final, GDS
+     - 18.6 (sign-off 22.3)
+     - 0
+     - 10.0 (sign-off 8.2)
+     - 0
+     - 0
+     - 7,810
+     - macro clocks tapped three levels above the leaf; hold cells 1.68%,
+       macros -9.7 to +5.1 ps; whole sign-off failed electrical, 18 clock
+       gate test enables at 337 ps of slew behind one scan_en buffer
+   * - route-8
+     - final, GDS
+     - 18.6 (sign-off 22.3)
+     - 0
+     - 10.0 (sign-off 8.1)
+     - 0
+     - 0
+     - 7,810
+     - ECO's slew repair with the functional case lifted; whole sign-off
+       PASS, but a second drc draw found V7 enclosure faults at the north
+       edge (:doc:`drc_m7_ends`)
+   * - route-9
+     - final, GDS
+     - 17.0 (sign-off 22.9)
+     - 0
+     - 10.0 (sign-off 8.7)
+     - 0
+     - 0
+     - 7,813
+     - M7 straps to the die's edges; whole sign-off PASS; clock report
+       misses by bank 8 at -10.0 ps from the flop mean at the slow corner

@@ -103,6 +103,46 @@ the earlier repairs, where the estimate still stands in for extraction:
      - 4.8 ps (flow)
 
 Global routing took up what the tree stage left, and neither trial saved
-cells, so the margins are kept. The remaining cells meet real hold needs at the
-fast corner with the 8 ps uncertainty. The plan's 2% was derived for the macro
-inputs alone, and the share stays 0.3 points over it, under the 10% cap.
+cells, so the margins are kept.
+
+The cause lay in the macro clocks. At the tree stage, on the placement's wire
+estimate, the macro pins arrived 13 to 21 ps after the flop mean at the fast
+corner even with the largest buffers, and hold repair padded the macro inputs
+for that lateness. The ECO later brought the pins back to about 10 ps on
+extracted wires, but the padding stayed. Route-7 taps the two macro buffers three tree
+levels above the nearest leaf instead of two (``macro_clock_tap_level``). The
+tree stage then balances the macros within 8 ps at both corners, and the ECO
+within 2.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-6
+     - route-7
+   * - hold cells at the tree stage
+     - 1,137
+     - 622
+   * - hold cells added at global route
+     - 1,077
+     - 516
+   * - hold cells, final
+     - 2,768, 2.32%
+     - 1,946, 1.68%
+   * - cells served: ``D``, ``SI``, other logic
+     - 1,119, 538, 514
+     - 685, 586, 122
+   * - cells served: macro inputs, ports
+     - 408, 64
+     - 375, 56
+   * - macro pins from the flop mean, fast corner (clock report)
+     - -1.4 to +11.7 ps
+     - -9.7 to +5.1 ps (both corners)
+   * - setup and hold WNS, flow
+     - 15.5 and 5.1 ps
+     - 18.6 and 10.0 ps
+
+The hold cells now stay within the plan's 2% budget. The cells on data
+inputs and other logic fell more than those on the macro inputs. The new taps
+also change the loads high in the tree, and we have not traced which paths
+gained hold slack from that.

@@ -169,7 +169,7 @@ ci:
 # Sign-off
 # The full run rebuilds the layout to GDS, runs the sign-off command and then
 # every own check, one after the other, and fails where any of them fails.
-.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final
+.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths
 .PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
 
 signoff: $(BUILD)/final.gds
@@ -204,6 +204,12 @@ clock-report: $(OWN_DEF) $(OWN_SPEF)
 	  grep -E 'all sinks|^[0-9]+ hold cells|^Budget|^Result' runs/clock_report.txt; fi; \
 	if [ $$status -ne 0 ]; then grep -E '^FAIL|Error' $(OWN_DIR)/clock_report.log || tail -5 $(OWN_DIR)/clock_report.log; fi; \
 	exit $$status
+
+# Worst setup paths by cycle of the read path, a report for runs/
+read-paths: $(OWN_DEF) $(OWN_SPEF)
+	@mkdir -p $(OWN_DIR)
+	DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) REPORT=runs/read_path.txt timeout 900 $(OPENROAD) scripts/read_path.tcl \
+	  > $(OWN_DIR)/read_path.log 2>&1 || { tail -5 $(OWN_DIR)/read_path.log; exit 1; }
 
 vt-mix: $(OWN_DEF)
 	@mkdir -p $(OWN_DIR)

@@ -627,6 +627,13 @@ R7). A macro clock pin loads the tree with 25 fF, as much as about 54 flop clock
 pins. The pins of the two rows lie near the north and south edges, so the tree
 reaches both edges in any case.
 
+Each macro's two clock pins hang on a pair of buffers in series that taps the
+register tree three levels above the nearest leaf. The macros stay off the tree
+while it is built, and the pair is sized to the flops' mean arrival at both
+corners, once on the placement's estimate and again in the ECO on extracted
+wires. The scan chains are ordered again by leaf once the tree stands, so that
+a shift hop seldom sees the skew between two leaves (``runs/scan_by_leaf.rst``).
+
 The macros ask about 63 ps of hold on every input, which is 50 ps from the
 model, the 10% derate of a typical-only view and the 8 ps uncertainty. An
 ``SDFHx1`` driving a macro pin gives about 86 ps at the slow corner but only

@@ -199,7 +199,7 @@ bench seeds 1 to 3.
   always clear. At a reset the flag stays high for one cycle, and every later
   stage is held clear for the whole reset, at least eight cycles.
 * 24 holds the closeness saturation flag of engine 5 at 0. A track passes only
-  if 16E is at most 255p, so |E - p| reaches 16p only with p = 0 and E = 0. The
+  if 16E is at most 255p, so the distance between E and p reaches 16p only with p = 0 and E = 0. The
   divider then takes every quotient digit as 3 and gives 4095, the saturated
   value. The closeness of a failed track never leaves the engine.
 * 94 (control) holds bit 11 of the ``OVERRUNS`` counter at 0, so it shows only

@@ -38,7 +38,7 @@ set cycles [list \
   "cluster test" [get_cells g_engine*.u_test.*] [get_cells g_engine*.u_test.*]]
 
 set out [open $::env(REPORT) w]
-puts $out "Worst setup paths by cycle of the read path, func mode, slow corner"
+puts $out "Worst setup paths by cycle of the read path, func mode, slow corner (make read-paths)"
 puts $out "Layout $::env(DEF), parasitics $::env(SPEF)"
 foreach {cycle from to} $cycles {
   if {[llength $to] == 0} {

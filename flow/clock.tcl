@@ -53,6 +53,12 @@ proc balance_macro_clocks {stage_name macro_buffers sizes pin limit refresh} {
     }
   }
   {*}$refresh
+  report_macro_balance $stage_name $macro_buffers $pin $limit $targets
+}
+
+# Each macro's arrival and buffer sizes, with a warning over the limit
+proc report_macro_balance {stage_name macro_buffers pin limit targets} {
+  set block [ord::get_db_block]
   dict for {macro names} $macro_buffers {
     set errors [macro_clock_error $macro $pin $targets]
     puts [format "%s: %s arrives %+.1f ps slow, %+.1f ps fast from the flops, with %s" $stage_name $macro {*}$errors \
@@ -61,4 +67,38 @@ proc balance_macro_clocks {stage_name macro_buffers sizes pin limit refresh} {
       puts "$stage_name: WARNING $macro is more than $limit ps from the flops"
     }
   }
+}
+
+# On extracted wires every pair of sizes is tried on all macros at once, and
+# each macro keeps the pair nearest the flops at both corners. The finer steps
+# of a pair leave room for the few ps by which other timers read these
+# branches differently.
+proc balance_macro_clock_pairs {stage_name macro_buffers sizes pin limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set targets [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  puts [format "%s: mean flop arrival %.1f ps slow, %.1f ps fast" $stage_name \
+    [dict get $targets slow] [dict get $targets fast]]
+  set chosen {}
+  foreach trunk_size $sizes {
+    foreach leaf_size $sizes {
+      dict for {macro names} $macro_buffers {
+        [$block findInst [lindex $names 0]] swapMaster [$db findMaster $trunk_size]
+        [$block findInst [lindex $names 1]] swapMaster [$db findMaster $leaf_size]
+      }
+      dict for {macro names} $macro_buffers {
+        set errors [macro_clock_error $macro $pin $targets]
+        set worst [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+        if {![dict exists $chosen $macro] || $worst < [lindex [dict get $chosen $macro] 2]} {
+          dict set chosen $macro [list $trunk_size $leaf_size $worst]
+        }
+      }
+    }
+  }
+  dict for {macro names} $macro_buffers {
+    lassign [dict get $chosen $macro] trunk_size leaf_size
+    [$block findInst [lindex $names 0]] swapMaster [$db findMaster $trunk_size]
+    [$block findInst [lindex $names 1]] swapMaster [$db findMaster $leaf_size]
+  }
+  report_macro_balance $stage_name $macro_buffers $pin $limit $targets
 }

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 set macro_buffers [macro_clock_buffers $macro_master]
 set macro_buffer_cells [get_cells [concat {*}[dict values $macro_buffers]]]
 unset_dont_touch $macro_buffer_cells
-balance_macro_clocks eco $macro_buffers $macro_clock_sizes [lindex $macro_clock_pins 0] $macro_balance_limit {}
+balance_macro_clock_pairs eco $macro_buffers $macro_clock_sizes [lindex $macro_clock_pins 0] $macro_balance_limit
 set_dont_touch $macro_buffer_cells
 
 # Repair on extracted wires

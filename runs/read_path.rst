@@ -2,7 +2,7 @@ Read path timing on the final layout
 ====================================
 
 ``make read-paths`` reports the worst setup paths of each cycle of the read
-path on the final layout of route-9, with the final SPEF and the functional
+path on the final layout of route-10, with the final SPEF and the functional
 constraints at the slow corner (``runs/read_path.txt``, made by
 ``scripts/read_path.tcl`` in OpenROAD). Paths into and out of the register
 files rest on the typical-only macro model, so those slacks are estimates.
@@ -23,11 +23,11 @@ Sign-off's own worst setup slack on the same layout is +22.9 ps.
        bench runs; ``test=conflict`` for the arbiters under contention
    * - macro read
      - ``u_bank_4.rdata_q[10]``
-     - +609 ps
+     - +606 ps
      - as above; ``test=workload`` and ``test=edges`` for every bank
    * - crossbar
      - ``u_read_crossbar.port_data[608]``
-     - +484 ps
+     - +486 ps
      - as above; ``test=conflict`` for both ports of every engine
    * - cluster test
      - ``g_engine[4].u_test.stage_remainder[2][0]``

@@ -170,4 +170,15 @@ here is an estimate.
      - 0
      - 7,813
      - M7 straps to the die's edges; whole sign-off PASS; clock report
-       misses by bank 8 at -10.0 ps from the flop mean at the slow corner
+       missed by bank 8 at -10.0 ps from the flop mean at the slow corner
+   * - route-10
+     - final, GDS
+     - 17.0 (sign-off 22.9)
+     - 0
+     - 10.0 (sign-off 6.4)
+     - 0
+     - 0
+     - 7,813
+     - macro clock buffers sized in pairs in the ECO; whole sign-off PASS
+       and every own check met, macros -9.8 to +4.4 ps, hold cells 1.69%
+       (:doc:`signoff`)

@@ -1,7 +1,7 @@
 Whole sign-off run
 ==================
 
-``make signoff SIGNOFF_FLAGS=--record`` at commit 6071cb5 (route-9) rebuilt the
+``make signoff SIGNOFF_FLAGS=--record`` at commit c6cbd9f (route-10) rebuilt the
 block from synthesis to GDS, ran ``signoff run signoff/eg_finder.toml`` on
 eight cores in 16 minutes and then the project's own checks. The sign-off
 command gave::
@@ -48,14 +48,14 @@ Lines of the report
 ::
 
    setup/func/SS   0.022949 ns, u_slot_control.cfg[14] to g_engine[2].u_test.s1_ep_high[20]/D
-   hold/func/FF    0.008734 ns, scan_in[1] to u_bank_1.rdata_q[39]/SI
+   hold/func/FF    0.006353 ns, scan_in[1] to u_bank_1.rdata_q[39]/SI
    setup/shift/SS  0.76933 ns, u_cfg_sync.held[22] to u_cfg_sync.cfg_shadow[22]/D
-   output_setup/func/SS 0.2371 ns, u_cand_sorter.list_et[141] to scan_out[6]
-   port_skew/func/SS/clk 0.010386 ns (at most 0.046295), 0 of 375 port registers over
-   slew/func/TT    28.796 ps (at most 60) on the clock pins
-   slew/func/SS    0 pins over; worst hold5469/Y 0.2893 ns (at most 0.32)
+   output_setup/func/SS 0.23767 ns, u_cand_sorter.list_et[141] to scan_out[6]
+   port_skew/func/SS/clk 0.010764 ns (at most 0.046295), 0 of 375 port registers over
+   slew/func/TT    28.802 ps (at most 60) on the clock pins
+   slew/func/SS    0 pins over; worst hold5378/Y 0.2844 ns (at most 0.32)
    drop/VDD        1.9467 % (at most 3), 13.6 mV at u_bank_4.u_sram.u_macro
-   drop/VSS        2.2511 % (at most 3), 15.8 mV at u_bank_3.u_sram.u_macro
+   drop/VSS        2.2513 % (at most 3), 15.8 mV at u_bank_3.u_sram.u_macro
    power           136 mW on the run test=workload, mode func, corner TT
    mutants         28 of 30 caught (93.3%), control 18 of 20 (90%)
    coverage        lines 842 of 844 (99.76%), branches 312 of 314 (99.36%)
@@ -78,34 +78,32 @@ Its notes say what it did not judge in full:
 Own checks
 ----------
 
-Of the project's own checks, the scan flush (all eight chains), the Vt mix
-(SLVT 8.39% of 46,062 cells), the floorplan check on the floorplan, placed and
-final layouts (outline, 51.69% utilization placed, pin sides, macro
-orientation, 986 of 2,957 M7 tracks reserved, chains) and the four-state reset
-check passed. The clock report (``runs/clock_report.txt``) failed on one
-macro::
-
-   FAIL: u_bank_8.u_sram.u_macro clock pins -10.0 ps from the clk flop mean at slow, over 10 ps
-
-Insertion is at most 266.8 ps and skew 27.0 ps at the slow corner, and hold
-cells take 1.68% of the cell area. ``signoff/pending`` lists the miss.
+Every one of the project's own checks passed: the clock report
+(``runs/clock_report.txt``: insertion at most 267.5 ps and skew 27.7 ps at the
+slow corner, 151.9 and 20.5 ps at the fast one, every macro -9.8 to +4.4 ps
+from the flop mean, hold cells 1.69% of the cell area), the Vt mix (SLVT 8.38%
+of 46,077 cells), the scan flush of all eight chains, the floorplan check on
+the floorplan, placed and final layouts (outline, 51.69% utilization placed,
+pin sides, macro orientation, 986 of 2,957 M7 tracks reserved, chains) and the
+four-state reset check.
 
 Further DRC draws
 -----------------
 
 After the V7 enclosure fault of route-8 (``runs/drc_m7_ends.rst``), four more
-draws of 50 windows each ran on the final layout of route-9 with
+draws of 50 windows each ran on the final layout of route-10 with
 ``signoff run signoff/eg_finder.toml --only drc --seed N``. Each judged the
-GDS against the database and the deck's rules, and each passed.
+GDS against the database and the deck's rules, and each passed. The same four
+draws had also passed on route-9.
 
 =======  ======  ===========================================================
 Seed     Result  Markers in rules that stock blocks also break (not judged)
 =======  ======  ===========================================================
-default  PASS    28,469 in 14 rules (the whole run)
-2        PASS    30,762 in 15 rules
-3        PASS    27,833 in 15 rules
-4        PASS    26,647 in 15 rules
-5        PASS    28,766 in 15 rules
+default  PASS    28,483 in 14 rules (the whole run)
+2        PASS    30,742 in 15 rules
+3        PASS    27,813 in 15 rules
+4        PASS    26,640 in 15 rules
+5        PASS    28,742 in 15 rules
 =======  ======  ===========================================================
 
 The draws overlap, so they cover less than all 247 windows, and the rest of

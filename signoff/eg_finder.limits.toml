@@ -86,3 +86,8 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_slot_cycles"
 max = 162
+
+# outline fixed at RTL freeze: 46% utilization at 3:2, die 189.216 x 127.710 um
+[[goal]]
+figure = "die_area_um2"
+max = 24165

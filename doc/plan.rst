@@ -149,9 +149,15 @@ which 11,531 are flops, 143 clock gates and 17 macros, on 10,523 um2 of cell
 and macro area (6,624 um2 of standard cells). The planned size of the block is
 therefore about 43,000 placed standard cells rather than 50,000.
 
-Only the ``ecal_et`` field of each tower is read by the engines, so synthesis
-removes the bank-register bits of the other fields. The crossbar carries 384
-bits through the middle band (24 bits a bank) rather than 1,024.
+The clock tree, repair and hold cells took the routed block to 44,878
+standard cells without taps and fill (route-10), so the block as built has
+about 45,000. Its read crossbar is narrower than planned. The engines add only
+the ``ecal_et`` field of each tower (bits 11:0 and 43:32 of a word) into their
+sums, and nothing reads ``hcal_et``, ``shape`` or ``flags``. Synthesis therefore
+keeps 24 of the 64 bank-register bits of every bank, with the selects behind
+them, and the crossbar carries 384 bits of ``ecal_et`` through the middle band
+rather than the 1,024 that the first plan assumed. The macros still store and
+read whole 64-bit words.
 
 Frames and slots
 ----------------

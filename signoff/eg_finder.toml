@@ -61,3 +61,62 @@ what = "unread_input"
 names = ["track_data[29]", "track_data[30]",
          "track_data[32]", "track_data[33]", "track_data[34]", "track_data[35]", "track_data[36]", "track_data[37]", "track_data[38]", "track_data[39]", "track_data[40]", "track_data[41]", "track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]", "track_data[58]", "track_data[59]", "track_data[60]", "track_data[61]", "track_data[62]", "track_data[63]"]
 reason = "the track word format ignores bits 30:29 and 63:32"
+
+# Faults of the own checks
+# Each own check runs as make signoff runs it, with the layout it reads given
+# to make with -o. The copy's sources are newer than its build, so make would
+# otherwise synthesize and lay the design out again over the planted input.
+[[fault]]
+name = "late_macro_clock"
+build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def -o build/eg_finder/final.spef clock-report"
+says = "FAIL: u_bank_12.u_sram.u_macro clock pins +"
+release = true
+
+[[fault]]
+name = "slvt_over_limit"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/slvt_over_limit.tcl"
+command = "make -o build/eg_finder/final.def vt-mix"
+says = "FAIL: SLVT is 40.00% of the cells, over 32%"
+
+[[fault]]
+name = "track_pin_on_east_edge"
+build = "DEF=build/eg_finder/3_place.def OUT=build/eg_finder/3_place.def openroad -exit -no_init -threads 4 tests/faults/track_pin_on_east_edge.tcl"
+command = "make -o build/eg_finder/3_place.odb check-floorplan"
+says = "VIOLATION: port track_valid is not on the south edge"
+
+[[fault]]
+name = "reservation_removed"
+build = "tclsh tests/faults/reservation_removed.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "VIOLATION: M7 track 1479 is not blocked"
+
+[[fault]]
+name = "strap_on_reserved_track"
+build = "tclsh tests/faults/strap_on_reserved_track.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "VIOLATION: VDD strap at x 94.672 is not on a free M7 track"
+
+[[fault]]
+name = "core_rows_removed"
+build = "tclsh tests/faults/core_rows_removed.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "VIOLATION: core 184.896 x 122.850 um is not the frozen 184.896 123.390"
+
+[[fault]]
+name = "utilization_setting"
+patch = "tests/faults/utilization_setting.patch"
+command = "make -o build/eg_finder/3_place.odb check-floorplan"
+says = "VIOLATION: core_utilization is 0.50, the target is 0.46"
+
+[[fault]]
+name = "scan_enable_branch_cut"
+build = "NETLIST=build/eg_finder/final.v OUT=build/eg_finder/final.v openroad -exit -no_init -threads 4 tests/faults/scan_enable_branch_cut.tcl"
+command = "make -o build/eg_finder/final.v scan-flush"
+says = "scan flush: chain 7 after"
+
+[[fault]]
+name = "sorter_busy_without_reset"
+patch = "tests/faults/sorter_busy_without_reset.patch"
+command = "make reset-check"
+says = "unknown core output"

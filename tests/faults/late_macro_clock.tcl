@@ -1,0 +1,18 @@
+# A routed layout whose u_bank_12 macro clock buffers were sized down to the smallest buffer
+# Argument: the DEF, which is rewritten in place
+set def [lindex $argv 0]
+set file [open $def]
+set text [read $file]
+close $file
+
+foreach buffer {u_macro_clock_trunk u_macro_clock_leaf} {
+  set pattern "(\n    - u_bank_12\\.u_sram\\.$buffer) BUF\[A-Za-z0-9]+_ASAP7_75t_L "
+  if {[regsub $pattern $text {\1 BUFx2_ASAP7_75t_L } text] != 1} {
+    error "late_macro_clock: no buffer u_bank_12.u_sram.$buffer in $def"
+  }
+}
+
+set file [open $def w]
+puts -nonewline $file $text
+close $file
+puts "late_macro_clock: u_bank_12.u_sram clock trunk and leaf are BUFx2 in $def"

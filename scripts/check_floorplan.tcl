@@ -287,27 +287,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Supply layers
-# M8 and M9 carry only the supplies.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
-      violation "signal net [$net getName] is routed on [$layer getName]"
-      break
-    }
-  }
-}
-
 # Reserved tracks
 set layer [$tech findLayer $reserved_layer]
 set track_x [[$block findTrackGrid $layer] getGridX]
@@ -365,6 +344,146 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Signal wiring on the reserved layer and above it
+# Each regular net's segments, vias and patches are read from its wire with
+# the widths and extensions that the router gave them. No shape on the
+# reserved layer may reach into the keep-out of a reserved track, which is the
+# track at minimum width with the layer's spacing on both sides, as the
+# abstract leaves it open. M8 and M9 carry only the supplies.
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set keepout [expr {$half_width + [$layer getSpacing]}]
+set reserved_first [expr {[llength $blocked] ? $first : 0}]
+set reserved_base [expr {[lindex $track_x 0] + $reserved_first * $track_pitch}]
+set reserved_pitch [expr {3 * $track_pitch}]
+for {set index 1} {$index < [llength $track_x]} {incr index} {
+  if {[lindex $track_x $index] - [lindex $track_x [expr {$index - 1}]] != $track_pitch} {
+    violation "the $reserved_layer track grid is not evenly spaced at track $index"
+    break
+  }
+}
+
+# Index of the first reserved track whose keep-out the span overlaps, or -1
+proc reserved_track_hit {low high} {
+  global keepout reserved_base reserved_pitch reserved_first track_x
+  set step [expr {($low - $keepout - $reserved_base) / $reserved_pitch + 1}]
+  set step [expr {max($step, 0)}]
+  set x [expr {$reserved_base + $step * $reserved_pitch}]
+  set index [expr {$reserved_first + 3 * $step}]
+  if {$x - $keepout < $high && $index < [llength $track_x]} {
+    return $index
+  }
+  return -1
+}
+
+proc via_boxes {decoder} {
+  set via [$decoder getTechVia]
+  if {$via eq "NULL"} {
+    set via [$decoder getVia]
+  }
+  return [list $via [$via getBoxes]]
+}
+
+set decoder [odb::dbWireDecoder]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set signal_shapes 0
+set signal_nets 0
+set crossing_nets 0
+set high_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+
+  # Via and patch shapes from the decoder, and the layers above the reservation
+  set spans {}
+  set high_layer ""
+  set point {0 0}
+  set on_layer 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set current [$decoder getLayer]
+    if {$current ne "NULL" && [$current getRoutingLevel] > $top_number} {
+      set high_layer [$current getName]
+    }
+    if {$current eq $layer} {
+      set on_layer 1
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      lassign [via_boxes $decoder] via boxes
+      if {[[$via getTopLayer] getRoutingLevel] > $top_number} {
+        set high_layer [[$via getTopLayer] getName]
+      }
+      foreach box $boxes {
+        if {[$box getTechLayer] eq $layer} {
+          lappend spans [list via [expr {[lindex $point 0] + [$box xMin]}] [expr {[lindex $point 0] + [$box xMax]}]]
+        }
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && $current eq $layer} {
+      # The decoder returns a patch's corners only through references, which
+      # Tcl lacks, so they are read from the four words at the patch's index.
+      set data [$decoder getJunctionId]
+      lappend spans [list patch [expr {[lindex $point 0] + [$wire getData $data]}] \
+        [expr {[lindex $point 0] + [$wire getData [expr {$data + 2}]]}]]
+    }
+  }
+  if {$high_layer ne ""} {
+    if {[incr high_nets] <= 10} {
+      violation "signal net [$net getName] is routed on $high_layer"
+    }
+  }
+
+  # Segments on the reserved layer, from the wire's paths
+  if {$on_layer} {
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
+          lappend spans [list wire [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  }
+  if {[llength $spans] == 0} {
+    continue
+  }
+  incr signal_nets
+  incr signal_shapes [llength $spans]
+  foreach span $spans {
+    lassign $span kind low high
+    set index [reserved_track_hit $low $high]
+    if {$index >= 0} {
+      if {[incr crossing_nets] <= 10} {
+        violation [format "%s reserved track %d at x %.3f um has a %s of signal net %s (x %.3f to %.3f um)" \
+          $reserved_layer $index [um [lindex $track_x $index]] $kind [$net getName] [um $low] [um $high]]
+      }
+      break
+    }
+  }
+}
+if {$crossing_nets > 10} {
+  violation "[expr {$crossing_nets - 10}] more signal nets on reserved $reserved_layer tracks"
+}
+if {$high_nets > 10} {
+  violation "[expr {$high_nets - 10}] more signal nets routed above $target_top_signal_layer"
+}
+proc nets_phrase {count} {
+  expr {$count == 0 ? "no signal net" : $count == 1 ? "1 signal net" : "$count signal nets"}
+}
+puts [format "reservation: %d %s signal shapes in %d nets, %s on a reserved track, %s above %s" \
+  $signal_shapes $reserved_layer $signal_nets [nets_phrase $crossing_nets] [nets_phrase $high_nets] \
+  $target_top_signal_layer]
 
 # Scan chains
 # A chain link may pass buffers and inverters that repair put in.

@@ -120,3 +120,29 @@ name = "sorter_busy_without_reset"
 patch = "tests/faults/sorter_busy_without_reset.patch"
 command = "make reset-check"
 says = "unknown core output"
+
+[[fault]]
+name = "signal_on_reserved_track"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "VIOLATION: M7 reserved track 1479 at x 94.672 um has a wire of signal net"
+
+[[fault]]
+name = "signal_above_m7"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def LAYER=M8 openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "is routed on M8"
+
+# The reset check runs on the netlist too, which make synthesizes again from
+# the patched RTL of the copy, in seconds.
+[[fault]]
+name = "clock_gate_without_reset"
+patch = "tests/faults/clock_gate_without_reset.patch"
+command = "make reset-check"
+says = "register u_slot_control.cfg[0] unknown at the end of the reset"
+
+[[fault]]
+name = "slot_open_without_reset"
+patch = "tests/faults/slot_open_without_reset.patch"
+command = "make reset-check"
+says = "unknown core output"

@@ -1,4 +1,5 @@
-// Four-state check that no output of eg_finder is unknown once both resets have acted
+// Four-state check that no output of eg_finder is unknown once both resets have acted,
+// through configuration, three events of traffic, their packets and the status reads
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -70,12 +71,20 @@ module reset_x_tb;
   // Checks at every edge once the resets have acted
   bit checking = 0;
   int errors = 0;
+  int candidates = 0;
+  int packets = 0;
 
   always @(posedge clk) begin
     if (checking && $isunknown({cand_valid, cand_last, cand_data, scan_out})) begin
       errors++;
       $error("unknown core output at %0t: valid %b last %b data %h scan %b", $realtime, cand_valid,
              cand_last, cand_data, scan_out);
+    end
+    if (cand_valid === 1'b1 && cand_data !== '0) begin
+      candidates++;
+    end
+    if (cand_valid === 1'b1 && cand_last === 1'b1) begin
+      packets++;
     end
   end
 
@@ -86,6 +95,14 @@ module reset_x_tb;
              pslverr, prdata);
     end
   end
+
+  // Registers that the resets clear, listed from a netlist by the check's script
+`ifdef NETLIST
+  `include "reset_x_registers.svh"
+`else
+  task automatic check_reset_registers();
+  endtask
+`endif
 
   // APB access, driven 1 ns after a pclk edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -110,26 +127,101 @@ module reset_x_tb;
     penable = 1'b0;
   endtask
 
+  // One event: a few clusters with a track on each seed, and tracks on background
+  logic [11:0] energy [32][32];
+  logic [63:0] tracks [$];
+
+  function automatic logic [63:0] track_word(input int eta, input int phi, input int pt, input int charge,
+                                             input int quality);
+    return {32'd0, 1'b1, 2'b00, 4'(quality), 1'(charge), 5'(phi), 5'(eta), 14'(pt)};
+  endfunction
+
+  function automatic void make_event(input int clusters, input int strays);
+    int eta;
+    int phi;
+    for (int e = 0; e < 32; e++) begin
+      for (int p = 0; p < 32; p++) begin
+        energy[e][p] = 12'($urandom_range(0, 3));
+      end
+    end
+    tracks.delete();
+    for (int c = 0; c < clusters; c++) begin
+      eta = $urandom_range(1, 30);
+      phi = $urandom_range(4, 27);
+      energy[eta][phi] += 12'($urandom_range(80, 200));
+      for (int de = -1; de <= 1; de++) begin
+        for (int dp = -1; dp <= 1; dp++) begin
+          if (de != 0 || dp != 0) begin
+            energy[eta + de][phi + dp] += 12'($urandom_range(10, 30));
+          end
+        end
+      end
+      tracks.push_back(track_word(eta, phi, $urandom_range(150, 300), $urandom_range(0, 1), $urandom_range(1, 15)));
+    end
+    for (int s = 0; s < strays; s++) begin
+      tracks.push_back(track_word($urandom_range(0, 31), $urandom_range(0, 31), $urandom_range(0, 4000),
+                                  $urandom_range(0, 1), $urandom_range(0, 15)));
+    end
+    tracks.shuffle();
+  endfunction
+
+  // Word k of tower stream s holds eta pair k[3:0] at phi {k[6:5], s, k[4]}
+  function automatic logic [63:0] tower_word(input int stream, input int word);
+    int pair;
+    int phi;
+    logic [31:0] low;
+    logic [31:0] high;
+    pair = word % 16;
+    phi = 8 * (word / 32) + 2 * stream + (word / 16) % 2;
+    low = {20'($urandom), energy[2 * pair][phi]};
+    high = {20'($urandom), energy[2 * pair + 1][phi]};
+    return {high, low};
+  endfunction
+
+  // One 162-cycle frame from the cycle after the next clk edge: 128 words on every
+  // tower stream, the tracks from cycle 0, and a null track word for an empty event
+  task automatic send_frame();
+    int count;
+    count = tracks.size();
+    for (int cycle = 0; cycle < 162; cycle++) begin
+      @(posedge clk);
+      #0.2;
+      tower_valid = cycle < 128 ? 4'hf : 4'h0;
+      tower_last = cycle == 127 ? 4'hf : 4'h0;
+      for (int s = 0; s < 4; s++) begin
+        tower_data[64 * s +: 64] = cycle < 128 ? tower_word(s, cycle) : 64'd0;
+      end
+      track_valid = cycle < count || (count == 0 && cycle == 0);
+      track_last = count == 0 ? cycle == 0 : cycle == count - 1;
+      track_data = cycle < count ? tracks[cycle] : 64'd0;
+    end
+  endtask
+
   initial begin
     rst_n = 1'b0;
     presetn = 1'b0;
 
-    // Both resets held past their least length
-    repeat (4) @(posedge pclk);
+    // Outputs from the second clk edge on, registers at the end of the least reset
+    // length of both resets (4 pclk and 8 clk cycles)
     repeat (2) @(posedge clk);
     checking = 1;
-    repeat (60) @(posedge clk);
+    repeat (4) @(posedge pclk);
     #0.2;
+    check_reset_registers();
     rst_n = 1'b1;
     presetn = 1'b1;
 
-    // Idle traffic and a few accesses after the release
+    // Configuration after the release, with the transfer given time to arrive
     repeat (10) @(posedge pclk);
     apb_access(1'b0, 12'h000, 32'd0);
-    apb_access(1'b1, 12'h010, 32'd100);
+    apb_access(1'b1, 12'h010, 32'd48);
+    apb_access(1'b1, 12'h020, 32'd2);
     apb_access(1'b0, 12'h010, 32'd0);
-    apb_access(1'b0, 12'h04C, 32'd0);
-    apb_access(1'b0, 12'h008, 32'd0);
+    apb_access(1'b0, 12'h004, 32'd0);
+    repeat (40) @(posedge pclk);
+    apb_access(1'b0, 12'h050, 32'd0);
+
+    // Arm every input, then three events back to back and an empty frame
     @(posedge clk);
     #0.2;
     tower_valid = 4'hf;
@@ -142,12 +234,30 @@ module reset_x_tb;
     tower_last = 4'h0;
     track_valid = 1'b0;
     track_last = 1'b0;
-    repeat (400) @(posedge clk);
+    repeat (8) @(posedge clk);
+    make_event(6, 6);
+    send_frame();
+    make_event(8, 12);
+    send_frame();
+    make_event(0, 0);
+    send_frame();
+    repeat (600) @(posedge clk);
 
+    // Status copies
+    for (int address = 'h040; address <= 'h050; address += 4) begin
+      apb_access(1'b0, 12'(address), 32'd0);
+    end
+    repeat (20) @(posedge pclk);
+
+    if (packets == 0 || candidates == 0) begin
+      errors++;
+      $error("%0d packets and %0d candidates left the core, so the traffic reached no output", packets,
+             candidates);
+    end
     if (errors == 0) begin
-      $display("RESET X PASS");
+      $display("RESET X PASS: %0d packets, %0d candidates", packets, candidates);
     end else begin
-      $error("RESET X FAIL with %0d unknown samples", errors);
+      $error("RESET X FAIL with %0d errors", errors);
     end
     $finish;
   end

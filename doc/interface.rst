@@ -37,8 +37,9 @@ Port                    Dir    Clock  Use
 ``prdata[31:0]``        out    pclk   read data, valid in the access phase
 ``pready``              out    pclk   low while the APB side is in reset
 ``pslverr``             out    pclk   error response
-``test_mode``           in     --     0 in function, 1 in scan shift
-``scan_en``             in     --     0 in function, 1 in scan shift
+``test_mode``           in     --     0 in function, 1 in scan shift and
+                                      capture
+``scan_en``             in     --     1 in scan shift, 0 otherwise
 ``scan_in[7:0]``        in     --     scan chain inputs, chain c on bit c
 ``scan_out[7:0]``       out    --     scan chain outputs, 0 until the chains
                                       are stitched
@@ -189,15 +190,77 @@ cycle 0 of frame N), one word a cycle with ``cand_valid`` high, and
 ``cand_last`` high on the sixteenth. The output timing never depends on bank
 conflicts.
 
+Slot timing
+-----------
+
+The order in which a slot's words are read is fixed, and with it every slot
+figure that ``SLOT_CYCLES`` shows. It depends only on the tracks of the event
+and on the state the bank arbiters kept from earlier slots, never on tower
+energies, thresholds or the APB side. The block has six gather engines,
+numbered 0 to 5, and slot cycles are counted as in Events and frames.
+
+Taking tracks. Every engine is free in slot cycle 0. In each slot cycle from 0
+to 150 in which an engine is free and tracks remain, the next track in index
+order goes to the lowest-numbered free engine. One track at most is taken in a
+cycle.
+
+Requests. An engine that takes a track in slot cycle t spends cycle t + 1 on
+the seed and asks for words from cycle t + 2 on. Each of its two ports asks for
+one word a cycle, one window row after the other in ascending phi, over the
+rows that lie inside the region. Port 0 reads the window's even eta pair from
+bank ``phi mod 8``, and port 1 the odd pair from bank ``8 + phi mod 8``. A port
+whose pair lies outside the region asks for nothing. A port that is granted asks
+for its next row in the next cycle, and a port that is not granted asks for the
+same word again. No request is made after slot cycle 150. The engine is free
+again from the cycle after the grant of its last word, on whichever port that
+grant comes.
+
+Arbitration. Engine e is request input e of every bank arbiter. In each cycle
+in which at least one engine asks for a bank, that bank's arbiter grants
+exactly one of them: the lowest-numbered asking engine above the engine that it
+granted last, or the lowest-numbered asking engine if none above asks. After a
+core reset each arbiter acts as if it had granted none yet, so the
+lowest-numbered asking engine wins first. The last grant is kept from slot to
+slot, and a cycle without requests leaves it as it is.
+
+Results. A granted word reaches its engine three cycles after the grant (grant
+and address, macro read, crossbar). The track's result reaches the duplicate
+table 12 cycles after the grant of its last word, which is the three-cycle read,
+one cycle for the sums and eight for the tests and the closeness.
+
+The slot figure is the slot cycle in which the slot's last result reached the
+duplicate table. It is 0 for a slot without tracks, which includes the slot of
+a frame with a framing error, and 255 for a slot that ended with a track
+incomplete. It enters ``SLOT_CYCLES`` at the end of slot cycle 161.
+
+Three examples show the rules at work.
+
+* A positive track at eta 10, phi 12 reads phi 10 to 16. Taken alone by engine
+  0 in slot cycle 0, it has its words granted in slot cycles 2 to 8, engine 0 is
+  free again from cycle 9, and the slot figure is 20.
+* Without bank conflicts each engine takes a track of seven rows every nine
+  cycles. A full event on seeds that never meet on a bank has its track 31 taken
+  by engine 1 in slot cycle 46, and the figure is 66.
+* Right after a core reset, the track above is track 0 and track 1 is a negative
+  track at eta 10, phi 15, which reads phi 11 to 17. Engine 1 takes it in cycle
+  1 and first asks in cycle 3, for phi 11 from banks 3 and 11, as engine 0 does.
+  Both arbiters grant engine 0, engine 1 is granted in cycle 4 and stays one row
+  behind, and the figure is 22. Had both arbiters last granted engine 0 in an
+  earlier slot, engine 1 would win in cycle 3, engine 0 would fall one row
+  behind, and the figure would be 21.
+
 Contention outcomes
 -------------------
 
 =====================================  ==========================================
 Case                                   Outcome
 =====================================  ==========================================
-Two engine ports ask for one bank in   One is granted; the other asks again in a
-a cycle                                later cycle. The order is free and shows
-                                       only in timing, never in results.
+Two engine ports ask for one bank in   The arbiter's round-robin rule grants one
+a cycle                                (Slot timing), and the other asks again in
+                                       the next cycle. The order shows in
+                                       ``SLOT_CYCLES``, never in the packet.
+Several engines are free when a track  The lowest-numbered free engine takes it.
+is ready
 A read and a write on one bank         Cannot occur. Reads use the half of the
 address in one cycle                   slot's event and writes the other half;
                                        the slot's read window ends ten cycles
@@ -255,9 +318,7 @@ Address  Name              Access  Reset       Fields
                                                configuration received
 =======  ================  ======  ==========  ==================================
 
-The slot figure is the slot cycle in which the slot's last result reached the
-duplicate table (0 for a slot with no tracks), and 255 for a slot that overran.
-The registers from 0x040 up are copies of the core's counters, renewed by the
+The slot figure is defined in Slot timing. The registers from 0x040 up are copies of the core's counters, renewed by the
 status transfer. A copy is never more than 250 ns older than the counters it
 reads back. They read 0 after an APB reset until the
 first copy arrives, and after a core reset they return to 0 with the next copy.
@@ -308,14 +369,49 @@ crossings, which each reset clears in both clock domains.
 
 After ``rst_n`` rises, words presented in the first three ``clk`` cycles are
 ignored, and from the fourth cycle on each input looks for its next ``*_last``.
-After ``presetn`` rises, ``pready`` stays low for at most four ``pclk`` cycles;
-an access started then waits for it.
+The first of these cycles is the one in which ``rst_n`` rises. After
+``presetn`` rises, ``pready`` stays low for at most four ``pclk`` cycles, and an
+access started then waits for it. Both hold with ``test_mode`` at 0, and Test
+modes gives the cycles with ``test_mode`` at 1.
 
 Test modes
 ----------
 
-In scan shift ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns, and
-both resets are held high. ``test_mode`` takes the reset synchronizers out of
-the path, so the reset ports act directly during test. There are eight chains,
-chain c from ``scan_in[c]`` to ``scan_out[c]``; chains 0 to 6 are on ``clk`` and
-chain 7 on ``pclk``.
+==============  ===========  =============  ====================================
+Mode            ``scan_en``  ``test_mode``  Use
+==============  ===========  =============  ====================================
+function        0            0              normal operation
+scan shift      1            1              the chains shift, both clocks run
+                                            at 10 ns, both resets are held high
+scan capture    0            1              the flops take their functional
+                                            next state, the clock gates work as
+                                            in function
+==============  ===========  =============  ====================================
+
+There are eight chains, chain c from ``scan_in[c]`` to ``scan_out[c]``. Chains 0
+to 6 are on ``clk`` and chain 7 on ``pclk``.
+
+``test_mode`` at 1 takes the four reset synchronizers out of the path, so the
+reset ports act directly. A reset still takes effect as soon as its port falls,
+but the first rising edge of each clock after the port rises already finds its
+domain out of reset, two edges earlier than with ``test_mode`` at 0. A reset port
+must then meet setup and hold to the clocks like a data input. The least lengths
+of Resets still apply. In scan capture each reset does the following.
+
+================  ==============================================================
+Reset             With ``test_mode`` at 1 and ``scan_en`` at 0
+================  ==============================================================
+``rst_n``         Holds the core in reset while low. The core leaves reset at the
+                  first ``clk`` edge after ``rst_n`` rises, so words presented
+                  in the cycle in which it rises are ignored, and from the next
+                  cycle on each input looks for its next ``*_last``.
+``presetn``       Holds the APB side in reset while low. ``pready`` is high from
+                  the first ``pclk`` edge after ``presetn`` rises, so an access
+                  started in that first cycle completes without a wait state.
+either            Holds the handshake registers of both crossings in reset, in
+                  both clock domains, while either port is low. They leave reset
+                  at the first edge of their own clock after both ports are
+                  high. No port shows that cycle, because the crossings are
+                  bounded only in time (Configuration transfer, and the 250 ns
+                  of the status copies).
+================  ==============================================================

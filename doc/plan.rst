@@ -275,9 +275,10 @@ followed by requests from ports 1 and 5 grants port 5, and the next cycle with
 the same requests grants port 1. One port is granted in every cycle with a
 request, and none in a cycle without one.
 
-An engine that loses a bank asks again in a later cycle, for the same word or
-for a later row. The interface leaves the order free, because it shows only in
-timing (``doc/interface.rst``, Contention outcomes). The arbiters' conflict
+An engine port that loses a bank asks again for the same word in the next
+cycle. This rule, the arbiters' rule above and the engines' take order fix the
+order of every read, which shows in ``SLOT_CYCLES`` but never in a packet
+(``doc/interface.rst``, Slot timing). The arbiters' conflict
 tracking relies on the fixed three cycles, and an assertion in ``read_crossbar``
 checks that every granted word reaches its engine port three cycles after its
 grant.
@@ -294,7 +295,8 @@ at the duplicate table's input, carrying a pass bit. The slot figure, the
 overrun count and the 22-cycle bound all count that result.
 
 Without contention a result arrives at most 22 cycles after the engine takes the
-track. We budget the cycles as follows, and an assertion checks the bound.
+track. The cycles after the take add up as follows, 20 in all, and an assertion
+checks the bound.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +304,7 @@ track. We budget the cycles as follows, and an assertion checks the bound.
 
    * - Step
      - Cycles
-   * - take the track from the store
+   * - seed from the track word
      - 1
    * - request and grant the seven rows
      - 7
@@ -311,9 +313,9 @@ track. We budget the cycles as follows, and an assertion checks the bound.
    * - add the last row into the sums
      - 1
    * - tests and closeness, result register
-     - 10
+     - 8
    * - total
-     - 22
+     - 20
 
 The closeness is a quotient of 12 bits. A divider that forms one bit a cycle
 would need 12 cycles, so it must form at least two bits a cycle or be
@@ -321,13 +323,15 @@ pipelined.
 
 An engine is ready for its next track once every word of its window has been
 granted. The reads in flight, the sums and the tests of the earlier track finish
-behind it, so without contention an engine takes a track every eight cycles.
-The track store starts one engine a cycle, so four engines take the 32 tracks of
-a full event by slot cycle 59 and the last result reaches the table by slot
-cycle 81. The rest of the slot absorbs bank conflicts. If an engine waited for
+behind it, so without contention an engine takes a track every nine cycles
+(take, seed and seven rows). The track store starts one engine a cycle, so four
+engines would take the 32 tracks of a full event by slot cycle 66 and the last
+result would reach the table by slot cycle 86. The six engines built take the
+last track by slot cycle 46 and finish at 66 (``doc/interface.rst``, Slot
+timing). The rest of the slot absorbs bank conflicts. If an engine waited for
 its result instead, four engines would need 8 x 22 = 176 cycles for 32 tracks,
 more than the 151 cycles of the read window. The cluster test must accept its
-engine's next track eight cycles after the last one for the same reason.
+engine's next track nine cycles after the last one for the same reason.
 
 Duplicates
 ----------

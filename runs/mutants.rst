@@ -278,3 +278,120 @@ against 85%), and stays open in ``signoff/pending``. The draw of seed 1, which
 sign-off uses, passes with the same four survivors as before (3, 25, 90 and
 107). Both figures come from ``signoff run --only mutants`` on the bench of this
 commit, with and without ``--seed 2``.
+
+Grant order and test-mode resets
+--------------------------------
+
+Mutant 2 changes only the order in which the arbiter of bank 13 grants its
+requests. The specification had left that order free, so no test could
+expect one. ``doc/interface.rst`` (Slot timing) now fixes it. It states the take
+order (next track to the lowest-numbered free engine), the request sequence of
+each engine port, the arbiters' round-robin rule, which the plan states, and the
+12 cycles from the last grant to the duplicate table. With these rules every
+slot figure in ``SLOT_CYCLES`` follows from the event's tracks and the
+arbiters' last grants. The plan is silent on the take order, on the seed cycle
+and on a lost request, so we read the RTL to confirm those three points before
+writing them down.
+
+The reference model (``predict_slot_figure`` in ``tb/eg_model_pkg.sv``) is a
+cycle model of these rules. It keeps the last grant of all 16 arbiters from slot
+to slot and clears them with a core reset. Before it became a check we compared
+its figure with the design's at the end of every slot, in a scratch copy of the
+RTL that prints the figure. All 2,146 slots of the twelve runs at bench seeds 1
+to 5 agreed.
+
+The scoreboard now expects both fields of ``SLOT_CYCLES`` exactly, in every run.
+A status copy may be 250 ns (270 cycles) old, which is longer than a slot, so in
+back-to-back traffic a read can show the figures of the slot that just ended or
+of the one before. The ``workload`` and ``conflict`` runs read ``SLOT_CYCLES``
+after every event, 110 to 161 cycles after its slot ends, where exactly these
+two values are possible, and the read after the traffic has only one. In the
+first ten ``conflict`` events, whose 32 tracks share one seed, the mutant gave the
+same figures as the design. We added 12 events whose tracks stand on two seeds
+one to four rows apart, and there the mutant changes several figures. From the
+sign-off run of seed 2::
+
+   ERROR cycle 2256: apb: SLOT_CYCLES last figure read 58, allowed 69 57
+   ERROR cycle 2904: apb: SLOT_CYCLES last figure read 54, allowed 73 53
+   BENCH FAIL 6 errors in test conflict
+
+Mutant 15 keeps the synchronizer of the combined reset on ``clk`` in the path
+while ``test_mode`` is 1. ``doc/interface.rst`` (Test modes) now states what each
+reset does in scan capture (``test_mode`` at 1, ``scan_en`` at 0). Two of those
+cycles can be seen at a port, and the bench tests both. The ``reset_core`` run
+pulses ``rst_n`` twice with ``test_mode`` at 1. A last in the cycle in which
+``rst_n`` rises must be ignored, and one in the next cycle must arm the inputs.
+The ``reset_apb`` run pulses ``presetn`` twice with ``test_mode`` at 1 and expects
+``pready`` high from the first ``pclk`` edge on, with no wait state in the first
+access. On scratch copies of the RTL in which ``u_rst_sync`` or ``u_prst_sync``
+keeps its synchronizer with ``test_mode`` at 1, ``reset_core`` fails with 12
+errors and ``reset_apb`` with 6.
+
+Mutant 15 itself still passes. It delays only the release of the handshake
+registers of both crossings on the ``clk`` side, by two ``clk`` cycles. The
+crossings are specified by bounds in time (100 ns for a set, 250 ns for a status
+copy), and two core cycles stay far inside them, so no port shows that cycle.
+
+We read the changed lines of 8, 19 and 24 again against the current RTL, and
+their reasons in the list above still hold. A bench at the ports has nothing to
+add for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - Mutant
+     - Place
+     - Verdict
+     - Test that catches it, or why none can
+   * - 2
+     - ``rtl/bank_arbiter.sv:57``, arbiter 13 ``mask_next[2]``
+     - caught
+     - ``conflict`` and ``workload``: exact slot figures after every event
+   * - 15
+     - ``rtl/reset_sync.sv:28``, ``test_mode`` of ``u_rst_any_sync``
+     - not observable
+     - delays only the crossings' release in test mode, inside their time
+       bounds
+   * - 8, 19, 24
+     - as listed above
+     - unchanged
+     - as listed above
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - mutants caught, whole design (seed 2)
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - control mutants caught (seed 2)
+     - 18 of 20
+     - 18 of 20
+   * - mutants caught, whole design (seed 1)
+     - 28 of 30
+     - 28 of 30
+   * - control mutants caught (seed 1)
+     - 18 of 20
+     - 18 of 20
+   * - bench runs on the RTL, CPU time of all twelve
+     - 1.32 s
+     - 1.43 s
+   * - bench runs on the synthesized netlist, one start
+     - 12.9 s
+     - 17.9 s
+
+All twelve runs pass on the RTL (``signoff run --only design,bench``, 16 of 16
+items, ``bench_slot_cycles`` still 72), and coverage is 99.8% of lines and 99.4%
+of branches (``--only coverage``, limits 90%). The mutant figures come from
+``signoff run --only mutants`` with and without ``--seed 2`` (about 3.5 minutes
+each), before and after this change. The seed 1 survivors are 3, 25, 90 and 107
+as before, and the seed 2 survivors are 8, 15, 19 and 24, with 94 and 100 among
+the control mutants. The bench times are the shortest of repeated runs of the
+sign-off builds on a loaded machine. On the netlist the runs take longer because
+``test_mode`` now changes, so the simulator no longer folds the reset bypass
+away. The gate-level check was run on the synthesized netlist only, where all
+twelve runs passed from all four starts. The final netlist was not built, so its
+runs were not made.

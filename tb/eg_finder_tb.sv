@@ -11,8 +11,10 @@ module eg_finder_tb;
   localparam int PACKET_FROM_SLOT = PACKET_OFFSET - SLOT_OFFSET;
   localparam int STREAM_WORDS = 128;
   localparam int FIGURE_LIMIT = 161;
+  localparam int FIGURE_FROM_SLOT = FRAME_CYCLES - 1;
   localparam int TRACK_LANE = 4;
   localparam int IGNORED_AFTER_RESET = 3;
+  localparam int IGNORED_IN_TEST = 1;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   // Register map
@@ -354,6 +356,10 @@ module eg_finder_tb;
     static TimedValue received_value;
     static TimedValue last_figure_value;
     static TimedValue largest_figure_value;
+    static arbiter_masks_t arbiter_masks;
+    static int largest_figure = 0;
+    static longint figure_due [$];
+    static int figure_value [$];
     static int events_total = 0;
     static int frame_errors_total = 0;
 
@@ -364,6 +370,7 @@ module eg_finder_tb;
     static bit in_reset = 0;
     static longint frame_start = 0;
     static longint release_cycle = -100;
+    static int ignored_after_release = IGNORED_AFTER_RESET;
     static bit frame_open = 0;
     static bit frame_eligible = 0;
     static bit frame_error = 0;
@@ -390,6 +397,7 @@ module eg_finder_tb;
       received_value = new("configuration received");
       last_figure_value = new("last figure");
       largest_figure_value = new("largest figure");
+      reset_arbiters(arbiter_masks);
       for (int lane = 0; lane < 5; lane++) begin
         armed[lane] = 0;
         arm_next[lane] = 0;
@@ -507,6 +515,10 @@ module eg_finder_tb;
       grid_running = 0;
       frame_open = 0;
       slots.delete();
+      reset_arbiters(arbiter_masks);
+      largest_figure = 0;
+      figure_due.delete();
+      figure_value.delete();
       foreach (expected_output[key]) begin
         if (key > now) begin
           keys.push_back(key);
@@ -709,15 +721,26 @@ module eg_finder_tb;
       for (int word = 0; word < PACKET_WORDS; word++) begin
         expected_output[now + PACKET_FROM_SLOT + word] = {(word == PACKET_WORDS - 1), packet[word]};
       end
-      if (slot.error || slot.track_count == 0) begin
-        last_figure_value.change(now, now + FRAME_CYCLES + 3, 32'd0);
-      end else begin
-        last_figure_value.change(now, now + FRAME_CYCLES + 3, 32'd1);
-        largest_figure_value.change(now, now + FRAME_CYCLES + 3, 32'd1);
-      end
+      figure_due.push_back(now + FIGURE_FROM_SLOT);
+      figure_value.push_back(predict_slot_figure(slot.tracks, slot.error ? 0 : slot.track_count,
+                                                 arbiter_masks));
     endfunction
 
-    static function void track_inputs(input longint now, input logic reset_n,
+    // The slot's figure enters SLOT_CYCLES at the end of its last cycle
+    static function void end_slot(input longint now);
+      int figure;
+      figure = figure_value.pop_front();
+      void'(figure_due.pop_front());
+      if (figure > largest_figure) begin
+        largest_figure = figure;
+      end
+      last_figure_value.change(now - 1, now + 2, 32'(figure));
+      largest_figure_value.change(now - 1, now + 2, 32'(largest_figure));
+    endfunction
+
+    // With test_mode at 1 the reset synchronizers are bypassed, and only the cycle in which
+    // rst_n rises is ignored
+    static function void track_inputs(input longint now, input logic reset_n, input logic test_mode,
                                       input logic [3:0] valid, input logic [3:0] last,
                                       input logic [255:0] data, input logic track_valid,
                                       input logic track_last, input logic [63:0] track_data);
@@ -731,8 +754,9 @@ module eg_finder_tb;
       if (in_reset) begin
         in_reset = 0;
         release_cycle = now;
+        ignored_after_release = (test_mode === 1'b1) ? IGNORED_IN_TEST : IGNORED_AFTER_RESET;
       end
-      if (now < release_cycle + IGNORED_AFTER_RESET) begin
+      if (now < release_cycle + ignored_after_release) begin
         return;
       end
 
@@ -765,6 +789,9 @@ module eg_finder_tb;
       // Frame end and slot starts
       if (grid_running && frame_open && now - frame_start == FRAME_CYCLES - 1) begin
         close_frame(now);
+      end
+      while (figure_due.size() > 0 && figure_due[0] <= now) begin
+        end_slot(now);
       end
       while (slots.size() > 0 && slots[0].start <= now) begin
         SlotRecord slot;
@@ -898,8 +925,8 @@ module eg_finder_tb;
       if (last > largest) begin
         Report::fail($sformatf("apb: SLOT_CYCLES last figure %0d above the largest %0d", last, largest));
       end
-      check_timed("SLOT_CYCLES largest figure, zero or not,", largest_figure_value, 32'(largest != 0), done);
-      check_timed("SLOT_CYCLES last figure, zero or not,", last_figure_value, 32'(last != 0), done);
+      check_timed("SLOT_CYCLES largest figure", largest_figure_value, 32'(largest), done);
+      check_timed("SLOT_CYCLES last figure", last_figure_value, 32'(last), done);
     endfunction
 
     // A read that completed
@@ -1774,7 +1801,7 @@ module eg_finder_tb;
   // Output check and framing model, on what the design saw in the cycle that just ended
   always @(posedge clk) begin
     Scoreboard::check_outputs(cycle, rst_n, cand_valid, cand_last, cand_data);
-    Scoreboard::track_inputs(cycle, rst_n, tower_valid, tower_last, tower_data, track_valid,
+    Scoreboard::track_inputs(cycle, rst_n, test_mode, tower_valid, tower_last, tower_data, track_valid,
                              track_last, track_data);
   end
 
@@ -1800,6 +1827,8 @@ module eg_finder_tb;
         end
       end else if (apb_high_edges >= 5 && pready !== 1'b1) begin
         Report::fail("apb: pready low more than four pclk cycles after presetn rose");
+      end else if (test_mode === 1'b1 && apb_high_edges >= 1 && pready !== 1'b1) begin
+        Report::fail("apb: pready low after the first pclk edge since presetn rose, with test_mode at 1");
       end
     end
     if (presetn === 1'b1) begin
@@ -2035,11 +2064,11 @@ module eg_finder_tb;
     end
   endtask
 
-  // Status readers during traffic
+  // Status reader, back to back during traffic
   bit readers_on = 0;
   bit reader_running = 0;
 
-  task automatic status_reader(input bit paced);
+  task automatic status_reader();
     logic [31:0] value;
     logic [11:0] addresses [$];
     addresses = '{EVENTS_ADDRESS, FRAME_ERRORS_ADDRESS, SLOT_CYCLES_ADDRESS, CORE_STATE_ADDRESS,
@@ -2049,23 +2078,47 @@ module eg_finder_tb;
       foreach (addresses[index]) begin
         apb_read(addresses[index], value);
       end
-      if (paced) begin
-        repeat (Random::range(0, 20)) @(posedge pclk);
-      end
     end
     reader_running = 0;
   endtask
 
-  task automatic start_reader(input bit paced);
+  task automatic start_reader();
     readers_on = 1;
     fork
-      status_reader(paced);
+      status_reader();
     join_none
   endtask
 
   task automatic stop_reader();
     readers_on = 0;
     wait (!reader_running);
+  endtask
+
+  // Status after every event of back-to-back traffic
+  // The read of SLOT_CYCLES completes 110 to 161 cycles after the event's slot ends. A copy
+  // may be 270 cycles old, so it holds the figures of this slot or of the one before, and the
+  // scoreboard accepts exactly these two values.
+  localparam int FIGURE_READ_FROM = 110;
+  localparam int FIGURE_READ_CALL = 96;
+
+  task automatic read_after_events(input longint first_frame, input int events);
+    logic [31:0] value;
+    logic [11:0] addresses [$];
+    addresses = '{EVENTS_ADDRESS, OVERRUNS_ADDRESS, FRAME_ERRORS_ADDRESS, CORE_STATE_ADDRESS};
+    for (int index = 0; index < events; index++) begin
+      longint slot_end;
+      slot_end = first_frame + longint'(index) * FRAME_CYCLES + SLOT_OFFSET + FIGURE_FROM_SLOT;
+      wait_until(slot_end + FIGURE_READ_CALL);
+      apb_read(SLOT_CYCLES_ADDRESS, value);
+      if (apb_done_cycle < slot_end + FIGURE_READ_FROM || apb_done_cycle >= slot_end + FRAME_CYCLES) begin
+        Report::fail($sformatf("bench: SLOT_CYCLES read %0d cycles after the slot end", apb_done_cycle - slot_end));
+      end
+      if (index % 2 == 0) begin
+        foreach (addresses[which]) begin
+          apb_read(addresses[which], value);
+        end
+      end
+    end
   endtask
 
   // Tests
@@ -2086,9 +2139,7 @@ module eg_finder_tb;
       stimuli.push_back(stimulus);
     end
     run_traffic(stimuli, first);
-    start_reader(1);
-    wait_until(first + 32 * FRAME_CYCLES + PACKET_OFFSET + 20);
-    stop_reader();
+    read_after_events(first, 32);
     wait_packets_done();
     final_status(32, 1);
     throughput_floor(FULL_EVENT_FLOOR);
@@ -2097,32 +2148,46 @@ module eg_finder_tb;
     drain_and_finish();
   endtask
 
+  localparam int ONE_SEED_EVENTS = 10;
+  localparam int TWO_SEED_EVENTS = 12;
+
   task automatic test_conflict();
     EventStimulus stimuli [$];
     longint first;
-    Report::note("32 tracks on one seed tower in every event");
-    for (int index = 0; index < 10; index++) begin
+    Report::note("32 tracks on one seed tower, then on two seeds a few rows apart, in every event");
+    for (int index = 0; index < ONE_SEED_EVENTS + TWO_SEED_EVENTS; index++) begin
       EventStimulus stimulus;
-      int eta;
-      int phi;
+      int eta [2];
+      int phi [2];
       stimulus = Builder::new_event();
-      eta = (index == 0) ? 0 : Random::range(0, 31);
-      phi = (index == 1) ? 31 : Random::range(0, 31);
-      Builder::add_cluster(stimulus, eta, phi, Random::range(800, 3000));
+      eta[0] = (index == 0) ? 0 : Random::range(0, 31);
+      phi[0] = (index == 1) ? 31 : Random::range(0, 31);
+      eta[1] = eta[0];
+      phi[1] = phi[0];
+      if (index >= ONE_SEED_EVENTS) begin
+        eta[1] = eta[0] + Random::range(-2, 2);
+        phi[1] = phi[0] + Random::range(1, 4);
+        eta[1] = (eta[1] < 0) ? 0 : ((eta[1] > 31) ? 31 : eta[1]);
+        phi[1] = (phi[1] > 31) ? 31 : phi[1];
+      end
+      Builder::add_cluster(stimulus, eta[0], phi[0], Random::range(800, 3000));
       for (int track = 0; track < MAX_TRACKS; track++) begin
+        int seed;
         int charge;
         int energy;
-        charge = (index % 3 == 2) ? 0 : track % 2;
-        energy = Builder::window_of(stimulus, eta, phi, charge);
+        seed = (index >= ONE_SEED_EVENTS && Random::range(0, 1) == 1) ? 1 : 0;
+        charge = (index % 3 == 2) ? 0 : ((index >= ONE_SEED_EVENTS) ? Random::range(0, 1) : track % 2);
+        energy = Builder::window_of(stimulus, eta[seed], phi[seed], charge);
         stimulus.track_words.push_back(Builder::track_word(energy + Random::range(-energy / 3, energy / 3),
-                                                  eta, phi, charge, Random::range(1, 15)));
+                                                  eta[seed], phi[seed], charge, Random::range(1, 15)));
       end
       Builder::layout_event(stimulus, (index % 2 == 0) ? LAYOUT_PACKED : LAYOUT_RANDOM);
       stimuli.push_back(stimulus);
     end
     run_traffic(stimuli, first);
+    read_after_events(first, ONE_SEED_EVENTS + TWO_SEED_EVENTS);
     wait_packets_done();
-    final_status(10, 1);
+    final_status(ONE_SEED_EVENTS + TWO_SEED_EVENTS, 1);
     throughput_floor(FULL_EVENT_FLOOR);
     drain_and_finish();
   endtask
@@ -2448,6 +2513,28 @@ module eg_finder_tb;
     InputPlan::add_event(stimuli[0], first);
     wait_packets_done();
 
+    // Scan capture, with the reset synchronizers bypassed
+    Report::note("test_mode at 1: a last in the first cycle after a core reset is ignored, one in the second arms the inputs");
+    test_mode = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      core_reset_assert();
+      InputPlan::add_priming(cycle + reset_cycles + round);
+      wait_cycles(reset_cycles);
+      core_reset_release();
+      stimuli.delete();
+      stimuli.push_back(Builder::threshold_event(configs));
+      stimuli.push_back(Builder::threshold_event(configs));
+      foreach (stimuli[index]) begin
+        Builder::layout_event(stimuli[index], LAYOUT_RANDOM);
+      end
+      first = cycle + config_latency + 20;
+      InputPlan::add_event(stimuli[0], first);
+      InputPlan::add_event(stimuli[1], first + FRAME_CYCLES);
+      wait_packets_done();
+      wait_cycles(20);
+    end
+    test_mode = 1'b0;
+
     Report::note("a frame that opens right after a core reset is ignored, the next one is processed");
     reset_pulse(1, 0, reset_cycles);
     InputPlan::add_priming(cycle + IGNORED_AFTER_RESET + 1);
@@ -2588,6 +2675,26 @@ module eg_finder_tb;
       end
       read_all_registers();
     end
+    Report::note("test_mode at 1: an access in the first pclk cycle after presetn rises has no wait state");
+    test_mode = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      @(posedge pclk);
+      #(2.0);
+      apb_reset_assert();
+      #(RESET_LENGTH_NS);
+      apb_reset_release();
+      apb_free_time = $realtime;
+      if (round == 0) begin
+        apb_read(EP_MIN_ADDRESS, value);
+      end else begin
+        apb_write(EP_MAX_ADDRESS, 32'd50);
+      end
+      if (apb_waits != 0) begin
+        Report::fail($sformatf("apb: %0d wait states in the first access after presetn rose, with test_mode at 1", apb_waits));
+      end
+      read_all_registers();
+    end
+    test_mode = 1'b0;
     wait_cycles(config_latency + 10);
 
     Report::note("thresholds in use after the APB resets");
@@ -2829,7 +2936,7 @@ module eg_finder_tb;
     longint anchor;
     longint held_until;
     Report::note("core resets swept across a status copy while the status is read back to back");
-    start_reader(0);
+    start_reader();
     for (int round = 0; round < 8; round++) begin
       stimuli.delete();
       for (int index = 0; index < 3; index++) begin
@@ -2868,7 +2975,7 @@ module eg_finder_tb;
     core_reset_release();
     wait_cycles(config_latency + 4);
     read_all_registers();
-    start_reader(0);
+    start_reader();
     stimuli.delete();
     for (int index = 0; index < 3; index++) begin
       stimuli.push_back(Builder::workload_event(6, RESET_THRESHOLDS));

@@ -1,4 +1,4 @@
-// Reference model of the eg_finder candidate packet
+// Reference model of the eg_finder candidate packet and slot figure
 package eg_model_pkg;
 
   // Thresholds as software writes them
@@ -240,6 +240,179 @@ package eg_model_pkg;
         packet[word] = '0;
       end
     end
+  endfunction
+
+  // Slot timing of one event
+  // Cycle model of the read path: tracks go in index order to the lowest-numbered free engine,
+  // each engine port asks for its rows in phi order and repeats a lost request, and every bank
+  // arbiter grants by its round-robin rule. The arbiters' masks carry from slot to slot.
+  localparam int ENGINES = 6;
+  localparam int BANKS = 16;
+  localparam int REQUEST_LAST = 150;
+  localparam int RESULT_LAST = 160;
+  localparam int FIRST_REQUEST_DELAY = 2;
+  localparam int RESULT_DELAY = 12;
+  localparam int OVERRUN_FIGURE = 255;
+
+  typedef logic [ENGINES-1:0] arbiter_masks_t [BANKS];
+
+  function automatic void reset_arbiters(output arbiter_masks_t masks);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      masks[bank] = '1;
+    end
+  endfunction
+
+  // Round-robin pick: the lowest requesting port above the last winner, else the lowest
+  function automatic int arbiter_pick(input logic [ENGINES-1:0] requests,
+                                      input logic [ENGINES-1:0] mask);
+    logic [ENGINES-1:0] preferred;
+    preferred = requests & mask;
+    if (preferred == 0) begin
+      preferred = requests;
+    end
+    for (int port = 0; port < ENGINES; port++) begin
+      if (preferred[port]) begin
+        return port;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Eta pair read by port 0 (even pairs) or port 1 (odd pairs), -1 outside the region
+  function automatic int port_pair(input int eta, input int port);
+    int seed_pair;
+    int side_pair;
+    seed_pair = eta / 2;
+    side_pair = (eta % 2 == 1) ? seed_pair + 1 : seed_pair - 1;
+    if (seed_pair % 2 == port) begin
+      return seed_pair;
+    end
+    return (side_pair < 0 || side_pair > 15) ? -1 : side_pair;
+  endfunction
+
+  // Slot figure: the slot cycle of the last result at the duplicate table, 0 without tracks,
+  // 255 when a track is left incomplete
+  function automatic int predict_slot_figure(const ref track_list_t tracks, input int track_count,
+                                             ref arbiter_masks_t masks);
+    bit free [ENGINES];
+    int request_from [ENGINES];
+    bit busy [ENGINES][2];
+    int port_row [ENGINES][2];
+    int row_last [ENGINES];
+    int next_track;
+    int completed;
+    int last_result;
+    int count;
+
+    count = (track_count > MAX_TRACKS) ? MAX_TRACKS : track_count;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      free[engine] = 1;
+      busy[engine][0] = 0;
+      busy[engine][1] = 0;
+      request_from[engine] = 0;
+    end
+    next_track = 0;
+    completed = 0;
+    last_result = 0;
+
+    for (int cycle = 0; cycle <= REQUEST_LAST; cycle++) begin
+      logic [ENGINES-1:0] requests [BANKS];
+      int winner [BANKS];
+      int taker;
+
+      // Requests of this cycle
+      for (int bank = 0; bank < BANKS; bank++) begin
+        requests[bank] = '0;
+      end
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (free[engine] || cycle < request_from[engine]) begin
+          continue;
+        end
+        for (int port = 0; port < 2; port++) begin
+          if (busy[engine][port]) begin
+            requests[8 * port + port_row[engine][port] % 8][engine] = 1'b1;
+          end
+        end
+      end
+
+      // Grants, and the mask moves in every cycle with a request
+      for (int bank = 0; bank < BANKS; bank++) begin
+        winner[bank] = -1;
+        if (requests[bank] != 0) begin
+          winner[bank] = arbiter_pick(requests[bank], masks[bank]);
+          for (int port = 0; port < ENGINES; port++) begin
+            masks[bank][port] = (port > winner[bank]);
+          end
+        end
+      end
+
+      // Take by the lowest-numbered engine free at the start of the cycle
+      taker = -1;
+      if (next_track < count) begin
+        for (int engine = ENGINES - 1; engine >= 0; engine--) begin
+          if (free[engine]) begin
+            taker = engine;
+          end
+        end
+      end
+
+      // Ports advance on a grant, and an engine is free after its last grant
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        bit any_busy;
+        bit finished;
+        if (free[engine] || cycle < request_from[engine]) begin
+          continue;
+        end
+        any_busy = 0;
+        finished = 1;
+        for (int port = 0; port < 2; port++) begin
+          int bank;
+          if (!busy[engine][port]) begin
+            continue;
+          end
+          any_busy = 1;
+          bank = 8 * port + port_row[engine][port] % 8;
+          if (winner[bank] == engine) begin
+            if (port_row[engine][port] == row_last[engine]) begin
+              busy[engine][port] = 0;
+            end else begin
+              port_row[engine][port]++;
+              finished = 0;
+            end
+          end else begin
+            finished = 0;
+          end
+        end
+        if (any_busy && finished) begin
+          free[engine] = 1;
+          if (cycle + RESULT_DELAY <= RESULT_LAST) begin
+            completed++;
+            last_result = cycle + RESULT_DELAY;
+          end
+        end
+      end
+
+      // The taken track's rows, from the first row inside the region to the last
+      if (taker >= 0) begin
+        int eta;
+        int first;
+        eta = track_eta(tracks[next_track]);
+        first = first_row(track_phi(tracks[next_track]), track_charge(tracks[next_track]));
+        row_last[taker] = (first + 6 > REGION_SIZE - 1) ? REGION_SIZE - 1 : first + 6;
+        for (int port = 0; port < 2; port++) begin
+          busy[taker][port] = (port_pair(eta, port) >= 0);
+          port_row[taker][port] = (first < 0) ? 0 : first;
+        end
+        free[taker] = 0;
+        request_from[taker] = cycle + FIRST_REQUEST_DELAY;
+        next_track++;
+      end
+    end
+
+    if (completed < count) begin
+      return OVERRUN_FIGURE;
+    end
+    return last_result;
   endfunction
 
 endpackage

@@ -51,9 +51,21 @@ $(BUILD)/4_cts.def: $(BUILD)/4_cts.odb ;
 $(BUILD)/5_2_route.def: $(BUILD)/5_2_route.odb ;
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/6_final.odb ;
 
-# Hand-off views, one session a corner
-$(BUILD)/handoff/eg_finder_%.lib: $(BUILD)/stamps/views $(BUILD)/6_final.odb
-	@mkdir -p $(BUILD)/handoff $(BUILD)/logs
-	VIEW_CORNER=$* $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) -log $(BUILD)/logs/views_$*.log \
-	  flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
-	@grep -E '^views:' $(BUILD)/logs/views_$*.log || true
+# Hand-off views, one session for each corner, each mode and the abstract
+define view_session
+@mkdir -p $(BUILD)/handoff $(BUILD)/logs
+VIEW=$(1) $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) -log $(BUILD)/logs/views_$(1).log \
+  flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+@! grep -E '$(UNMATCHED)' $(BUILD)/logs/views_$(1).log || { echo "views $(1): a constraint matches nothing"; exit 1; }
+@grep -E '^views:' $(BUILD)/logs/views_$(1).log || true
+endef
+
+$(BUILD)/handoff/eg_finder_%.lib $(BUILD)/handoff/eg_finder_%.spef: $(BUILD)/stamps/views $(BUILD)/6_final.odb
+	$(call view_session,$*)
+
+$(BUILD)/handoff/eg_finder_%.sdc: $(BUILD)/stamps/views $(BUILD)/6_final.odb $(BUILD)/handoff/eg_finder_slow.spef \
+  $(BUILD)/handoff/eg_finder_fast.spef
+	$(call view_session,$*)
+
+$(BUILD)/handoff/eg_finder.lef $(BUILD)/handoff/eg_finder.v &: $(BUILD)/stamps/views $(BUILD)/6_final.odb
+	$(call view_session,abstract)

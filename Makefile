@@ -112,8 +112,179 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	@grep -E 'ERROR|WARNING' $(BUILD)/logs/gds.log || true
 
 # Hand-off views
+# One folder holds every view of the final layout, with a manifest of their
+# hashes and the commit, and each view is then checked against the block.
 HANDOFF = $(BUILD)/handoff
-handoff: $(HANDOFF)/eg_finder_slow.lib $(HANDOFF)/eg_finder_fast.lib
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_FILES = eg_finder.gds eg_finder.odb eg_finder.def eg_finder.lef eg_finder_slow.lib eg_finder_fast.lib eg_finder.v \
+  eg_finder_slow.spef eg_finder_fast.spef eg_finder_func.sdc eg_finder_shift.sdc clock_report.txt
+COMMITTED_VIEWS = eg_finder.lef eg_finder_slow.lib eg_finder_fast.lib eg_finder_func.sdc eg_finder_shift.sdc
+CORNERS = slow fast
+MODES = func shift
+
+.PHONY: handoff-check handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist views-update
+.PHONY: handoff-check-test handoff-gds-test handoff-lef-test handoff-liberty-test handoff-sdc-test handoff-netlist-test
+
+handoff: $(HANDOFF)/manifest.txt
+	$(MAKE) handoff-check
+
+$(HANDOFF)/eg_finder.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/eg_finder.odb: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The routed database as DEF too, for tools that cannot read the database
+$(HANDOFF)/eg_finder.def: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The clock report as make clock-report writes it. The hand-off keeps it
+# whatever its result, which the own checks judge.
+$(HANDOFF)/clock_report.txt: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl
+	@mkdir -p $(@D) $(HANDOFF_CHECK)
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef REPORT=$@.new timeout 1800 $(OPENROAD) scripts/clock_report.tcl \
+	  > $(HANDOFF_CHECK)/clock_report.log 2>&1 || test -s $@.new || { tail -5 $(HANDOFF_CHECK)/clock_report.log; exit 1; }
+	mv $@.new $@
+	@grep -E '^Result' $@
+
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	{ echo "# eg_finder hand-off views, SHA-256"; \
+	  echo "# commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ', with uncommitted changes')"; \
+	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
+	mv $@.new $@
+	@head -2 $@
+
+# The committed views, from a hand-off of the current layout
+views-update: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+
+handoff-check: handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist
+
+# The register files stay black boxes: empty cells in the GDS.
+handoff-gds: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v
+	@mkdir -p $(HANDOFF_CHECK)
+	$(KLAYOUT) -b -rd gds=$(HANDOFF)/eg_finder.gds -rd lef=$(HANDOFF)/eg_finder.lef -rd netlist=$(HANDOFF)/eg_finder.v \
+	  -rd macro=fakeregfile_64x64 -r scripts/check_gds.py > $(HANDOFF_CHECK)/gds.log 2>&1 \
+	  || { grep -E '^FAIL|rror' $(HANDOFF_CHECK)/gds.log || tail -5 $(HANDOFF_CHECK)/gds.log; exit 1; }
+	@grep -E '^(gds|check_gds):' $(HANDOFF_CHECK)/gds.log
+
+# Ports, die, obstructions and the reserved M7 tracks against the final DEF
+handoff-lef: $(HANDOFF)/eg_finder.lef $(BUILD)/final.def
+	@mkdir -p $(HANDOFF_CHECK)
+	DEF=$(BUILD)/final.def LEF=$(HANDOFF)/eg_finder.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
+	  > $(HANDOFF_CHECK)/lef.log 2>&1 || { grep -E '^FAIL|^check_lef|Error' $(HANDOFF_CHECK)/lef.log; exit 1; }
+	@grep -E '^(lef|check_lef):' $(HANDOFF_CHECK)/lef.log
+
+# Port slack of one timing session, which fails on a constraint that matches
+# nothing and on any error
+define port_timing
+@mkdir -p $(HANDOFF_CHECK)
+$(1) RESULT=$(2) timeout 900 $(OPENROAD) scripts/port_timing.tcl > $(basename $(2)).log 2>&1 \
+  || { grep -E 'Error|ERROR' $(basename $(2)).log || tail -5 $(basename $(2)).log; exit 1; }
+@! grep -E '$(UNMATCHED)|ERROR' $(basename $(2)).log || { echo "$(notdir $(2)): a constraint matches nothing"; rm -f $(2); exit 1; }
+endef
+
+# Liberty models against the flat block in the mode they are written for
+$(HANDOFF_CHECK)/flat_%.txt: $(BUILD)/final.v $(BUILD)/final.spef $(CONSTRAINTS) scripts/port_timing.tcl
+	$(call port_timing,CORNER=$* NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef SDC=$(FUNC_SDC),$@)
+
+$(HANDOFF_CHECK)/model_%.txt: $(HANDOFF)/eg_finder_%.lib $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v \
+  $(HANDOFF)/eg_finder_func.sdc $(HANDOFF_CHECK)/flat_%.txt scripts/port_timing.tcl
+	$(call port_timing,CORNER=$* MODEL=$< LEF=$(HANDOFF)/eg_finder.lef NETLIST=$(HANDOFF)/eg_finder.v \
+	  SDC=$(HANDOFF)/eg_finder_func.sdc REFERENCE=$(HANDOFF_CHECK)/flat_$*.txt,$@)
+
+handoff-liberty: $(foreach corner,$(CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/model_$(corner).txt)
+	tclsh scripts/compare_ports.tcl liberty $(HANDOFF_CHECK)/liberty.txt \
+	  $(foreach corner,$(CORNERS),$(corner) $(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/model_$(corner).txt)
+
+# Hand-off constraints against the project's own, on the hand-off netlist and parasitics
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_CHECK)/project_%.txt: $(HANDOFF)/eg_finder.v $(HANDOFF)/eg_finder_slow.spef $(HANDOFF)/eg_finder_fast.spef \
+  $(CONSTRAINTS) scripts/port_timing.tcl
+	$(call port_timing,CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/eg_finder.v \
+	  SPEF=$(HANDOFF)/eg_finder_$(call corner_of,$*).spef SDC=constraints/$(call mode_of,$*).sdc,$@)
+
+$(HANDOFF_CHECK)/handoff_%.txt: $(HANDOFF)/eg_finder.v $(HANDOFF)/eg_finder_slow.spef $(HANDOFF)/eg_finder_fast.spef \
+  $(HANDOFF)/eg_finder_func.sdc $(HANDOFF)/eg_finder_shift.sdc scripts/port_timing.tcl
+	$(call port_timing,CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/eg_finder.v \
+	  SPEF=$(HANDOFF)/eg_finder_$(call corner_of,$*).spef SDC=$(HANDOFF)/eg_finder_$(call mode_of,$*).sdc,$@)
+
+SDC_SESSIONS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+handoff-sdc: $(foreach session,$(SDC_SESSIONS),$(HANDOFF_CHECK)/project_$(session).txt $(HANDOFF_CHECK)/handoff_$(session).txt)
+	tclsh scripts/compare_ports.tcl sdc $(HANDOFF_CHECK)/sdc.txt \
+	  $(foreach session,$(SDC_SESSIONS),$(session) $(HANDOFF_CHECK)/project_$(session).txt $(HANDOFF_CHECK)/handoff_$(session).txt)
+
+# Equivalence of the hand-off netlist with the RTL
+handoff-netlist: $(HANDOFF)/eg_finder.v
+	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF)/eg_finder.v
+
+# Each hand-off check must fail on a bad input: a shape in the register
+# file's cell, an abstract with an M7 obstruction over a reserved track, a
+# moved pin and no M8 cover, a model that asks 20 ps less setup at one port,
+# constraints that name an unknown port or cut a budget by 100 ps, and a
+# netlist with an inverted output. The equivalence job's exit code 1 is a
+# difference found, where 2 would be no answer.
+HANDOFF_TEST = $(BUILD)/tests/handoff
+
+handoff-check-test: handoff-gds-test handoff-lef-test handoff-liberty-test handoff-sdc-test handoff-netlist-test
+
+handoff-gds-test: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v
+	@mkdir -p $(HANDOFF_TEST)
+	$(KLAYOUT) -b -rd gds=$(HANDOFF)/eg_finder.gds -rd macro=fakeregfile_64x64 -rd out=$(HANDOFF_TEST)/macro_drawn.gds \
+	  -r tests/cases/gds_macro_drawn.py > $(HANDOFF_TEST)/macro_drawn.log 2>&1
+	! $(KLAYOUT) -b -rd gds=$(HANDOFF_TEST)/macro_drawn.gds -rd lef=$(HANDOFF)/eg_finder.lef -rd netlist=$(HANDOFF)/eg_finder.v \
+	  -rd macro=fakeregfile_64x64 -r scripts/check_gds.py > $(HANDOFF_TEST)/check_gds.log 2>&1
+	grep -E '^FAIL: cell fakeregfile_64x64 is not empty: 1 shapes' $(HANDOFF_TEST)/check_gds.log
+
+handoff-lef-test: $(HANDOFF)/eg_finder.lef $(BUILD)/final.def
+	@mkdir -p $(HANDOFF_TEST)
+	LEF=$(HANDOFF)/eg_finder.lef OUT=$(HANDOFF_TEST)/lef_faults.lef tclsh tests/cases/lef_faults.tcl
+	! DEF=$(BUILD)/final.def LEF=$(HANDOFF_TEST)/lef_faults.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
+	  > $(HANDOFF_TEST)/check_lef.log 2>&1
+	grep -E '^FAIL: reserved M7 track at x [0-9.]+ is within the spacing of an obstruction' $(HANDOFF_TEST)/check_lef.log
+	grep -E '^FAIL: port cand_valid differs' $(HANDOFF_TEST)/check_lef.log
+	grep -E '^FAIL: metal of (VDD|VSS) at .* on M8 is neither under an obstruction nor a pin' $(HANDOFF_TEST)/check_lef.log
+
+handoff-liberty-test: $(HANDOFF)/eg_finder_slow.lib $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v \
+  $(HANDOFF)/eg_finder_func.sdc $(HANDOFF_CHECK)/flat_slow.txt
+	@mkdir -p $(HANDOFF_TEST)
+	LIB=$(HANDOFF)/eg_finder_slow.lib OUT=$(HANDOFF_TEST)/setup_shifted.lib tclsh tests/cases/liberty_setup_shifted.tcl
+	$(call port_timing,CORNER=slow MODEL=$(HANDOFF_TEST)/setup_shifted.lib LEF=$(HANDOFF)/eg_finder.lef \
+	  NETLIST=$(HANDOFF)/eg_finder.v SDC=$(HANDOFF)/eg_finder_func.sdc REFERENCE=$(HANDOFF_CHECK)/flat_slow.txt,$(HANDOFF_TEST)/setup_shifted.txt)
+	! tclsh scripts/compare_ports.tcl liberty $(HANDOFF_TEST)/liberty.txt \
+	  slow $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_TEST)/setup_shifted.txt > $(HANDOFF_TEST)/compare_liberty.log
+	grep -E '^FAIL: slow: tower_\* setup slack of 1 ports beyond the tolerance, the first \+2[0-9]\.[0-9]+ ps at tower_data\[0\]' \
+	  $(HANDOFF_TEST)/liberty.txt
+
+$(HANDOFF_TEST)/%_slow.txt: $(HANDOFF_TEST)/%.sdc $(HANDOFF)/eg_finder.v $(HANDOFF)/eg_finder_slow.spef
+	$(call port_timing,CORNER=slow NETLIST=$(HANDOFF)/eg_finder.v SPEF=$(HANDOFF)/eg_finder_slow.spef SDC=$<,$@)
+
+handoff-sdc-test: $(HANDOFF)/eg_finder_func.sdc $(HANDOFF_CHECK)/project_func_slow.txt
+	@mkdir -p $(HANDOFF_TEST)
+	SDC=$(HANDOFF)/eg_finder_func.sdc OUT=$(HANDOFF_TEST)/unmatched.sdc tclsh tests/cases/sdc_unmatched.tcl
+	! $(MAKE) --no-print-directory $(HANDOFF_TEST)/unmatched_slow.txt > $(HANDOFF_TEST)/unmatched.log 2>&1
+	grep -E 'unmatched_slow.txt: a constraint matches nothing' $(HANDOFF_TEST)/unmatched.log
+	SDC=$(HANDOFF)/eg_finder_func.sdc OUT=$(HANDOFF_TEST)/budget_changed.sdc tclsh tests/cases/sdc_budget_changed.tcl
+	$(MAKE) --no-print-directory $(HANDOFF_TEST)/budget_changed_slow.txt
+	! tclsh scripts/compare_ports.tcl sdc $(HANDOFF_TEST)/sdc.txt \
+	  func_slow $(HANDOFF_CHECK)/project_func_slow.txt $(HANDOFF_TEST)/budget_changed_slow.txt > $(HANDOFF_TEST)/compare_sdc.log
+	grep -E '^FAIL: func_slow: tower_\* setup slack of 264 ports beyond the tolerance, the first \+100\.[0-9]+ ps' \
+	  $(HANDOFF_TEST)/sdc.txt
+
+handoff-netlist-test: $(HANDOFF)/eg_finder.v
+	@mkdir -p $(HANDOFF_TEST)
+	NETLIST=$(HANDOFF)/eg_finder.v OUT=$(HANDOFF_TEST)/output_inverted.v timeout 300 $(OPENROAD) \
+	  tests/cases/netlist_output_inverted.tcl > $(HANDOFF_TEST)/output_inverted.log 2>&1
+	@grep '^netlist_output_inverted:' $(HANDOFF_TEST)/output_inverted.log
+	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_TEST)/output_inverted.v > $(HANDOFF_TEST)/equiv.log 2>&1
+	grep -E 'equiv\] Error 1$$' $(HANDOFF_TEST)/equiv.log
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/3_place.odb

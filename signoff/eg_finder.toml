@@ -146,3 +146,16 @@ name = "slot_open_without_reset"
 patch = "tests/faults/slot_open_without_reset.patch"
 command = "make reset-check"
 says = "unknown core output"
+
+# Committed hand-off views, which make views-update copies from make handoff
+[[rebuilt]]
+committed = "views/eg_finder.lef"
+built = "build/eg_finder/handoff/eg_finder.lef"
+
+[[rebuilt]]
+committed = "views/eg_finder_*.lib"
+built = "build/eg_finder/handoff/eg_finder_*.lib"
+
+[[rebuilt]]
+committed = "views/eg_finder_*.sdc"
+built = "build/eg_finder/handoff/eg_finder_*.sdc"

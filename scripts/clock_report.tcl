@@ -82,14 +82,22 @@ foreach net [$block getNets] {
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# A SPEF read once without -corner left the fast corner's clock arrivals 4 to
+# 7 ps early against a session of that corner alone, as sign-off times it, so
+# each corner reads the file for itself.
+proc read_spef_by_corner {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  read_spef_by_corner $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
 } elseif {$routed} {
   set spef [file rootname $::env(REPORT)].spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  read_spef_by_corner $spef
   set parasitics "extracted from the routing"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -97,15 +105,20 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from placement, clock wires on $clock_wire_layer"
 }
 
-# Late arrival of the rising edge at a pin, with the clock that brings it
+# Early and late arrival of the rising edge at a pin, with the clock that
+# brings it
 proc rising_arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 3 $pin
   set text [sta::redirect_string_end]
-  if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
     return {}
   }
-  list $clock $late
+  list $clock $early $late
+}
+
+proc average {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 proc spread {values} {
@@ -121,17 +134,19 @@ set lines {}
 lappend lines "Clock report of $::env(DEF)" ""
 lappend lines "Parasitics: $parasitics."
 lappend lines "Arrivals are the late rising edge with the 5% derate, in ps from the clock port."
+lappend lines "A macro is also held to the flop mean midway between early and late arrival, as sign-off forms the mean arrival."
 lappend lines [format "Macro clock pins count an internal arrival of %.0f ps, because the macro's Liberty states none. This is an estimate." $macro_internal]
 lappend lines [format "Limits: insertion %.0f ps, skew %.0f ps over every flop and macro clock pin of a clock, and each macro within %.0f ps of the flop mean." $insertion_limit $skew_limit $macro_balance_limit]
 lappend lines "A macro's row gives its rclk and wclk pins, and its skew is their spread together with the flops."
 
 foreach corner {slow fast} {
   lappend lines "" [format "Corner %s (%s)" $corner [dict get {slow {SS, 0.63 V, 100 C} fast {FF}} $corner]] ""
-  lappend lines [format "%-34s %6s %9s %9s %9s %9s" sinks pins "min" mean "max" skew]
+  lappend lines [format "%-34s %6s %9s %9s %9s %9s   %s" sinks pins "min" mean "max" skew "from the flop mean, late and midway"]
   foreach clock $clocks {
 
     # Flops
     set flops {}
+    set flop_midpoints {}
     set missing 0
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
       # The timer lists the macro's rclk among the registers
@@ -143,7 +158,9 @@ foreach corner {slow fast} {
         incr missing
         continue
       }
-      lappend flops [lindex $arrival 1]
+      lassign $arrival pin_clock early late
+      lappend flops $late
+      lappend flop_midpoints [expr {($early + $late) / 2.0}]
     }
     if {$missing} {
       failure "$missing $clock flop clock pins have no rising arrival at $corner"
@@ -154,36 +171,44 @@ foreach corner {slow fast} {
     }
     set flop_low [tcl::mathfunc::min {*}$flops]
     set flop_high [tcl::mathfunc::max {*}$flops]
-    set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-    lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f" "$clock flops" [llength $flops] \
-      $flop_low $flop_mean $flop_high [expr {$flop_high - $flop_low}]]
+    set flop_mean [average $flops]
+    set flop_midpoint [average $flop_midpoints]
+    lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   midway mean %.1f" "$clock flops" [llength $flops] \
+      $flop_low $flop_mean $flop_high [expr {$flop_high - $flop_low}] $flop_midpoint]
     set sinks $flops
 
     # Macro clock pins on this clock
     foreach inst $macros {
       set arrivals {}
+      set midpoints {}
       foreach pin $macro_clock_pins {
         set arrival [rising_arrival [get_pins [get_full_name $inst]/$pin] $corner]
         if {$arrival eq ""} {
           failure "[get_full_name $inst]/$pin has no rising arrival at $corner"
           continue
         }
-        lassign $arrival pin_clock late
+        lassign $arrival pin_clock early late
         if {$pin_clock eq $clock} {
           lappend arrivals [expr {$late + $macro_internal}]
+          lappend midpoints [expr {($early + $late) / 2.0 + $macro_internal}]
         }
       }
       if {[llength $arrivals] == 0} {
         continue
       }
       lappend sinks {*}$arrivals
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   %+.1f from the flop mean" [get_full_name $inst] \
+      set mean [average $arrivals]
+      set midway_offset [expr {[average $midpoints] - $flop_midpoint}]
+      lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   %+.1f, %+.1f" [get_full_name $inst] \
         [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
-        [spread [concat $flops $arrivals]] [expr {$mean - $flop_mean}]]
+        [spread [concat $flops $arrivals]] [expr {$mean - $flop_mean}] $midway_offset]
       if {abs($mean - $flop_mean) > $macro_balance_limit} {
         failure [format "%s clock pins %+.1f ps from the %s flop mean at %s, over %.0f ps" [get_full_name $inst] \
           [expr {$mean - $flop_mean}] $clock $corner $macro_balance_limit]
+      }
+      if {abs($midway_offset) > $macro_balance_limit} {
+        failure [format "%s clock pins %+.1f ps from the %s flop mean at %s midway between early and late, over %.0f ps" \
+          [get_full_name $inst] $midway_offset $clock $corner $macro_balance_limit]
       }
     }
 

@@ -182,3 +182,15 @@ here is an estimate.
      - macro clock buffers sized in pairs in the ECO; whole sign-off PASS
        and every own check met, macros -9.8 to +4.4 ps, hold cells 1.69%
        (:doc:`signoff`)
+   * - route-11
+     - final, GDS
+     - 17.1 (sign-off 23.0)
+     - 0
+     - 10.0 (sign-off 6.7)
+     - 0
+     - 0
+     - 7,816
+     - macro clock buffers sized on the report's late edge and midway at
+       both corners, one macro at a time over three rerouted rounds
+       (:doc:`macro_clock_timers`); macros -5.6 to +5.0 ps by both timers,
+       hold cells 1.71%

@@ -343,7 +343,9 @@ ci:
 .PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths
 .PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
 
-signoff: $(BUILD)/final.gds
+# The committed views are compared with the ones built from this layout, so
+# the hand-off views are built first.
+signoff: $(BUILD)/final.gds $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	$(MAKE) -k -j1 signoff-run own-checks
 
 SIGNOFF_JOBS ?= 8

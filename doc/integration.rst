@@ -9,12 +9,15 @@ on the south edge, candidates on the east edge and eight scan chains on the
 north edge. What is seen at the ports and registers is specified in
 ``doc/interface.rst``, and ``doc/plan.rst`` explains the design.
 
-Every figure here comes from the route-10 layout (commit c6cbd9f) and names
-the run that made it. "Final DEF" is the routed layout of route-10, "sign-off"
-is the whole sign-off run of route-10 (``runs/signoff.rst``), and the clock
-report, floorplan check and scan flush are the project's own checks in that
-run. Figures that rest on the register file's abstract, typical-only model are
-marked as estimates.
+Every figure here comes from the route-11 layout, built from a fresh clone of
+commit ee21e8a by ``make signoff SIGNOFF_FLAGS=--record`` and then
+``make handoff``. Each figure names its run. "Sign-off" is the whole sign-off
+run of route-11, commit ee21e8a, which gave ``SIGNOFF PASS``. The clock report
+of route-11, the floorplan check and the scan flush are the project's own
+checks in that run, and all of them passed. The hand-off check of route-11 is
+the check that ``make handoff`` ends with. "Final DEF" is the routed layout of
+that build, handed off as ``eg_finder.def``. Figures that rest on the register
+file's abstract, typical-only model are marked as estimates.
 
 Abstract
 --------
@@ -27,7 +30,7 @@ registers rather than by index (``tower_data[0]`` stands at y = 42.348 um and
 ``tower_data[255]`` at y = 32.172 um), so the top takes every position from
 the LEF.
 
-.. list-table:: Pins by edge (final DEF)
+.. list-table:: Pins by edge (LEF of route-11, hand-off check of route-11)
    :header-rows: 1
    :widths: 9 40 7 7 20 17
 
@@ -57,7 +60,7 @@ the LEF.
      - 0.096 um or more
    * - south
      - APB3 ports, ``pclk``, ``presetn``
-     - 85
+     - 83
      - M5
      - x 151.404 to 185.964
      - 0.096 um or more
@@ -80,6 +83,10 @@ the LEF.
      - see Power straps
      - 10.8 um for each net
 
+The hand-off check compared all 501 ports of the LEF with the final DEF in
+layer, rectangle and direction, and found 264 signal pins on the west edge, 151
+on the south, 66 on the east and 18 on the north.
+
 The pin sides hold with the block placed in ``R0``. Its M4 and M5 pins sit on
 the platform's tracks (offset 0.012 um, pitch 0.048 um) and its M7 on the M7
 tracks (offset 0.016 um, pitch 0.064 um). The top keeps them on its own tracks
@@ -94,7 +101,7 @@ Reserved M7 tracks
 One third of the M7 tracks are left to the top's layer-2 links. M7 runs
 vertically, so the reservation takes no horizontal track.
 
-.. list-table:: M7 reservation (final DEF, floorplan check)
+.. list-table:: M7 reservation (final DEF and floorplan check of route-11, LEF of route-11)
    :header-rows: 1
    :widths: 30 70
 
@@ -112,16 +119,19 @@ vertically, so the reservation takes no horizontal track.
        wide
    * - in the LEF
      - each reserved track open as a slot of 0.096 um (the track with the
-       layer's 0.032 um spacing on either side), all other M7 obstructed
+       layer's 0.032 um spacing on either side), and the rest of M7 covered by
+       986 obstructions of the full die height
    * - the block's own M7
-     - signals and the M7 power straps, only on the two free tracks between
-       reserved ones
+     - signals (12,615 shapes in 1,718 nets) and the M7 power straps, only on
+       the two free tracks between reserved ones
 
 The top routes its links at the M7 minimum width of 0.032 um on exactly these
-tracks. Note that the block's M7 power straps run to the north and south die
-edges, so their ends are part of the ``VDD`` and ``VSS`` pins (70 small M7
-shapes for each net in the final DEF). A top wire that meets the block's north
-or south edge on M7 must keep to the reserved tracks there as well.
+tracks. The hand-off check found no reserved track within the layer's spacing
+of an obstruction or of the block's metal. The block's M7 power straps run to
+the north and south die edges, so their ends are small pins of ``VDD`` and
+``VSS`` (70 shapes for each net in the LEF). They lie under the M7 cover and
+the supply is joined on M9 only, but a top wire that meets the block's north or
+south edge on M7 must keep to the reserved tracks there as well.
 
 Power straps
 ~~~~~~~~~~~~
@@ -131,7 +141,7 @@ M1 and M2 carry the cell rails, M5 straps run at 5.4 um over the core and at
 needs only the straps below. Positions are strap centres in block
 coordinates.
 
-.. list-table:: Upper power straps (final DEF)
+.. list-table:: Upper power straps (final DEF of route-11)
    :header-rows: 1
    :widths: 14 12 9 11 22 22 10
 
@@ -166,20 +176,22 @@ coordinates.
 
 The M9 straps are the block's only supply pins. The top connects its grid to
 them from the layer above (Pad in the kit), or continues its own M9 straps in
-line with them over the block. M8 inside the block carries the block's mesh,
-so the top's M8 must not cross the block. The block's drop analysis takes every
-M9 strap as an ideal supply over its whole length, so the top should feed each
-strap at several points along it, not at one end (see Power).
+line with them over the block. M8 carries the block's mesh and is obstructed
+over the whole die. The block's drop analysis takes every M9 strap as an ideal
+supply over its whole length, so the top should feed each strap at several
+points along it, not at one end (see Power).
 
 Register files and the GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's ``fakeregfile_64x64`` has a LEF, a typical-only Liberty and a
-Verilog model, but no layout. In ``final.gds`` it is an empty cell, and its 17
-instances are black boxes. DRC and the metal trace at the top see them as their
-LEF pins only, as the block's sign-off did.
+Verilog model, but no layout. In ``eg_finder.gds`` it is an empty cell, and its
+17 instances are black boxes. The hand-off check of route-11 found the 17
+instances of the netlist as empty cells and the 182 other cells all drawn. DRC
+and the metal trace at the top see the register files as their LEF pins only,
+as the block's sign-off did.
 
-.. list-table:: Register files, 8.36 x 28 um each (final DEF)
+.. list-table:: Register files, 8.36 x 28 um each (final DEF of route-11)
    :header-rows: 1
    :widths: 30 22 20 28
 
@@ -203,37 +215,53 @@ LEF pins only, as the block's sign-off did.
 What the LEF obstructs
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The abstract is written by ``flow/views.tcl``. The table follows the LEF of
+route-11, which is ``views/eg_finder.lef``.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Layers
      - Obstruction
-   * - M1 to M6
-     - the block's own shapes, merged by the abstract writer. Gaps between
-       them look free to a router, so the top must place a routing blockage on
-       M1 to M6 over the whole outline.
+   * - M1 to M3, M6
+     - the whole die
+   * - M4
+     - the whole die except a channel at each west and east pin. The channel
+       is the pin grown by the 0.024 um M4 spacing inside the die, 0.072 um
+       wide and 0.108 um deep, so a strip of 0.024 um stays covered between
+       pins at the 0.096 um pitch.
+   * - M5
+     - the same at each south and north pin
    * - M7
      - everything but the 986 reserved slots
    * - M8
-     - a band 4.8 um tall over each pair of straps (VSS, the space between and
-       VDD), with 6.0 um open between bands
+     - the whole die
    * - M9
-     - a band 4.8 um wide over each pair of straps, which holds the pins, with
-       6.0 um open between bands
+     - nothing. M9 holds only the supply pins, 17 straps of 1.6 um for each
+       net.
 
-The abstract is written by ``flow/views.tcl``. It replaces the writer's single
-M7 obstruction with the obstructions between the reserved tracks. The hand-off
-views of route-10 were not in the build folder when these figures were taken,
-so this table follows the view script and the final DEF of route-10, and will
-be checked against the route-10 LEF once it is built.
+The covers beside the pins and the M7 cover state the layer's minimum width
+(``DESIGNRULEWIDTH`` 0.024 um on M4 and M5, 0.032 um on M7), so the top's router
+spaces its wires from them as from minimum-width metal. The block's metal there
+is no wider. The hand-off check of route-11 found each of the layout's 15,080
+M7, 1,219 M8 and 425 M9 shapes under an obstruction or inside a pin of its own
+net, and none wider than its obstruction states. The top therefore reaches a
+signal pin only from the die edge on the pin's layer, and crosses the block
+only on the reserved M7 tracks and on M9 clear of the supply pins.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
-``build/eg_finder/handoff``. The small views (the LEF, the Liberty models and
-the SDC files) are also committed under ``views/``.
+``build/eg_finder/handoff`` and then runs the hand-off check
+(``make handoff-check``), whose reports are in ``build/eg_finder/handoff_check``.
+The hand-off check of route-11 passed in every part: the GDS cells, the
+abstract against the final DEF, both Liberty models against flat timing, both
+SDC files read back against the project's constraints, and equivalence of the
+netlist with the RTL (with ``scan_en`` at 0 and the scan outputs left out).
+``make handoff-check-test``, which plants a fault for each check, was not run
+with this build.
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +277,36 @@ the SDC files) are also committed under ``views/``.
      - timing model, ``func`` mode, fast corner (FF)
    * - ``eg_finder_func.sdc``, ``eg_finder_shift.sdc``
      - the block's constraints of each mode as the timer read them on the
-       final layout, with the port budgets tied to a reference register
+       final layout, with the port budgets tied to one reference register
    * - ``eg_finder.v``
      - routed netlist, without taps and fill
    * - ``eg_finder_slow.spef``, ``eg_finder_fast.spef``
      - parasitics for flat timing. The platform has one set of RC rules, so
-       both files are extracted with the same rules.
-   * - ``final.gds``
+       the two files differ only in the nodes that some coupling capacitors
+       attach to.
+   * - ``eg_finder.gds``
      - layout, with the register files as empty cells
-   * - the database, the clock report and a manifest
-     - the final layout, ``runs/clock_report.txt`` of the same build, and the
-       list of files
+   * - ``eg_finder.def``
+     - the routed layout as DEF, for OpenROAD and other tools
+   * - ``eg_finder.odb``
+     - the router's database of the final layout, which OpenROAD cannot read
+       (use the DEF there)
+   * - ``clock_report.txt``
+     - the clock report of the same build, equal to ``runs/clock_report.txt``
+   * - ``manifest.txt``
+     - the SHA-256 of each file above and the commit the views were built
+       from
+
+The LEF, both Liberty files and both SDC files are also committed under
+``views/``, and ``make views-update`` copies them from a hand-off. Sign-off's
+rebuilt check compares each committed view with the one built from the layout
+under sign-off. In the whole sign-off run of route-11 all five matched, and the
+copies in the hand-off folder of route-11 are byte for byte the committed
+files.
+
+The manifest of route-11 names commit ee21e8a "with uncommitted changes". The
+one changed file in the clone was ``runs/signoff.csv``, which sign-off's
+``--record`` had written. No source file differed from the commit.
 
 Timing
 ------
@@ -300,6 +347,12 @@ one core period between ``clk`` and ``pclk`` with hold cut, the same bound on
 ``rst_n`` and ``presetn``, and the case analysis of ``scan_en``, ``test_mode``
 and, in shift, the resets.
 
+Timed flat on the hand-off netlist and SPEF with the project's constraints, the
+block's worst setup slack is +17.1 ps at the slow corner and its worst hold
+slack +5.7 ps at the fast corner (hand-off check of route-11). Sign-off, which
+extracts the layout afresh, reads +23.0 ps and +6.7 ps. A flat run at the top on
+the block's SPEF should therefore expect the smaller figures.
+
 What the models cover
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -319,16 +372,102 @@ What the models cover
      - arcs of the unread inputs, and of ``scan_en`` and ``test_mode``, which
        are constant in ``func``
    * - ``rst_n`` and ``presetn`` as setup arcs to both clocks
-     - their hold, which the block cuts
+     - the block's bound on the resets, a ``set_max_delay`` without clock
+       latency, which a check against a clock pin cannot state, and their
+       hold, which the block cuts. The top times the reset ports by its own
+       constraints.
    * - paths through the register files, on their typical-only view with the
        10% derate (estimates)
      - a slow or fast view of the register file, which the kit does not have
    * - input slew and output load taken from the top
-     - the ``BUFx4_ASAP7_75t_L`` driver of the budgets. The SDC copy that the
-       models were timed with has no ``set_driving_cell``, because a driving
-       cell on the clock ports would add its delay to every arc.
-   * - the block's own derates, kept in that SDC copy
-     - the crossings between ``clk`` and ``pclk``, which lie inside
+     - the ``BUFx4_ASAP7_75t_L`` driver of the budgets. The models were timed
+       from a copy of the constraints without ``set_driving_cell``, because a
+       driving cell on the clock ports would add its delay to every arc. The
+       hand-off SDC files keep it.
+   * - the block's derates in the input checks
+     - derates in the clock-to-output arcs, and the crossings between ``clk``
+       and ``pclk``, which lie inside
+
+The input checks carry the block's 5% derates (10% on the register files). The
+clock-to-output arcs carry none, so the top must apply its own derate on cell
+delays to the model cell, as flat timing applies the block's derates to each
+cell inside.
+
+The hand-off check times each port through each model, in a wrapper that
+instantiates it with the hand-off constraints, and compares the slack with
+flat timing of the block on the final netlist and SPEF, counting the budgets
+from the same register pin. A model may show at most 3 ps more slack than the
+block (optimistic) and at most 15 ps less (pessimistic). The optimistic side
+allows for the table interpolation and for the port nets, which the model
+lumps into pin capacitances that the port drivers, the clock port among them,
+see in place of the net. The pessimistic side is wider because the model is
+written by the router's timer, whose delays through cells behind slowly
+switching nets differ from OpenSTA's. Those nets are the APB write data behind
+hold delay cells and the ``*_valid`` enables behind their heavily loaded input
+buffers, and there the model comes out pessimistic.
+
+.. list-table:: Model slack less flat slack, worst of each group, in ps (hand-off check of route-11)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Group
+     - Slow, setup
+     - Slow, hold
+     - Fast, setup
+     - Fast, hold
+   * - towers
+     - +0.78 (``tower_valid[0]``)
+     - -5.89 (``tower_valid[1]``)
+     - +0.72 (``tower_valid[0]``)
+     - -3.50 (``tower_valid[0]``)
+   * - tracks
+     - +0.60 (``track_data[1]``)
+     - -5.95 (``track_valid``)
+     - +0.72 (``track_valid``)
+     - -3.39 (``track_valid``)
+   * - candidates
+     - -1.61 (``cand_data[34]``)
+     - +0.80 (``cand_data[58]``)
+     - -1.19 (``cand_data[1]``)
+     - +0.77 (``cand_data[18]``)
+   * - APB3
+     - -8.82 (``pwdata[15]``)
+     - -13.83 (``pwdata[15]``)
+     - -2.54 (``pwdata[15]``)
+     - -7.91 (``pwdata[15]``)
+   * - scan and test
+     - -1.49 (``scan_out[6]``)
+     - -0.87 (``scan_in[6]``)
+     - -1.16 (``scan_out[5]``)
+     - -0.82 (``scan_in[6]``)
+
+The check compared the 442 ports that have a path in both the block and the
+model at each corner (264 tower, 32 track, 66 candidate, 64 APB3 and 16 scan
+ports), and all were within the tolerance. The clocks, the resets, ``scan_en``
+and ``test_mode`` are left out of it. No port came out more than 0.80 ps
+optimistic. The APB write data came out up to 13.83 ps pessimistic, 1.2 ps
+inside the tolerance, so a top that times ``pwdata`` through the slow model
+sees it up to about 14 ps worse than it is.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files stand alone, and a top that reads the timing models
+does not need them. Their port budgets count from one register clock pin
+(``-reference_pin``), chosen once for both corners as the register without a
+clock gate nearest the mean arrival of its clock. The timer takes that pin's
+arrival at the corner it runs, so one file serves both corners.
+
+The hand-off check reads each SDC back. It times the hand-off netlist and SPEF
+in each mode at each corner once with the hand-off SDC and once with the
+project's constraints, and compares each port's slack within 3 ps either way.
+The two differ only in the register pin that the budgets count from, because
+the project's constraints choose it at each corner, and in shift from the
+ungated registers alone. In the hand-off check of route-11 every port was
+within the tolerance. The largest difference was 0.86 ps in ``func``, at the
+fast corner, and 2.29 ps in ``shift``, also at the fast corner, where the
+tower and track inputs, ``scan_en`` and ``rst_n`` showed 2.29 ps more slack
+with the hand-off SDC and the candidate outputs 2.29 ps less.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -341,32 +480,33 @@ buffers scales between the corners much as the block's tree does.
 
 .. list-table:: Insertion from the clock pin, in ps
    :header-rows: 1
-   :widths: 9 10 23 30 10 18
+   :widths: 8 9 16 23 8 36
 
    * - Clock
      - Corner
-     - Mean arrival (sign-off)
-     - Flops min, mean, max (clock report)
+     - Mean arrival (sign-off of route-11)
+     - Flops min, mean, max (clock report of route-11)
      - Skew
-     - Macros from the flop mean
+     - Macros from the flop mean, late edge and midway (clock report of
+       route-11, estimate)
    * - ``clk``
      - slow
-     - 230.8
-     - 239.8, 252.6, 267.5
-     - 27.7
-     - -9.8 to -0.2 (estimate)
+     - 231.0
+     - 239.8, 252.9, 266.5
+     - 26.7
+     - -3.7 to +0.8, +0.8 to +5.0
    * - ``clk``
      - typical
-     - 170.6
+     - 170.8
      -
      -
      -
    * - ``clk``
      - fast
-     - 137.0
-     - 131.4, 141.7, 151.9
-     - 20.5
-     - -3.3 to +4.4 (estimate)
+     - 137.2
+     - 136.6, 148.6, 158.4
+     - 21.7
+     - -5.6 to +2.0, -3.4 to +3.6
    * - ``pclk``
      - slow
      - 69.7
@@ -382,17 +522,23 @@ buffers scales between the corners much as the block's tree does.
    * - ``pclk``
      - fast
      - 41.7
-     - 41.3, 43.1, 44.1
-     - 2.8
+     - 43.7, 45.8, 46.8
+     - 3.2
      -
 
 Sign-off's mean is taken over the register clock pins, midway between the
 early and late arrival, and is what the budgets are measured from. The clock
-report gives the late arrival with the 5% derate. The macro columns count the
-register file's internal clock arrival as 0 ps, because its Liberty states
-none. Sign-off also finds every one of the 375 ``clk`` port registers within
-10.8 ps of the mean at the slow corner (limit 46.3 ps), and the 82 ``pclk``
-port registers within 0.9 ps.
+report gives the late arrival with the 5% derate, and its skew spans every flop
+and macro clock pin of the clock. It also holds each macro to the midway mean
+of the flops (233.0 ps at the slow corner and 137.9 ps at the fast one for
+``clk``). The report reads the router's SPEF, while sign-off extracts the
+layout afresh, which puts the ``clk`` flops 2.0 ps earlier at the slow corner.
+The macro column counts the register file's internal clock arrival as 0 ps,
+because its Liberty states none. Every macro is within 5.6 ps of the flop mean
+at both corners by both readings, against the plan's 10 ps. Sign-off also
+finds every one of the 375 ``clk`` port registers within 11.0 ps of the mean at
+the slow corner (limit 46.3 ps), and the 82 ``pclk`` port registers within
+0.9 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -402,7 +548,8 @@ arrival until the signal reaches the pin. An output budget is the time that the
 receiver needs before the next edge. The least delay is 0 at every port, so
 hold assumes that no input changes before the block's registers see the
 edge. In shift every port has 40% of the 10 ns period (4.0 ns). The slack
-columns are the worst over the interface's ports in ``func`` (sign-off).
+columns are the worst over the interface's ports in ``func`` (sign-off of
+route-11).
 
 .. list-table::
    :header-rows: 1
@@ -418,20 +565,20 @@ columns are the worst over the interface's ports in ``func`` (sign-off).
      - ``tower_valid``, ``tower_last``, ``tower_data``
      - ``clk``
      - input 420 ps
-     - +131.9 ps (``tower_valid[3]``)
-     - +8.9 ps (``tower_data[105]``)
+     - +132.0 ps (``tower_valid[3]``)
+     - +9.4 ps (``tower_data[105]``)
    * - tracks
      - ``track_valid``, ``track_last``, ``track_data``
      - ``clk``
      - input 500 ps
-     - +66.2 ps (``track_valid``)
-     - +13.3 ps (``track_data[7]``)
+     - +67.9 ps (``track_valid``)
+     - +11.7 ps (``track_data[7]``)
    * - candidates
      - ``cand_valid``, ``cand_last``, ``cand_data``
      - ``clk``
      - output 465 ps
-     - +249.6 ps
-     - +42.6 ps
+     - +249.8 ps
+     - +43.9 ps
    * - APB3 inputs
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - ``pclk``
@@ -448,8 +595,8 @@ columns are the worst over the interface's ports in ``func`` (sign-off).
      - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
      - ``clk``
      - 40% of the period (370.4 ps)
-     - inputs +339.2 ps, outputs +237.7 ps
-     - +6.4 ps (``scan_in[1]``)
+     - inputs +339.7 ps, outputs +237.9 ps
+     - +6.7 ps (``scan_in[1]``)
    * - test, chain 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
@@ -463,7 +610,7 @@ columns are the worst over the interface's ports in ``func`` (sign-off).
      - +718 ps (``rst_n``), +848 ps (``presetn``)
      -
 
-.. list-table:: Driver and load behind the budgets
+.. list-table:: Driver, load and reference behind the budgets (route-11)
    :header-rows: 1
    :widths: 30 70
 
@@ -473,10 +620,15 @@ columns are the worst over the interface's ports in ``func`` (sign-off).
      - ``BUFx4_ASAP7_75t_L``, output ``Y``
    * - load of every output
      - 10 fF
-   * - reference
-     - the register whose clock arrival is nearest the mean (sign-off of
-       route-10: ``g_engine[2].u_test.stage_seed[5][2]`` for ``clk`` at
-       230.8 ps, ``u_cfg_sync.held[6]`` for ``pclk`` at 69.7 ps, slow corner)
+   * - reference in the hand-off SDC files
+     - ``g_engine[1].u_test.stage_remainder[3][1]`` for ``clk`` and
+       ``u_status_sync.copies[48]`` for ``pclk``, at most 0.03 ps and 0.07 ps
+       from the mean arrival (view build of route-11 in ``make signoff``)
+   * - reference in sign-off
+     - the register nearest the mean at each corner:
+       ``g_engine[1].u_test.stage_dividend[4][3]`` for ``clk`` at 231.0 ps and
+       ``u_cfg_sync.held[7]`` for ``pclk`` at 69.7 ps, slow corner (sign-off
+       of route-11)
 
 Every port meets a buffer before any logic. A top whose driver is weaker than
 ``BUFx4`` or whose output wire carries more than 10 fF spends its own budget on
@@ -484,39 +636,51 @@ the difference.
 
 For example, a link receiver clocked together with the block's registers may
 take up to 420 ps to bring ``tower_data`` to the west pins, and the block then
-meets setup at the slow corner with 131.9 ps to spare.
+meets setup at the slow corner with 132.0 ps to spare.
 
 Thin margins
 ~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 30 32
+   :widths: 20 22 26 32
 
    * - Margin
      - Figure
      - Path or place
      - At the top
    * - hold at ``scan_in``
-     - +6.4 ps, fast corner, both modes (sign-off)
+     - +6.7 ps, fast corner, both modes (sign-off of route-11). +5.7 ps flat
+       on the hand-off SPEF and +5.2 ps through the fast model (hand-off check
+       of route-11).
      - ``scan_in[1]`` to ``u_bank_1.rdata_q[39]/SI``
      - time the scan inputs flat with the top's real source, and add delay at
        the top if its scan source is clocked early
    * - setup at ``track_valid``
-     - +66.2 ps over the 500 ps budget, slow corner (sign-off)
+     - +67.9 ps over the 500 ps budget, slow corner (sign-off of route-11)
      - ``track_valid`` to the enable of the track input's clock gate, which
        sees the clock earlier than the registers
      - keep the extrapolator's path within its 500 ps
    * - macro clock balance
-     - bank 8 at -9.8 ps against 10 ps, slow corner (clock report, estimate)
-     - ``u_bank_8`` clock pins against the flop mean
-     - nothing to do. The flow's timer and OpenROAD read the macro branches
-       about 5 ps apart, so a flat run at the top may show the bank past
-       10 ps.
+     - bank 14 at -5.6 ps (late edge, fast corner) and bank 1 at +5.0 ps
+       (midway, slow corner) against 10 ps (clock report of route-11,
+       estimate)
+     - ``u_bank_14`` and ``u_bank_1`` clock pins against the flop mean
+     - nothing to do. See the note below the table.
    * - internal setup
-     - +22.9 ps, slow corner (sign-off)
+     - +23.0 ps, slow corner (sign-off of route-11). The block's worst setup
+       on the hand-off SPEF is +17.1 ps (hand-off check of route-11).
      - ``u_slot_control.cfg[14]`` to ``g_engine[2].u_test.s1_ep_high[20]``
+       (sign-off)
      - none, the path lies inside
+
+On the same parasitics the router's timer and OpenROAD read every macro of
+route-11 within 0.3 ps of each other. Sign-off's own extraction reads the
+macros up to 2.7 ps later against the flops than the router's SPEF does
+(``runs/macro_clock_timers.rst``). On route-11 it puts them at -3.0 to +2.7 ps
+by the late edge and +1.9 to +6.5 ps midway at the slow corner, so a flat run at
+the top that extracts the block itself may show a macro near +6.5 ps, still
+inside the 10 ps.
 
 Clocks and resets
 -----------------
@@ -585,18 +749,18 @@ straps of each net, and each register file at its Liberty clock-pin power
 plus the specification's 1.0 mW. Every figure in the table below rests on that
 model and is an estimate.
 
-.. list-table:: Power and static drop (sign-off)
+.. list-table:: Power and static drop (sign-off of route-11)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - workload power, ``func``, typical corner
-     - 136.0 mW over 6,099 ns (829.8 nJ)
+     - 136.1 mW over 5,929 ns (807.3 nJ)
    * - of which the 17 register files
      - 118.1 mW, 6.9 mW each
    * - of which standard cells
-     - 18.0 mW: clock 5.3, registers 10.3, logic 2.4
+     - 18.1 mW: clock 5.3, registers 10.3, logic 2.5
    * - leakage, in the total
      - 2.3 mW
    * - static drop, VDD
@@ -608,7 +772,7 @@ The specification's limit of 3% a rail covers the drop from the top's supply to
 every cell, and the drops of the two levels add. The block uses 1.95% of VDD
 and 2.25% of VSS, so the top must keep its own drop, up to and along the block's
 M9 straps, within 1.05% (7.4 mV) on VDD and 0.75% (5.2 mV) on VSS. The block
-draws about 194 mA at 0.7 V through the 17 straps of each net, most of it at
+draws about 195 mA at 0.7 V through the 17 straps of each net, most of it at
 the two bank rows.
 
 The activity comes from a run without cell delays, so glitch power is left out.
@@ -668,7 +832,7 @@ of the bit shifted in, since every flop drives its next stage from ``QN``. The
 polarity follows the order of the chain, and a new layout may change it, so it
 is read again from each build.
 
-.. list-table:: Chains (floorplan check and scan flush, final DEF)
+.. list-table:: Chains (floorplan check and scan flush of route-11, LEF of route-11)
    :header-rows: 1
    :widths: 8 10 10 22 22 18
 
@@ -730,9 +894,9 @@ is read again from each build.
 ``scan_en`` stands at x = 94.620 um and ``test_mode`` at x = 95.628 um on the
 north edge.
 
-.. list-table:: Control states
+.. list-table:: Control states (``doc/interface.rst``, Test modes)
    :header-rows: 1
-   :widths: 12 12 12 24 40
+   :widths: 14 12 12 26 36
 
    * - Mode
      - ``test_mode``
@@ -749,6 +913,11 @@ north edge.
      - 1
      - held at 1
      - both 10 ns
+   * - scan capture
+     - 1
+     - 0
+     - in use, acting directly on their domains
+     - as the tester applies them, not timed by the block's constraints
 
 To shift, the tester holds both resets at 1, sets ``test_mode`` and
 ``scan_en`` to 1 and runs both clocks at 10 ns. ``test_mode`` takes the reset
@@ -758,15 +927,26 @@ of its clock, ``scan_out[c]`` shows the bit that stood on ``scan_in[c]`` L
 edges earlier, complemented on an inverting chain. A full load therefore takes
 1,618 ``clk`` edges and 201 ``pclk`` edges.
 
-The scan flush of route-10 shifted 96 bits through every chain of the routed
-netlist and found none wrong. Capture was not timed or simulated, and no test
-patterns were generated.
+To capture, the tester drops ``scan_en`` to 0 with ``test_mode`` still at 1.
+The flops then take their functional next state and the clock gates work as in
+function. A reset still takes effect as soon as its port falls, and its domain
+leaves reset at the first clock edge after the port rises, two edges earlier
+than with ``test_mode`` at 0. A reset port must then meet setup and hold to the
+clocks like a data input. ``doc/interface.rst`` (Test modes) gives the cycles.
+
+The scan flush of route-11 shifted 96 bits through every chain of the routed
+netlist and found none wrong. The bench drives both resets in the capture state
+(the ``reset_core`` and ``reset_apb`` runs), and those runs passed on the RTL
+and on the synthesized and routed netlists in the sign-off of route-11.
+Capture was otherwise not timed or simulated, and no test patterns were
+generated.
 
 Known limitations
 -----------------
 
-These are the open items of the README. The block is signed off (sign-off of
-route-10 gave ``SIGNOFF PASS``), and none of them misses a target.
+The block is signed off. The whole sign-off run of route-11 gave
+``SIGNOFF PASS``, every own check passed, and ``signoff/pending`` is empty. None
+of the items below misses a target.
 
 .. list-table::
    :header-rows: 1
@@ -774,19 +954,19 @@ route-10 gave ``SIGNOFF PASS``), and none of them misses a target.
 
    * - Item
      - State
-   * - mutants, draw of seed 2
-     - 25 of 30 caught, under the 85% bar. Sign-off uses the default draw,
-       which catches 28 of 30 (``runs/mutants.rst``, ``signoff/pending``).
    * - proof of the routed netlist
-     - 593 of 36,775 compare points left to random simulation, which found no
-       difference
+     - 593 of 36,775 compare points rest on random simulation (64 runs of
+       20,000 cycles), which found no difference. The proof holds
+       ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out,
+       which the scan flush covers.
    * - hold at ``scan_in``
-     - +6.4 ps at the fast corner (see Thin margins)
-   * - macro clock balance
-     - passes with little room, bank 8 at -9.8 ps against 10 ps
+     - +6.7 ps at the fast corner (see Thin margins)
    * - DRC
-     - the deck runs on sampled windows. The default draw and the draws of
-       seeds 2 to 5 passed, and together they leave part of the die unchecked.
+     - the deck runs on sampled windows. In the sign-off of route-11 it ran on
+       50 of the die's 247 windows and found nothing outside the rules that
+       stock blocks break too. Further draws (seeds 2 to 5) were run on
+       route-10 only (``runs/signoff.rst``), and part of the die stays
+       unchecked.
    * - LVS
      - ASAP7 has no LVS deck. Sign-off traces the GDS's metal to the cells'
        pins without extracting devices, and the register files are black
@@ -794,6 +974,14 @@ route-10 gave ``SIGNOFF PASS``), and none of them misses a target.
    * - register file model
      - paths through the register files, their clock arrival and their power
        rest on the typical-only model and are estimates
+   * - Liberty model tolerance
+     - asymmetric. The hand-off check accepts a model up to 15 ps pessimistic
+       at a port but only 3 ps optimistic. On route-11 the APB write data came
+       out 13.8 ps pessimistic through the slow model.
+   * - four-state reset check
+     - runs from an unknown state on the RTL and the synthesized netlist, with
+       ``test_mode`` at 0 (``tools/README.rst``). The routed netlist and the
+       capture state were not run from an unknown state.
    * - size
      - about 45,000 standard cells, under the planned 50,000, at the largest
        legal ``N_ENGINES`` (6)

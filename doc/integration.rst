@@ -964,8 +964,8 @@ of the items below misses a target.
    * - DRC
      - the deck runs on sampled windows. In the sign-off of route-11 it ran on
        50 of the die's 247 windows and found nothing outside the rules that
-       stock blocks break too. Further draws (seeds 2 to 5) were run on
-       route-10 only (``runs/signoff.rst``), and part of the die stays
+       stock blocks break too. Further draws (seeds 2 to 5) on route-11
+       passed as well (``runs/signoff.rst``), and part of the die stays
        unchecked.
    * - LVS
      - ASAP7 has no LVS deck. Sign-off traces the GDS's metal to the cells'

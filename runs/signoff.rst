@@ -1,66 +1,75 @@
 Whole sign-off run
 ==================
 
-``make signoff SIGNOFF_FLAGS=--record`` at commit c6cbd9f (route-10) rebuilt the
-block from synthesis to GDS, ran ``signoff run signoff/eg_finder.toml`` on
-eight cores in 16 minutes and then the project's own checks. The sign-off
-command gave::
+Release 1.0 is route-11, commit ee21e8a. A fresh clone of that commit, with an
+empty ``HOME`` and its ``build/`` linked to an empty folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 22 minutes on eight cores: synthesis
+and the layout to GDS, the hand-off views that the rebuilt check compares,
+``signoff run signoff/eg_finder.toml`` (15.5 minutes) and then the project's
+own checks. ``make handoff`` followed in 8 minutes. The sign-off command gave::
 
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed
-   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      5 of 5 items passed
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed
    PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
    PASS  grid         7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  macros       7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
    PASS  parasitics   3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        39 of 39 items passed
-   PASS  crossings    5 of 5 items passed
    PASS  corners      11 of 11 items passed
-   PASS  lvs          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  bench        16 of 16 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  power        4 of 4 items passed
    PASS  clocks       16 of 16 items passed
-   PASS  exceptions   3 of 3 items passed
    PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
    PASS  sdc          21 of 21 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
    PASS  gatesim      24 of 24 items passed
-   PASS  ir           2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
    PASS  drc          3 of 3 items passed
-   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed
-   N/A   faults       no [[fault]] is listed for this run
+   PASS  goals        2 of 2 items passed
+   PASS  faults       12 of 12 items passed
    N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS eg_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_finder: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The lock was not compared in the clone, which has no locked copy beside it.
+In the project's own checkout, on the same layout (the same final DEF),
+``signoff run signoff/eg_finder.toml --only lock,placement,design,bench,goals``
+passed the lock and both goals (die area 24,165 um2, at most 24,165;
+``bench_slot_cycles`` 72, at most 162).
 
 Lines of the report
 -------------------
 
 ::
 
-   setup/func/SS   0.022949 ns, u_slot_control.cfg[14] to g_engine[2].u_test.s1_ep_high[20]/D
-   hold/func/FF    0.006353 ns, scan_in[1] to u_bank_1.rdata_q[39]/SI
+   setup/func/SS   0.022984 ns, u_slot_control.cfg[14] to g_engine[2].u_test.s1_ep_high[20]/D
+   hold/func/FF    0.006694 ns, scan_in[1] to u_bank_1.rdata_q[39]/SI
    setup/shift/SS  0.76933 ns, u_cfg_sync.held[22] to u_cfg_sync.cfg_shadow[22]/D
-   output_setup/func/SS 0.23767 ns, u_cand_sorter.list_et[141] to scan_out[6]
-   port_skew/func/SS/clk 0.010764 ns (at most 0.046295), 0 of 375 port registers over
-   slew/func/TT    28.802 ps (at most 60) on the clock pins
-   slew/func/SS    0 pins over; worst hold5378/Y 0.2844 ns (at most 0.32)
+   output_setup/func/SS 0.23786 ns, u_cand_sorter.list_et[141] to scan_out[6]
+   port_skew/func/SS/clk 0.010965 ns (at most 0.046295), 0 of 375 port registers over
+   slew/func/TT    28.82 ps (at most 60) on the clock pins, 0 of 11531 pins over
+   slew/func/SS    0 pins over; worst hold4902/Y 0.3068 ns (at most 0.32)
    drop/VDD        1.9467 % (at most 3), 13.6 mV at u_bank_4.u_sram.u_macro
-   drop/VSS        2.2513 % (at most 3), 15.8 mV at u_bank_3.u_sram.u_macro
-   power           136 mW on the run test=workload, mode func, corner TT
+   drop/VSS        2.2511 % (at most 3), 15.8 mV at u_bank_3.u_sram.u_macro
+   power           136.1 mW on the run test=workload, mode func, corner TT
    mutants         28 of 30 caught (93.3%), control 18 of 20 (90%)
    coverage        lines 842 of 844 (99.76%), branches 312 of 314 (99.36%)
-   bench_slot_cycles 72 (at most 162)
-   gatesim final/test=workload passes from seed1, seed2, seed3, ones
+   rebuilt         views/ equal to the views built from the layout (5 of 5)
+   faults          12 of 12 planted faults caught by the own checks
+   goals           die_area_um2 24165 (at most 24165), bench_slot_cycles 72
 
 Its notes say what it did not judge in full:
 
@@ -72,38 +81,86 @@ Its notes say what it did not judge in full:
 * The DRC deck ran on 50 of the die's 247 windows. Further draws on the same
   layout are listed below.
 * The proof against the RTL left 593 of 36,775 compare points (sums in the
-  gather engines among them) to 20,000 random cycles in 64 runs, which found no
+  gather engines among them) to 20,000 random cycles, which found no
   difference. That part is not a full proof.
 
 Own checks
 ----------
 
-Every one of the project's own checks passed: the clock report
-(``runs/clock_report.txt``: insertion at most 267.5 ps and skew 27.7 ps at the
-slow corner, 151.9 and 20.5 ps at the fast one, every macro -9.8 to +4.4 ps
-from the flop mean, hold cells 1.69% of the cell area), the Vt mix (SLVT 8.38%
-of 46,077 cells), the scan flush of all eight chains, the floorplan check on
-the floorplan, placed and final layouts (outline, 51.69% utilization placed,
-pin sides, macro orientation, 986 of 2,957 M7 tracks reserved, chains) and the
-four-state reset check.
+Every one of the project's own checks passed in the same ``make signoff``: the
+clock report (``runs/clock_report.txt``: insertion at most 266.5 ps and skew
+26.7 ps at the slow corner, 158.4 and 21.7 ps at the fast one, every macro
+within 5.6 ps of the flop mean on the late edge and 5.0 ps on the midpoint at
+both corners, hold cells 1.71% of the cell area), the Vt mix (SLVT 8.38% of
+46,111 cells), the scan flush of all eight chains (96 bits each, none wrong),
+the floorplan check on the floorplan, placed and final layouts (outline, 51.70%
+utilization placed, pin sides, macro orientation, 986 of 2,957 M7 tracks
+reserved and 12,615 M7 signal shapes off them, no signal above M7, chains) and
+the four-state reset check on the RTL and the synthesized netlist.
+
+Release run
+-----------
+
+``signoff run signoff/eg_finder.toml --release`` ran twice on the layout of
+route-11. The first ran in the same clone of ee21e8a after ``make handoff``
+(16 minutes) and gave ``SIGNOFF PASS`` with 30 checks passed, all 13 planted
+faults caught (the slow clock report fault included) and the main figures
+equal to the record just written. The lock was again not compared there. The
+second ran in a fresh clone of c55cae0, which holds the record, placed beside
+the locked limits and given the built files of the first clone (15 minutes)::
+
+   PASS  lock         2 of 2 items passed
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   PASS  faults       13 of 13 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 31 passed; not applicable: frozen, antenna, levels
 
 Further DRC draws
 -----------------
 
-After the V7 enclosure fault of route-8 (``runs/drc_m7_ends.rst``), four more
-draws of 50 windows each ran on the final layout of route-10 with
+Four more draws of 50 windows each ran on the final layout of route-11 with
 ``signoff run signoff/eg_finder.toml --only drc --seed N``. Each judged the
-GDS against the database and the deck's rules, and each passed. The same four
-draws had also passed on route-9.
+GDS against the database and the deck's rules, and each passed. The same draws
+had passed on route-10.
 
 =======  ======  ===========================================================
 Seed     Result  Markers in rules that stock blocks also break (not judged)
 =======  ======  ===========================================================
-default  PASS    28,483 in 14 rules (the whole run)
-2        PASS    30,742 in 15 rules
-3        PASS    27,813 in 15 rules
-4        PASS    26,640 in 15 rules
-5        PASS    28,742 in 15 rules
+default  PASS    28,460 in 14 rules (the whole run)
+2        PASS    30,730 in 15 rules
+3        PASS    27,795 in 15 rules
+4        PASS    26,639 in 15 rules
+5        PASS    28,751 in 15 rules
 =======  ======  ===========================================================
 
 The draws overlap, so they cover less than all 247 windows, and the rest of

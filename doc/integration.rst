@@ -260,8 +260,9 @@ The hand-off check of route-11 passed in every part: the GDS cells, the
 abstract against the final DEF, both Liberty models against flat timing, both
 SDC files read back against the project's constraints, and equivalence of the
 netlist with the RTL (with ``scan_en`` at 0 and the scan outputs left out).
-``make handoff-check-test``, which plants a fault for each check, was not run
-with this build.
+``make handoff-check-test``, which plants a fault for each check, ran on the
+same layout in the project's checkout at commit 1bc9edf, and each check failed
+on its fault.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,6 @@ and the layout to GDS, the hand-off views that the rebuilt check compares,
 own checks. ``make handoff`` followed in 8 minutes. The sign-off command gave::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      5 of 5 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
@@ -44,7 +43,8 @@ own checks. ``make handoff`` followed in 8 minutes. The sign-off command gave::
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS eg_finder: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
-The lock was not compared in the clone, which has no locked copy beside it.
+The lock line is left out above: it read N/A, because the clone has no
+locked copy beside it.
 In the project's own checkout, on the same layout (the same final DEF),
 ``signoff run signoff/eg_finder.toml --only lock,placement,design,bench,goals``
 passed the lock and both goals (die area 24,165 um2, at most 24,165;

@@ -171,3 +171,77 @@ delay cells for macro-input hold come to about 1.4% of cell area. The unit
 estimates add up to about 35,000 cells at four engines rather than 36,000.
 Static IR drop was not recomputed and is left to the sign-off run on the routed
 grid. The figures that rest on the macro model are estimates.
+
+Register-file clock gates
+-------------------------
+
+Before the register-file clocks were gated for release 1.1, the change was
+worked through at every mode change and limit: scan shift and capture, each
+reset, back-to-back events, the first access after a long idle, and a bank read
+and written in one cycle. Rows G1 to G5 give the cases that fail without the
+fix. A read or write in the first cycle after an idle gave no failing case,
+because the gate's latch is open while the clock is low and passes the first
+edge after any idle in full. An APB reset alone does not reach the core's
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate whose test enable is tied low, as automatic gating in synthesis
+       leaves it, stops the bank read registers in scan shift, so every
+       chain through them breaks.
+     - serious
+     - Every new gate takes ``scan_en`` as its test enable, like the block's
+       other gates. The register files stay out of the chains.
+     - scan flush on the routed netlist, and shift timing in sign-off
+   * - G2
+     - A gate enable that no reset reaches would leave ``rclk`` or ``wclk``
+       unknown after a reset, and with it every word that the macro returns.
+       The bank read register's enable (``read_done``) has no reset of its own.
+     - serious
+     - ``ren`` is zero from the second reset edge, since ``req_en`` is
+       reset, so ``read_done`` is known within the least reset of eight
+       cycles. The macro gates need no reset, because the macros have none.
+     - four-state reset check on the RTL and the netlist, which also checks
+       every macro clock pin and gate output, and its planted fault
+   * - G3
+     - An enable taken from the arbiter's grant would pass through the
+       priority pick and the address select before the gate's latch closes.
+       The latch closes at the gate's clock, 20 to 40 ps ahead of the macro
+       pin, so the grant cycle would lose that and the gate's setup.
+     - moderate
+     - The enable is the net that drives ``ren_in``, the OR of the engines'
+       request registers under ``req_en``, two gate levels from registers and
+       outside the grant. The write enables come from the loaders' registers
+       and the framing logic. Grant, macro read and crossbar keep one cycle
+       each.
+     - sign-off timing of the gates' enables at both corners, and the
+       three-cycle read assertion
+   * - G4
+     - With one gate for each port, ``rclk`` and ``wclk`` of a macro arrive a
+       few ps apart. A read and a write of the same word in one cycle would
+       then return the old or the new word depending on the layout, where
+       one clock net gave them one edge before.
+     - serious
+     - The halves keep a bank's writes (loading event) and reads (processing
+       slot) on different words. An assertion in ``sram_1r1w_64x64`` now
+       states that no word is read and written in one cycle, beside the track
+       store's slot-half assertion.
+     - the assertion in every bench run, ``test=workload`` (32 events back to
+       back) and ``test=conflict``
+   * - G5
+     - The bank read register loads every cycle. Gated by the read enable of
+       the same cycle, it would load one cycle early and take the macro's
+       previous word.
+     - serious
+     - It is gated by ``read_done``, the read enable one cycle later, which is
+       the cycle in which the macro's output changes. Between reads the macro
+       holds its output, so the register holds the same word as before.
+     - comparison of every register-file read, and the bench

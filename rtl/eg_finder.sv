@@ -184,6 +184,7 @@ module eg_finder
 
   tower_bank u_bank_0 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[0]),
     .waddr   (bank_waddr[0]),
     .wdata   (bank_wdata[0]),
@@ -194,6 +195,7 @@ module eg_finder
 
   tower_bank u_bank_1 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[1]),
     .waddr   (bank_waddr[1]),
     .wdata   (bank_wdata[1]),
@@ -204,6 +206,7 @@ module eg_finder
 
   tower_bank u_bank_2 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[2]),
     .waddr   (bank_waddr[2]),
     .wdata   (bank_wdata[2]),
@@ -214,6 +217,7 @@ module eg_finder
 
   tower_bank u_bank_3 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[3]),
     .waddr   (bank_waddr[3]),
     .wdata   (bank_wdata[3]),
@@ -224,6 +228,7 @@ module eg_finder
 
   tower_bank u_bank_4 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[4]),
     .waddr   (bank_waddr[4]),
     .wdata   (bank_wdata[4]),
@@ -234,6 +239,7 @@ module eg_finder
 
   tower_bank u_bank_5 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[5]),
     .waddr   (bank_waddr[5]),
     .wdata   (bank_wdata[5]),
@@ -244,6 +250,7 @@ module eg_finder
 
   tower_bank u_bank_6 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[6]),
     .waddr   (bank_waddr[6]),
     .wdata   (bank_wdata[6]),
@@ -254,6 +261,7 @@ module eg_finder
 
   tower_bank u_bank_7 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[7]),
     .waddr   (bank_waddr[7]),
     .wdata   (bank_wdata[7]),
@@ -264,6 +272,7 @@ module eg_finder
 
   tower_bank u_bank_8 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[8]),
     .waddr   (bank_waddr[8]),
     .wdata   (bank_wdata[8]),
@@ -274,6 +283,7 @@ module eg_finder
 
   tower_bank u_bank_9 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[9]),
     .waddr   (bank_waddr[9]),
     .wdata   (bank_wdata[9]),
@@ -284,6 +294,7 @@ module eg_finder
 
   tower_bank u_bank_10 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[10]),
     .waddr   (bank_waddr[10]),
     .wdata   (bank_wdata[10]),
@@ -294,6 +305,7 @@ module eg_finder
 
   tower_bank u_bank_11 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[11]),
     .waddr   (bank_waddr[11]),
     .wdata   (bank_wdata[11]),
@@ -304,6 +316,7 @@ module eg_finder
 
   tower_bank u_bank_12 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[12]),
     .waddr   (bank_waddr[12]),
     .wdata   (bank_wdata[12]),
@@ -314,6 +327,7 @@ module eg_finder
 
   tower_bank u_bank_13 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[13]),
     .waddr   (bank_waddr[13]),
     .wdata   (bank_wdata[13]),
@@ -324,6 +338,7 @@ module eg_finder
 
   tower_bank u_bank_14 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[14]),
     .waddr   (bank_waddr[14]),
     .wdata   (bank_wdata[14]),
@@ -334,6 +349,7 @@ module eg_finder
 
   tower_bank u_bank_15 (
     .clk     (clk),
+    .test_en (scan_en),
     .wen     (bank_wen[15]),
     .waddr   (bank_waddr[15]),
     .wdata   (bank_wdata[15]),

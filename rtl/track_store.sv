@@ -163,13 +163,14 @@ module track_store
   assign write_addr = {frame_half, index[4:0]};
 
   sram_1r1w_64x64 u_sram (
-    .clk   (clk),
-    .wen   (write),
-    .waddr (write_addr),
-    .wdata ({35'd0, word_fields}),
-    .ren   (read_enable),
-    .raddr (read_addr),
-    .rdata (read_data)
+    .clk     (clk),
+    .test_en (test_en),
+    .wen     (write),
+    .waddr   (write_addr),
+    .wdata   ({35'd0, word_fields}),
+    .ren     (read_enable),
+    .raddr   (read_addr),
+    .rdata   (read_data)
   );
 
   // Reads for the slot

@@ -33,6 +33,25 @@ case $mode in
         fi
       done
     } > "$list"
+
+    # Clock gates and register files of the elaborated RTL
+    cells=""
+    for library in AO OA SIMPLE INVBUF SEQ; do
+      for threshold in RVT LVT SLVT; do
+        for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${library}_${threshold}_TT_nldm_*.lib*; do
+          cells="$cells read_liberty -lib $file;"
+        done
+      done
+    done
+    if ! yosys -q -p "read_verilog -lib $root/macros/fakeregfile_64x64.v; $cells
+        read_slang --ignore-assertions $(tr '\n' ' ' < "$list") --top eg_finder; hierarchy -top eg_finder; flatten;
+        tee -q -o $out/gates.raw select -list t:ICGx*_ASAP7_75t_*;
+        tee -q -o $out/macros.raw select -list t:fakeregfile_64x64" > "$out/instances.log" 2>&1; then
+      echo "reset X check FAILED on the rtl: no instance list, see $out/instances.log"
+      exit 1
+    fi
+    sed 's|^eg_finder/||' "$out/gates.raw" | LC_ALL=C sort > "$out/gates.txt"
+    sed 's|^eg_finder/||' "$out/macros.raw" | LC_ALL=C sort > "$out/macros.txt"
     ;;
   netlist)
     # Every flop that synthesis built with a synchronous reset (named $_SDFF...)
@@ -68,9 +87,13 @@ case $mode in
       }' "$netlist"
       echo "endtask"
     } > "$registers"
+
+    # Clock gates and register files of the netlist
+    awk '$1 ~ /^ICGx[0-9]+_ASAP7_75t_[A-Z]+$/ && $2 != "" { sub(/^\\/, "", $2); print $2 }' "$netlist" | LC_ALL=C sort > "$out/gates.txt"
+    awk '$1 == "fakeregfile_64x64" && $2 != "" { sub(/^\\/, "", $2); print $2 }' "$netlist" | LC_ALL=C sort > "$out/macros.txt"
+
     {
       echo "-DNETLIST"
-      echo "+incdir+$out"
       echo "-nospecify"
       echo "$netlist"
     } > "$list"
@@ -80,7 +103,51 @@ case $mode in
     exit 1
     ;;
 esac
+
+# Gate pins and register-file clock pins, as nets of the bench. A netlist
+# names each instance by its RTL path, escaped.
+for kind in gates macros; do
+  if [ ! -s "$out/$kind.txt" ]; then
+    echo "reset X check FAILED on the $mode: no $kind found, see $out/$kind.txt"
+    exit 1
+  fi
+done
+awk -v mode="$mode" -v source="$([ "$mode" = rtl ] && echo "$rtl" || echo "$netlist")" '
+  function pin(name, port) {
+    return mode == "rtl" ? "dut." name "." port : "dut.\\" name " ." port
+  }
+  FILENAME ~ /gates.txt$/ { gate[gates++] = $1 }
+  FILENAME ~ /macros.txt$/ { macro[macros++] = $1 }
+  END {
+    printf "// Clock gates and register files in %s, written by tools/poppy_reset_check.sh\n", source
+    printf "localparam int GATES = %d;\n", gates
+    printf "localparam int MACRO_CLOCK_PINS = %d;\n", 2 * macros
+    print "wire [GATES-1:0] gate_enable;"
+    print "wire [GATES-1:0] gate_output;"
+    print "wire [MACRO_CLOCK_PINS-1:0] macro_clock;"
+    print "string gate_name [GATES];"
+    print "string macro_clock_name [MACRO_CLOCK_PINS];"
+    for (g = 0; g < gates; g++) {
+      printf "assign gate_enable[%d] = %s;\n", g, pin(gate[g], "ENA")
+      printf "assign gate_output[%d] = %s;\n", g, pin(gate[g], "GCLK")
+    }
+    for (m = 0; m < macros; m++) {
+      printf "assign macro_clock[%d] = %s;\n", 2 * m, pin(macro[m], "rclk")
+      printf "assign macro_clock[%d] = %s;\n", 2 * m + 1, pin(macro[m], "wclk")
+    }
+    print "initial begin"
+    for (g = 0; g < gates; g++) {
+      printf "  gate_name[%d] = \"%s\";\n", g, gate[g]
+    }
+    for (m = 0; m < macros; m++) {
+      printf "  macro_clock_name[%d] = \"%s.rclk\";\n", 2 * m, macro[m]
+      printf "  macro_clock_name[%d] = \"%s.wclk\";\n", 2 * m + 1, macro[m]
+    }
+    print "end"
+  }' "$out/gates.txt" "$out/macros.txt" > "$out/reset_x_clocks.svh"
+
 {
+  echo "+incdir+$out"
   echo "$root/macros/fakeregfile_64x64.v"
   for library in $libraries; do
     echo "$kit/asap7sc7p5t_$library.v"
@@ -96,12 +163,13 @@ for seed in 1 2 3; do
   if ! poppy sim -f "$list" --top reset_x_tb --seed "$seed" --threads 4 > "$log" 2>&1; then
     echo "reset X check FAILED on the $mode with seed $seed, see $log"
     grep -m 10 -i "error" "$log" || true
+    grep -h "^reset registers:\|^gate enables:\|^clock pins:" "$log" || true
     exit 1
   fi
   if ! grep -q "RESET X PASS" "$log"; then
     echo "reset X check FAILED on the $mode with seed $seed: no pass line in $log"
     exit 1
   fi
-  grep -h "^reset registers:\|RESET X PASS" "$log" | sed "s/^/$mode seed $seed: /"
+  grep -h "^reset registers:\|^gate enables:\|^clock pins:\|RESET X PASS" "$log" | sed "s/^/$mode seed $seed: /"
 done
 echo "reset X check passed on the $mode"

@@ -18,6 +18,7 @@ all: place
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/reads.mk
 
 # Stage inputs
 # A stage reruns when the content of one of its inputs changes. Its stamp

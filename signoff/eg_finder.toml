@@ -147,6 +147,12 @@ patch = "tests/faults/slot_open_without_reset.patch"
 command = "make reset-check"
 says = "unknown core output"
 
+[[fault]]
+name = "read_done_holds_itself"
+patch = "tests/faults/read_done_holds_itself.patch"
+command = "make reset-check"
+says = "clock gate u_bank_0.u_data_gate.u_icg has an unknown enable at the end of the reset"
+
 # Committed hand-off views, which make views-update copies from make handoff
 [[rebuilt]]
 committed = "views/eg_finder.lef"

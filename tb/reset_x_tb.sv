@@ -1,5 +1,5 @@
-// Four-state check that no output of eg_finder is unknown once both resets have acted,
-// through configuration, three events of traffic, their packets and the status reads
+// Four-state check that no output or gated clock of eg_finder is unknown once both resets
+// have acted, through configuration, three events of traffic, their packets and the status reads
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -104,6 +104,66 @@ module reset_x_tb;
   endtask
 `endif
 
+  // Clock gates and register-file clock pins, listed by the check's script
+  `include "reset_x_clocks.svh"
+
+  bit clock_checking = 0;
+  int clock_checks = 0;
+  int clock_unknown = 0;
+
+  task automatic check_gate_enables();
+    int unknown = 0;
+    for (int g = 0; g < GATES; g++) begin
+      if ($isunknown(gate_enable[g])) begin
+        unknown++;
+        if (unknown <= 20) begin
+          $error("clock gate %s has an unknown enable at the end of the reset", gate_name[g]);
+        end
+      end
+    end
+    $display("gate enables: %0d of %0d unknown at the end of the reset", unknown, GATES);
+    errors += unknown;
+  endtask
+
+  // An unknown enable reaches the gate output only while its clock is high, so
+  // the pins are sampled just after every edge of either clock.
+  task automatic check_clock_pins();
+    clock_checks++;
+    if (!$isunknown({gate_output, macro_clock})) begin
+      return;
+    end
+    for (int g = 0; g < GATES; g++) begin
+      if ($isunknown(gate_output[g])) begin
+        clock_unknown++;
+        if (clock_unknown <= 20) begin
+          $error("clock gate %s output unknown at %0t", gate_name[g], $realtime);
+        end
+      end
+    end
+    for (int p = 0; p < MACRO_CLOCK_PINS; p++) begin
+      if ($isunknown(macro_clock[p])) begin
+        clock_unknown++;
+        if (clock_unknown <= 20) begin
+          $error("register-file clock %s unknown at %0t", macro_clock_name[p], $realtime);
+        end
+      end
+    end
+  endtask
+
+  always @(clk) begin
+    if (clock_checking) begin
+      #0.1;
+      check_clock_pins();
+    end
+  end
+
+  always @(pclk) begin
+    if (clock_checking) begin
+      #0.1;
+      check_clock_pins();
+    end
+  end
+
   // APB access, driven 1 ns after a pclk edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
     @(posedge pclk);
@@ -201,13 +261,21 @@ module reset_x_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
 
-    // Outputs from the second clk edge on, registers at the end of the least reset
-    // length of both resets (4 pclk and 8 clk cycles)
+    // 16 tower banks and the track store, two clock pins each
+    if (MACRO_CLOCK_PINS != 34) begin
+      errors++;
+      $error("%0d register-file clock pins listed, the block has 34", MACRO_CLOCK_PINS);
+    end
+
+    // Outputs from the second clk edge on, registers, gate enables and gated clocks
+    // from the end of the least reset length of both resets (4 pclk and 8 clk cycles)
     repeat (2) @(posedge clk);
     checking = 1;
     repeat (4) @(posedge pclk);
     #0.2;
     check_reset_registers();
+    check_gate_enables();
+    clock_checking = 1;
     rst_n = 1'b1;
     presetn = 1'b1;
 
@@ -249,6 +317,9 @@ module reset_x_tb;
     end
     repeat (20) @(posedge pclk);
 
+    $display("clock pins: %0d unknown in %0d checks of %0d gate outputs and %0d register-file clocks",
+             clock_unknown, clock_checks, GATES, MACRO_CLOCK_PINS);
+    errors += clock_unknown;
     if (packets == 0 || candidates == 0) begin
       errors++;
       $error("%0d packets and %0d candidates left the core, so the traffic reached no output", packets,

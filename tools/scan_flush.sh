@@ -14,6 +14,7 @@ list=$out/files.f
 {
   echo "$models"
   echo "$root/scripts/ICGx1_ASAP7_75t_R.v"
+  echo "$root/scripts/ICGx4_ASAP7_75t_SL.v"
   echo "$root/macros/fakeregfile_64x64.v"
   echo "$netlist"
   echo "$root/scripts/scan_flush.sv"

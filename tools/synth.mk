@@ -29,15 +29,20 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_DIR = $(abspath $(shell mkdir -p $(BUILD) && readlink -f $(BUILD)))/equiv_$(EQUIV_NAME)
 
+# Layout slows some macro clock buffers with RVT cells, which synthesis does
+# not read.
+EQUIV_LIBRARIES = $(shell cat $(BUILD)/synth_libraries.txt) \
+  $(dir $(firstword $(shell cat $(BUILD)/synth_libraries.txt)))asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top eg_finder $(addprefix --lib ,$(shell cat $(BUILD)/synth_libraries.txt)) \
+	$(GATESYN) ref --top eg_finder $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
 	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/without_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v eg_finder scan_out
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
-	sed "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(BUILD)/synth_libraries.txt | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed "s|@LIBRARIES@|$$(printf "'%s'\n" $(EQUIV_LIBRARIES) | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out || tail -5 $(EQUIV_DIR)/eqcheck.out; exit $$status

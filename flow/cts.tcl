@@ -20,24 +20,45 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 unset_dont_use $hold_cells
 
-# Macro clock pins off the tree
-# The tree builder would put the macros on a tree of their own, far from the
-# registers' arrival, so their pins stay off it until the register tree stands.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Macro clock gates off the tree
+# Each macro clock pin has a gate of its own. The tree builder would put the
+# gates and macros on a tree of their own, far from the registers' arrival, so
+# the gates' clock pins stay off it until the register tree stands. A gate
+# drives 25 fF of macro pin, so it is given a stronger cell.
 set macro_insts {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
   }
+  set gates {}
   foreach pin $macro_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {[[$iterm getNet] getName] ne "clk"} {
-      error "cts: [$inst getName]/$pin is not on clk"
+    set driver [net_driver [[$inst findITerm $pin] getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
     }
-    $iterm disconnect
+    set gate [$driver getInst]
+    set clock_iterm [$gate findITerm CLK]
+    if {[[$clock_iterm getNet] getName] ne "clk"} {
+      error "cts: clock gate [$gate getName] is not on clk"
+    }
+    $clock_iterm disconnect
+    $gate swapMaster [$db findMaster $macro_clock_gate_master]
+    lappend gates $pin $gate
   }
+  dict set macro_gates [$inst getName] $gates
   lappend macro_insts $inst
 }
-puts "cts: [llength $macro_insts] macros taken off the clock"
+puts "cts: [llength $macro_insts] macros and their [expr {2 * [llength $macro_insts]}] clock gates taken off the clock"
 
 # Register tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_tool_options
@@ -52,15 +73,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# Macro clock pins onto the register tree
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# Macro clock gates onto the register tree
 
 # A tap net must lie on the ungated part of the tree, reached from the clock
 # port through buffers alone.
@@ -95,7 +108,7 @@ puts "cts: [dict size $leaves] ungated leaf buffers"
 
 # Each macro gets two buffers in series on a net some levels above the
 # nearest leaf: the first beside the tree buffer that the net feeds, the
-# second as near the macro's clock pins as rows allow.
+# second and the two gates as near the macro's clock pins as rows allow.
 proc new_clock_buffer {name master net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -135,8 +148,11 @@ foreach inst $macro_insts {
     [$parent getLocation]]
   set second [new_clock_buffer "[$inst getName]_clock_leaf" $macro_clock_first_size \
     [[$first findITerm Y] getNet] [list [expr {$pin_x - round(2.0 * $dbu)}] $pin_y]]
-  foreach pin $macro_clock_pins {
-    [$inst findITerm $pin] connect [[$second findITerm Y] getNet]
+  dict for {pin gate} [dict get $macro_gates [$inst getName]] {
+    [$gate findITerm CLK] connect [[$second findITerm Y] getNet]
+    lassign [[$inst findITerm $pin] getAvgXY] found gate_x gate_y
+    $gate setLocation [expr {$gate_x - round(2.0 * $dbu)}] $gate_y
+    $gate setPlacementStatus PLACED
   }
   dict set macro_buffers [$inst getName] [list [$first getName] [$second getName]]
   puts [format "cts: %s taps %s, %.1f um away" [$inst getName] [$tap_net getName] [expr {$best_distance / double($dbu)}]]
@@ -153,6 +169,7 @@ detailed_placement
 # Repair must keep the balanced buffers as they are.
 dict for {macro names} $macro_buffers {
   set_dont_touch [get_cells $names]
+  set_dont_touch [get_cells [lmap gate [dict values [dict get $macro_gates $macro]] { $gate getName }]]
 }
 
 # Budgets again, now that the macros hang on the tree

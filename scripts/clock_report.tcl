@@ -226,6 +226,54 @@ foreach corner {slow fast} {
   }
 }
 
+# Clock gates, with the arrival at the clock pin and at the output, and the
+# worst setup and hold slack of their enables
+set gates [lsort [lmap gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] { get_full_name $gate }]]
+if {![llength $gates]} {
+  failure "no clock gate found"
+}
+lappend lines "" "Clock gates" ""
+lappend lines "Late rising arrival at each gate's clock pin and output, in ps, at the slow and the fast corner."
+lappend lines [format "%-52s %-20s %9s %9s %9s %9s" gate cell "CLK slow" "GCLK slow" "CLK fast" "GCLK fast"]
+foreach gate $gates {
+  set row {}
+  foreach corner {slow fast} {
+    foreach pin {CLK GCLK} {
+      set arrival [rising_arrival [get_pins $gate/$pin] $corner]
+      if {![llength $arrival]} {
+        failure "no clock arrival at $gate/$pin at $corner"
+        lappend row nan
+      } else {
+        lappend row [lindex $arrival 2]
+      }
+    }
+  }
+  lappend lines [format "%-52s %-20s %9.1f %9.1f %9.1f %9.1f" $gate [get_property [get_cells $gate] ref_name] {*}$row]
+}
+set enables [get_pins -of_objects [get_cells $gates] -filter "name == ENA"]
+foreach corner {slow fast} {
+  foreach {kind delay} {setup max hold min} {
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -scene $corner -to $enables -format end -group_path_count 1 -digits 1
+    set text [sta::redirect_string_end]
+    set slack ""
+    foreach {match pin value} [regexp -all -inline {(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+        set endpoint $pin
+      }
+    }
+    if {$slack eq ""} {
+      failure "no $kind check on the gate enables at $corner"
+      continue
+    }
+    lappend lines [format "Gate enables, %s at %s: worst slack %.1f ps at %s" $kind $corner $slack $endpoint]
+    if {$slack < 0} {
+      failure [format "gate enable %s %s slack %.1f ps at %s" $endpoint $kind $slack $corner]
+    }
+  }
+}
+
 # Hold cells against the cell area, without taps, fill and decap
 set cell_area 0.0
 set hold_area 0.0

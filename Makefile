@@ -329,6 +329,29 @@ doc-image: $(BUILD)/final_small.png
 	mkdir -p doc/images
 	convert $< -strip -colors 48 PNG8:doc/images/eg_finder.png
 
+# Power record
+# The tables of runs/power.rst, one column for each LABEL=FOLDER of a whole
+# sign-off run (POWER_RUNS="1.0=FOLDER_1.0 1.1=build/signoff_full").
+.PHONY: power-record power-record-test
+POWER_RUNS ?=
+POWER_TEST_FROM ?= build/signoff_full
+POWER_TEST_DIR = $(BUILD)/tests/power_record
+
+power-record:
+	$(if $(POWER_RUNS),,$(error POWER_RUNS must list LABEL=FOLDER pairs))
+	python3 scripts/power_record.py $(addprefix --run ,$(POWER_RUNS)) --update runs/power.rst
+
+# The record must fail on a run whose instances.tsv has lost a register file.
+# That copy is made here, since the table is 17 MB.
+power-record-test:
+	@rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)/bad/power
+	ln -s $(abspath $(POWER_TEST_FROM))/report.json $(abspath $(POWER_TEST_FROM))/ir $(POWER_TEST_DIR)/bad/
+	table=$(POWER_TEST_FROM)/power/instances.tsv; [ -f $$table ] || table=$(POWER_TEST_FROM)/instances.tsv; \
+	  grep -v -P '^u_bank_5\.u_sram\.u_macro\t' $$table > $(POWER_TEST_DIR)/bad/power/instances.tsv
+	python3 scripts/power_record.py --run good=$(POWER_TEST_FROM) --out $(POWER_TEST_DIR)/good.rst
+	! python3 scripts/power_record.py --run bad=$(POWER_TEST_DIR)/bad > $(POWER_TEST_DIR)/bad.log 2>&1
+	grep -E '^power_record: FAIL: run bad: .* lists 16 register files' $(POWER_TEST_DIR)/bad.log
+
 # Continuous integration
 ci:
 	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci

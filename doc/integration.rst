@@ -9,8 +9,17 @@ on the south edge, candidates on the east edge and eight scan chains on the
 north edge. What is seen at the ports and registers is specified in
 ``doc/interface.rst``, and ``doc/plan.rst`` explains the design.
 
-Every figure here comes from the route-11 layout, built from a fresh clone of
-commit ee21e8a by ``make signoff SIGNOFF_FLAGS=--record`` and then
+Release 1.1 (layout commit bcbcabe) gates the register-file clocks. Its
+figures stand in Clock insertion and Power, and they come from the whole
+sign-off run and clock report of release 1.1 (``runs/signoff.rst``). The
+outline, pins, M7 reservation and power grid are frozen and did not change,
+and the hand-off check of release 1.1 passed in every part
+(``doc/release_notes.rst``). The other figures in this document, and the
+tables of the hand-off check, are still those of release 1.0 below and were
+not measured again.
+
+Every figure of release 1.0 comes from the route-11 layout, built from a fresh
+clone of commit ee21e8a by ``make signoff SIGNOFF_FLAGS=--record`` and then
 ``make handoff``. Each figure names its run. "Sign-off" is the whole sign-off
 run of route-11, commit ee21e8a, which gave ``SIGNOFF PASS``. The clock report
 of route-11, the floorplan check and the scan flush are the project's own
@@ -485,260 +494,68 @@ buffers scales between the corners much as the block's tree does.
 
    * - Clock
      - Corner
-     - Mean arrival (sign-off of route-11)
-     - Flops min, mean, max (clock report of route-11)
+     - Mean arrival (sign-off of release 1.1)
+     - Flops min, mean, max (clock report of release 1.1)
      - Skew
      - Macros from the flop mean, late edge and midway (clock report of
-       route-11, estimate)
+       release 1.1, estimate)
    * - ``clk``
      - slow
-     - 231.0
-     - 239.8, 252.9, 266.5
-     - 26.7
-     - -3.7 to +0.8, +0.8 to +5.0
+     - 221.4
+     - 232.6, 242.7, 259.6
+     - 27.1
+     - -5.0 to +0.1, -1.6 to +2.7
    * - ``clk``
      - typical
-     - 170.8
+     - 162.5
      -
      -
      -
    * - ``clk``
      - fast
-     - 137.2
-     - 136.6, 148.6, 158.4
-     - 21.7
-     - -5.6 to +2.0, -3.4 to +3.6
+     - 129.7
+     - 133.9, 140.7, 148.0
+     - 14.1
+     - -3.5 to +0.4, -1.8 to +1.3
    * - ``pclk``
      - slow
-     - 69.7
-     - 76.1, 77.5, 78.2
-     - 2.2
+     - 67.6
+     - 73.8, 75.0, 75.9
+     - 2.1
      -
    * - ``pclk``
      - typical
-     - 52.0
+     - 50.3
      -
      -
      -
    * - ``pclk``
      - fast
-     - 41.7
-     - 43.7, 45.8, 46.8
-     - 3.2
+     - 40.4
+     - 42.9, 44.2, 45.4
+     - 2.4
      -
 
 Sign-off's mean is taken over the register clock pins, midway between the
 early and late arrival, and is what the budgets are measured from. The clock
 report gives the late arrival with the 5% derate, and its skew spans every flop
 and macro clock pin of the clock. It also holds each macro to the midway mean
-of the flops (233.0 ps at the slow corner and 137.9 ps at the fast one for
+of the flops (223.6 ps at the slow corner and 130.6 ps at the fast one for
 ``clk``). The report reads the router's SPEF, while sign-off extracts the
-layout afresh, which puts the ``clk`` flops 2.0 ps earlier at the slow corner.
-The macro column counts the register file's internal clock arrival as 0 ps,
-because its Liberty states none. Every macro is within 5.6 ps of the flop mean
-at both corners by both readings, against the plan's 10 ps. Sign-off also
-finds every one of the 375 ``clk`` port registers within 11.0 ps of the mean at
-the slow corner (limit 46.3 ps), and the 82 ``pclk`` port registers within
-0.9 ps.
+layout afresh. The macro column counts the register file's internal clock
+arrival as 0 ps, because its Liberty states none. Every macro is within 5.0 ps
+of the flop mean at both corners by both readings, against the plan's 10 ps.
+Sign-off finds every ``clk`` port register within 10.4 ps of the mean at the
+slow corner.
 
-Port budgets
-~~~~~~~~~~~~
-
-An input budget is the time from the edge at the block's mean register clock
-arrival until the signal reaches the pin. An output budget is the time that the
-receiver needs before the next edge. The least delay is 0 at every port, so
-hold assumes that no input changes before the block's registers see the
-edge. In shift every port has 40% of the 10 ns period (4.0 ns). The slack
-columns are the worst over the interface's ports in ``func`` (sign-off of
-route-11).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 28 8 18 16 16
-
-   * - Interface
-     - Ports
-     - Clock
-     - Budget in ``func``
-     - Setup slack, slow
-     - Hold slack, fast
-   * - towers
-     - ``tower_valid``, ``tower_last``, ``tower_data``
-     - ``clk``
-     - input 420 ps
-     - +132.0 ps (``tower_valid[3]``)
-     - +9.4 ps (``tower_data[105]``)
-   * - tracks
-     - ``track_valid``, ``track_last``, ``track_data``
-     - ``clk``
-     - input 500 ps
-     - +67.9 ps (``track_valid``)
-     - +11.7 ps (``track_data[7]``)
-   * - candidates
-     - ``cand_valid``, ``cand_last``, ``cand_data``
-     - ``clk``
-     - output 465 ps
-     - +249.8 ps
-     - +43.9 ps
-   * - APB3 inputs
-     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
-     - ``pclk``
-     - input 4.0 ns
-     - +5.38 ns
-     - +14.9 ps (``pwdata[0]``)
-   * - APB3 outputs
-     - ``prdata``, ``pready``, ``pslverr``
-     - ``pclk``
-     - output 4.0 ns
-     - +5.64 ns
-     - +45.6 ps
-   * - test, chains 0 to 6
-     - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
-     - ``clk``
-     - 40% of the period (370.4 ps)
-     - inputs +339.7 ps, outputs +237.9 ps
-     - +6.7 ps (``scan_in[1]``)
-   * - test, chain 7
-     - ``scan_in[7]``, ``scan_out[7]``
-     - ``pclk``
-     - 4.0 ns
-     - inputs +5.78 ns, outputs +5.73 ns
-     - +41.7 ps (``scan_in[7]``)
-   * - resets
-     - ``rst_n``, ``presetn``
-     - none
-     - ``set_max_delay`` 925.9 ps, no hold check
-     - +718 ps (``rst_n``), +848 ps (``presetn``)
-     -
-
-.. list-table:: Driver, load and reference behind the budgets (route-11)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Value
-   * - driver of every input
-     - ``BUFx4_ASAP7_75t_L``, output ``Y``
-   * - load of every output
-     - 10 fF
-   * - reference in the hand-off SDC files
-     - ``g_engine[1].u_test.stage_remainder[3][1]`` for ``clk`` and
-       ``u_status_sync.copies[48]`` for ``pclk``, at most 0.03 ps and 0.07 ps
-       from the mean arrival (view build of route-11 in ``make signoff``)
-   * - reference in sign-off
-     - the register nearest the mean at each corner:
-       ``g_engine[1].u_test.stage_dividend[4][3]`` for ``clk`` at 231.0 ps and
-       ``u_cfg_sync.held[7]`` for ``pclk`` at 69.7 ps, slow corner (sign-off
-       of route-11)
-
-Every port meets a buffer before any logic. A top whose driver is weaker than
-``BUFx4`` or whose output wire carries more than 10 fF spends its own budget on
-the difference.
-
-For example, a link receiver clocked together with the block's registers may
-take up to 420 ps to bring ``tower_data`` to the west pins, and the block then
-meets setup at the slow corner with 132.0 ps to spare.
-
-Thin margins
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 22 26 32
-
-   * - Margin
-     - Figure
-     - Path or place
-     - At the top
-   * - hold at ``scan_in``
-     - +6.7 ps, fast corner, both modes (sign-off of route-11). +5.7 ps flat
-       on the hand-off SPEF and +5.2 ps through the fast model (hand-off check
-       of route-11).
-     - ``scan_in[1]`` to ``u_bank_1.rdata_q[39]/SI``
-     - time the scan inputs flat with the top's real source, and add delay at
-       the top if its scan source is clocked early
-   * - setup at ``track_valid``
-     - +67.9 ps over the 500 ps budget, slow corner (sign-off of route-11)
-     - ``track_valid`` to the enable of the track input's clock gate, which
-       sees the clock earlier than the registers
-     - keep the extrapolator's path within its 500 ps
-   * - macro clock balance
-     - bank 14 at -5.6 ps (late edge, fast corner) and bank 1 at +5.0 ps
-       (midway, slow corner) against 10 ps (clock report of route-11,
-       estimate)
-     - ``u_bank_14`` and ``u_bank_1`` clock pins against the flop mean
-     - nothing to do. See the note below the table.
-   * - internal setup
-     - +23.0 ps, slow corner (sign-off of route-11). The block's worst setup
-       on the hand-off SPEF is +17.1 ps (hand-off check of route-11).
-     - ``u_slot_control.cfg[14]`` to ``g_engine[2].u_test.s1_ep_high[20]``
-       (sign-off)
-     - none, the path lies inside
-
-On the same parasitics the router's timer and OpenROAD read every macro of
-route-11 within 0.3 ps of each other. Sign-off's own extraction reads the
-macros up to 2.7 ps later against the flops than the router's SPEF does
-(``runs/macro_clock_timers.rst``). On route-11 it puts them at -3.0 to +2.7 ps
-by the late edge and +1.9 to +6.5 ps midway at the slow corner, so a flat run at
-the top that extracts the block itself may show a macro near +6.5 ps, still
-inside the 10 ps.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 14 52
-
-   * - Clock
-     - ``func``
-     - ``shift``
-     - Domain
-   * - ``clk``
-     - 925.9 ps (1.08 GHz)
-     - 10 ns
-     - everything but the APB side
-   * - ``pclk``
-     - 10 ns
-     - 10 ns
-     - APB registers and their side of both crossings
-
-The two clocks are asynchronous, and the top needs no phase or ratio between
-them. Configuration and status cross inside the block by four-phase
-handshakes.
-
-Both resets are active low, asserted asynchronously and released through
-``reset_sync`` in every domain that they clear. Each must last at least 4
-``pclk`` and 8 ``clk`` cycles with both clocks running, alone or together. In
-function the 4 ``pclk`` cycles (40 ns) set it. The release order is free. A
-core that leaves reset before the APB side processes no frame until a
-configuration sent after both resets has arrived, because a frame is
-processed only when the core holds one (``doc/interface.rst``, Events and
-frames).
-
-.. list-table:: Ports during and after each reset (``doc/interface.rst``, Resets)
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - Reset
-     - While asserted
-     - After release
-   * - ``rst_n``
-     - ``cand_valid``, ``cand_last`` and ``cand_data`` low from the first
-       ``clk`` edge after ``rst_n`` falls. A packet being sent stops.
-       Inputs are not taken.
-     - Words in the first three ``clk`` cycles are ignored. Each input then
-       discards words up to and including its next ``*_last``, and the first
-       slot waits for a whole framed event on all five inputs.
-   * - ``presetn``
-     - ``prdata``, ``pready`` and ``pslverr`` low at once. No APB transfer
-       completes.
-     - ``pready`` stays low for at most 4 ``pclk`` cycles. The APB side sends
-       its reset values, which the core applies at its next slot start.
-
-In timing, ``rst_n`` and ``presetn`` need only reach their synchronizers within
-one core period, without clock latency, and have no hold check. The top times
-its reset wires with the same bound.
+Every register-file clock pin sits behind its own clock gate (``ICGx4`` in
+SLVT), which stands at the macro's end and hangs with its twin on a pair of
+buffers that taps the register tree. The read registers of the banks and 143
+registers groups elsewhere sit behind ``ICGx1`` gates on the tree. The clock
+report lists all 193 gates with their clock and output arrival at both
+corners. A gate passes the clock only in cycles that use it, so the edge at a
+macro pin comes in few cycles, but always at the balanced time. The gates open
+in scan shift, so every register and macro pin is clocked there as before.
 
 Power
 -----
@@ -746,35 +563,38 @@ Power
 Sign-off computes the static drop at the typical corner (0.7 V) with the
 activity of the workload run (``test=workload``), ideal supplies on the 17 M9
 straps of each net, and each register file at its Liberty clock-pin power
-(1.345 pJ a transition on ``rclk`` and ``wclk``, about 5.9 mW at 1.08 GHz)
-plus the specification's 1.0 mW. Every figure in the table below rests on that
-model and is an estimate.
+(1.345 pJ a transition on ``rclk`` and ``wclk``) plus the specification's
+1.0 mW. Since release 1.1 the macro clocks are gated, so a macro draws that
+energy only in the cycles in which it reads or writes, about 1.0 mW from its
+Liberty on the workload against 5.9 mW in release 1.0. Every figure in the
+table below rests on that model and is an estimate (``runs/power.rst``).
 
-.. list-table:: Power and static drop (sign-off of route-11)
+.. list-table:: Power and static drop (sign-off of release 1.1, release 1.0 in brackets)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - workload power, ``func``, typical corner
-     - 136.1 mW over 5,929 ns (807.3 nJ)
+     - 50.7 mW over 5,929 ns, 300.3 nJ (136.1 mW)
    * - of which the 17 register files
-     - 118.1 mW, 6.9 mW each
+     - 33.5 mW, of which 17.0 mW is the fixed 1.0 mW a macro (118.1 mW)
    * - of which standard cells
-     - 18.1 mW: clock 5.3, registers 10.3, logic 2.5
+     - 17.1 mW: clock 4.8, registers 9.9, logic 2.4 (18.1 mW)
    * - leakage, in the total
-     - 2.3 mW
+     - 2.3 mW (2.3 mW)
    * - static drop, VDD
-     - 1.95% (13.6 mV) at ``u_bank_4``, north row
+     - 0.56% (3.9 mV) at ``u_bank_4``, north row (1.95%)
    * - static drop, VSS
-     - 2.25% (15.8 mV) at ``u_bank_3``, north row
+     - 0.65% (4.6 mV) at ``u_bank_4``, north row (2.25%)
 
 The specification's limit of 3% a rail covers the drop from the top's supply to
-every cell, and the drops of the two levels add. The block uses 1.95% of VDD
-and 2.25% of VSS, so the top must keep its own drop, up to and along the block's
-M9 straps, within 1.05% (7.4 mV) on VDD and 0.75% (5.2 mV) on VSS. The block
-draws about 195 mA at 0.7 V through the 17 straps of each net, most of it at
-the two bank rows.
+every cell, and the drops of the two levels add. The block uses 0.56% of VDD
+and 0.65% of VSS, so the top must keep its own drop, up to and along the block's
+M9 straps, within 2.44% (17.1 mV) on VDD and 2.35% (16.4 mV) on VSS. The block
+draws about 72 mA at 0.7 V through the 17 straps of each net, most of it at
+the two bank rows. The block's power falls with activity: with no event in
+flight the register files draw only their leakage and the fixed estimate.
 
 The activity comes from a run without cell delays, so glitch power is left out.
 Sign-off gives power at the typical corner only, so no figure at the slow or

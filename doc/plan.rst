@@ -214,6 +214,21 @@ For example, word 37 of stream 1 (k = 0100101) holds eta pair 5, the towers of
 eta 10 and 11, at phi 10. It goes to bank 10, in the south row (pair parity 1)
 and column 2, at address 9 of its half.
 
+The macro's Liberty charges 1.345 pJ for every rise and every fall of each
+clock pin, whether the macro reads, writes or neither. With both pins on the
+core clock a macro drew 5.8 mW, and the 17 took 101 mW of the block's
+Liberty power (release 1.0). A bank is written about 32 times in a 162-cycle
+slot and read on a similar share of cycles, so from release 1.1 each clock pin
+sits behind a clock gate of its own in ``sram_1r1w_64x64``. The read gate is
+enabled by ``ren`` and the write gate by ``wen``, the same nets that drive
+``ren_in`` and ``wen_in``, so a pin gets an edge only in a cycle in which its
+port reads or writes. The macro holds ``rdata_out`` between reads, so the
+bank's read register needs an edge only in the cycle after a read, and its
+gate is enabled by ``ren`` one cycle late (``read_done``). Nothing changes at
+the ports, and no word is read and written in one cycle, since a bank's reads
+and writes go to opposite halves. Like the block's other gates these open in
+scan shift, and the register files stay out of the chains.
+
 The read path
 -------------
 
@@ -609,16 +624,21 @@ straps above. With one core strap a macro, each stripe was fed from one point,
 and the stripe and its single via stack took about 10 mV on their own.
 
 The static drop must stay within 3% of each rail. Sign-off takes the macros'
-clock-pin power from their Liberty, about 5.9 mW each at 1.08 GHz, and adds the
-1.0 mW per macro that the specification assumes, so each macro draws 6.9 mW in
-the analysis. Seventeen macros then take 118 mW of the block's 136 mW, all in
-the two bank rows. These figures rest on the macro model and are estimates. For
-the cells the drop is computed with the workload run's activity.
+clock-pin power from their Liberty and adds the 1.0 mW per macro that the
+specification assumes. With ungated macro clocks (release 1.0) each macro drew
+about 5.9 mW from its Liberty and 6.9 mW in the analysis, and the 17 macros
+took 118 mW of the block's 136 mW, all in the two bank rows. With the gated
+clocks of release 1.1 a macro draws about 1.0 mW from its Liberty, and the
+block's workload power is 50.7 mW, of which the register files take 33.5 mW
+and the fixed 1.0 mW per macro 17.0 mW (``runs/power.rst``). The target is
+70 mW. These figures rest on the macro model and are estimates. For the cells
+the drop is computed with the workload run's activity.
 
 A top mesh at a 21.6 um pitch left the north row 15 um from its nearest M8
 strap, and the drop reached 4.8% on VDD and 5.8% on VSS at the north-west
 macros (``runs/ir_drop.rst``). The 10.8 um mesh and the macro grids bring it
-to 1.95% and 2.25%.
+to 1.95% and 2.25% at the power of release 1.0, and to 0.56% and 0.65% at
+that of release 1.1.
 
 Clock tree
 ----------
@@ -637,11 +657,20 @@ R7). A macro clock pin loads the tree with 25 fF, as much as about 54 flop clock
 pins. The pins of the two rows lie near the north and south edges, so the tree
 reaches both edges in any case.
 
-Each macro's two clock pins hang on a pair of buffers in series that taps the
-register tree three levels above the nearest leaf. The macros stay off the tree
-while it is built, and the pair is sized to the flops' mean arrival at both
-corners, once on the placement's estimate and again in the ECO on extracted
-wires. The scan chains are ordered again by leaf once the tree stands, so that
+Each macro clock pin sits behind its own clock gate, and the two gates of a
+macro hang on a pair of buffers in series that taps the register tree three
+levels above the nearest leaf. The gates stay off the tree while it is built,
+and then stand with the pair's second buffer at the macro's end, beside the
+pins. The pair is sized to the flops' mean arrival at both corners, once on the
+placement's estimate and again in the ECO on extracted wires. The gate adds a
+stage, so the pair is drawn from RVT, LVT and SLVT buffers: with LVT alone the
+far macros stayed 11 to 13 ps late and one near macro 12 ps early after
+routing. The gate itself is the SLVT ``ICGx4``, since it drives 25 fF of pin.
+Its enable is checked against the clock at the gate, which arrives 45 to 50 ps
+ahead of the macro pin at the slow corner. In release 1.1 the 34 macro gates,
+the 16 read-register gates and the 143 earlier gates are listed in the clock
+report with their arrivals, and every macro pin lies within 5 ps of the flop
+mean at both corners. The scan chains are ordered again by leaf once the tree stands, so that
 a shift hop seldom sees the skew between two leaves (``runs/scan_by_leaf.rst``).
 
 The macros ask about 63 ps of hold on every input, which is 50 ps from the

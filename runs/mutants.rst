@@ -395,3 +395,21 @@ sign-off builds on a loaded machine. On the netlist the runs take longer because
 away. The gate-level check was run on the synthesized netlist only, where all
 twelve runs passed from all four starts. The final netlist was not built, so its
 runs were not made.
+
+Release 1.1
+-----------
+
+The gated register-file clocks change the RTL, so the default draw changes too.
+In the whole sign-off run of the 1.1 layout in the working checkout (commit
+bcbcabe) the bench caught 27 of 30 mutants of the whole design (90%) and 18 of
+20 control mutants (90%). The survivors are 3, 25, 90 and 107 as before, and a
+new one::
+
+   survivor 12 (all): rtl/sram_1r1w_64x64.sv:37: u_bank_4.u_sram.u_write_gate.en stuck at 1 at pin wen_in of u_bank_4.u_sram.u_macro
+
+It holds the write gate of bank 4 open, so its ``wclk`` runs in every cycle as
+in release 1.0, while ``wen_in`` still selects the writes. No port and no
+register can show it, only the power, and the testbench is locked, so it stays
+a survivor of the sign-off draw. The comparison of register-file accesses
+(``runs/register_file_reads.rst``) fails on any clock edge without an access
+in 1.1 and would see it, but it was not run on this mutant.

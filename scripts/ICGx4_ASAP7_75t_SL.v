@@ -1,4 +1,5 @@
-// Zero-delay model of the kit's stronger SLVT clock gate, which layout puts in front of the macro clock pins
+// The stronger SLVT clock gate that layout puts in front of the macro clock
+// pins behaves as the one of the RTL, for netlist simulation
 module ICGx4_ASAP7_75t_SL (
   input  wire CLK,
   input  wire ENA,
@@ -6,15 +7,11 @@ module ICGx4_ASAP7_75t_SL (
   output wire GCLK
 );
 
-  reg enable;
-
-  // The latch is open while the clock is low
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
 
 endmodule

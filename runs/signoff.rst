@@ -1,6 +1,90 @@
 Whole sign-off run
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit bcbcabe. A fresh clone of that commit,
+with an empty ``HOME`` and its ``build/`` linked to an empty folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 23 minutes (1,371 s) on eight cores:
+synthesis and the layout to GDS, the hand-off views that the rebuilt check
+compares, ``signoff run signoff/eg_finder.toml`` and then the project's own
+checks. The sign-off command gave::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   PASS  faults       13 of 13 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eg_finder: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The lock line is left out above: it read N/A, because the clone has no
+locked copy beside it. The layout is the same, bit for bit, as the one built
+in the project's own checkout at the same commit.
+
+Lines of the report::
+
+   setup/func/SS   0.02177 ns, g_engine[1].u_test.stage_seed[2][1] to g_engine[1].u_test.stage_remainder[3][0]/D
+   hold/func/FF    0.007329 ns, u_tower_loader.write_data[113] to u_bank_2.u_sram.u_macro/wdata_in[49]
+   setup/shift/SS  0.77833 ns, u_status_sync.held[7] to u_status_sync.copies[7]/D
+   output_setup/func/SS 0.2317 ns, u_cand_sorter.data_q[52] to cand_data[52]
+   port_skew/func/SS/clk 0.010416 ns (at most 0.046295), 0 of 375 port registers over
+   slew/func/TT    27.718 ps (at most 60) on the clock pins, 0 of 11547 pins over
+   slew/func/SS    0 pins over; worst u_cfg_sync.held[17]/SI 0.2837 ns (at most 0.32)
+   drop/VDD        0.55914 % (at most 3), 3.91 mV at u_bank_4.u_sram.u_macro
+   drop/VSS        0.65071 % (at most 3), 4.55 mV at u_bank_4.u_sram.u_macro
+   power           50.65 mW on the run test=workload, mode func, corner TT
+   mutants         27 of 30 caught (90%), control 18 of 20 (90%)
+   faults          13 of 13 planted faults caught by the own checks
+   goals           die_area_um2 24165 (at most 24165), bench_slot_cycles 72
+
+The notes are those of release 1.0 below, with 587 of 36,857 compare points of
+the RTL proof left to random cycles. Every own check passed in the same run:
+the clock report (``runs/clock_report.txt``: insertion at most 259.6 ps and
+skew 27.1 ps at the slow corner, 148.0 and 14.1 ps at the fast one, every
+macro within 5.0 ps of the flop mean on both readings at both corners, the 193
+clock gates listed, the gate enables' worst setup slack 32.0 ps and hold slack
+62.4 ps, hold cells 1.97% of the cell area), the Vt mix (SLVT 8.28% of 46,095
+cells), the scan flush of all eight chains (96 bits each, none wrong), the
+floorplan check (51.73% utilization placed, 986 of 2,957 M7 tracks reserved,
+13,342 M7 signal shapes off them, no signal above M7) and the four-state reset
+check on the RTL and the synthesized netlist, which also found every gate
+enable known at the end of the reset and no unknown gate output or
+register-file clock after it.
+
+The release run follows in the next section of this record once it has run.
+
+Release 1.0
+-----------
+
 Release 1.0 is route-11, commit ee21e8a. A fresh clone of that commit, with an
 empty ``HOME`` and its ``build/`` linked to an empty folder, ran
 ``make signoff SIGNOFF_FLAGS=--record`` in 22 minutes on eight cores: synthesis

@@ -6,7 +6,7 @@ set text [read $file]
 close $file
 
 foreach buffer {u_macro_clock_trunk u_macro_clock_leaf} {
-  set pattern "(\n    - u_bank_12\\.u_sram\\.$buffer) BUF\[A-Za-z0-9]+_ASAP7_75t_L "
+  set pattern "(\n    - u_bank_12\\.u_sram\\.$buffer) BUF\[A-Za-z0-9]+_ASAP7_75t_(L|SL|R) "
   if {[regsub $pattern $text {\1 BUFx2_ASAP7_75t_L } text] != 1} {
     error "late_macro_clock: no buffer u_bank_12.u_sram.$buffer in $def"
   }

@@ -1,6 +1,157 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``eg_finder`` is the routed block built from commit bcbcabe. It
+gates the clocks of the 17 register files, which took the workload power at
+the typical corner from 136.0 mW to 50.7 mW, under the target of 70 mW, with
+the outline, pins, power grid, M7 reservation and every other target kept.
+Later commits add only the records of its runs and documents, so every commit
+from bcbcabe on rebuilds the same layout.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power report of release 1.0 gave 136.1 mW on the workload run,
+and 118.1 mW of it in the register files. Each ``fakeregfile_64x64`` had
+``rclk`` and ``wclk`` tied to the core clock, and the kit's Liberty charges
+1.345 pJ for every edge on each, whether the macro reads, writes or neither.
+The RTL was changed after its freeze for that reason:
+
+* Each register-file clock pin has its own clock gate, enabled by the port's
+  ``ren`` or ``wen``, the same net that drives ``ren_in`` or ``wen_in``
+  (commit ee7a5f9). The bank read registers load only in the cycle after a
+  read. No port, register or cycle changes, which the locked testbench, the
+  gate-level simulation of the routed netlist, the three-cycle read assertion
+  and a comparison of every register-file read and write with 1.0 show
+  (``runs/register_file_reads.rst``).
+* The design review gained rows G1 to G5 (``doc/design_review.rst``).
+* The clock tree hangs each macro's two gates (SLVT ``ICGx4``) on its pair of
+  buffers, sized from RVT to SLVT. Every macro pin lies within 5.0 ps of the
+  flop mean at both corners, insertion is at most 259.6 ps and skew 27.1 ps,
+  and the clock report lists all 193 gates with their arrivals.
+* The four-state reset check also requires every gate enable known after the
+  reset and no unknown gate output or register-file clock after it, with a
+  planted fault of its own. The scan flush and the hand-off equivalence read
+  the new cells.
+
+Against 1.0 (the records of both whole sign-off runs and the flow's final
+reports) the block has 50 more clock gates and 17 fewer standard cells after
+layout (44,895), since the tree needs fewer buffers, 7.0 um2 more cell area
+and 427 more hold cells (1.97% of the cell area against 1.71%, within the 2%
+budget). Setup slack fell from +23.0 to +21.8 ps
+and hold slack rose from +6.7 to +7.3 ps. The wire length grew by 0.5% to
+339,867 um.
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Run
+     - Commit
+     - Verdict
+     - Time, notes
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
+       ``HOME``: synthesis to GDS, the whole sign-off run, the own checks
+     - bcbcabe
+     - ``SIGNOFF PASS``, 29 passed; own checks pass
+     - 23 minutes on eight cores (``runs/signoff.rst``), 13 of 13 planted
+       faults caught. The lock was not compared there, because the clone has
+       no locked copy beside it.
+   * - ``make handoff`` in the same clone: every view, the manifest and the
+       hand-off checks
+     - bcbcabe
+     - every check passes
+     - 7.4 minutes
+   * - ``make views-update`` in the project's checkout, then the same layout
+     - bcbcabe
+     - five views taken into ``views/``
+     - the rebuilt check of the run above compared them (5 of 5)
+   * - ``signoff run signoff/eg_finder.toml --release`` in a clone beside the
+       locked limits, on the layout of the first run
+     - 872718b
+     - ``SIGNOFF PASS``, 31 passed, lock passed
+     - 17.5 minutes, 14 planted faults caught, the record compared
+   * - ``make ci`` through ``.ci/run``, fresh clone, empty ``HOME``
+     - 39ba593
+     - passes
+     - 6.4 minutes
+   * - ``signoff run --only lock,design,bench`` in a clone of release 1.0
+       beside the locked limits
+     - ee21e8a
+     - ``SIGNOFF PARTIAL``, 3 passed (lock, design, bench)
+     - 34 s; release 1.0 stays buildable from its commit
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the hand-off folder that ``make handoff`` built in the fresh clone
+of bcbcabe (its ``manifest.txt``). The manifest names the commit "with
+uncommitted changes", because ``--record`` had rewritten ``runs/signoff.csv``
+in that clone. The GDS merge writes the date into the file, so a rebuilt GDS
+has another hash with the same content. The five small views equal those in
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``eg_finder.gds``
+     - 0b6699dc3f3a8ea4116182a6c04853a7e0134e6ce8c747ca4002c4b7a855df10
+   * - ``eg_finder.odb``
+     - 766ef82f3e0b70811169594275fedc3ca18c2a8fa8be0103c279bc833d1d49bb
+   * - ``eg_finder.def``
+     - 320c03bfdc843e6c88b325f1f4e7b2e9c907b2da9c1fae11f3317c747702629c
+   * - ``eg_finder.lef``
+     - ec11e6b32b3f013b08bde685625c272b07453d02914844f841ed66eaa3b63693
+   * - ``eg_finder_slow.lib``
+     - ce09ef552727eb862a857ccdb1f11fb72d027154d984721cf11a4bfe705415b2
+   * - ``eg_finder_fast.lib``
+     - 666c564a2a43361c2cba970eed89ab762faa4fdf2397a21aff6a32ea12203bda
+   * - ``eg_finder.v``
+     - 1122a352af8bcc24869a35d85d2f3ef09a9e26ecdf2a990e488a8fb7b9d2fcc0
+   * - ``eg_finder_slow.spef``
+     - d1dfb05b26b4b3e76b0b2aace1eb91eb3cafd073f42f085e080d47319b498708
+   * - ``eg_finder_fast.spef``
+     - e5460b442559c401f121fa547dadef112f90047d415d57507583b97afe06654d
+   * - ``eg_finder_func.sdc``
+     - f307c3cb2105b64b9c5e4c89f68ef0382255b916ea8b56c6816df3f9301a3885
+   * - ``eg_finder_shift.sdc``
+     - 95a8a45f9895c599cf78027ab4a4fec5633139fcd64686e4442fa3d46af44c94
+   * - ``clock_report.txt``
+     - f535704f5d5769408b1b23b834af0196abbd6771ed1d6a97ddc0de43c7c86c4b
+
+The hand-off checks of that build found the register files empty in the GDS,
+the LEF's 501 ports, die, covers and 986 reserved M7 tracks in agreement with
+the final DEF, every port's slack through the models within the tolerance of
+flat timing at both corners (worst +2.07 ps optimistic, -13.11 ps pessimistic
+at ``pwdata[10]``), both SDC files read back with nothing unmatched, and the
+netlist equivalent to the RTL.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is pending in ``signoff/pending``. The open items of 1.0 below remain,
+with the RTL proof now leaving 587 of 36,857 compare points to random
+simulation and the fast hold slack at +7.3 ps on a register file's write
+data. Also:
+
+* The power includes the specification's fixed 1.0 mW a macro (17.0 mW), and
+  the register-file figures rest on their abstract Liberty, so they are
+  estimates.
+* The engines' test pipelines are still clocked in every cycle. Gating them
+  took the hold cells to 2.5% and more of the cell area (``runs/power.rst``).
+* Hold cells are at 1.97%, just inside the 2% budget.
+* A new mutant survivor holds a write gate open, which only the power shows
+  (``runs/mutants.rst``).
+
 Release 1.0
 -----------
 
@@ -8,8 +159,8 @@ Release 1.0 of ``eg_finder`` is the routed block of route-11, built from commit
 ee21e8a. It is one flat ASAP7 block of 189.216 x 127.710 um with 17
 ``fakeregfile_64x64`` register files and 44,912 standard cells after layout,
 signed off at 1.08 GHz on the core clock and 100 MHz on the APB and scan
-clocks. Later commits add only the records of its runs and documents, so every
-commit from ee21e8a on rebuilds the same layout.
+clocks. The commits after it up to ef2935f add only the records of its runs
+and documents, so each of them rebuilds the same layout.
 
 Contents
 ~~~~~~~~

@@ -80,7 +80,52 @@ check on the RTL and the synthesized netlist, which also found every gate
 enable known at the end of the reset and no unknown gate output or
 register-file clock after it.
 
-The release run follows in the next section of this record once it has run.
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/eg_finder.toml --release`` ran in a fresh clone of
+commit 872718b, which holds this record, placed beside the locked limits and
+given the built files of the clone above (17.5 minutes). A first release run,
+in a clone of 39ba593, failed its faults check: the late macro clock fault
+sized down only LVT buffers, and bank 12's leaf buffer is now SLVT, so the
+fault found nothing to plant. Commit 872718b lets it take any Vt, and the
+run gave::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      5 of 5 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   PASS  faults       14 of 14 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 31 passed; not applicable: frozen, antenna, levels
 
 Release 1.0
 -----------

@@ -407,9 +407,87 @@ new one::
 
    survivor 12 (all): rtl/sram_1r1w_64x64.sv:37: u_bank_4.u_sram.u_write_gate.en stuck at 1 at pin wen_in of u_bank_4.u_sram.u_macro
 
-It holds the write gate of bank 4 open, so its ``wclk`` runs in every cycle as
-in release 1.0, while ``wen_in`` still selects the writes. No port and no
-register can show it, only the power, and the testbench is locked, so it stays
-a survivor of the sign-off draw. The comparison of register-file accesses
-(``runs/register_file_reads.rst``) fails on any clock edge without an access
-in 1.1 and would see it, but it was not run on this mutant.
+Mutant 12 holds ``wen_in`` of bank 4's macro at 1 and leaves the write gate
+alone. The check names the net after the gate's enable because ``wen`` feeds
+both pins. In the mutated netlist of ``signoff run signoff/eg_finder.toml
+--only mutants`` on 62a342d, which gives the same draw and survivors, the
+mutant's select bit reaches the macro pin only::
+
+   assign _05269_ = _03764_ | _05422_[12];
+       .wen_in(_05269_),
+       .ENA(_03764_),
+
+In function mode the mutant is equivalent to the design. The macro samples
+``wen_in`` only at a rising edge of ``wclk``, and with ``scan_en`` low the gate
+gives that edge only in a cycle with ``wen`` high, when the pin is 1 anyway.
+In scan shift ``scan_en`` opens the gate in each cycle, so the mutant would
+write bank 4 in each shift cycle, where the design writes only with ``wen``
+high. Neither the locked testbench nor any of our own tests checks register
+file writes during scan shift. This is a weakness of the verification, and it
+follows from the RTL only, without a simulation.
+
+The first version of this record read the mutant as the write gate held open
+and said that the access comparison (``runs/register_file_reads.rst``) would
+see it. That was wrong. ``make read-compare-mutant-12`` builds the mutant in a
+copy of the RTL in which the pin has a net of its own (``macro_wen``), and
+``tests/cases/mutant_12_write_pin.sv`` forces that net to 1 in ``u_bank_4``.
+A force on ``wen`` or ``u_write_gate.en`` of the unchanged RTL would reach
+both pins, because the simulator joins a port's net with the net outside it.
+Bank 4 then writes in each cycle and the testbench fails from cycle 562 on.
+The target passes only when each comparison fails on bank 4's ``wclk`` edges
+without an access and on nothing else. It fails (make exit code 2), and it
+stays listed as a miss. The testbench passes and each access matches 1.0,
+although the pin differs from ``wen`` in most cycles::
+
+   MUTANT 12 wen_in of u_bank_4 at 1 while wen is low in 5379 of 6403 cycles
+   u_bank_4       855    1024    10927           0                  PASS
+   register file accesses PASS: 17 macros, reads and writes equal in cycle, address and data
+   mutant 12 FAILED: the workload comparison passes on the mutant
+
+The held-open gate that the first version described is caught.
+``make read-compare-gate-open`` gives the gate's ``en`` a net of its own
+(``gate_wen``) in a copy of the RTL, and ``tests/cases/write_gate_open.sv``
+forces it to 1 in bank 4 and stops the run if ``wen_in`` leaves ``wen``. The
+testbench passes, and both comparisons fail on bank 4's idle ``wclk`` edges
+alone, one for each cycle with ``wen`` low, from the first edge on (cycle 1,
+before the first reset)::
+
+   u_bank_4       855    1024    10927           5379             FAIL
+     u_bank_4: 5379 wclk edges without an access in open, first in cycle 1
+   register file accesses FAILED: 1 of 17 macros differ or fail, 1 findings
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and run
+     - Testbench
+     - Idle ``wclk`` edges of bank 4
+     - Comparison
+     - Target
+   * - ``read-compare-mutant-12``, ``workload``
+     - pass
+     - 0
+     - pass
+     - fails
+   * - ``read-compare-mutant-12``, ``conflict``
+     - pass
+     - 0
+     - pass
+     - fails
+   * - ``read-compare-gate-open``, ``workload``
+     - pass
+     - 5,379
+     - fails on bank 4 alone
+     - passes
+   * - ``read-compare-gate-open``, ``conflict``
+     - pass
+     - 4,057
+     - fails on bank 4 alone
+     - passes
+
+On the unchanged RTL ``make read-compare`` (8.0 s) and
+``make read-compare-test`` (3.7 s) still pass. The two targets above take about
+9 s each. ``signoff run --only lock`` passes, and the RTL, the testbench and the
+draw are unchanged, so mutant 12 stays a survivor. A copy of the new target
+without the force, one with the force on ``wen``, and one with a simulator that
+cannot start all fail. Scan shift and the netlists were not simulated.

@@ -1,12 +1,21 @@
 #!/bin/sh
 # Register file access log of one testbench run in Poppy
-# Usage: read_log.sh RTL_DIR TEST OUT_DIR [keep]
+# Usage: read_log.sh [-a SOURCE]... RTL_DIR TEST OUT_DIR [keep]
 # Writes OUT_DIR/TEST.log (simulator output) and OUT_DIR/TEST.access. The
 # access log is kept only after a clean run that ends in BENCH PASS, unless
 # the fourth argument is "keep", which a run on a faulty copy of the RTL needs.
+# Each -a SOURCE is compiled after the logger, for a fault bound into the bench.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+added=""
+while getopts a: option; do
+  case $option in
+    a) added="$added $(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG")" ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
 rtl=$(cd "$1" && pwd)
 test=$2
 mkdir -p "$3"
@@ -37,6 +46,9 @@ for name in design['bench']['files']:
     print('$root/' + name)
 "
   echo "$root/scripts/register_file_log.sv"
+  for source in $added; do
+    echo "$source"
+  done
 } > "$list"
 
 # The design starts from random two-state values (seed 1), as in the sign-off

@@ -245,3 +245,67 @@ gates.
        the cycle in which the macro's output changes. Between reads the macro
        holds its output, so the register holds the same word as before.
      - comparison of every register-file read, and the bench
+
+Compact outline and spare cells
+-------------------------------
+
+The smaller outline of release 1.2 and its spare cells were worked through
+on the first layouts of the new core: the clock tree's depth, the hold cells,
+the rows of the narrower pin channels, and how each repair step, the tree
+builder and the scan chains treat a spare cell. Rows P1 to P5 give the cases
+that failed or would fail without the fix. The pin channels' wiring gave no
+failing case at global route (no overflow), and the static drop of the denser
+core is left to the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - In the smaller core the register tree is a level shallower, so the
+       macro buffer pairs, three levels above the nearest leaf, tapped the
+       root. After routing, bank 14's pins came 17.5 ps early at the fast
+       corner and four macros were over the 10 ps limit, whatever the sizes.
+     - serious
+     - The pairs tap two levels above the nearest leaf, and the second buffer
+       and the gates stand in the pin channel beside the clock pins.
+     - clock report (every macro pin within 10 ps of the flop mean at both
+       corners), sign-off clocks
+   * - P2
+     - Setup repair after the tree found violations for the first time and
+       took the HB delay cells as small buffers. It sized 1,485 buffers of the
+       scan enable tree down to them and put 1,512 more into setup paths, so
+       hold cells came to 3.26% of the cell area against the 2% budget.
+     - serious
+     - The HB cells are freed for hold repair alone, in the tree, global route
+       and ECO stages.
+     - hold-cell count of the final stage and of the clock report,
+       ``scripts/cell_area.tcl``
+   * - P3
+     - The pin channels keep rows of 3.24 um, and the tap step put a tap at
+       both ends of each: 1,836 more taps (53 um2) than a tap for each row.
+     - minor
+     - The east tap of every row shorter than the tap distance is taken out.
+     - sign-off placement (tap reach), floorplan check (row lengths),
+       ``scripts/cell_area.tcl``
+   * - P4
+     - A spare flop under ``dont_touch`` stops the tree builder, and a flop
+       made before the scan step would be swapped and stitched into a chain.
+     - serious
+     - The spares are made after the chains are stitched, as plain
+       ``DFFHQNx1`` flops, and the flops are left free of ``dont_touch``.
+     - floorplan check (chains traced, every spare input on a tie and no
+       spare output used), fault ``spares_removed``
+   * - P5
+     - The tie step gives each load its own tie cell, so spare inputs tied
+       before it would get 600 ties, and a repair that rebuffers a tie net
+       would cut a spare from its tie.
+     - moderate
+     - Each cluster gets its tie after the tie step, and the spare gates,
+       ties and tie nets are under ``dont_touch``.
+     - floorplan check on the placed and the final layout

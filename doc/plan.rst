@@ -524,16 +524,20 @@ Floorplan
 ---------
 
 The plan's area is about 12,500 um2, made of the 17 macros of 8.36 x 28 um
-(3,980 um2) and about 8,500 um2 of standard cells for 50,000 cells. At 46%
-utilization that needs 27,200 um2, and at 3:2 a core of 202 x 135 um, which we
-round to 200 x 134 um (46.6%). The outline is fixed at RTL freeze from the first
-synthesis.
+(3,980 um2) and about 8,500 um2 of standard cells for 50,000 cells. At RTL
+freeze (commit 993a203) synthesis gave 39,853 cells of 6,503 um2, and releases
+1.0 and 1.1 used the outline fixed then: 46% utilization at 3:2, a core of
+184.896 x 123.390 um and a die of 189.216 x 127.710 um (24,165 um2), with 51.7%
+of the core placed.
 
-At RTL freeze (commit 993a203) synthesis gives 39,853 cells of 6,503 um2, so
-standard cells and macros take 10,483 um2. At 46% and 3:2 that is a core of
-184.896 x 123.390 um (22,814 um2, 45.95% once snapped to the rows and sites),
-and with the 2.16 um margin a die of 189.216 x 127.710 um, or 24,165 um2. The
-floorplan script holds these figures (``flow/settings/floorplan.tcl``).
+Release 1.2 keeps the RTL and takes the die to at most 18,100 um2, a quarter
+less. At 3:2 inside the 2.16 um margin the core can then be at most 159.17 x
+106.11 um, which snaps to 2,948 sites and 393 rows: a core of 159.192 x 106.110
+um (16,892 um2) and a die of 163.512 x 110.430 um (18,057 um2, 25.3% under
+1.1). After layout the cells take about 7,950 um2 and the macros 3,980 um2, so
+about 71% of the core is placed, against 52% in 1.1. The figures stand in
+``flow/settings/floorplan.tcl``, and the candidates that were judged before
+this one was routed are in ``runs/outline.rst``.
 
 Each macro has all its pins on its west edge on M4. In ``R0`` the read data lie
 nearest the south edge of the macro and the clock pins nearest its north edge.
@@ -542,35 +546,66 @@ north row holds the parity-0 banks in ``R0`` and the south row the parity-1
 banks in ``MX``, so the read data of both rows face the middle band, and the
 clock pins lie near the core's edges. Column m, counted from the west, holds
 phi mod 8 = m in both rows, so the two words of one window row come from one
-column. Each macro keeps a pin channel of at least 8 um on its west side.
+column. The track store closes the south row, in ``MX``, beside the track pins.
 
-A macro with its channel takes 16.4 um of width, so the eight columns and the
-track store need about 147 um of the south edge. The columns stand at a pitch
-of 16.47 um (macro and channel, rounded to the site grid) from the west edge. The track store stands on the south
-edge east of column 7, in ``MX`` like the south row, beside the track pins. That
-leaves about 40 um of the south edge for the track, APB, clock and reset pins.
+Pin channels
+~~~~~~~~~~~~
 
-The middle band between the rows is 123.4 - 2 x 28 = 67 um high. The arbiters,
-the crossbar and the engines sit in its centre, under the middle of the bank
-columns, with the arbiters of the north banks on the north side and those of
-the south banks on the south side. The tower loader's write registers stand
-near each column pair (columns 2s and 2s+1 for stream s). The duplicate table,
-the candidate store, the sorter and the output registers fill the east end
-beside the candidate pins, and the APB registers sit near their pins in the
-south-east. ::
+A macro has 210 pins. Its 64 write-mask pins are tied high by tie cells beside
+them, and its two clock pins are driven by its clock gates, which stand in the
+channel too. The other 141 signals (64 read data, 64 write data, two 6-bit
+addresses, ``ren`` and ``wen``) leave the channel lengthwise towards the middle
+band. A channel of 5.4 um between macros, halos included, holds about 150 M3
+and 112 M5 tracks, or about 190 after the quarter that global routing keeps back
+and the M5 straps. The 141 wires need about three quarters of them, and M7 and
+the M5 tracks over the neighbouring macro take the rest, since a macro blocks
+M1 to M4 only. So the channels are 5.4 um wide, against 8.1 um in 1.1, and
+unlike 1.1 they keep their rows (3.24 um between the halos): the hold cells,
+tie cells, clock gates and spares of the macro sit beside its pins. Each
+channel row gets one tap, since it is far shorter than the tap distance.
+
+With the channels the columns stand at a pitch of 13.77 um from x = 7.56 um, the
+track store at x = 117.72 um, and the south row ends at x = 126.1 um. Global
+route of the chosen outline found no overflow. Its tightest spot (109% of
+what detailed routing can fill, 0.1% of the die over 100%) is where the read
+data of south-row banks 10 and 11 turn into the band.
+
+Placement
+~~~~~~~~~
+
+The middle band between the rows is 106.1 - 2 x 28 = 50 um high. The placer
+puts each unit where its wires lead, which follows the data flow: the tower
+loader at the west end beside the tower pins (x 4 to 32 um), the bank
+arbiters and read registers along the bank rows, the read crossbar and the
+gather engines in the west half of the band (crossbar x 28 to 45 um, engines
+17 to 77 um), and the cluster tests spread along the band. The track store's
+logic sits in the south beside its macro and the track pins. The duplicate
+table fills the north-east (x 113 to 156 um, y 66 to 104 um), east of the
+north row, the candidate store the east of the band, and the sorter and its
+output registers the south-east beside the candidate pins, with the APB
+registers and the handshakes beside the APB pins east of the track store.
+The figures are the 10th to 90th percentiles of each unit's cells in the
+placed database. ::
 
    north edge: test pins
-   +---------------------------------------------------------------------------+
-   |[ 0 ][ 1 ][ 2 ][ 3 ][ 4 ][ 5 ][ 6 ][ 7 ]   north row, parity 0, R0        |
-   |                                                                           |
-   | write registers by column pair                           dup_table        |
-   | towers        arbiters for the north row                 cand_store       | candidates
-   | (west)        crossbar and gather engines                cand_sorter      | (east)
-   |               arbiters for the south row                 output registers |
-   |                                                                           |
-   |[ 8 ][ 9 ][10 ][11 ][12 ][13 ][14 ][15 ][TS ]   south row, MX    apb_regs  |
-   +---------------------------------------------------------------------------+
-   south edge: tracks, APB, clocks and resets east of the track store (TS)
+   +-----------------------------------------------------------------+
+   |[ 0 ][ 1 ][ 2 ][ 3 ][ 4 ][ 5 ][ 6 ][ 7 ]      dup_table          |
+   |                                                                 |
+   | tower    crossbar   gather engines, cluster tests   cand_store  | candidates
+   | loader   arbiters for both rows                                 | (east)
+   | (west)                                           cand_sorter    |
+   |[ 8 ][ 9 ][10 ][11 ][12 ][13 ][14 ][15 ][TS ] apb_regs           |
+   +-----------------------------------------------------------------+
+   south edge: tracks beside the track store (TS), APB east of it,
+               clock and reset in the middle column's channel
+
+The read crossbar stage has one cycle from the bank read registers to the
+engine port registers. Its farthest pair, a column-7 bank against a port
+register near x = 35 um, is about 70 um apart along the band and 25 um across
+it. On the routed layout of release 1.2 the stage's worst slack at the slow
+corner is 557.5 ps, against 485.6 ps in 1.1, because the band is shorter
+(``make read-paths``, ``runs/read_path.txt``). The grant cycle has 136.2 ps
+(1.1: 145.0 ps) and the macro read 600.3 ps (606.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -583,17 +618,20 @@ south-east. ::
    * - tower streams
      - 264
      - west
-     - the band's 67 um, where 1,395 M4 tracks leave room for a pin every
-       fourth track (51 um)
+     - the band's 46 um between the rows, 960 M4 tracks, a pin every 3.6
+       tracks
    * - tracks
      - 66
      - south
-     - beside the track store
-   * - APB3, clocks, resets
-     - 85
+     - 24.6 um beside the track store, a pin every 7.8 M5 tracks
+   * - APB3, ``pclk``, ``presetn``
+     - 83
      - south
-     - south-east. With the track pins, 151 pins need about 29 um of the
-       40 um there at a pin every fourth M5 track
+     - the 33 um east of the track store, a pin every 8 M5 tracks
+   * - ``clk``, ``rst_n``
+     - 2
+     - south
+     - in the channel of column 4
    * - candidates
      - 66
      - east
@@ -602,6 +640,35 @@ south-east. ::
      - 18
      - north
      - over the pin channels or east of the north row
+
+Spare cells
+~~~~~~~~~~~
+
+A late functional fix should need new metal only. A typical fix inverts or
+gates a control bit, selects between two values or retimes a bit, so a spare
+cluster holds two each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one
+each of ``AO21x1``, ``OA21x2``, ``AO22x1`` and ``AOI22x1``, and two plain
+``DFFHQNx1`` flops, all LVT. The kit has no multiplexer cell, so a 2:1
+multiplexer is ``AO22x1`` with an inverter for the select. Each cluster has a
+``TIELOx1`` that holds every input of the cluster low, the flops' clock and
+data pins too. The gates, ties and tie nets are kept from every repair step by
+``dont_touch``. The flops stay free of it, since the tree builder stops on a
+flop that it may not touch, and no step removes a flop. The flops are not
+scan flops and join no chain.
+
+One cluster stands in each of the 17 pin channels at half the macro's height,
+and a grid of 8 x 6 points (19.9 x 17.7 um) covers the rest of the core. A grid
+point on a macro, its halo or its channel moves just east of it where that is
+free, as at the east end of the north row, and is dropped otherwise. That gives
+43 clusters of 15 cells, 645 cells of 73.4 um2 (0.9% of the cell area). A fix
+should find every type within 25 um of its logic: 25 um of wire adds about
+0.8 kohm and 4.3 fF, about 10 ps behind an x2 driver at the slow corner. The
+floorplan check reports the spares by type and the largest Manhattan distance
+from any point of the core to the nearest spare of each type, and fails at
+more than 25 um, when a spare input is not on a tie cell or when a spare output
+drives a net.
+
+A metal-only change uses them as described in ``doc/integration.rst``.
 
 The top level routes its layer-2 links across the region on M7. One third of
 the M7 tracks are left to it as evenly spaced routing blockages over the whole
@@ -658,10 +725,12 @@ pins. The pins of the two rows lie near the north and south edges, so the tree
 reaches both edges in any case.
 
 Each macro clock pin sits behind its own clock gate, and the two gates of a
-macro hang on a pair of buffers in series that taps the register tree three
-levels above the nearest leaf. The gates stay off the tree while it is built,
-and then stand with the pair's second buffer at the macro's end, beside the
-pins. The pair is sized to the flops' mean arrival at both corners, once on the
+macro hang on a pair of buffers in series that taps the register tree two
+levels above the nearest leaf (three in 1.1, whose larger core had a deeper
+tree; in the core of 1.2 three levels reached the root, and the pins came 10
+to 17 ps early at the fast corner after routing). The gates stay off the tree
+while it is built, and then stand with the pair's second buffer in the pin
+channel beside the clock pins. The pair is sized to the flops' mean arrival at both corners, once on the
 placement's estimate and again in the ECO on extracted wires. The gate adds a
 stage, so the pair is drawn from RVT, LVT and SLVT buffers: with LVT alone the
 far macros stayed 11 to 13 ps late and one near macro 12 ps early after

@@ -18,7 +18,6 @@ set db [ord::get_db]
 # layer that the tree is routed on.
 set_wire_rc -clock -layer $clock_wire_layer
 
-unset_dont_use $hold_cells
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -106,9 +105,10 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
 }
 puts "cts: [dict size $leaves] ungated leaf buffers"
 
-# Each macro gets two buffers in series on a net some levels above the
-# nearest leaf: the first beside the tree buffer that the net feeds, the
-# second and the two gates as near the macro's clock pins as rows allow.
+# Each macro gets two buffers in series on the net that feeds the tree
+# buffer at a given depth on the way from the clock port to the nearest leaf:
+# the first beside that buffer, the second and the two gates as near the
+# macro's clock pins as rows allow.
 proc new_clock_buffer {name master net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -135,14 +135,15 @@ foreach inst $macro_insts {
       set best_distance $distance
     }
   }
-  set parent [$block findInst $best]
-  for {set level 0} {$level < $macro_clock_tap_level} {incr level} {
-    set driver [net_driver [[$parent findITerm A] getNet]]
+  set chain [list [$block findInst $best]]
+  while {1} {
+    set driver [net_driver [[[lindex $chain 0] findITerm A] getNet]]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set parent [$driver getInst]
+    set chain [linsert $chain 0 [$driver getInst]]
   }
+  set parent [lindex $chain [expr {min($macro_clock_tap_depth, [llength $chain] - 1)}]]
   set tap_net [[$parent findITerm A] getNet]
   set first [new_clock_buffer "[$inst getName]_clock_trunk" [[$parent getMaster] getName] $tap_net \
     [$parent getLocation]]
@@ -158,8 +159,8 @@ foreach inst $macro_insts {
   puts [format "cts: %s taps %s, %.1f um away" [$inst getName] [$tap_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# The pin channels hold no rows, so the buffers are legalized before they
-# are sized, or they would move far from the pins afterwards.
+# The buffers are legalized before they are sized, or they would move far
+# from the pins afterwards.
 detailed_placement
 
 balance_macro_clocks cts $macro_buffers $macro_clock_sizes [lindex $macro_clock_pins 0] $macro_balance_limit \
@@ -182,7 +183,9 @@ report_stage_timing cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [instance_names]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set hold_cells_added [new_instances $before_hold]
 detailed_placement
 check_placement -verbose

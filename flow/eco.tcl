@@ -8,7 +8,6 @@ source $flow_dir/settings/eco.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_dont_use $hold_cells
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -132,7 +131,9 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
 }
 route_changes eco eco $cells_before
 

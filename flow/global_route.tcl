@@ -8,7 +8,6 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
-unset_dont_use $hold_cells
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -28,7 +27,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [instance_names]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set hold_cells_added [new_instances $before_hold]
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,7 @@ include tools/reads.mk
 SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl
 GLOBAL_PLACE_INPUTS = $(SETUP_INPUTS) flow/global_place.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl
-PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/settings/place.tcl
+PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
 CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/scan.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl flow/settings/scan.tcl tools/layout.mk
 GLOBAL_ROUTE_INPUTS = $(SETUP_INPUTS) flow/global_route.tcl flow/report.tcl flow/settings/place.tcl \
@@ -297,10 +297,10 @@ check-floorplan: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/tests
 	DEF=$(BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log \
 	  || { grep -E 'VIOLATION|check_floorplan' $(BUILD)/logs/check_floorplan.log; exit 1; }
-	@grep -E '^(outline|utilization|reservation|scan|check_floorplan):' $(BUILD)/logs/check_floorplan.log
+	@grep -E '^(outline|utilization|reservation|spares|scan|check_floorplan):' $(BUILD)/logs/check_floorplan.log
 	DEF=$(BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_place.log \
 	  || { grep -E 'VIOLATION|check_floorplan' $(BUILD)/logs/check_place.log; exit 1; }
-	@grep -E '^(outline|utilization|reservation|scan|check_floorplan):' $(BUILD)/logs/check_place.log
+	@grep -E '^(outline|utilization|reservation|spares|scan|check_floorplan):' $(BUILD)/logs/check_place.log
 	DEF=$(BUILD)/3_place.def OUT=$(BUILD)/tests/pin_on_wrong_edge.def $(OPENROAD) tests/cases/pin_on_wrong_edge.tcl \
 	  > $(BUILD)/logs/pin_on_wrong_edge.log
 	! DEF=$(BUILD)/tests/pin_on_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_wrong_edge.log
@@ -364,7 +364,7 @@ ci:
 # Sign-off
 # The full run rebuilds the layout to GDS, runs the sign-off command and then
 # every own check, one after the other, and fails where any of them fails.
-.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths
+.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths cell-area
 .PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
 
 # The committed views are compared with the ones built from this layout, so
@@ -408,6 +408,13 @@ read-paths: $(OWN_DEF) $(OWN_SPEF)
 	DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) REPORT=runs/read_path.txt timeout 900 $(OPENROAD) scripts/read_path.tcl \
 	  > $(OWN_DIR)/read_path.log 2>&1 || { tail -5 $(OWN_DIR)/read_path.log; exit 1; }
 
+# Standard cell area by class, a report for runs/outline.rst
+cell-area: $(OWN_DEF)
+	@mkdir -p $(OWN_DIR)
+	@DEF=$(OWN_DEF) timeout 600 $(OPENROAD) scripts/cell_area.tcl > $(OWN_DIR)/cell_area.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cell_area.log; exit 1; }
+	@grep '^cell area:' $(OWN_DIR)/cell_area.log
+
 vt-mix: $(OWN_DEF)
 	@mkdir -p $(OWN_DIR)
 	@DEF=$(OWN_DEF) timeout 600 $(OPENROAD) scripts/vt_mix.tcl > $(OWN_DIR)/vt_mix.log 2>&1; status=$$?; \
@@ -429,7 +436,7 @@ check-floorplan-final: $(OWN_DEF)
 	@mkdir -p $(OWN_DIR)
 	DEF=$(OWN_DEF) timeout 600 $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -E 'VIOLATION|check_floorplan|Error' $(OWN_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(outline|utilization|reservation|check_floorplan):' $(OWN_DIR)/check_floorplan.log
+	@grep -E '^(outline|utilization|reservation|spares|check_floorplan):' $(OWN_DIR)/check_floorplan.log
 
 # Each own check must fail on a bad input: a macro clocked through eight more
 # buffers, SLVT at 40% of the cells, and a flop whose scan enable is tied low.

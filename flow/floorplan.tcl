@@ -26,15 +26,7 @@ puts [format "floorplan: %d standard cells, %.1f um2" [expr {[llength [$block ge
 puts [format "floorplan: %d macros, %.1f um2" [llength $macros] $macro_area]
 
 # Outline
-# The core is rounded up to whole sites and rows, so the utilization lands
-# just under the target.
-if {[llength $core_size] == 2} {
-  lassign $core_size core_width core_height
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_height [expr {$core_width / $core_aspect}]
-}
+lassign $core_size core_width core_height
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_llx $core_margin
@@ -85,10 +77,39 @@ foreach inst $macros {
 }
 
 # Rows and taps
-# Rows in the pin channels are narrower than the row limit and are dropped,
-# since a row that short gets no tap.
+# The pin channels keep their rows, which take the cells that meet the macro
+# pins, and the row limit only drops slivers.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_min_width
+
+# A row in a pin channel is far shorter than the tap distance, so its west
+# tap serves it and the one at its east end is taken out.
+set taps_by_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend taps_by_y $y [list $x $inst]
+  }
+}
+set taps_removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= $tap_distance * $dbu || ![dict exists $taps_by_y [$box yMin]]} {
+    continue
+  }
+  set row_taps {}
+  foreach entry [dict get $taps_by_y [$box yMin]] {
+    lassign $entry x inst
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      lappend row_taps $entry
+    }
+  }
+  foreach entry [lrange [lsort -integer -index 0 $row_taps] 1 end] {
+    odb::dbInst_destroy [lindex $entry 1]
+    incr taps_removed
+  }
+}
+puts "floorplan: $taps_removed taps taken out of short rows"
 
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -2,6 +2,7 @@
 set flow_dir [file dirname [info script]]
 set design_db $::env(BUILD)/3_1_global_place.odb
 source $flow_dir/setup.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -9,6 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The macros' write masks are tied high, over a thousand pins on one tie
 # cell, so every constant load gets a tie of its own beside it.
 repair_tie_fanout
+
+# Spare cells
+# They come after the tie repair, which would give every spare input a tie
+# of its own.
+source $flow_dir/spares.tcl
+place_spare_clusters
 
 # Electrical repair
 # Later repairs may otherwise take a port buffer out and hang logic on the

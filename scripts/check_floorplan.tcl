@@ -5,9 +5,9 @@ foreach stage {common floorplan place scan} {
 }
 
 # Targets of the specification
-set target_utilization 0.46
+set target_die_area 18100
 set target_aspect 1.5
-set target_channel 8.0
+set target_channel 5.4
 set target_top_signal_layer M7
 set target_reserved_share [expr {1.0 / 3}]
 set target_chains 8
@@ -18,6 +18,7 @@ set target_edges {
   north {test_mode scan_en scan_in* scan_out*}
 }
 set target_chain_clocks {clk clk clk clk clk clk clk pclk}
+set target_spare_reach 25.0
 
 set violations 0
 proc violation {message} {
@@ -43,11 +44,11 @@ proc um {value} {
 set tolerance [expr {round(0.05 * $dbu)}]
 
 # Settings against the targets
-if {abs($core_utilization - $target_utilization) > 1e-6} {
-  violation "core_utilization is $core_utilization, the target is $target_utilization"
-}
-if {abs($core_aspect - $target_aspect) > 1e-6} {
-  violation "core_aspect is $core_aspect, the target is $target_aspect"
+lassign $core_size width height
+set settings_die_area [expr {($width + 2 * $core_margin) * ($height + 2 * $core_margin)}]
+if {$settings_die_area > $target_die_area} {
+  violation [format "core_size {%s} with the %.2f um margin gives a die of %.0f um2, over the %d um2 target" \
+    $core_size $core_margin $settings_die_area $target_die_area]
 }
 if {$pin_channel < $target_channel} {
   violation "pin_channel is $pin_channel um, under $target_channel um"
@@ -83,11 +84,13 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
 if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
   violation [format "core aspect %.3f is not %.1f" $aspect $target_aspect]
 }
-if {[llength $core_size] == 2} {
-  lassign $core_size width height
-  if {abs($core_width - $width) > 0.3 || abs($core_height - $height) > 0.3} {
-    violation [format "core %.3f x %.3f um is not the frozen %s" $core_width $core_height $core_size]
-  }
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts [format "outline: die area %.0f um2, at most %d um2" $die_area $target_die_area]
+if {$die_area > $target_die_area} {
+  violation [format "die of %.0f um2 is over the %d um2 target" $die_area $target_die_area]
+}
+if {abs($core_width - $width) > 0.3 || abs($core_height - $height) > 0.3} {
+  violation [format "core %.3f x %.3f um is not the frozen %s" $core_width $core_height $core_size]
 }
 
 # Cells by kind
@@ -119,9 +122,6 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %s, %d cells %.1f um2, macros %.1f um2, taps %.1f um2: %.2f%% without taps, %.2f%% with them" \
   $stage [llength $cells] $cell_area $macro_area $tap_area [expr {100 * $utilization}] \
   [expr {100 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
-if {$stage eq "floorplan" && [llength $core_size] != 2 && abs($utilization - $target_utilization) > 0.005} {
-  violation [format "utilization at the floorplan is %.2f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-}
 
 # Macros
 set banks {}
@@ -194,8 +194,8 @@ foreach inst $track_store {
 }
 
 # Keep-outs
-# Each macro needs its pin channel to the west free of macros and cells, and
-# its halo free of cells.
+# Each macro needs its pin channel to the west free of macros, and its halo
+# free of cells. The channel's rows take cells.
 set channel [expr {round($target_channel * $dbu)}]
 set halo [expr {round($macro_halo * $dbu) - $tolerance}]
 set keepouts {}
@@ -217,7 +217,7 @@ foreach inst $macros {
       violation "macro [$other getName] is within the pin channel or outline of [$inst getName]"
     }
   }
-  lappend keepouts [list [$inst getName] [expr {min($west, [$box xMin] - $halo)}] [expr {[$box yMin] - $halo}] \
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set intruders 0
@@ -485,6 +485,109 @@ puts [format "reservation: %d %s signal shapes in %d nets, %s on a reserved trac
   $signal_shapes $reserved_layer $signal_nets [nets_phrase $crossing_nets] [nets_phrase $high_nets] \
   $target_top_signal_layer]
 
+# Spare cells
+# Each spare gate and flop has every input on its cluster's tie cell and no
+# output in use. Every type of the set must have a spare within the reach of
+# every point of the core, by Manhattan distance on a 2 um grid of points.
+set spare_positions {}
+foreach {master copies} $spare_cells {
+  dict set spare_positions $master {}
+}
+set spare_count 0
+set spare_area 0.0
+set spare_clusters {}
+set spare_faults 0
+proc spare_fault {message} {
+  global spare_faults
+  if {[incr spare_faults] <= 10} {
+    violation $message
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp "^${spare_prefix}_(\\d+)_" $name -> cluster]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict set spare_clusters $cluster 1
+  incr spare_count
+  set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  if {$master eq $spare_tie} {
+    continue
+  }
+  if {![dict exists $spare_positions $master]} {
+    spare_fault "spare $name is $master, which is not in the spare set"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        spare_fault "spare $name input $pin is not on a tie cell"
+      }
+    } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      spare_fault "spare $name output $pin drives net [$net getName]"
+    }
+  }
+  if {![$inst isPlaced]} {
+    spare_fault "spare $name is not placed"
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend spare_positions $master [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$spare_faults > 10} {
+  violation "[expr {$spare_faults - 10}] more spare cell faults"
+}
+if {$stage eq "placed"} {
+  puts [format "spares: %d clusters, %d cells with their ties, %.1f um2" [dict size $spare_clusters] $spare_count $spare_area]
+  set step [expr {round(2.0 * $dbu)}]
+  dict for {master positions} $spare_positions {
+    if {[llength $positions] == 0} {
+      violation "no spare $master"
+      continue
+    }
+    set farthest 0
+    set farthest_point {}
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+      for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+        set nearest inf
+        foreach position $positions {
+          lassign $position spare_x spare_y
+          set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set farthest_point [list $x $y]
+        }
+      }
+    }
+    puts [format "spares: %-22s %3d, farthest core point %.1f um away at (%.1f, %.1f)" $master [llength $positions] \
+      [um $farthest] [um [lindex $farthest_point 0]] [um [lindex $farthest_point 1]]]
+    if {[um $farthest] > $target_spare_reach} {
+      violation [format "core point (%.1f, %.1f) is %.1f um from the nearest spare %s, over %.0f um" \
+        [um [lindex $farthest_point 0]] [um [lindex $farthest_point 1]] [um $farthest] $master $target_spare_reach]
+    }
+  }
+} else {
+  puts "spares: not placed yet"
+}
+
 # Scan chains
 # A chain link may pass buffers and inverters that repair put in.
 proc is_buffer {inst} {
@@ -574,6 +677,8 @@ foreach inst $plain_flops {
   set master [[$inst getMaster] getName]
   if {[string match DFFASRHQN* $master]} {
     incr reset_flops
+  } elseif {[regexp "^${spare_prefix}_\\d+_" [$inst getName]]} {
+    continue
   } elseif {[dict size $scan_flops] > 0} {
     violation "flop [$inst getName] ($master) is not a scan flop"
   }

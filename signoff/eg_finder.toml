@@ -101,13 +101,19 @@ says = "VIOLATION: VDD strap at x 94.672 is not on a free M7 track"
 name = "core_rows_removed"
 build = "tclsh tests/faults/core_rows_removed.tcl build/eg_finder/final.def"
 command = "make -o build/eg_finder/final.def check-floorplan-final"
-says = "VIOLATION: core 184.896 x 122.850 um is not the frozen 184.896 123.390"
+says = "VIOLATION: core 159.192 x 105.570 um is not the frozen 159.192 106.110"
 
 [[fault]]
-name = "utilization_setting"
-patch = "tests/faults/utilization_setting.patch"
+name = "die_area_setting"
+patch = "tests/faults/die_area_setting.patch"
 command = "make -o build/eg_finder/3_place.odb check-floorplan"
-says = "VIOLATION: core_utilization is 0.50, the target is 0.46"
+says = "VIOLATION: core_size {165.024 110.160} with the 2.16 um margin gives a die of 19387 um2, over the 18100 um2 target"
+
+[[fault]]
+name = "spares_removed"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/spares_removed.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
+says = "VIOLATION: no spare INVx2_ASAP7_75t_L"
 
 [[fault]]
 name = "scan_enable_branch_cut"

@@ -1,12 +1,11 @@
 # Floorplan and power grid settings
 
 # Outline
-# Fixed at RTL freeze from the netlist of that commit, which gave 46% at 3:2
-# (the floorplan printed core 184.896 x 123.390 um at 45.95%). The first two
-# settings size the core only while core_size is empty.
-set core_utilization 0.46
-set core_aspect 1.5
-set core_size {184.896 123.390}
+# The die is at most 18,100 um2 at 3:2, a quarter under release 1.1. A core
+# of 3:2 inside the 2.16 um margin is then at most 159.17 x 106.11 um, which
+# snaps to 2,948 sites and 393 rows: a core of 159.192 x 106.110 um and a die
+# of 163.512 x 110.430 um (18,057 um2).
+set core_size {159.192 106.110}
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
@@ -15,12 +14,12 @@ set row_height 0.27
 set bank_pattern {u_bank_([0-9]+)\.}
 set track_store_pattern {u_track_store\.}
 set bank_columns 8
-set pin_channel 8.1
+set pin_channel 5.4
 set macro_halo 1.08
 
 # Taps
 set tap_distance 25
-set tap_row_min_width 14
+set tap_row_min_width 3
 
 # Pins by edge
 # The south edge takes the tracks beside the track store, the APB port east

@@ -364,7 +364,7 @@ ci:
 # Sign-off
 # The full run rebuilds the layout to GDS, runs the sign-off command and then
 # every own check, one after the other, and fails where any of them fails.
-.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths cell-area
+.PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths cell-area equiv-final
 .PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
 
 # The committed views are compared with the ones built from this layout, so
@@ -389,7 +389,13 @@ OWN_DIR = $(BUILD)/own
 YOSYS ?= yosys -q
 SCAN_FLUSH ?= tools/scan_flush.sh
 
-own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check
+own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check equiv-final
+
+# Equivalence of the routed netlist with the RTL, which stands in for the
+# sign-off command's RTL proof while that stays open (signoff/pending). The
+# hand-off check test shows it failing on an inverted output.
+equiv-final: $(OWN_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST)
 
 # The report goes to runs/ whenever the script wrote one, passed or not.
 clock-report: $(OWN_DEF) $(OWN_SPEF)

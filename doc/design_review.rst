@@ -272,8 +272,10 @@ core is left to the sign-off run.
        root. After routing, bank 14's pins came 17.5 ps early at the fast
        corner and four macros were over the 10 ps limit, whatever the sizes.
      - serious
-     - The pairs tap two levels above the nearest leaf, and the second buffer
-       and the gates stand in the pin channel beside the clock pins.
+     - The pairs tap the net three buffers below the clock port, the same
+       depth for every macro, and the second buffer and the gates stand in
+       the pin channel beside the clock pins. Two levels above the leaf left
+       bank 10 on a net one buffer deeper and 13 ps late.
      - clock report (every macro pin within 10 ps of the flop mean at both
        corners), sign-off clocks
    * - P2

@@ -603,9 +603,9 @@ The read crossbar stage has one cycle from the bank read registers to the
 engine port registers. Its farthest pair, a column-7 bank against a port
 register near x = 35 um, is about 70 um apart along the band and 25 um across
 it. On the routed layout of release 1.2 the stage's worst slack at the slow
-corner is 557.5 ps, against 485.6 ps in 1.1, because the band is shorter
-(``make read-paths``, ``runs/read_path.txt``). The grant cycle has 136.2 ps
-(1.1: 145.0 ps) and the macro read 600.3 ps (606.1 ps).
+corner is 549.6 ps, against 485.6 ps in 1.1, because the band is shorter
+(``make read-paths``, ``runs/read_path.txt``). The grant cycle has 196.9 ps
+(1.1: 145.0 ps) and the macro read 598.8 ps (606.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +725,16 @@ pins. The pins of the two rows lie near the north and south edges, so the tree
 reaches both edges in any case.
 
 Each macro clock pin sits behind its own clock gate, and the two gates of a
-macro hang on a pair of buffers in series that taps the register tree two
-levels above the nearest leaf (three in 1.1, whose larger core had a deeper
-tree; in the core of 1.2 three levels reached the root, and the pins came 10
-to 17 ps early at the fast corner after routing). The gates stay off the tree
-while it is built, and then stand with the pair's second buffer in the pin
-channel beside the clock pins. The pair is sized to the flops' mean arrival at both corners, once on the
+macro hang on a pair of buffers in series. The pair taps the register tree on
+the net that feeds the fourth buffer from the clock port on the way to the
+macro's nearest leaf, so every pair starts at the same depth. Release 1.1
+tapped three levels above the nearest leaf. In the shallower tree of the 1.2
+core that reached the root, and the pins came 10 to 17 ps early at the fast
+corner after routing, while two levels gave bank 10 a net one buffer deeper
+than the others, so it stayed 13 ps late with the largest sizes
+(``runs/outline.rst``). The gates stay off the tree while it is built, and
+then stand with the pair's second buffer in the pin channel beside the clock
+pins. The pair is sized to the flops' mean arrival at both corners, once on the
 placement's estimate and again in the ECO on extracted wires. The gate adds a
 stage, so the pair is drawn from RVT, LVT and SLVT buffers: with LVT alone the
 far macros stayed 11 to 13 ps late and one near macro 12 ps early after

@@ -89,13 +89,13 @@ says = "VIOLATION: port track_valid is not on the south edge"
 name = "reservation_removed"
 build = "tclsh tests/faults/reservation_removed.tcl build/eg_finder/final.def"
 command = "make -o build/eg_finder/final.def check-floorplan-final"
-says = "VIOLATION: M7 track 1479 is not blocked"
+says = "VIOLATION: M7 track 1278 is not blocked"
 
 [[fault]]
 name = "strap_on_reserved_track"
 build = "tclsh tests/faults/strap_on_reserved_track.tcl build/eg_finder/final.def"
 command = "make -o build/eg_finder/final.def check-floorplan-final"
-says = "VIOLATION: VDD strap at x 94.672 is not on a free M7 track"
+says = "VIOLATION: VDD strap at x 81.808 is not on a free M7 track"
 
 [[fault]]
 name = "core_rows_removed"
@@ -131,7 +131,7 @@ says = "unknown core output"
 name = "signal_on_reserved_track"
 build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
 command = "make -o build/eg_finder/final.def check-floorplan-final"
-says = "VIOLATION: M7 reserved track 1479 at x 94.672 um has a wire of signal net"
+says = "VIOLATION: M7 reserved track 1278 at x 81.808 um has a wire of signal net"
 
 [[fault]]
 name = "signal_above_m7"

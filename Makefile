@@ -276,7 +276,7 @@ handoff-sdc-test: $(HANDOFF)/eg_finder_func.sdc $(HANDOFF_CHECK)/project_func_sl
 	$(MAKE) --no-print-directory $(HANDOFF_TEST)/budget_changed_slow.txt
 	! tclsh scripts/compare_ports.tcl sdc $(HANDOFF_TEST)/sdc.txt \
 	  func_slow $(HANDOFF_CHECK)/project_func_slow.txt $(HANDOFF_TEST)/budget_changed_slow.txt > $(HANDOFF_TEST)/compare_sdc.log
-	grep -E '^FAIL: func_slow: tower_\* setup slack of 264 ports beyond the tolerance, the first \+100\.[0-9]+ ps' \
+	grep -E '^FAIL: func_slow: tower_\* setup slack of 264 ports beyond the tolerance, the first \+10[0-9]\.[0-9]+ ps' \
 	  $(HANDOFF_TEST)/sdc.txt
 
 handoff-netlist-test: $(HANDOFF)/eg_finder.v

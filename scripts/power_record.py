@@ -214,6 +214,8 @@ def read_drop(folder, rail, instances, nominal, report, report_path):
         raise RecordError(f"{folder / 'ir' / (rail + '.voltage.csv')} has no row for a cell that draws power")
     supply = nominal if rail == "VDD" else 0.0
     drop, instance = max((abs(volts - supply), name) for volts, name in sinks)
+    # Several cells can share the worst drop, and the report names one of them
+    worst = {name for volts, name in sinks if abs(volts - supply) >= drop - 1e-12}
     percent = 100 * drop / nominal
 
     # Against the solver's own worst case, printed to three digits
@@ -231,10 +233,10 @@ def read_drop(folder, rail, instances, nominal, report, report_path):
     stated = re.match(r"([\d.]+) % .*?, ([\d.]+) mV at (\S+)", items.get(f"drop/{rail}", ""))
     if not stated:
         raise RecordError(f"{report_path} states no worst drop for {rail} (item ir drop/{rail})")
-    if not close(float(stated.group(1)), percent, 0.0, 0.0006) or stated.group(3) != instance:
+    if not close(float(stated.group(1)), percent, 0.0, 0.0006) or stated.group(3) not in worst:
         raise RecordError(f"{report_path}: drop/{rail} is {stated.group(1)} % at {stated.group(3)}, "
                           f"the voltage file gives {percent:.4f} % at {instance}")
-    return {"percent": percent, "mv": drop * 1e3, "at": instance}
+    return {"percent": percent, "mv": drop * 1e3, "at": stated.group(3)}
 
 
 def read_run(label, folder):

@@ -1,15 +1,15 @@
 name,figure,value
 eg_finder,bench_slot_cycles,72
-eg_finder,cell_area_um2,7874.99
-eg_finder,core_area_um2,22814.3
-eg_finder,die_area_um2,24164.8
+eg_finder,cell_area_um2,7938.43
+eg_finder,core_area_um2,16891.9
+eg_finder,die_area_um2,18056.6
 eg_finder,excepted_endpoints,496
 eg_finder,exceptions,14
-eg_finder,hold_slack_ns,0.007329
+eg_finder,hold_slack_ns,0.009584
 eg_finder,max_delays_ns,0.9259
 eg_finder,period_ns,0.9259
-eg_finder,power_mw,50.6541
-eg_finder,setup_slack_ns,0.02177
+eg_finder,power_mw,50.5335
+eg_finder,setup_slack_ns,0.022974
 eg_finder,synth_cells,39883
 eg_finder,timed_endpoints,49215
-eg_finder,wire_length_um,339867
+eg_finder,wire_length_um,291747

@@ -2,44 +2,53 @@ eg_finder integration
 =====================
 
 ``eg_finder`` is placed in the correlator top level as a hard block, one for
-each detector region. The block is 189.216 x 127.710 um and holds 17
-``fakeregfile_64x64`` register files and about 45,000 standard cells. It has
-two asynchronous clocks, four tower streams on the west edge, tracks and APB3
-on the south edge, candidates on the east edge and eight scan chains on the
-north edge. What is seen at the ports and registers is specified in
-``doc/interface.rst``, and ``doc/plan.rst`` explains the design.
+each detector region. The block is 163.512 x 110.430 um and holds 17
+``fakeregfile_64x64`` register files, about 45,700 standard cells and 43
+clusters of spare cells for metal-only changes. It has two asynchronous
+clocks, four tower streams on the west edge, tracks and APB3 on the south
+edge, candidates on the east edge and eight scan chains on the north edge.
+What is seen at the ports and registers is specified in ``doc/interface.rst``,
+and ``doc/plan.rst`` explains the design.
 
-Release 1.1 (layout commit bcbcabe) gates the register-file clocks. Its
-figures stand in Clock insertion and Power, and they come from the whole
-sign-off run and clock report of release 1.1 (``runs/signoff.rst``). The
-outline, pins, M7 reservation and power grid are frozen and did not change,
-and the hand-off check of release 1.1 passed in every part
-(``doc/release_notes.rst``). The other figures in this document, and the
-tables of the hand-off check, are still those of release 1.0 below and were
-not measured again.
+Release 1.2 changes the outline and adds the spare cells. The die goes from
+189.216 x 127.710 um (24,165 um2) in releases 1.0 and 1.1 to 163.512 x
+110.430 um (18,057 um2), with the core still inset by 2.16 um and pin channels
+of 5.4 um that keep their cell rows (``runs/outline.rst``). The RTL, with the
+gated register-file clocks of release 1.1, the pin sides, the rule that
+reserves every third M7 track, the layers and the pitches of the power grid
+did not change. Every pin position, strap position, macro position and
+obstruction of the abstract moved with the outline, so a top floorplan made
+for 1.1 must take the new LEF.
 
-Every figure of release 1.0 comes from the route-11 layout, built from a fresh
-clone of commit ee21e8a by ``make signoff SIGNOFF_FLAGS=--record`` and then
-``make handoff``. Each figure names its run. "Sign-off" is the whole sign-off
-run of route-11, commit ee21e8a, which gave ``SIGNOFF PASS``. The clock report
-of route-11, the floorplan check and the scan flush are the project's own
-checks in that run, and all of them passed. The hand-off check of route-11 is
-the check that ``make handoff`` ends with. "Final DEF" is the routed layout of
-that build, handed off as ``eg_finder.def``. Figures that rest on the register
-file's abstract, typical-only model are marked as estimates.
+Every figure of release 1.2 comes from the layout of commit a8e7fac and from
+two runs on it in a fresh clone of that commit. "Sign-off" is the whole
+sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` there, which gave
+``SIGNOFF OPEN``: every check passed but the proof of the routed netlist
+against the RTL, which stands in ``signoff/pending`` as a tool item (see Known
+limitations). The clock report, the floorplan check, the scan flush and the
+equivalence of the routed netlist with the RTL are the project's own checks
+in that run, and all of them passed. The clone's final DEF equals the one
+built in the project's checkout bit for bit.
+The hand-off check is the check that ``make handoff`` ends with, on the views
+of the same layout. "Final DEF" is the routed layout of that build, handed off
+as ``eg_finder.def``, and "the LEF" is its abstract, committed as
+``views/eg_finder.lef``. Each table names its source in its caption. A figure
+of release 1.0 or 1.1 appears only for comparison and is named as such.
+Figures that rest on the register file's abstract, typical-only model are
+marked as estimates.
 
 Abstract
 --------
 
-The die is 189.216 x 127.710 um (24,165 um2), with a core of 184.896 x
-123.390 um inset by 2.16 um on every side. Every signal pin lies on the die
+The die is 163.512 x 110.430 um (18,057 um2), with a core of 159.192 x
+106.110 um inset by 2.16 um on every side. Every signal pin lies on the die
 edge. A pin on M4 is 0.084 x 0.024 um and a pin on M5 0.024 x 0.084 um, each
 reaching 84 nm into the die. The pin placer orders the bits of a bus by their
-registers rather than by index (``tower_data[0]`` stands at y = 42.348 um and
-``tower_data[255]`` at y = 32.172 um), so the top takes every position from
+registers rather than by index (``tower_data[0]`` stands at y = 57.804 um and
+``tower_data[255]`` at y = 46.668 um), so the top takes every position from
 the LEF.
 
-.. list-table:: Pins by edge (LEF of route-11, hand-off check of route-11)
+.. list-table:: Pins by edge (LEF and final DEF of release 1.2, hand-off check of release 1.2)
    :header-rows: 1
    :widths: 9 40 7 7 20 17
 
@@ -53,41 +62,42 @@ the LEF.
      - ``tower_valid[3:0]``, ``tower_last[3:0]``, ``tower_data[255:0]``
      - 264
      - M4
-     - y 32.172 to 57.420
-     - 0.096 um, every second M4 track
+     - y 32.172 to 58.668
+     - 0.096 um, every second M4 track, with eight gaps of 0.192 or 0.288 um
    * - south
      - ``clk``, ``rst_n``
      - 2
      - M5
-     - x 74.988 and 75.084
+     - x 61.548 and 61.644
      - in the pin channel west of bank column 4
    * - south
      - ``track_valid``, ``track_last``, ``track_data[63:0]``
      - 66
      - M5
-     - x 117.804 to 150.348
+     - x 101.580 to 117.420
      - 0.096 um or more
    * - south
      - APB3 ports, ``pclk``, ``presetn``
      - 83
      - M5
-     - x 151.404 to 185.964
+     - x 127.212 to 133.740, and x 158.508 to 160.332 for ``paddr[1:0]`` and
+       ``pwdata[31:17]``
      - 0.096 um or more
    * - east
      - ``cand_valid``, ``cand_last``, ``cand_data[63:0]``
      - 66
      - M4
-     - y 24.684 to 107.916
+     - y 22.764 to 99.276
      - 0.096 um or more, in groups beside their registers
    * - north
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - M5
-     - x 8.748 to 185.580
+     - x 7.836 to 159.852
      - one pair for each chain, see Scan
    * - top
      - ``VDD``, ``VSS``
-     - 17 straps each
+     - 15 straps each
      - M9
      - see Power straps
      - 10.8 um for each net
@@ -102,7 +112,14 @@ tracks (offset 0.016 um, pitch 0.064 um). The top keeps them on its own tracks
 by placing the block at an x that is a multiple of 0.192 um and a y that is a
 multiple of 0.048 um. Copies of the block keep the top's M9 mesh in step as
 well when their x positions differ by a multiple of 43.2 um, the least common
-multiple of 0.192 um and the 10.8 um mesh pitch.
+multiple of 0.192 um and the 10.8 um mesh pitch. These steps follow from the
+tracks and the mesh, not from the outline, so they are the same as in 1.1.
+The die's width is not a multiple of 0.192 um (163.512 um is 851.625 times
+that), nor its height one of 0.048 um (2,300.625 times), so copies placed edge
+to edge would put the second one off the tracks. Side by side, the smallest pitch on
+the tracks is 163.584 um (852 x 0.192 um), and 172.8 um also keeps the mesh in
+step. One above the other, the smallest pitch is 110.448 um (2,301 x 0.048
+um).
 
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
@@ -110,35 +127,36 @@ Reserved M7 tracks
 One third of the M7 tracks are left to the top's layer-2 links. M7 runs
 vertically, so the reservation takes no horizontal track.
 
-.. list-table:: M7 reservation (final DEF and floorplan check of route-11, LEF of route-11)
+.. list-table:: M7 reservation (final DEF and LEF of release 1.2, floorplan check of its sign-off)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - M7 tracks of the block
-     - 2,957, the first at x = 0.016 um, pitch 0.064 um
+     - 2,555, the first at x = 0.016 um, pitch 0.064 um
    * - reserved tracks
      - every third track from the first, at x = 0.016 + 0.192 k um for k = 0
-       to 985, 986 tracks (33.3%)
+       to 851, 852 tracks (33.3%)
    * - pitch of the reserved tracks
      - 0.192 um
    * - extent
-     - the full die height, 0 to 127.710 um, as routing blockages 0.032 um
+     - the full die height, 0 to 110.430 um, as routing blockages 0.032 um
        wide
    * - in the LEF
      - each reserved track open as a slot of 0.096 um (the track with the
        layer's 0.032 um spacing on either side), and the rest of M7 covered by
-       986 obstructions of the full die height
+       852 obstructions of the full die height, 851 of 0.096 um between the
+       slots and one of 0.056 um at the east edge
    * - the block's own M7
-     - signals (12,615 shapes in 1,718 nets) and the M7 power straps, only on
+     - signals (11,390 shapes in 1,231 nets) and the M7 power straps, only on
        the two free tracks between reserved ones
 
 The top routes its links at the M7 minimum width of 0.032 um on exactly these
 tracks. The hand-off check found no reserved track within the layer's spacing
 of an obstruction or of the block's metal. The block's M7 power straps run to
 the north and south die edges, so their ends are small pins of ``VDD`` and
-``VSS`` (70 shapes for each net in the LEF). They lie under the M7 cover and
+``VSS`` (60 shapes for each net in the LEF). They lie under the M7 cover and
 the supply is joined on M9 only, but a top wire that meets the block's north or
 south edge on M7 must keep to the reserved tracks there as well.
 
@@ -150,7 +168,7 @@ M1 and M2 carry the cell rails, M5 straps run at 5.4 um over the core and at
 needs only the straps below. Positions are strap centres in block
 coordinates.
 
-.. list-table:: Upper power straps (final DEF of route-11)
+.. list-table:: Upper power straps (final DEF of release 1.2)
    :header-rows: 1
    :widths: 14 12 9 11 22 22 10
 
@@ -165,23 +183,23 @@ coordinates.
      - vertical
      - 1.6 um
      - 10.8 um
-     - x = 4.16 + 10.8 k, 17 straps
-     - x = 7.36 + 10.8 k, 17 straps
-     - y 2.151 to 125.559
+     - x = 4.16 + 10.8 k, 15 straps
+     - x = 7.36 + 10.8 k, 15 straps
+     - y 2.151 to 108.279
    * - M8
      - horizontal
      - 1.6 um
      - 10.8 um
-     - y = 4.16 + 10.8 k, 12 straps
-     - y = 7.36 + 10.8 k, 11 straps
-     - x 2.357 to 185.259
+     - y = 4.16 + 10.8 k, 10 straps
+     - y = 7.36 + 10.8 k, 10 straps
+     - x 2.357 to 158.315 (VSS), 2.421 to 159.360 (VDD)
    * - M7
      - vertical
      - 0.032 um
      - 5.376 um
-     - x = 2.384 + 5.376 k, 35 straps
-     - x = 2.448 + 5.376 k, 35 straps
-     - y 0 to 127.710
+     - x = 2.384 + 5.376 k, 30 straps
+     - x = 2.448 + 5.376 k, 30 straps
+     - y 0 to 110.430
 
 The M9 straps are the block's only supply pins. The top connects its grid to
 them from the layer above (Pad in the kit), or continues its own M9 straps in
@@ -195,12 +213,13 @@ Register files and the GDS
 
 The kit's ``fakeregfile_64x64`` has a LEF, a typical-only Liberty and a
 Verilog model, but no layout. In ``eg_finder.gds`` it is an empty cell, and its
-17 instances are black boxes. The hand-off check of route-11 found the 17
-instances of the netlist as empty cells and the 182 other cells all drawn. DRC
-and the metal trace at the top see the register files as their LEF pins only,
-as the block's sign-off did.
+17 instances are black boxes. The hand-off check of release 1.2 found a top
+cell of 163.512 x 110.430 um from the origin, the size of the abstract, with
+the 17 instances of the netlist as empty cells and the 184 other cells all
+drawn. DRC and the metal trace at the top see the register files as their LEF
+pins only, as the block's sign-off did.
 
-.. list-table:: Register files, 8.36 x 28 um each (final DEF of route-11)
+.. list-table:: Register files, 8.36 x 28 um each (final DEF of release 1.2)
    :header-rows: 1
    :widths: 30 22 20 28
 
@@ -209,25 +228,24 @@ as the block's sign-off did.
      - Orientation
      - Column pitch
    * - ``u_bank_0`` to ``u_bank_7`` (north row)
-     - x = 10.26 + 16.47 m, y = 97.536
+     - x = 7.614 + 13.77 m, y = 80.256
      - ``R0``
-     - 16.47 um
+     - 13.77 um
    * - ``u_bank_8`` to ``u_bank_15`` (south row)
-     - x = 10.26 + 16.47 m, y = 2.168
+     - x = 7.614 + 13.77 m, y = 2.168
      - ``MX``
-     - 16.47 um
+     - 13.77 um
    * - ``u_track_store``
-     - x = 142.02, y = 2.168
+     - x = 117.774, y = 2.168
      - ``MX``
      -
 
 What the LEF obstructs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract is written by ``flow/views.tcl``. The table follows the LEF of
-route-11, which is ``views/eg_finder.lef``.
+The abstract is written by ``flow/views.tcl``.
 
-.. list-table::
+.. list-table:: Obstructions by layer (LEF of release 1.2)
    :header-rows: 1
    :widths: 18 82
 
@@ -243,20 +261,20 @@ route-11, which is ``views/eg_finder.lef``.
    * - M5
      - the same at each south and north pin
    * - M7
-     - everything but the 986 reserved slots
+     - everything but the 852 reserved slots
    * - M8
      - the whole die
    * - M9
-     - nothing. M9 holds only the supply pins, 17 straps of 1.6 um for each
+     - nothing. M9 holds only the supply pins, 15 straps of 1.6 um for each
        net.
 
 The covers beside the pins and the M7 cover state the layer's minimum width
 (``DESIGNRULEWIDTH`` 0.024 um on M4 and M5, 0.032 um on M7), so the top's router
 spaces its wires from them as from minimum-width metal. The block's metal there
-is no wider. The hand-off check of route-11 found each of the layout's 15,080
-M7, 1,219 M8 and 425 M9 shapes under an obstruction or inside a pin of its own
-net, and none wider than its obstruction states. The top therefore reaches a
-signal pin only from the die edge on the pin's layer, and crosses the block
+is no wider. The hand-off check of release 1.2 found each of the layout's
+13,238 M7, 920 M8 and 330 M9 shapes under an obstruction or inside a pin of its
+own net, and none wider than its obstruction states. The top therefore reaches
+a signal pin only from the die edge on the pin's layer, and crosses the block
 only on the reserved M7 tracks and on M9 clear of the supply pins.
 
 Hand-off views
@@ -265,15 +283,16 @@ Hand-off views
 ``make handoff`` writes the views of the final layout into
 ``build/eg_finder/handoff`` and then runs the hand-off check
 (``make handoff-check``), whose reports are in ``build/eg_finder/handoff_check``.
-The hand-off check of route-11 passed in every part: the GDS cells, the
+The hand-off check of release 1.2 passed in every part: the GDS cells, the
 abstract against the final DEF, both Liberty models against flat timing, both
 SDC files read back against the project's constraints, and equivalence of the
 netlist with the RTL (with ``scan_en`` at 0 and the scan outputs left out).
-``make handoff-check-test``, which plants a fault for each check, ran on the
-same layout in the project's checkout at commit 1bc9edf, and each check failed
-on its fault.
+``make handoff-check-test``, which plants a fault for each check, passed on
+the layout of release 1.2 in the project's checkout: each check failed on its
+fault. Its SDC test had to accept the planted 100 ps budget change as the
++101.65 ps that it now shows at ``tower_data[0]``.
 
-.. list-table::
+.. list-table:: Hand-off files (``make handoff``)
    :header-rows: 1
    :widths: 34 66
 
@@ -289,7 +308,7 @@ on its fault.
      - the block's constraints of each mode as the timer read them on the
        final layout, with the port budgets tied to one reference register
    * - ``eg_finder.v``
-     - routed netlist, without taps and fill
+     - routed netlist, without taps and fill, with the spare cells
    * - ``eg_finder_slow.spef``, ``eg_finder_fast.spef``
      - parasitics for flat timing. The platform has one set of RC rules, so
        the two files differ only in the nodes that some coupling capacitors
@@ -297,7 +316,8 @@ on its fault.
    * - ``eg_finder.gds``
      - layout, with the register files as empty cells
    * - ``eg_finder.def``
-     - the routed layout as DEF, for OpenROAD and other tools
+     - the routed layout as DEF, for OpenROAD and other tools, and the source
+       for picking spare cells
    * - ``eg_finder.odb``
      - the router's database of the final layout, which OpenROAD cannot read
        (use the DEF there)
@@ -310,13 +330,12 @@ on its fault.
 The LEF, both Liberty files and both SDC files are also committed under
 ``views/``, and ``make views-update`` copies them from a hand-off. Sign-off's
 rebuilt check compares each committed view with the one built from the layout
-under sign-off. In the whole sign-off run of route-11 all five matched, and the
-copies in the hand-off folder of route-11 are byte for byte the committed
-files.
+under sign-off. In the sign-off of release 1.2 all five matched, and the copies
+in the hand-off folder are byte for byte the files in ``views/``.
 
-The manifest of route-11 names commit ee21e8a "with uncommitted changes". The
-one changed file in the clone was ``runs/signoff.csv``, which sign-off's
-``--record`` had written. No source file differed from the commit.
+The manifest of release 1.2 names commit a8e7fac "with uncommitted changes",
+because ``--record`` had rewritten ``runs/signoff.csv`` in the clone. No
+other file differed from the commit.
 
 Timing
 ------
@@ -324,7 +343,7 @@ Timing
 Which views to use
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Views for each check
    :header-rows: 1
    :widths: 10 12 12 30 36
 
@@ -349,8 +368,9 @@ Which views to use
      - none
      - ``eg_finder.v``, the corner's SPEF, ``eg_finder_shift.sdc``
 
-Flat timing also needs the kit's cell Liberty of the corner (LVT, SLVT and the
-RVT clock gate) and ``fakeregfile_64x64.lib``. The top must carry the block's
+Flat timing also needs the kit's cell Liberty of the corner (LVT, SLVT, and
+RVT for the 159 ``ICGx1`` clock gates and two buffers ahead of the macro clock
+gates) and ``fakeregfile_64x64.lib``. The top must carry the block's
 exceptions into its own SDC, all of them in ``constraints/eg_finder.sdc`` with
 their reasons: the 10% derate on the register files, the ``set_max_delay`` of
 one core period between ``clk`` and ``pclk`` with hold cut, the same bound on
@@ -358,15 +378,15 @@ one core period between ``clk`` and ``pclk`` with hold cut, the same bound on
 and, in shift, the resets.
 
 Timed flat on the hand-off netlist and SPEF with the project's constraints, the
-block's worst setup slack is +17.1 ps at the slow corner and its worst hold
-slack +5.7 ps at the fast corner (hand-off check of route-11). Sign-off, which
-extracts the layout afresh, reads +23.0 ps and +6.7 ps. A flat run at the top on
-the block's SPEF should therefore expect the smaller figures.
+block's worst setup slack is +18.5 ps at the slow corner and its worst hold
+slack +9.2 ps at the fast corner (hand-off check of release 1.2). Sign-off,
+which extracts the layout afresh, reads +23.0 ps and +9.6 ps. A flat run at the
+top on the block's SPEF should therefore expect the smaller figures.
 
 What the models cover
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Content of the Liberty models
    :header-rows: 1
    :widths: 50 50
 
@@ -412,11 +432,10 @@ allows for the table interpolation and for the port nets, which the model
 lumps into pin capacitances that the port drivers, the clock port among them,
 see in place of the net. The pessimistic side is wider because the model is
 written by the router's timer, whose delays through cells behind slowly
-switching nets differ from OpenSTA's. Those nets are the APB write data behind
-hold delay cells and the ``*_valid`` enables behind their heavily loaded input
-buffers, and there the model comes out pessimistic.
+switching nets differ from OpenSTA's. In release 1.2 the model comes out most
+pessimistic at the APB address and write data and at ``tower_valid[0]``.
 
-.. list-table:: Model slack less flat slack, worst of each group, in ps (hand-off check of route-11)
+.. list-table:: Model slack less flat slack, worst of each group, in ps (hand-off check of release 1.2)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -426,38 +445,38 @@ buffers, and there the model comes out pessimistic.
      - Fast, setup
      - Fast, hold
    * - towers
-     - +0.78 (``tower_valid[0]``)
-     - -5.89 (``tower_valid[1]``)
-     - +0.72 (``tower_valid[0]``)
-     - -3.50 (``tower_valid[0]``)
+     - +0.93 (``tower_valid[0]``)
+     - -6.39 (``tower_valid[0]``)
+     - +1.00 (``tower_data[106]``)
+     - -4.01 (``tower_valid[0]``)
    * - tracks
-     - +0.60 (``track_data[1]``)
-     - -5.95 (``track_valid``)
-     - +0.72 (``track_valid``)
-     - -3.39 (``track_valid``)
+     - +0.85 (``track_data[31]``)
+     - -1.23 (``track_data[16]``)
+     - +1.04 (``track_valid``)
+     - -1.37 (``track_data[16]``)
    * - candidates
-     - -1.61 (``cand_data[34]``)
-     - +0.80 (``cand_data[58]``)
-     - -1.19 (``cand_data[1]``)
-     - +0.77 (``cand_data[18]``)
+     - -1.32 (``cand_data[40]``)
+     - +0.76 (``cand_data[23]``)
+     - -1.49 (``cand_data[12]``)
+     - +0.90 (``cand_data[63]``)
    * - APB3
-     - -8.82 (``pwdata[15]``)
-     - -13.83 (``pwdata[15]``)
-     - -2.54 (``pwdata[15]``)
-     - -7.91 (``pwdata[15]``)
+     - -7.14 (``paddr[3]``)
+     - -11.78 (``pwdata[10]``)
+     - -4.03 (``paddr[6]``)
+     - -6.58 (``pwdata[10]``)
    * - scan and test
-     - -1.49 (``scan_out[6]``)
-     - -0.87 (``scan_in[6]``)
-     - -1.16 (``scan_out[5]``)
-     - -0.82 (``scan_in[6]``)
+     - -1.74 (``scan_out[2]``)
+     - +1.10 (``scan_out[2]``)
+     - -1.51 (``scan_out[1]``)
+     - -1.36 (``scan_in[1]``)
 
 The check compared the 442 ports that have a path in both the block and the
 model at each corner (264 tower, 32 track, 66 candidate, 64 APB3 and 16 scan
 ports), and all were within the tolerance. The clocks, the resets, ``scan_en``
-and ``test_mode`` are left out of it. No port came out more than 0.80 ps
-optimistic. The APB write data came out up to 13.83 ps pessimistic, 1.2 ps
+and ``test_mode`` are left out of it. No port came out more than 1.10 ps
+optimistic. The APB write data came out up to 11.78 ps pessimistic, 3.2 ps
 inside the tolerance, so a top that times ``pwdata`` through the slow model
-sees it up to about 14 ps worse than it is.
+sees it up to about 12 ps worse than it is.
 
 Constraints
 ~~~~~~~~~~~
@@ -473,11 +492,13 @@ in each mode at each corner once with the hand-off SDC and once with the
 project's constraints, and compares each port's slack within 3 ps either way.
 The two differ only in the register pin that the budgets count from, because
 the project's constraints choose it at each corner, and in shift from the
-ungated registers alone. In the hand-off check of route-11 every port was
-within the tolerance. The largest difference was 0.86 ps in ``func``, at the
-fast corner, and 2.29 ps in ``shift``, also at the fast corner, where the
-tower and track inputs, ``scan_en`` and ``rst_n`` showed 2.29 ps more slack
-with the hand-off SDC and the candidate outputs 2.29 ps less.
+ungated registers alone. In the hand-off check of release 1.2 every port was
+within the tolerance. The largest difference was 1.65 ps in ``func`` and
+1.66 ps in ``shift``, both at the slow corner. There the ports timed from
+``clk`` registers moved together, the tower and track inputs, ``scan_in`` and
+in shift ``rst_n`` by that much more slack with the hand-off SDC and the
+candidate outputs by that much less. The APB ports, timed from ``pclk``
+registers, differed by at most 0.13 ps.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -488,113 +509,126 @@ edge when the block's registers do, which is the arrival at the block's clock
 pin plus the mean insertion below. A top branch built from the same kit's
 buffers scales between the corners much as the block's tree does.
 
-.. list-table:: Insertion from the clock pin, in ps
+.. list-table:: Insertion from the clock pin, in ps (sign-off and clock report of release 1.2)
    :header-rows: 1
    :widths: 8 9 16 23 8 36
 
    * - Clock
      - Corner
-     - Mean arrival (sign-off of release 1.1)
-     - Flops min, mean, max (clock report of release 1.1)
+     - Mean arrival (sign-off)
+     - Flops min, mean, max (clock report)
      - Skew
-     - Macros from the flop mean, late edge and midway (clock report of
-       release 1.1, estimate)
+     - Macros from the flop mean, late edge and midway (clock report,
+       estimate)
    * - ``clk``
      - slow
-     - 221.4
-     - 232.6, 242.7, 259.6
-     - 27.1
-     - -5.0 to +0.1, -1.6 to +2.7
+     - 214.4
+     - 220.5, 234.5, 250.9
+     - 30.4
+     - -3.4 to +1.1, -0.2 to +4.0
    * - ``clk``
      - typical
-     - 162.5
+     - 158.3
      -
      -
      -
    * - ``clk``
      - fast
-     - 129.7
-     - 133.9, 140.7, 148.0
-     - 14.1
-     - -3.5 to +0.4, -1.8 to +1.3
+     - 127.2
+     - 124.3, 137.3, 153.4
+     - 29.1
+     - -2.7 to +5.4, -1.2 to +6.0
    * - ``pclk``
      - slow
-     - 67.6
-     - 73.8, 75.0, 75.9
-     - 2.1
+     - 66.5
+     - 72.6, 74.3, 76.0
+     - 3.4
      -
    * - ``pclk``
      - typical
-     - 50.3
+     - 48.8
      -
      -
      -
    * - ``pclk``
      - fast
-     - 40.4
-     - 42.9, 44.2, 45.4
-     - 2.4
+     - 38.8
+     - 41.0, 42.6, 44.5
+     - 3.4
      -
 
 Sign-off's mean is taken over the register clock pins, midway between the
 early and late arrival, and is what the budgets are measured from. The clock
 report gives the late arrival with the 5% derate, and its skew spans every flop
 and macro clock pin of the clock. It also holds each macro to the midway mean
-of the flops (223.6 ps at the slow corner and 130.6 ps at the fast one for
+of the flops (215.5 ps at the slow corner and 127.2 ps at the fast one for
 ``clk``). The report reads the router's SPEF, while sign-off extracts the
 layout afresh. The macro column counts the register file's internal clock
-arrival as 0 ps, because its Liberty states none. Every macro is within 5.0 ps
+arrival as 0 ps, because its Liberty states none. Every macro is within 6.0 ps
 of the flop mean at both corners by both readings, against the plan's 10 ps.
-Sign-off finds every ``clk`` port register within 10.4 ps of the mean at the
+Sign-off finds every ``clk`` port register within 12.2 ps of the mean at the
 slow corner.
 
 Every register-file clock pin sits behind its own clock gate (``ICGx4`` in
-SLVT), which stands at the macro's end and hangs with its twin on a pair of
-buffers that taps the register tree. The read registers of the banks and 143
-registers groups elsewhere sit behind ``ICGx1`` gates on the tree. The clock
-report lists all 193 gates with their clock and output arrival at both
-corners. A gate passes the clock only in cycles that use it, so the edge at a
-macro pin comes in few cycles, but always at the balanced time. The gates open
-in scan shift, so every register and macro pin is clocked there as before.
+SLVT), which stands in the macro's pin channel beside the clock pins and hangs
+with its twin on a pair of buffers. In release 1.2 every pair taps the tree net
+that feeds the fourth buffer from the clock port, the same depth for every
+macro. In the smaller core a tap a fixed number of levels above the nearest
+leaf, as in 1.1, reached the root for some macros and a deeper net for bank
+10. The read registers of the banks
+(16 gates) and 143 register groups elsewhere sit behind ``ICGx1`` gates on the
+tree. The clock report lists all 193 gates with their clock and output arrival
+at both corners, and the worst slack of their enables is 102.4 ps for setup at
+the slow corner and 59.5 ps for hold at the fast corner. A gate passes the
+clock only in cycles that use it, so the edge at a macro pin comes in few
+cycles, but always at the balanced time. The gates open in scan shift, so
+every register and macro pin is clocked there as before.
 
 Power
 -----
 
 Sign-off computes the static drop at the typical corner (0.7 V) with the
-activity of the workload run (``test=workload``), ideal supplies on the 17 M9
+activity of the workload run (``test=workload``), ideal supplies on the 15 M9
 straps of each net, and each register file at its Liberty clock-pin power
 (1.345 pJ a transition on ``rclk`` and ``wclk``) plus the specification's
-1.0 mW. Since release 1.1 the macro clocks are gated, so a macro draws that
-energy only in the cycles in which it reads or writes, about 1.0 mW from its
-Liberty on the workload against 5.9 mW in release 1.0. Every figure in the
-table below rests on that model and is an estimate (``runs/power.rst``).
+1.0 mW. The macro clocks are gated, so a macro draws that energy only in the
+cycles in which it reads or writes. Every figure in the table below rests on
+that model and is an estimate. ``runs/power.rst`` explains the model on the
+runs of releases 1.0 and 1.1.
 
-.. list-table:: Power and static drop (sign-off of release 1.1, release 1.0 in brackets)
+.. list-table:: Power and static drop (sign-off of release 1.2, sign-off of release 1.1 in brackets)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - workload power, ``func``, typical corner
-     - 50.7 mW over 5,929 ns, 300.3 nJ (136.1 mW)
+     - 50.5 mW over 5,929 ns, 299.6 nJ (50.7 mW)
    * - of which the 17 register files
-     - 33.5 mW, of which 17.0 mW is the fixed 1.0 mW a macro (118.1 mW)
+     - 33.5 mW, of which 17.0 mW is the fixed 1.0 mW a macro (33.5 mW)
    * - of which standard cells
-     - 17.1 mW: clock 4.8, registers 9.9, logic 2.4 (18.1 mW)
+     - 17.0 mW: clock 4.7, registers 10.0, logic 2.3 (17.1 mW)
    * - leakage, in the total
      - 2.3 mW (2.3 mW)
    * - static drop, VDD
-     - 0.56% (3.9 mV) at ``u_bank_4``, north row (1.95%)
+     - 0.74% (5.2 mV) at the clock buffer ``clkbuf_leaf_124_clk``, in the
+       pin channel west of bank 13 in the south row (0.56%)
    * - static drop, VSS
-     - 0.65% (4.6 mV) at ``u_bank_4``, north row (2.25%)
+     - 1.04% (7.25 mV) at a cell at (74.25, 101.52) um, in the pin channel
+       west of bank 5 in the north row (0.65%)
+
+The power barely changed from 1.1, but the drop rose. The worst points are
+now cells in the rows of the pin channels, which 1.1 did not have, and the
+same current comes in through 15 straps of each net instead of 17.
 
 The specification's limit of 3% a rail covers the drop from the top's supply to
-every cell, and the drops of the two levels add. The block uses 0.56% of VDD
-and 0.65% of VSS, so the top must keep its own drop, up to and along the block's
-M9 straps, within 2.44% (17.1 mV) on VDD and 2.35% (16.4 mV) on VSS. The block
-draws about 72 mA at 0.7 V through the 17 straps of each net, most of it at
-the two bank rows. The block's power falls with activity: with no event in
-flight the register files draw only their leakage and the fixed estimate.
+every cell, and the drops of the two levels add. The block uses 0.74% of VDD
+and 1.04% of VSS, so the top must keep its own drop, up to and along the
+block's M9 straps, within 2.25% (15.7 mV) on VDD and 1.96% (13.7 mV) on VSS,
+both rounded down. The block draws about 72 mA at 0.7 V through the 15 straps
+of each net, most of it at the two bank rows. The block's power falls with
+activity: with no event in flight the register files draw only their leakage
+and the fixed estimate.
 
 The activity comes from a run without cell delays, so glitch power is left out.
 Sign-off gives power at the typical corner only, so no figure at the slow or
@@ -608,7 +642,7 @@ link firmware may fill them as it likes. The tower fields are still written
 into the banks. Stream s of ``tower_data`` carries its word in bits 64s+63 to
 64s.
 
-.. list-table::
+.. list-table:: Fields without effect (RTL, ``doc/interface.rst``)
    :header-rows: 1
    :widths: 20 22 18 40
 
@@ -646,14 +680,14 @@ Bits 63:58 of every candidate word are always zero.
 Scan
 ----
 
-Scan is full, with every flop but the eight of the reset synchronizers on a
-chain (11,523 scan flops). No chain mixes clocks, so the phase between the two
-shift clocks is free. An inverting chain shows at ``scan_out`` the complement
-of the bit shifted in, since every flop drives its next stage from ``QN``. The
-polarity follows the order of the chain, and a new layout may change it, so it
-is read again from each build.
+Scan is full, with every flop on a chain (11,539 scan flops) except the eight
+of the reset synchronizers and the 86 spare flops. No chain mixes clocks, so the phase
+between the two shift clocks is free. An inverting chain shows at ``scan_out``
+the complement of the bit shifted in, since every flop drives its next stage
+from ``QN``. The polarity follows the order of the chain, and a new layout may
+change it, so it is read again from each build.
 
-.. list-table:: Chains (floorplan check and scan flush of route-11, LEF of route-11)
+.. list-table:: Chains (floorplan check and scan flush of the sign-off of release 1.2, LEF of release 1.2)
    :header-rows: 1
    :widths: 8 10 10 22 22 18
 
@@ -665,54 +699,54 @@ is read again from each build.
      - Polarity
    * - 0
      - ``clk``
-     - 1,617
-     - 8.748
-     - 21.948
+     - 1,619
+     - 7.836
+     - 19.212
      - inverting
    * - 1
      - ``clk``
-     - 1,617
-     - 35.196
-     - 48.396
-     - inverting
+     - 1,620
+     - 30.588
+     - 41.964
+     - same
    * - 2
      - ``clk``
-     - 1,618
-     - 61.596
-     - 74.796
+     - 1,620
+     - 53.340
+     - 64.716
      - same
    * - 3
      - ``clk``
-     - 1,617
-     - 87.996
-     - 101.196
+     - 1,619
+     - 76.092
+     - 87.420
      - inverting
    * - 4
      - ``clk``
-     - 1,618
-     - 114.396
-     - 127.644
+     - 1,620
+     - 98.796
+     - 110.172
      - same
    * - 5
      - ``clk``
-     - 1,617
-     - 140.844
-     - 154.044
-     - inverting
+     - 1,620
+     - 121.548
+     - 132.924
+     - same
    * - 6
      - ``clk``
-     - 1,618
-     - 167.244
-     - 180.444
+     - 1,620
+     - 144.300
+     - 155.676
      - same
    * - 7
      - ``pclk``
      - 201
-     - 184.044
-     - 185.580
+     - 158.364
+     - 159.852
      - inverting
 
-``scan_en`` stands at x = 94.620 um and ``test_mode`` at x = 95.628 um on the
+``scan_en`` stands at x = 81.756 um and ``test_mode`` at x = 82.764 um on the
 north edge.
 
 .. list-table:: Control states (``doc/interface.rst``, Test modes)
@@ -746,7 +780,7 @@ synchronizers out of the path, so a reset port then acts directly on its
 domain. Every clock gate is open while ``scan_en`` is 1. After L rising edges
 of its clock, ``scan_out[c]`` shows the bit that stood on ``scan_in[c]`` L
 edges earlier, complemented on an inverting chain. A full load therefore takes
-1,618 ``clk`` edges and 201 ``pclk`` edges.
+1,620 ``clk`` edges and 201 ``pclk`` edges.
 
 To capture, the tester drops ``scan_en`` to 0 with ``test_mode`` still at 1.
 The flops then take their functional next state and the clock gates work as in
@@ -755,39 +789,177 @@ leaves reset at the first clock edge after the port rises, two edges earlier
 than with ``test_mode`` at 0. A reset port must then meet setup and hold to the
 clocks like a data input. ``doc/interface.rst`` (Test modes) gives the cycles.
 
-The scan flush of route-11 shifted 96 bits through every chain of the routed
-netlist and found none wrong. The bench drives both resets in the capture state
-(the ``reset_core`` and ``reset_apb`` runs), and those runs passed on the RTL
-and on the synthesized and routed netlists in the sign-off of route-11.
-Capture was otherwise not timed or simulated, and no test patterns were
-generated.
+The scan flush in the sign-off of release 1.2 shifted 96 bits through every
+chain of the routed netlist and found none wrong. The bench drives both resets
+in the capture state (the ``reset_core`` and ``reset_apb`` runs), and those
+runs passed on the RTL and on the synthesized and routed netlists in the same
+sign-off. Capture was otherwise not timed or simulated, and no test patterns
+were generated.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 43 clusters of spare cells, so that a late
+functional fix inside it can be made in metal alone. A cluster holds 14 LVT
+cells and a tie cell, 645 cells of 73.4 um2 in all (0.9% of the cell area).
+The kit has no multiplexer cell, so a 2:1 multiplexer is an ``AO22x1`` with an
+``INVx2`` for the select.
+
+.. list-table:: Spare cells and their reach (final DEF and floorplan check of the sign-off of release 1.2)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Cell
+     - In each cluster
+     - In the block
+     - Farthest core point from the nearest spare (um)
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 86
+     - 21.9
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 86
+     - 22.3
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 86
+     - 22.5
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 86
+     - 22.8
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 43
+     - 22.9
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - 43
+     - 23.4
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 43
+     - 23.2
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 43
+     - 22.0
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - 86
+     - 21.7
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 43
+     -
+
+The reach is the largest Manhattan distance from a point of the core to the
+nearest spare of the type, and the floorplan check fails above 25 um. A wire
+of 25 um adds about 0.8 kohm and 4.3 fF, about 10 ps behind an x2 driver at
+the slow corner.
+
+One cluster stands in the pin channel of each register file at half the
+macro's height, and 26 more on a grid of about 19.9 x 17.7 um over the rest of
+the core, where a grid point is free of the macros, their halos and their
+channels. The cells are legalized onto the rows around each site, so a
+cluster covers about 3 x 1.5 um.
+
+.. list-table:: Cluster places, centres rounded (final DEF of release 1.2)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Clusters
+     - Place
+     - Centre (um)
+   * - ``spare_0``, ``spare_1``, ``spare_8`` to ``spare_13``
+     - pin channels of banks 0 to 7, north row
+     - x about 4.6 + 13.77 m, y about 94.5
+   * - ``spare_14``, ``spare_15``, ``spare_2`` to ``spare_7``
+     - pin channels of banks 8 to 15, south row
+     - x about 4.6 + 13.77 m, y about 16.5
+   * - ``spare_16``
+     - pin channel of the track store
+     - 115.0, 16.5
+   * - ``spare_17`` to ``spare_20``
+     - east of the track store
+     - x about 131 and 151, y about 11 and 29
+   * - ``spare_21`` to ``spare_36``
+     - middle band, two rows of eight
+     - x about 12 + 19.9 k, y about 46.5 and 64.3
+   * - ``spare_37`` to ``spare_42``
+     - east of the north row
+     - x about 115, 131 and 151, y about 82 and 100
+
+A spare cell is named ``spare_<cluster>_<type>_<copy>`` (for example
+``spare_23_NAND2x1_1``), its tie cell ``spare_<cluster>_tie`` and the tie net
+``spare_<cluster>_low``. Every input of the cluster's gates, and the ``CLK``
+and ``D`` pins of its two flops, are on that net and held low, and every output
+is open. The spare flops are plain ``DFFHQNx1`` without scan or reset. They are
+on no chain and no clock, and the scan flops and chains above leave them out.
+
+A metal-only change keeps every base layer, so no cell is added, moved or
+resized. The owner of the block, or of the top where the fix is made there,
+makes it from the final DEF in these steps:
+
+1. For each cell that the fix needs, pick the nearest spare of that type to
+   the logic it joins. The reach above bounds the distance.
+2. Disconnect the spare's inputs from its cluster's tie net and connect them
+   to the nets of the fix. Connect its output to the net it must drive, and
+   disconnect the old driver where the spare replaces one. On a spare flop
+   this includes ``CLK``, which joins its clock, best beside a leaf buffer of
+   the tree. The other cells of the cluster stay on the tie.
+3. Reroute the touched nets on M1 to M7, with the reserved M7 tracks left
+   free.
+4. Run the whole sign-off and ``make handoff`` again on the changed layout,
+   since the netlist, the SPEF, both Liberty models and possibly the LEF
+   change.
+
+The floorplan check holds every instance whose name begins with ``spare_`` to
+its tie net with its output open. A spare that the change puts to use must
+therefore be renamed out of that prefix, and the check then reports the reach
+left for each type. A spare flop in use adds a sink to the clock tree and is
+not scanned, so the clock report must still pass and the flop is left out of
+the scan test.
 
 Known limitations
 -----------------
 
-The block is signed off. The whole sign-off run of route-11 gave
-``SIGNOFF PASS``, every own check passed, and ``signoff/pending`` is empty. None
-of the items below misses a target.
+Release 1.2 is not signed off. The whole sign-off run of its layout gave
+``SIGNOFF OPEN eg_finder (not signed off): 28 passed; open: rtl``, and the
+release run beside the locked limits cannot pass while an item is open. Every
+own check passed in the same run (the clock report, the Vt mix, the scan
+flush, the floorplan check, the four-state reset check and the equivalence of
+the routed netlist with the RTL). The first item below is the open one.
 
-.. list-table::
+.. list-table:: Limitations (sign-off and hand-off check of release 1.2)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - State
-   * - proof of the routed netlist
-     - 593 of 36,775 compare points rest on random simulation (64 runs of
-       20,000 cycles), which found no difference. The proof holds
-       ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out,
-       which the scan flush covers.
-   * - hold at ``scan_in``
-     - +6.7 ps at the fast corner (see Thin margins)
+   * - proof of the routed netlist against the RTL
+     - open, in ``signoff/pending`` as a tool item. 16 of 11,613 registers'
+       next states were not shown equal to the RTL: four differ
+       (``g_engine[3].u_test.stage_saturated[1]`` to ``[4]``) and twelve have
+       no match (``g_engine[3].u_test.res[14]`` to ``[25]``), with no
+       counterexample from the solver, after one register of the netlist
+       (``g_engine[3].u_test.stage_saturated[5]``) found no partner although
+       the RTL has it. The same came with the spare cells taken out. In the
+       same run the routed netlist was proved equal to the synthesized one,
+       which is that of release 1.1 bit for bit, in every output, register,
+       clock, reset and macro input, and the bench passed on the routed
+       netlist. The own check ``make equiv-final`` and the hand-off check
+       proved the routed netlist equal to the RTL with the registers not
+       paired one to one.
+   * - hold at the scan inputs
+     - +9.6 ps at the fast corner, the block's worst hold, at the ``SI`` pin
+       of ``u_read_crossbar.port_data[422]``
    * - DRC
-     - the deck runs on sampled windows. In the sign-off of route-11 it ran on
-       50 of the die's 247 windows and found nothing outside the rules that
-       stock blocks break too. Further draws (seeds 2 to 5) on route-11
-       passed as well (``runs/signoff.rst``), and part of the die stays
-       unchecked.
+     - the deck runs on sampled windows. In the sign-off of release 1.2 it
+       ran on 41 of the die's 204 windows and found nothing outside the 14
+       rules that stock blocks break too (22,327 markers there). No other
+       draws were run on this layout, so most of the die stays unchecked.
    * - LVS
      - ASAP7 has no LVS deck. Sign-off traces the GDS's metal to the cells'
        pins without extracting devices, and the register files are black
@@ -797,12 +969,13 @@ of the items below misses a target.
        rest on the typical-only model and are estimates
    * - Liberty model tolerance
      - asymmetric. The hand-off check accepts a model up to 15 ps pessimistic
-       at a port but only 3 ps optimistic. On route-11 the APB write data came
-       out 13.8 ps pessimistic through the slow model.
+       at a port but only 3 ps optimistic. On release 1.2 the APB write data
+       came out 11.8 ps pessimistic through the slow model.
    * - four-state reset check
      - runs from an unknown state on the RTL and the synthesized netlist, with
-       ``test_mode`` at 0 (``tools/README.rst``). The routed netlist and the
-       capture state were not run from an unknown state.
+       ``test_mode`` at 0 (``tools/README.rst``), and passed on both in the
+       sign-off of release 1.2. The routed netlist and the capture state were
+       not run from an unknown state.
    * - size
-     - about 45,000 standard cells, under the planned 50,000, at the largest
-       legal ``N_ENGINES`` (6)
+     - about 45,700 standard cells besides taps, fill and spares, under the
+       planned 50,000, at the largest legal ``N_ENGINES`` (6)

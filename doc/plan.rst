@@ -705,7 +705,9 @@ A top mesh at a 21.6 um pitch left the north row 15 um from its nearest M8
 strap, and the drop reached 4.8% on VDD and 5.8% on VSS at the north-west
 macros (``runs/ir_drop.rst``). The 10.8 um mesh and the macro grids bring it
 to 1.95% and 2.25% at the power of release 1.0, and to 0.56% and 0.65% at
-that of release 1.1.
+that of release 1.1. On the smaller core of release 1.2 the same grid gives
+0.74% and 1.04%, worst at cells in the pin-channel rows, each of which meets
+one pair of M5 straps (``runs/outline.rst``).
 
 Clock tree
 ----------
@@ -837,10 +839,11 @@ The built design carries 384 crossbar bits, and the first routed layout used
 26% of M4 and 24% of M6 (``runs/first_route.rst``).
 
 M7 runs vertically, so its reservation takes no horizontal track. Of the 2,957
-M7 tracks across the 189.2 um die (64 nm pitch) it takes 986, which lowers the
-block's vertical capacity on M3, M5 and M7 from 12,155 to 11,169 tracks, by 8%. In a
-macro's 8 um pin channel the vertical tracks fall from 513 to 471, against about
-145 signals that leave each macro.
+M7 tracks across the 189.2 um die of releases 1.0 and 1.1 (64 nm pitch) it
+takes 986, which lowers the block's vertical capacity on M3, M5 and M7 from
+12,155 to 11,169 tracks, by 8%. Of the 2,555 tracks across the 163.5 um die of
+release 1.2 it takes 852. The 5.4 um pin channels of 1.2 are derived in
+Floorplan.
 
 Sign-off names
 --------------

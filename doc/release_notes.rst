@@ -1,6 +1,168 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``eg_finder`` is the routed block built from commit a8e7fac.
+It puts the RTL of release 1.1 on a die of 163.512 x 110.430 um (18,057 um2),
+25.3% under the 24,165 um2 of 1.1, and adds 43 clusters of spare cells for
+metal-only changes. Every target of the specification and the plan is met
+with the same or more slack, but the release is not signed off: sign-off's
+proof of the routed netlist against the RTL fails on this netlist and is
+listed in ``signoff/pending`` as a tool item, with the equivalence of the
+routed netlist against the RTL in its place. Later commits add only records
+and documents, so every commit from a8e7fac on rebuilds the same layout.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The processor carries twelve of these blocks, so the region's footprint had
+become the block's largest cost, and a late functional fix needed new base
+layers. The RTL did not change.
+
+* Outline. Three outlines at 3:2 were judged at placement and global route
+  (18,057, 16,917 and 15,654 um2). All routed globally without overflow, and
+  the largest was chosen because the others broke a rule set beforehand on
+  hold cells or utilization (``runs/outline.rst``). The core is 159.192 x
+  106.110 um, the pin channels are 5.4 um and keep their rows, with one tap
+  each, and the banks stand at a pitch of 13.77 um (``doc/plan.rst``).
+* Spare cells. 43 clusters of 15 cells (645 cells, 73.4 um2): inverters,
+  buffers, NAND, NOR, AND-OR and OR-AND gates, a multiplexer as AO22 with an
+  inverter, and two plain flops, each cluster on its own tie cell, made after
+  the chains are stitched and kept from every repair. The floorplan check
+  reports each type's reach (at most 23.4 um, limit 25 um) and fails on a
+  layout without them (fault ``spares_removed``).
+* Clock tree. The macro buffer pairs tap the tree at a fixed depth, three
+  buffers below the clock port: in the shallower tree of the smaller core a
+  fixed count of levels above the leaf reached the root or a net 22 ps late.
+  Every macro pin lies within 6.0 ps of the flop mean at both corners.
+* Hold cells. Setup repair had taken the HB delay cells as small buffers; they
+  are now freed for hold repair alone. Hold cells fell from 1.97% to 1.74% of
+  the cell area.
+* Checks. The floorplan check holds the die to 18,100 um2 (fault
+  ``die_area_setting``, which replaces ``utilization_setting``) and lets the
+  channel rows take cells. ``make equiv-final`` joined the own checks.
+  ``make cell-area`` gives the cell area by class.
+* The review finding on mutant survivor 12 was worked: the mutant holds only
+  the macro's ``wen_in`` pin and is equivalent in function mode, so the access
+  comparison passes on it and its target is listed as a miss, while a
+  held-open write gate is caught (``runs/mutants.rst``).
+
+Against 1.1 (both whole sign-off runs) the block has 246 more standard cells,
+645 of them spares, 63.4 um2 more cell area, 403 fewer hold cells, setup slack
++23.0 ps (1.1: +21.8 ps), hold slack +9.6 ps (+7.3 ps), 14.2% less wire
+(291,747 um) and 50.5 mW of workload power (50.7 mW). The static drop rose to
+0.74% on VDD and 1.04% on VSS (0.56% and 0.65%), and the fast-corner clock
+skew to 29.1 ps (14.1 ps).
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Run
+     - Commit
+     - Verdict
+     - Time, notes
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
+       ``HOME``: synthesis to GDS, the whole sign-off run, the own checks
+     - a8e7fac
+     - ``SIGNOFF OPEN``, 28 passed, open: rtl; own checks pass
+     - 31 minutes on eight cores (``runs/signoff.rst``), 14 of 14 planted
+       faults caught. The final DEF equals the checkout's bit for bit. The
+       lock was not compared there, because the clone has no locked copy
+       beside it.
+   * - ``make handoff`` in the same clone: every view, the manifest and the
+       hand-off checks
+     - a8e7fac
+     - every check passes
+     - 8.8 minutes; the five small views equal ``views/``
+   * - ``make views-update`` in the project's checkout, then the same layout
+     - a8e7fac
+     - five views taken into ``views/``
+     - the rebuilt check of the run above compared them (5 of 5)
+   * - ``make handoff-check-test`` in the project's checkout
+     - 510ea07
+     - passes
+     - each hand-off check fails on its planted fault
+   * - ``signoff run signoff/eg_finder.toml --release`` in a clone beside the
+       locked limits, on the layout of the first run
+     - b55e675
+     - ``SIGNOFF FAIL``, 30 passed, failed: rtl
+     - 21 minutes; lock passed, 15 planted faults caught, the record
+       compared. A release run takes no pending row, so the open RTL proof
+       fails it.
+   * - ``make ci`` through ``.ci/run``, fresh clone, empty ``HOME``
+     - @@CICOMMIT@@
+     - @@CIVERDICT@@
+     - @@CITIME@@
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the hand-off folder that ``make handoff`` built in the fresh clone
+of a8e7fac (its ``manifest.txt``). The manifest names the commit "with
+uncommitted changes", because ``--record`` had rewritten ``runs/signoff.csv``
+in that clone. The GDS merge writes the date into the file, so a rebuilt GDS
+has another hash with the same content. The five small views equal those in
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``eg_finder.gds``
+     - f58bb8db1800b2a8d93a27267cedf54dda49bf58e04bdb685a3757a99405bb80
+   * - ``eg_finder.odb``
+     - 3d5708fed6b6036ded2a04ba5d81b44c096ece7a9be1e806f71f4a8e440ee91c
+   * - ``eg_finder.def``
+     - 3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148
+   * - ``eg_finder.lef``
+     - 8c94e1d4986f1c4bd9730a2fcf10a4d947bc785353cac5d9948f30d826348673
+   * - ``eg_finder_slow.lib``
+     - 1d22e477ec7b6a5d31429507757b3dabe530c3a2a79dc0b535e3eb524f4c5452
+   * - ``eg_finder_fast.lib``
+     - ced469469b4c8348d0d148319e35dffa69d685f90ddcf5d89333db4ea7b163d7
+   * - ``eg_finder.v``
+     - 5bc499966309fb5455d169de033b8a6a133705d997d740ad76f43d3f7e54688f
+   * - ``eg_finder_slow.spef``
+     - 5412e09d6fe49b5d594ee2a049c351e4a39c1bc0d6e99616433230aa740aaf5d
+   * - ``eg_finder_fast.spef``
+     - 269c145349e2addf40d61a6ac95037f304ea90ada4b46a307a4c5846a289d915
+   * - ``eg_finder_func.sdc``
+     - 7b1eac8f7d8edeaa72e0d6c25967f6ce0dd579a9abacc90d54b6d01fac836408
+   * - ``eg_finder_shift.sdc``
+     - f0a83b5b8954296aebc13f22c13864ef684ff45d2410620863c591ead1d98c2d
+   * - ``clock_report.txt``
+     - c13a79cb2544dd1be8d856830818f283deaa8ea80f99ac9a10b56e2cae8bef2f
+
+The hand-off checks of that build found the register files empty in the GDS,
+the LEF's 501 ports, die, covers and 852 reserved M7 tracks in agreement with
+the final DEF, every port's slack through the models within the tolerance of
+flat timing at both corners, both SDC files read back with nothing unmatched,
+and the netlist equivalent to the RTL.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Sign-off's RTL proof (``signoff/pending``, a tool item): on the routed
+  netlist it finds no partner for ``g_engine[3].u_test.stage_saturated[5]``
+  and reports 16 next states unequal without a counterexample, with or
+  without the spare cells. The own equivalence of the routed netlist with the
+  RTL stands in (EQUIVALENT), and sign-off proves the routed netlist equal to
+  the synthesized one, which is that of 1.1 bit for bit.
+* Mutant survivor 12 is equivalent in function mode, and register-file writes
+  during scan shift are checked by no test.
+* The spares were not exercised by a metal-only change, and the macros' write
+  masks keep one tie cell a pin.
+* The items of 1.1 below otherwise remain, with the DRC deck on sampled
+  windows, no LVS deck, and the register-file figures estimates.
+
 Release 1.1
 -----------
 

@@ -194,3 +194,54 @@ here is an estimate.
        both corners, one macro at a time over three rerouted rounds
        (:doc:`macro_clock_timers`); macros -5.6 to +5.0 ps by both timers,
        hold cells 1.71%
+   * - outline-1
+     - final, GDS
+     - 13.5
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 7,816
+     - first run of the release 1.2 outline (core 160.11 x 105.30 um): macro
+       pairs tapped the root, bank 14 17.5 ps early at the fast corner, hold
+       cells 3.07% (:doc:`outline`)
+   * - outline-2
+     - final, GDS
+     - 13.8
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 7,837
+     - pairs two levels above the leaf; hold cells 3.26%, setup repair had
+       sized scan enable and setup buffers to delay cells
+   * - outline-3
+     - final, GDS
+     - 12.8
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 7,892
+     - core 159.192 x 106.110 um, spare cells, delay cells for hold repair
+       only; hold cells 1.91%; candidates O2 and O3 to global route beside it
+   * - outline-4
+     - final, GDS
+     - 13.0
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 7,880
+     - one tap in each short row; bank 10 13.4 ps late on a deeper tap net
+   * - outline-5
+     - final, GDS
+     - 18.5 (sign-off 23.0)
+     - 0
+     - 9.7 (sign-off 9.6)
+     - 0
+     - 0
+     - 7,884
+     - pairs tap three buffers below the clock port; macros within 6.0 ps,
+       hold cells 1.74%; release 1.2, whole sign-off passes but for the RTL
+       proof (tool item, :doc:`outline`)

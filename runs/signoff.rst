@@ -1,6 +1,102 @@
 Whole sign-off run
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit a8e7fac. A fresh clone of that commit,
+with an empty ``HOME`` and its ``build/`` linked to an empty folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 31 minutes (1,883 s) on eight
+cores, with a self-test of the hand-off checks running beside it in the
+project's checkout for three of them. The final DEF equals the checkout's bit
+for bit. The sign-off command gave::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  rtl          5 of 6 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  faults       14 of 14 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN eg_finder (not signed off): 28 passed; open: rtl; not applicable: lock, frozen, antenna, levels, record
+
+The lock, frozen, antenna and levels lines read N/A as in 1.1. The RTL
+proof's registers item is the one row of ``signoff/pending``::
+
+   fail registers: 16 of 11613 registers' next states differ from the RTL: g_engine[3].u_test.stage_saturated[1], ...
+   note: 1 registers of the final netlist have no partner: g_engine[3].u_test.stage_saturated[5]
+
+Its solver wrote no counterexample, the same failure came in a run of this
+check alone on the layout with the 645 spare cells taken out, and the same
+run's equivalence proved the routed netlist equal to the synthesized one in
+all 11,581 registers. That synthesized netlist is 1.1's bit for bit. The own
+check ``make equiv-final``, RTL against the routed netlist with the registers
+free, gave EQUIVALENT in the same run.
+
+Lines of the report::
+
+   setup/func/SS   0.022974 ns, u_slot_control.cfg[22] to g_engine[4].u_test.s1_ep_low[21]/D
+   hold/func/FF    0.009584 ns, g_engine[2].u_gather.tag_mask[9] to u_read_crossbar.port_data[422]/SI
+   setup/shift/SS  0.78851 ns, u_cfg_sync.held[43] to u_cfg_sync.cfg_shadow[43]/D
+   output_setup/func/SS 0.29962 ns, u_cand_sorter.data_q[21] to cand_data[21]
+   port_skew/func/SS/clk 0.012211 ns (at most 0.046295), 0 of 376 port registers over
+   slew/func/SS    0 pins over; worst scan_enable_buffer_1_9/A 0.277 ns (at most 0.32)
+   drop/VDD        0.74357 % (at most 3), 5.2 mV at clkbuf_leaf_124_clk (74.898, 14.85)
+   drop/VSS        1.0357 % (at most 3), 7.25 mV at _50170_ (74.25, 101.52)
+   power           50.53 mW on the run test=workload, mode func, corner TT
+   mutants         27 of 30 caught (90%), control 18 of 20 (90%)
+   faults          14 of 14 planted faults caught by the own checks
+   goals           die_area_um2 18057 (at most 24165), bench_slot_cycles 72
+
+Every own check passed in the same run: the clock report (insertion at most
+250.9 ps and skew 30.4 ps at the slow corner, 153.4 and 29.1 ps at the fast
+one, every macro within 6.0 ps of the flop mean, hold cells 1.74% of the cell
+area), the Vt mix (SLVT 7.77% of 46,341 cells), the scan flush of all eight
+chains, the floorplan check (die 18,057 um2, 852 of 2,555 M7 tracks
+reserved, 11,390 M7 signal shapes off them, 43 spare clusters with every type
+within 23.4 um of every core point), the four-state reset check on the RTL
+and the synthesized netlist, and ``make equiv-final``. ``make handoff`` then
+passed every hand-off check in 528 s, and its five small views equal those
+in ``views/``.
+
+``signoff run signoff/eg_finder.toml --release`` in a clone of b55e675 beside
+the locked limits, on the build of that fresh clone, took 21 minutes (1,284 s)
+and gave::
+
+   PASS  lock         3 of 3 items passed
+   FAIL  rtl          5 of 6 items passed
+   PASS  faults       15 of 15 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL eg_finder (not signed off): 30 passed; failed: rtl; not applicable: frozen, antenna, levels
+
+A release run takes no pending row, so the RTL proof's tool item fails it.
+Every other check passed, the lock among them, the record compared with the
+fresh clone's ``runs/signoff.csv``, and all 15 planted faults, the
+release-only one too, were caught.
+
 Release 1.1
 -----------
 

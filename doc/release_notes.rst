@@ -96,9 +96,9 @@ Checks and verdicts
        compared. A release run takes no pending row, so the open RTL proof
        fails it.
    * - ``make ci`` through ``.ci/run``, fresh clone, empty ``HOME``
-     - @@CICOMMIT@@
-     - @@CIVERDICT@@
-     - @@CITIME@@
+     - bb3e20c
+     - passes
+     - 6.0 minutes (357 s)
 
 Views and checksums
 ~~~~~~~~~~~~~~~~~~~

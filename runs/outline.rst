@@ -94,7 +94,7 @@ moving cells far on a full core. O3 fails the second rule and O2 the first, so
 O1 was chosen and routed. O2 and O3 were not routed. Their hold figures come
 from one run each, and O3's being the lowest shows that the figure varies
 from run to run by more than the rule's margin, so O1's 1.40% was not a safe
-margin either. The runs below on O1 end at 1.71%.
+margin either. The runs below on O1 end at 1.74%.
 
 Runs on O1
 ----------

@@ -140,11 +140,15 @@ module cluster_test
   // so the low four bits of |E - p| shift in over the first two stages and
   // zeros after them. With |E - p| < 16p the first remainder |E - p| / 16 is
   // below p, and a saturated result ignores the quotient.
-  logic        stage_valid     [DIVIDE_STAGES];
+  //
+  // The one-bit stage arrays count down. Readers that flatten an array to a
+  // vector then give stage k bit k, which is how the netlist names the flops.
+  // Counting up, bit 0 would be stage 5 and names would pair the wrong stages.
+  logic        stage_valid     [DIVIDE_STAGES-1:0];
   seed_t       stage_seed      [DIVIDE_STAGES];
   logic [15:0] stage_et        [DIVIDE_STAGES];
-  logic        stage_pass      [DIVIDE_STAGES];
-  logic        stage_saturated [DIVIDE_STAGES];
+  logic        stage_pass      [DIVIDE_STAGES-1:0];
+  logic        stage_saturated [DIVIDE_STAGES-1:0];
   logic [13:0] stage_remainder [DIVIDE_STAGES];
   logic [3:0]  stage_dividend  [DIVIDE_STAGES];
   logic [11:0] stage_quotient  [DIVIDE_STAGES];

@@ -311,3 +311,34 @@ core is left to the sign-off run.
      - Each cluster gets its tie after the tie step, and the spare gates,
        ties and tie nets are under ``dont_touch``.
      - floorplan check on the placed and the final layout
+
+RTL proof of release 1.2
+------------------------
+
+The sign-off RTL proof failed on the 1.2 routed netlist although the
+equivalence check proved that netlist equal to the synthesized one.
+``runs/rtl_proof.rst`` gives the stage runs and the traces behind row V1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - On 1.2's routed netlist the proof reported
+       ``g_engine[3].u_test.stage_saturated[1..4]`` and ``res[14..25]``
+       unequal and found no partner for ``stage_saturated[5]``. The floorplan
+       netlist failed the same way on engine 4, placement passed, and the
+       final netlist passed with another seed. The one-bit stage arrays
+       counted up, so the RTL reader named stage 5-k as bit k while the
+       netlist names stage k.
+     - serious
+     - ``stage_valid``, ``stage_pass`` and ``stage_saturated`` are declared
+       ``[DIVIDE_STAGES-1:0]``. The synthesized netlist and the layout are
+       unchanged byte for byte.
+     - sign-off ``rtl`` on the floorplan, placement, tree and final netlists
+       of 1.2 (all pass), whole sign-off run of release 1.2.1

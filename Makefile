@@ -391,9 +391,9 @@ SCAN_FLUSH ?= tools/scan_flush.sh
 
 own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check equiv-final
 
-# Equivalence of the routed netlist with the RTL, which stands in for the
-# sign-off command's RTL proof while that stays open (signoff/pending). The
-# hand-off check test shows it failing on an inverted output.
+# Equivalence of the routed netlist with the RTL, beside the sign-off
+# command's own proof, with the registers free. The hand-off check test shows
+# it failing on an inverted output.
 equiv-final: $(OWN_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST)
 

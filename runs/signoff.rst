@@ -1,6 +1,60 @@
 Whole sign-off run
 ==================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the layout of release 1.2 with the one-bit stage arrays of
+the cluster test declared counting down (commit 2121c7a, ``runs/rtl_proof.rst``).
+A fresh clone of 2b03602, with an empty ``HOME`` and its ``build/`` linked to
+an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` in 27 minutes
+(1,605 s) on eight cores. Its synthesized netlist and final DEF equal those of
+1.2 byte for byte, and ``--record`` left ``runs/signoff.csv`` and the clock
+report as they were. The sign-off command gave::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  faults       14 of 14 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eg_finder: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The RTL proof's lines::
+
+   pass registers 11091 of 11677 registers' next states proved equal to the RTL
+   pass random 0 differences from the RTL in 64 random runs of 20000 cycles
+   note not a full proof: 586 of 37127 compare points rest on 20000 random cycles
+
+Every figure of the report equals that of 1.2 below (setup +23.0 ps, hold
++9.6 ps, 50.53 mW, drop 0.74% and 1.04%, mutants 27 of 30 and 18 of 20), and
+every own check passed again with the same figures, ``make equiv-final``
+included (EQUIVALENT).
+
 Release 1.2
 -----------
 

@@ -131,12 +131,15 @@ sizing and scan order.
    * - HB cells ``hold6226``, ``hold6172``, ``hold6569``, two more
      - D of ``stage_saturated[5]`` and ``[4]``, ``res[23]``, ``res[24]``
      - hold repair at global route
-   * - INV ``rebuffer227``, three resized gates
+   * - INV ``rebuffer227``
+     - quotient side of ``res[14]`` and ``res[15]``
+     - timing-driven global placement
+   * - three gates of another size or Vt
      - quotient side of ``res[14]`` and ``res[15]``
      - repair
-   * - ``stage_saturated[5]`` SDFHx2 to SDFHx1
+   * - ``stage_saturated[5]`` SDFHx1, where 1.1 had SDFHx2
      - the register itself
-     - repair
+     - repair (1.1 sized it up)
 
 Scan stitching by location also changed the SI neighbours of each register,
 so that the QN of ``stage_saturated[5]`` now feeds the SI of

@@ -20,12 +20,18 @@ did not change. Every pin position, strap position, macro position and
 obstruction of the abstract moved with the outline, so a top floorplan made
 for 1.1 must take the new LEF.
 
+Release 1.2.1 is the same layout, signed off. Only three declarations of
+the RTL changed (``runs/rtl_proof.rst``), the synthesized netlist and the
+final DEF are those of 1.2 byte for byte, and every view equals 1.2's, so a
+top level that took the views of 1.2 needs nothing new.
+
 Every figure of release 1.2 comes from the layout of commit a8e7fac and from
 two runs on it in a fresh clone of that commit. "Sign-off" is the whole
 sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` there, which gave
 ``SIGNOFF OPEN``: every check passed but the proof of the routed netlist
-against the RTL, which stands in ``signoff/pending`` as a tool item (see Known
-limitations). The clock report, the floorplan check, the scan flush and the
+against the RTL. The whole sign-off run of release 1.2.1, on the same layout
+built again from commit 2b03602, gave ``SIGNOFF PASS`` with the same figures.
+The clock report, the floorplan check, the scan flush and the
 equivalence of the routed netlist with the RTL are the project's own checks
 in that run, and all of them passed. The clone's final DEF equals the one
 built in the project's checkout bit for bit.
@@ -925,33 +931,21 @@ the scan test.
 Known limitations
 -----------------
 
-Release 1.2 is not signed off. The whole sign-off run of its layout gave
-``SIGNOFF OPEN eg_finder (not signed off): 28 passed; open: rtl``, and the
-release run beside the locked limits cannot pass while an item is open. Every
-own check passed in the same run (the clock report, the Vt mix, the scan
-flush, the floorplan check, the four-state reset check and the equivalence of
-the routed netlist with the RTL). The first item below is the open one.
+Release 1.2.1 is signed off. The whole sign-off run of its layout gave
+``SIGNOFF PASS eg_finder: 29 passed``, and the release run beside the locked
+limits passed too. Every own check passed in the same run (the clock report,
+the Vt mix, the scan flush, the floorplan check, the four-state reset check
+and the equivalence of the routed netlist with the RTL). Release 1.2 had
+failed the proof of its routed netlist against the RTL, on the same layout,
+because of how three arrays of the RTL were declared (``runs/rtl_proof.rst``).
+The items below are limits of the checks and models, not failures.
 
-.. list-table:: Limitations (sign-off and hand-off check of release 1.2)
+.. list-table:: Limitations (sign-off of release 1.2.1, hand-off check of release 1.2)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - State
-   * - proof of the routed netlist against the RTL
-     - open, in ``signoff/pending`` as a tool item. 16 of 11,613 registers'
-       next states were not shown equal to the RTL: four differ
-       (``g_engine[3].u_test.stage_saturated[1]`` to ``[4]``) and twelve have
-       no match (``g_engine[3].u_test.res[14]`` to ``[25]``), with no
-       counterexample from the solver, after one register of the netlist
-       (``g_engine[3].u_test.stage_saturated[5]``) found no partner although
-       the RTL has it. The same came with the spare cells taken out. In the
-       same run the routed netlist was proved equal to the synthesized one,
-       which is that of release 1.1 bit for bit, in every output, register,
-       clock, reset and macro input, and the bench passed on the routed
-       netlist. The own check ``make equiv-final`` and the hand-off check
-       proved the routed netlist equal to the RTL with the registers not
-       paired one to one.
    * - hold at the scan inputs
      - +9.6 ps at the fast corner, the block's worst hold, at the ``SI`` pin
        of ``u_read_crossbar.port_data[422]``

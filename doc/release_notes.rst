@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of ``eg_finder`` is the routed block of release 1.2 signed off.
+Its layout is that of commit a8e7fac byte for byte, built again from commit
+2b03602, and it differs from 1.2 by three declarations of the RTL (commit
+2121c7a). Every figure and every view other than the dated GDS equals 1.2's,
+so a top level that took the 1.2 views keeps them.
+
+The cause and the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's proof of the 1.2 routed netlist against the RTL had found no
+partner for ``g_engine[3].u_test.stage_saturated[5]`` and reported 16 next
+states unequal. Run alone on the netlist of every stage of the 1.2 build, the
+proof failed on the floorplan netlist (engine 4), passed after placement, and
+failed from the clock tree on (engine 3). With another seed it passed on the
+routed netlist. No layout step renamed, merged or inverted a register in
+these cones. The three one-bit stage arrays of the cluster test were declared
+counting up (``[DIVIDE_STAGES]``), and the check's RTL reader flattens them
+with stage 5 at bit 0, so its pairing by name joined the wrong stages of
+``stage_saturated``. Whether it then paired them by value depended on its
+random draw. Declared ``[DIVIDE_STAGES-1:0]``, bit k is stage k. Synthesis
+gives the 1.2 netlist byte for byte, so no layout stage ran again, and the
+proof passes on the floorplan, placement, tree and routed netlists of 1.2
+(``runs/rtl_proof.rst``, design review row V1).
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Run
+     - Commit
+     - Verdict
+     - Time, notes
+   * - ``signoff run ... --only rtl`` on the netlist of each stage of the 1.2
+       build, RTL of 1.2, then of 1.2.1
+     - a8e7fac, 2121c7a
+     - 1.2: fail on 2_floorplan and 4_cts to final, pass on 3_1 and 3_place;
+       1.2.1: pass on all four run
+     - 6 to 9.5 minutes each, eight side by side (``runs/rtl_proof.rst``)
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
+       ``HOME``: synthesis to GDS, the whole sign-off run, the own checks
+     - 2b03602
+     - ``SIGNOFF PASS``, 29 passed; own checks pass
+     - 27 minutes on eight cores (``runs/signoff.rst``), 14 of 14 planted
+       faults caught. The final DEF equals 1.2's byte for byte, and the record
+       and the clock report came out unchanged. The lock was not compared
+       there, because the clone has no locked copy beside it.
+   * - ``make handoff`` in the same clone
+     - 2b03602
+     - every check passes
+     - 8.2 minutes; every view equals 1.2's but the GDS, whose merge writes
+       the date
+   * - ``signoff run signoff/eg_finder.toml --release`` in a clone beside the
+       locked limits, on the layout of the run above
+     - 2126263
+     - ``SIGNOFF PASS``, 31 passed
+     - 18 minutes (1,083 s); lock passed, 15 of 15 planted faults caught,
+       the record compared (16 of 16)
+   * - ``signoff run --only lock,design,bench`` in clones of 1.2 and 1.1
+       beside the locked limits, each built from its commit first
+     - a8e7fac, bcbcabe
+     - ``SIGNOFF PARTIAL``, lock, design and bench pass, for both
+     - build to GDS on four threads 9.7 minutes (1.2) and 8.0 minutes (1.1),
+       then 59 s and 52 s for the checks; each final DEF equals its
+       release's byte for byte
+
+``make views-update`` was not needed, since no view changed. ``make ci``
+through ``.ci/run`` in a fresh clone of 6d415da with an empty ``HOME``
+passed in 6.5 minutes (388 s).
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+The hand-off folder of the fresh clone of 2b03602 (its ``manifest.txt``,
+which names that commit) has the SHA-256 sums of release 1.2 below for every
+file but the GDS, whose sum is
+31df9d608d39e68ff4b81bd62dcf3489438a44df5a9d8878701420137efd0da8.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is pending. The limits of 1.2 below remain: mutant survivor 12 is
+equivalent in function mode, register-file writes during scan shift are
+checked by no test, the spares were not exercised by a metal-only change, the
+DRC deck runs on sampled windows, ASAP7 has no LVS deck, and the register-file
+figures are estimates.
+
 Release 1.2
 -----------
 

@@ -245,3 +245,14 @@ here is an estimate.
      - pairs tap three buffers below the clock port; macros within 6.0 ps,
        hold cells 1.74%; release 1.2, whole sign-off passes but for the RTL
        proof (tool item, :doc:`outline`)
+   * - release-1.2.1
+     - final, GDS
+     - 18.5 (sign-off 23.0)
+     - 0
+     - 9.7 (sign-off 9.6)
+     - 0
+     - 0
+     - 7,884
+     - outline-5 built again after the stage arrays of the cluster test were
+       declared counting down; synthesized netlist and final DEF equal
+       outline-5's byte for byte, whole sign-off passes (:doc:`rtl_proof`)

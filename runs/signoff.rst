@@ -55,6 +55,20 @@ Every figure of the report equals that of 1.2 below (setup +23.0 ps, hold
 every own check passed again with the same figures, ``make equiv-final``
 included (EQUIVALENT).
 
+``make handoff`` in the same clone then passed every hand-off check in 8.2
+minutes. A clone of 2126263 beside the locked limits, its ``build/`` linked to
+that layout, ran ``signoff run signoff/eg_finder.toml --release`` in 18
+minutes (1,083 s)::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  faults       15 of 15 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 31 passed; not applicable: frozen, antenna, levels
+
+Every other check passed as in the run above.
+
 Release 1.2
 -----------
 

@@ -330,5 +330,6 @@ Not done
 
 O2 and O3 were not routed, so their figures stop at global route. The
 spread of the hold figure between runs was not measured. The sign-off RTL
-proof fails on the 1.2 routed netlist and stays open (``signoff/pending``),
-with the equivalence of the routed netlist against the RTL in its place.
+proof failed on the 1.2 routed netlist. The cause was in three declarations
+of the RTL, not in this layout, and release 1.2.1 passes on the same layout
+(``runs/rtl_proof.rst``).

@@ -7,42 +7,61 @@ SYNTH_PARAMETERS ?=
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
+BASE_RTL_FILES ?= $(RTL_FILES)
 SYNTH_NETLIST = $(BUILD)/synth.v
+RESYNTH_DIR = $(BUILD)/resynth
+RESYNTH_NETLIST = $(RESYNTH_DIR)/synth.v
 SYNTH_CONSTRAINTS = constraints/func.sdc constraints/eg_finder.sdc
 
-.PHONY: synth equiv
+.PHONY: synth resynth equiv
 
 # Synthesis
+# The layout's netlist comes from the base RTL, and the current RTL is
+# synthesized with the same settings as the reference of the functional ECO.
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
-	@mkdir -p $(BUILD)
-	rm -rf $(BUILD)/synth_stages
-	$(GATESYN) tools/synth.tcl $(BUILD) $(SYNTH_PARAMETERS) $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|FLOW-042" $(BUILD)/synth.log || true
-	@cat $(BUILD)/synth_results.txt $(BUILD)/synth_vt.txt
+resynth: $(RESYNTH_NETLIST)
 
-# Equivalence of a netlist with the RTL, by default the synthesized one.
-# eqcheck refuses paths through links and inputs in its own folder, so the job
-# runs in the real build folder with its inputs copied one level below.
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+define synthesize
+@mkdir -p $(1)
+rm -rf $(1)/synth_stages
+$(GATESYN) tools/synth.tcl $(1) $(SYNTH_PARAMETERS) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+@grep -h "FLOW-040\|FLOW-042" $(1)/synth.log || true
+@cat $(1)/synth_results.txt $(1)/synth_vt.txt
+endef
+
+$(SYNTH_NETLIST): tools/synth.tcl $(BASE_RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
+	$(call synthesize,$(BUILD),$(BASE_RTL_FILES))
+
+$(RESYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
+	$(call synthesize,$(RESYNTH_DIR),$(RTL_FILES))
+
+# Equivalence of a netlist with the RTL, by default the current RTL and its
+# synthesized netlist. EQUIV_RTL=base compares with the base RTL, whose
+# synthesis is the layout's netlist. eqcheck refuses paths through links and
+# inputs in its own folder, so the job runs in the real build folder with its
+# inputs copied one level below.
+EQUIV_RTL ?= current
+EQUIV_FILES = $(if $(filter base,$(EQUIV_RTL)),$(BASE_RTL_FILES),$(RTL_FILES))
+EQUIV_SYNTH = $(if $(filter base,$(EQUIV_RTL)),$(BUILD),$(RESYNTH_DIR))
+EQUIV_NETLIST ?= $(EQUIV_SYNTH)/synth.v
 EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_DIR = $(abspath $(shell mkdir -p $(BUILD) && readlink -f $(BUILD)))/equiv_$(EQUIV_NAME)
 
 # Layout slows some macro clock buffers with RVT cells, which synthesis does
 # not read.
-EQUIV_LIBRARIES = $(shell cat $(BUILD)/synth_libraries.txt) \
-  $(dir $(firstword $(shell cat $(BUILD)/synth_libraries.txt)))asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+EQUIV_LIBRARIES = $(shell cat $(EQUIV_SYNTH)/synth_libraries.txt) \
+  $(dir $(firstword $(shell cat $(EQUIV_SYNTH)/synth_libraries.txt)))asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top eg_finder $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
 	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/without_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v eg_finder scan_out
-	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH)/synth_stages $(EQUIV_DIR)/in/stages
 	sed "s|@LIBRARIES@|$$(printf "'%s'\n" $(EQUIV_LIBRARIES) | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out || tail -5 $(EQUIV_DIR)/eqcheck.out; exit $$status

@@ -88,7 +88,9 @@ Bits       Field           Meaning
 31:27      ``index``       track index in the event, 0 to 31
 43:32      ``closeness``   closeness to E/p = 1, see below
 57:44      ``pt``          the track's pT
-63:58      --              zero
+62:58      --              zero
+63         ``truncated``   1 when the event had more than 16 survivors, see
+                           Sorting and output
 =========  ==============  ================================================
 
 Events and frames
@@ -190,6 +192,16 @@ cycle 0 of frame N), one word a cycle with ``cand_valid`` high, and
 ``cand_last`` high on the sixteenth. The output timing never depends on bank
 conflicts.
 
+The survivors counted here are the candidates that reached the duplicate table
+by the end of the slot and were not dropped there, which is the set that the
+sort orders. When there are more than 16 of them, the 16 words sent are not all
+of the event's candidates, and bit 63 (``truncated``) is 1 in every word of the
+packet. In any other packet it is 0 in every word, so an all-zero word stays all
+zero. For example, an event with 17 passing tracks of which one is dropped as a
+duplicate has 16 survivors and a packet with bit 63 at 0, while an event with
+17 isolated passing tracks sends its 16 highest with bit 63 at 1. The packet of
+a frame with a framing error has no survivors.
+
 Slot timing
 -----------
 
@@ -270,7 +282,8 @@ table in one cycle                     free.
 Equal closeness of two overlapping     The lower track index survives.
 candidates
 Equal ``et`` in the sort               The lower track index comes first.
-More than 16 survivors                 The 16 highest go out; the rest are lost.
+More than 16 survivors                 The 16 highest go out and the rest are
+                                       lost. Bit 63 is set in all 16 words.
 APB write while a configuration        The register changes at once and reads
 transfer is pending                    back the new value. The whole register
                                        set is sent again after the pending
@@ -282,7 +295,10 @@ Framing error                          Counted once a frame; the frame's packet
                                        again, see Events and frames.
 Overrun                                Counted once a slot; incomplete tracks
                                        are dropped, the packet holds what
-                                       completed.
+                                       completed. Bit 63 counts only the
+                                       completed survivors. It does not report
+                                       the dropped tracks, which ``OVERRUNS``
+                                       counts.
 =====================================  ==========================================
 
 Registers
@@ -296,7 +312,9 @@ read returns 0. Bits not listed read as 0 and ignore writes.
 =======  ================  ======  ==========  ==================================
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ==================================
-0x000    ``ID``            RO      0x45470001  block identifier
+0x000    ``ID``            RO      0x45470002  block identifier. From
+                                               0x45470002 on, bit 63 of the
+                                               candidate word is ``truncated``.
 0x004    ``CFG_STATE``     RO      0           bit 0: a configuration transfer is
                                                pending
 0x010    ``ET_MIN``        RW      0x00028     [16:0] least window ET

@@ -383,6 +383,14 @@ track order, equal ET leaves the lower track index first. The 16 words leave in
 slot cycles 208 to 223 on consecutive cycles, whatever the bank conflicts were,
 and empty places are zero words.
 
+From release 1.3 (``ID`` 0x45470002) bit 63 of every word of a packet is set
+when the event had more than 16 survivors, that is when the 16 words sent are
+not all of them. The sorter clears a flag at each walk start and sets it when it
+fetches a surviving record while the list already holds 16. Only records in the
+frozen half are walked, so tracks that an overrun dropped are not counted, and
+``OVERRUNS`` reports them. Bits 62:58 stay zero, and an empty place is still an
+all-zero word.
+
 Framing errors
 --------------
 

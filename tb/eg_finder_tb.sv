@@ -30,7 +30,7 @@ module eg_finder_tb;
   localparam logic [11:0] SLOT_CYCLES_ADDRESS = 12'h048;
   localparam logic [11:0] EVENTS_ADDRESS = 12'h04C;
   localparam logic [11:0] CORE_STATE_ADDRESS = 12'h050;
-  localparam logic [31:0] BLOCK_ID = 32'h4547_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4547_0002;
 
   // Crossing bounds and the least reset length
   // The specification gives no latency for the two crossings, so the bench assumes these
@@ -50,6 +50,7 @@ module eg_finder_tb;
     static int packets = 0;
     static int candidates = 0;
     static int full_packets = 0;
+    static int truncated_packets = 0;
     static longint now = 0;
     static string test_name = "";
 
@@ -58,8 +59,8 @@ module eg_finder_tb;
         return;
       end
       over = 1;
-      $display("NOTE %0d packets predicted, %0d candidates, %0d packets of 16", packets, candidates,
-               full_packets);
+      $display("NOTE %0d packets predicted, %0d candidates, %0d packets of 16, %0d truncated", packets,
+               candidates, full_packets, truncated_packets);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -222,6 +223,116 @@ module eg_finder_tb;
     endfunction
   endclass
 
+  // Directed cases of the truncated flag
+  // The stimulus states what it is built to give, and the slot start holds the model to it, so
+  // that a case whose stimulus misses its count fails instead of passing on the wrong event.
+  typedef struct {
+    string name;
+    int survivors;
+    int passing;
+    bit flag;
+    bit framing_error;
+    bit overrun;
+    bit may_be_cut;
+  } flag_intent_t;
+
+  class FlagCases;
+    static flag_intent_t planned [longint];
+    static flag_intent_t started [$];
+    static int words_checked [$];
+    static int watch [longint];
+
+    static function void plan(input longint frame, input flag_intent_t intent);
+      if (planned.exists(frame)) begin
+        Report::fail($sformatf("bench: two flag cases on the frame of cycle %0d", frame));
+      end
+      planned[frame] = intent;
+    endfunction
+
+    // The model's counts against the intent, then the literal flag on every output word
+    static function void slot_started(input longint frame, input longint first_word, input bit error,
+                                      input int figure, input packet_counts_t counts,
+                                      input logic [63:0] first_data);
+      flag_intent_t intent;
+      string framing;
+      if (!planned.exists(frame)) begin
+        return;
+      end
+      intent = planned[frame];
+      planned.delete(frame);
+      framing = "";
+      if (error) begin
+        framing = ", framing error";
+      end
+      Report::note($sformatf("flag case '%s': %0d passing, %0d survivors, flag %0d, slot figure %0d%s",
+                             intent.name, counts.passing, counts.survivors, counts.truncated, figure, framing));
+      if (error != intent.framing_error) begin
+        Report::fail($sformatf("flag case '%s': framing error %0d, built for %0d", intent.name, error,
+                               intent.framing_error));
+      end
+      if (intent.overrun && figure != OVERRUN_FIGURE) begin
+        Report::fail($sformatf("flag case '%s': the stimulus gives no overrun, slot figure %0d",
+                               intent.name, figure));
+      end
+      if (counts.survivors != intent.survivors) begin
+        Report::fail($sformatf("flag case '%s': the model counts %0d survivors, built for %0d", intent.name,
+                               counts.survivors, intent.survivors));
+      end
+      if (intent.passing >= 0 && counts.passing != intent.passing) begin
+        Report::fail($sformatf("flag case '%s': the model counts %0d passing, built for %0d", intent.name,
+                               counts.passing, intent.passing));
+      end
+      if (counts.truncated != intent.flag || first_data[TRUNCATED_BIT] != intent.flag) begin
+        Report::fail($sformatf("flag case '%s': the model gives flag %0d, expected %0d", intent.name,
+                               counts.truncated, intent.flag));
+      end
+      started.push_back(intent);
+      words_checked.push_back(0);
+      for (int word = 0; word < PACKET_WORDS; word++) begin
+        watch[first_word + word] = started.size() - 1;
+      end
+    endfunction
+
+    static function void output_seen(input longint now, input logic [63:0] data);
+      int which;
+      if (!watch.exists(now)) begin
+        return;
+      end
+      which = watch[now];
+      watch.delete(now);
+      words_checked[which]++;
+      if (data[TRUNCATED_BIT] !== started[which].flag || data[62:58] !== 5'd0) begin
+        Report::fail($sformatf("flag case '%s': word with bits 63:58 %b, expected %0d00000", started[which].name,
+                               data[63:58], started[which].flag));
+      end
+    endfunction
+
+    static function void reset_at(input longint now);
+      longint keys [$];
+      foreach (watch[key]) begin
+        if (key > now) begin
+          keys.push_back(key);
+        end
+      end
+      foreach (keys[index]) begin
+        watch.delete(keys[index]);
+      end
+    endfunction
+
+    static function void finish();
+      foreach (planned[frame]) begin
+        Report::fail($sformatf("flag case '%s' of the frame of cycle %0d never had a slot", planned[frame].name,
+                               frame));
+      end
+      foreach (started[index]) begin
+        if (words_checked[index] != PACKET_WORDS && !started[index].may_be_cut) begin
+          Report::fail($sformatf("flag case '%s': %0d of 16 words checked", started[index].name,
+                                 words_checked[index]));
+        end
+      end
+    endfunction
+  endclass
+
   // Stimulus of one event
   typedef struct {
     int offset;
@@ -237,6 +348,8 @@ module eg_finder_tb;
     logic [31:0] tower [REGION_SIZE][REGION_SIZE];
     logic [63:0] track_words [$];
     LaneBeats lanes [5];
+    bit directed = 0;
+    flag_intent_t intent;
 
     function new();
       for (int lane = 0; lane < 5; lane++) begin
@@ -273,6 +386,9 @@ module eg_finder_tb;
     endfunction
 
     static function void add_event(EventStimulus stimulus, input longint frame);
+      if (stimulus.directed) begin
+        FlagCases::plan(frame, stimulus.intent);
+      end
       for (int lane = 0; lane < 5; lane++) begin
         LaneBeats source;
         source = stimulus.lanes[lane];
@@ -527,6 +643,7 @@ module eg_finder_tb;
       foreach (keys[index]) begin
         expected_output.delete(keys[index]);
       end
+      FlagCases::reset_at(now);
     endfunction
 
     static function void flag_frame_error(input longint now, input string reason);
@@ -696,17 +813,25 @@ module eg_finder_tb;
       bit uncertain;
       bit ambiguous;
       packet_t packet;
+      packet_counts_t counts;
+      track_mask_t completed;
+      int figure;
       config_at(now, value, received, uncertain, ambiguous);
+      figure = predict_slot_figure(slot.tracks, slot.error ? 0 : slot.track_count, arbiter_masks, completed);
       if (slot.error) begin
         for (int word = 0; word < PACKET_WORDS; word++) begin
           packet[word] = '0;
         end
+        counts = '{passing: 0, survivors: 0, truncated: 0};
       end else begin
         if (ambiguous || !received) begin
           Report::fail($sformatf("bench: slot at cycle %0d starts while a configuration may be in flight", now));
         end
-        predict_packet(slot.ecal, slot.tracks, slot.track_count, value, packet);
+        predict_packet(slot.ecal, slot.tracks, slot.track_count, value, completed, packet, counts);
         Report::packets++;
+        if (counts.truncated) begin
+          Report::truncated_packets++;
+        end
         foreach (packet[word]) begin
           if (packet[word] != 0) begin
             Report::candidates++;
@@ -721,9 +846,9 @@ module eg_finder_tb;
       for (int word = 0; word < PACKET_WORDS; word++) begin
         expected_output[now + PACKET_FROM_SLOT + word] = {(word == PACKET_WORDS - 1), packet[word]};
       end
+      FlagCases::slot_started(slot.frame, now + PACKET_FROM_SLOT, slot.error, figure, counts, packet[0]);
       figure_due.push_back(now + FIGURE_FROM_SLOT);
-      figure_value.push_back(predict_slot_figure(slot.tracks, slot.error ? 0 : slot.track_count,
-                                                 arbiter_masks));
+      figure_value.push_back(figure);
     endfunction
 
     // The slot's figure enters SLOT_CYCLES at the end of its last cycle
@@ -818,6 +943,7 @@ module eg_finder_tb;
         if (cleared) begin
           return;
         end
+        FlagCases::output_seen(now, data);
         if (valid !== 1'b1 || last !== expected[64] || data !== expected[63:0]) begin
           Report::fail($sformatf("output: expected valid 1 last %0d data %h, seen valid %b last %b data %h",
                                  expected[64], expected[63:0], valid, last, data));
@@ -985,6 +1111,10 @@ module eg_finder_tb;
   localparam int LAYOUT_IDLES_FIRST = 1;
   localparam int LAYOUT_RANDOM = 2;
   localparam int ISOLATED_PLACES = 44;
+  localparam int ARRANGE_MIXED = 0;
+  localparam int ARRANGE_LOWEST_LAST = 1;
+  localparam int ARRANGE_HIGHEST_LAST = 2;
+  localparam int ARRANGE_EQUAL_ET = 3;
 
   typedef struct {
     int window;
@@ -1683,6 +1813,137 @@ module eg_finder_tb;
     endfunction
 
 
+    // Survivor counts around the 16 places of a packet, on the reset thresholds. Every track
+    // stands on an isolated place. A survivor has pT equal to its window ET, so closeness 0, and
+    // each loser shares a survivor's seed with a worse closeness. Failing tracks have quality 0.
+    static function EventStimulus flag_event(input int survivors, input int losers, input int failing,
+                                             input int arrangement);
+      EventStimulus stimulus;
+      int places [$];
+      int energies [$];
+      logic [63:0] winners [$];
+      logic [63:0] others [$];
+      int lowest;
+      int highest;
+      stimulus = new_event();
+      for (int place = 0; place < ISOLATED_PLACES; place++) begin
+        places.insert(Random::range(0, places.size()), place);
+      end
+      if (survivors + failing > ISOLATED_PLACES || (losers > 0 && survivors == 0)) begin
+        Report::fail($sformatf("bench: no room for %0d survivors and %0d failing tracks", survivors, failing));
+      end
+      for (int index = 0; index < survivors; index++) begin
+        energies.insert(Random::range(0, energies.size()),
+                        (arrangement == ARRANGE_EQUAL_ET) ? 1200 : 400 + 61 * index + Random::range(0, 30));
+      end
+      lowest = 0;
+      highest = 0;
+      for (int index = 0; index < survivors; index++) begin
+        int charge;
+        int place;
+        charge = Random::range(0, 1);
+        place = places[index];
+        shape_window(stimulus, place, charge, energies[index], energies[index] - Random::range(0, energies[index] / 3));
+        winners.push_back(track_word(energies[index], isolated_eta(place), isolated_seed_phi(place, charge),
+                                     charge, Random::range(1, 15)));
+        if (energies[index] < energies[lowest]) begin
+          lowest = index;
+        end
+        if (energies[index] > energies[highest]) begin
+          highest = index;
+        end
+      end
+      for (int index = 0; index < losers; index++) begin
+        logic [63:0] word;
+        int energy;
+        int winner;
+        winner = index % survivors;
+        energy = int'(winners[winner][13:0]);
+        word = winners[winner];
+        word[13:0] = 14'((Random::range(0, 1) == 0) ? (3 * energy) / 4 : energy + energy / 8);
+        word[28:25] = 4'(Random::range(1, 15));
+        others.insert(Random::range(0, others.size()), word);
+      end
+      for (int index = 0; index < failing; index++) begin
+        int charge;
+        int place;
+        int energy;
+        charge = Random::range(0, 1);
+        place = places[survivors + index];
+        energy = Random::range(400, 3000);
+        shape_window(stimulus, place, charge, energy, energy - Random::range(0, energy / 3));
+        others.insert(Random::range(0, others.size()),
+                      track_word(energy, isolated_eta(place), isolated_seed_phi(place, charge), charge, 0));
+      end
+
+      // Track order: all mixed, or the others first and the lowest or highest ET survivor last
+      if (arrangement == ARRANGE_LOWEST_LAST || arrangement == ARRANGE_HIGHEST_LAST) begin
+        int last;
+        last = (arrangement == ARRANGE_LOWEST_LAST) ? lowest : highest;
+        stimulus.track_words = others;
+        for (int index = 0; index < survivors; index++) begin
+          if (index != last) begin
+            stimulus.track_words.push_back(winners[index]);
+          end
+        end
+        if (survivors > 0) begin
+          stimulus.track_words.push_back(winners[last]);
+        end
+      end else begin
+        stimulus.track_words = others;
+        foreach (winners[index]) begin
+          stimulus.track_words.insert(Random::range(0, stimulus.track_words.size()), winners[index]);
+        end
+      end
+      if (stimulus.track_words.size() == 0) begin
+        make_empty(stimulus);
+      end
+      return stimulus;
+    endfunction
+
+    // Survivors on places 0 up, then failing tracks on the seeds that gave the longest slot in a
+    // search of the slot model around 16 and 17 such survivors (78 of the 160 cycles)
+    static function EventStimulus overrun_event(input int survivors);
+      EventStimulus stimulus;
+      int seeds [$];
+      stimulus = new_event();
+      for (int place = 0; place < survivors; place++) begin
+        int energy;
+        energy = 400 + 61 * place;
+        shape_window(stimulus, place, 0, energy, energy - energy / 4);
+        stimulus.track_words.push_back(track_word(energy, isolated_eta(place), isolated_seed_phi(place, 0), 0,
+                                                  Random::range(1, 15)));
+      end
+      if (survivors == 16) begin
+        seeds = '{3, 5, 0, 19, 6, 1, 2, 26, 1, 31, 23, 0, 15, 24, 0, 26, 26, 0, 7, 27, 1, 2, 28, 1,
+                  19, 8, 1, 11, 7, 0, 11, 22, 0, 3, 9, 0, 30, 2, 0, 7, 29, 1, 10, 14, 1, 11, 10, 1};
+      end else begin
+        seeds = '{31, 11, 0, 13, 10, 1, 20, 26, 1, 14, 24, 0, 17, 25, 0, 13, 11, 1, 20, 29, 1, 26, 10, 1,
+                  17, 25, 0, 17, 15, 0, 30, 28, 1, 3, 4, 1, 26, 11, 0, 11, 20, 0, 26, 8, 0};
+      end
+      for (int index = 0; index + 2 < seeds.size(); index += 3) begin
+        int energy;
+        energy = window_of(stimulus, seeds[index], seeds[index + 1], seeds[index + 2]);
+        stimulus.track_words.push_back(track_word(energy, seeds[index], seeds[index + 1], seeds[index + 2], 0));
+      end
+      return stimulus;
+    endfunction
+
+    static function void intend(EventStimulus stimulus, input string name, input int survivors,
+                                input int passing, input bit flag);
+      stimulus.directed = 1;
+      stimulus.intent = '{name: name, survivors: survivors, passing: passing, flag: flag, framing_error: 0,
+                          overrun: 0, may_be_cut: 0};
+    endfunction
+
+    static function EventStimulus flag_case(input string name, input int survivors, input int losers,
+                                            input int failing, input int arrangement, input bit flag);
+      EventStimulus stimulus;
+      stimulus = flag_event(survivors, losers, failing, arrangement);
+      intend(stimulus, name, survivors, survivors + losers, flag);
+      return stimulus;
+    endfunction
+
     // Random thresholds whose E/p windows always overlap
     static function thresholds_t random_thresholds();
       thresholds_t value;
@@ -2027,6 +2288,7 @@ module eg_finder_tb;
     if (Scoreboard::expected_output.size() != 0) begin
       Report::fail($sformatf("bench: %0d expected words never checked", Scoreboard::expected_output.size()));
     end
+    FlagCases::finish();
     Report::finish();
   endtask
 
@@ -2338,6 +2600,31 @@ module eg_finder_tb;
     run_traffic(stimuli, first);
     wait_packets_done();
     final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS + TIE_GROUP_EVENTS, 2);
+
+    Report::note("survivor counts around 16 on the reset thresholds, back to back");
+    write_thresholds(RESET_THRESHOLDS);
+    wait_cycles(config_latency + 10);
+    stimuli.delete();
+    stimuli.push_back(Builder::flag_case("16 survivors", 16, 0, 16, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::flag_case("17 survivors", 17, 0, 15, ARRANGE_MIXED, 1'b1));
+    stimuli.push_back(Builder::flag_case("16 survivors after a truncated packet", 16, 0, 0, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::flag_case("17 survivors, lowest ET last", 17, 0, 15, ARRANGE_LOWEST_LAST, 1'b1));
+    stimuli.push_back(Builder::flag_case("17 survivors, highest ET last", 17, 0, 15, ARRANGE_HIGHEST_LAST, 1'b1));
+    stimuli.push_back(Builder::flag_case("17 passing, 16 survivors", 16, 1, 15, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::flag_case("32 survivors of equal ET", 32, 0, 0, ARRANGE_EQUAL_ET, 1'b1));
+    stimulus = Builder::new_event();
+    Builder::make_empty(stimulus);
+    Builder::intend(stimulus, "no tracks after a truncated packet", 0, 0, 1'b0);
+    stimuli.push_back(stimulus);
+    stimuli.push_back(Builder::flag_case("32 passing, 16 survivors", 16, 16, 0, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::flag_case("17 survivors of equal ET, 15 failing", 17, 0, 15, ARRANGE_EQUAL_ET, 1'b1));
+    stimuli.push_back(Builder::flag_case("24 passing, 10 survivors", 10, 14, 8, ARRANGE_MIXED, 1'b0));
+    foreach (stimuli[index]) begin
+      Builder::layout_event(stimuli[index], (index % 2 == 0) ? LAYOUT_PACKED : LAYOUT_RANDOM);
+    end
+    run_traffic(stimuli, first);
+    wait_packets_done();
+    final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS + TIE_GROUP_EVENTS + 11, 3);
     drain_and_finish();
   endtask
 
@@ -2351,6 +2638,10 @@ module eg_finder_tb;
     logic [11:0] read_only [$];
 
     Report::note("identity and reset values");
+    apb_read(ID_ADDRESS, value);
+    if (value !== 32'h4547_0002) begin
+      Report::fail($sformatf("apb: ID %h, expected 45470002", value));
+    end
     read_all_registers();
 
     Report::note("error responses");
@@ -2806,6 +3097,7 @@ module eg_finder_tb;
   task automatic test_reset_output();
     EventStimulus stimulus;
     longint frame;
+    int cut_points [$];
     Report::note("core reset at each word of a packet");
     for (int word = 0; word <= PACKET_WORDS; word++) begin
       stimulus = Builder::survivors_event(MAX_TRACKS, 4);
@@ -2820,6 +3112,32 @@ module eg_finder_tb;
       end
     end
     wait_packets_done();
+    final_status(1, 1);
+
+    // The sorter walks from slot cycle 170 and sends in slot cycles 208 to 223
+    Report::note("core reset in the walk of a truncated packet, before it and after it, then a packet of 16 survivors");
+    cut_points = '{170, 171, 185, 200, 207, 215, 230};
+    foreach (cut_points[point]) begin
+      EventStimulus truncated;
+      EventStimulus next;
+      truncated = Builder::flag_case($sformatf("17 survivors cut in slot cycle %0d", cut_points[point]), 17, 0, 15,
+                                     ARRANGE_LOWEST_LAST, 1'b1);
+      truncated.intent.may_be_cut = 1;
+      Builder::layout_event(truncated, LAYOUT_RANDOM);
+      InputPlan::add_priming(cycle + 4);
+      frame = cycle + 10;
+      InputPlan::add_event(truncated, frame);
+      wait_until(frame + SLOT_OFFSET + cut_points[point] - 1);
+      reset_pulse(1, 0, reset_cycles);
+      wait_cycles(config_latency + 4);
+      next = Builder::flag_case($sformatf("16 survivors after the cut in slot cycle %0d", cut_points[point]), 16,
+                                Random::range(0, 4), 8, ARRANGE_MIXED, 1'b0);
+      Builder::layout_event(next, LAYOUT_RANDOM);
+      InputPlan::add_priming(cycle + 4);
+      frame = cycle + 10;
+      InputPlan::add_event(next, frame);
+      wait_packets_done();
+    end
     final_status(1, 1);
     drain_and_finish();
   endtask
@@ -2926,6 +3244,126 @@ module eg_finder_tb;
     if (Scoreboard::error_frames_seen != errors) begin
       Report::fail($sformatf("bench: the framing model saw %0d error frames, expected %0d", Scoreboard::error_frames_seen, errors));
     end
+
+    // The broken events would be truncated if their tracks were processed
+    Report::note("framing errors right after truncated packets");
+    stimuli.delete();
+    for (int round = 0; round < 2; round++) begin
+      EventStimulus truncated;
+      EventStimulus broken;
+      EventStimulus discarded;
+      LaneBeats stream_2;
+      truncated = Builder::flag_case("17 survivors before a framing error", 17, 0, 15, ARRANGE_MIXED, 1'b1);
+      Builder::layout_event(truncated, LAYOUT_RANDOM);
+      if (round == 0) begin
+        broken = Builder::flag_event(32, 0, 0, ARRANGE_MIXED);
+        Builder::layout_event(broken, LAYOUT_PACKED);
+        stream_2 = broken.lanes[2];
+        stream_2.beats.delete(50);
+        for (int word = 50; word < stream_2.beats.size(); word++) begin
+          stream_2.beats[word].offset--;
+        end
+        Builder::intend(broken, "dropped tower word after a truncated packet", 0, 0, 1'b0);
+      end else begin
+        broken = Builder::flag_event(33, 0, 0, ARRANGE_MIXED);
+        Builder::layout_event(broken, LAYOUT_RANDOM);
+        Builder::intend(broken, "33 tracks after a truncated packet", 0, 0, 1'b0);
+      end
+      broken.intent.framing_error = 1;
+      discarded = Builder::flag_event(20, 0, 0, ARRANGE_MIXED);
+      Builder::layout_event(discarded, LAYOUT_RANDOM);
+      stimuli.push_back(truncated);
+      stimuli.push_back(broken);
+      stimuli.push_back(discarded);
+    end
+    stimuli.push_back(Builder::flag_case("16 survivors after the grid is taken again", 16, 4, 12, ARRANGE_MIXED, 1'b0));
+    Builder::layout_event(stimuli[stimuli.size() - 1], LAYOUT_RANDOM);
+    run_traffic(stimuli, first);
+    wait_packets_done();
+    final_status(1 + cases.size() + 3, errors + 3);
+    if (Scoreboard::error_frames_seen != errors + 3) begin
+      Report::fail($sformatf("bench: the framing model saw %0d error frames, expected %0d", Scoreboard::error_frames_seen, errors + 3));
+    end
+    drain_and_finish();
+  endtask
+
+  // The survivors of an overrun, in the model alone: a track that never completed neither
+  // survives nor drops another
+  task automatic model_overrun_rule();
+    EventStimulus stimulus;
+    ecal_grid_t grid;
+    track_list_t tracks;
+    packet_t packet;
+    packet_counts_t counts;
+    track_mask_t completed;
+    int winner;
+    int loser;
+    int dropped;
+
+    stimulus = Builder::flag_event(17, 1, 0, ARRANGE_MIXED);
+    Builder::grid_of(stimulus, grid);
+    foreach (stimulus.track_words[index]) begin
+      tracks[index] = stimulus.track_words[index];
+    end
+    winner = -1;
+    loser = -1;
+    for (int index = 0; index < 18; index++) begin
+      for (int other = 0; other < 18; other++) begin
+        if (other != index && tracks[index][24:14] == tracks[other][24:14] && tracks[index][13:0] != tracks[other][13:0]) begin
+          if (int'(tracks[index][13:0]) == window_sum(grid, track_eta(tracks[index]), track_phi(tracks[index]),
+                                                       track_charge(tracks[index]))) begin
+            winner = index;
+            loser = other;
+          end
+        end
+      end
+    end
+    dropped = 0;
+    while (dropped == winner || dropped == loser) begin
+      dropped++;
+    end
+
+    completed = '1;
+    predict_packet(grid, tracks, 18, RESET_THRESHOLDS, completed, packet, counts);
+    if (winner < 0 || counts.survivors != 17 || counts.passing != 18 || !counts.truncated) begin
+      Report::fail($sformatf("model: all complete gives %0d survivors of %0d passing, flag %0d, expected 17 of 18, flag 1",
+                             counts.survivors, counts.passing, counts.truncated));
+    end
+    completed[dropped] = 1'b0;
+    predict_packet(grid, tracks, 18, RESET_THRESHOLDS, completed, packet, counts);
+    if (counts.survivors != 16 || counts.truncated || packet[0][63:58] != 6'd0) begin
+      Report::fail($sformatf("model: one survivor incomplete gives %0d survivors, flag %0d, expected 16, flag 0",
+                             counts.survivors, counts.truncated));
+    end
+    completed = '1;
+    completed[winner] = 1'b0;
+    predict_packet(grid, tracks, 18, RESET_THRESHOLDS, completed, packet, counts);
+    if (counts.survivors != 17 || !counts.truncated || packet[15][63] != 1'b1) begin
+      Report::fail($sformatf("model: the rival incomplete gives %0d survivors, flag %0d, expected 17, flag 1",
+                             counts.survivors, counts.truncated));
+    end
+  endtask
+
+  // Overruns with 16 and 17 completed survivors. At six engines the slot model gives no overrun
+  // for any stimulus that we could build, so this run fails on the overrun intent and is kept out
+  // of the sign-off runs.
+  task automatic test_overrun();
+    EventStimulus stimuli [$];
+    longint first;
+    Report::note("model: the survivors of an overrun count completed tracks only");
+    model_overrun_rule();
+    Report::note("overruns with 16 and 17 completed survivors");
+    for (int round = 0; round < 2; round++) begin
+      EventStimulus stimulus;
+      stimulus = Builder::overrun_event(16 + round);
+      Builder::intend(stimulus, $sformatf("overrun with %0d completed survivors", 16 + round), 16 + round, 16 + round,
+                      round == 1);
+      stimulus.intent.overrun = 1;
+      Builder::layout_event(stimulus, LAYOUT_PACKED);
+      stimuli.push_back(stimulus);
+    end
+    run_traffic(stimuli, first);
+    wait_packets_done();
     drain_and_finish();
   endtask
 
@@ -3030,6 +3468,7 @@ module eg_finder_tb;
       "reset_output": test_reset_output();
       "framing": test_framing();
       "status": test_status();
+      "overrun": test_overrun();
       default: begin
         Report::fail($sformatf("unknown test %s", test_name));
         Report::finish();

@@ -23,10 +23,19 @@ package eg_model_pkg;
   localparam int PACKET_WORDS = 16;
   localparam int CLOSENESS_LIMIT = 4095;
   localparam int ET_LIMIT = 65535;
+  localparam int TRUNCATED_BIT = 63;
 
   typedef logic [11:0] ecal_grid_t [REGION_SIZE][REGION_SIZE];
   typedef logic [63:0] track_list_t [MAX_TRACKS];
   typedef logic [63:0] packet_t [PACKET_WORDS];
+  typedef logic [MAX_TRACKS-1:0] track_mask_t;
+
+  // Counts behind one packet
+  typedef struct {
+    int passing;
+    int survivors;
+    bit truncated;
+  } packet_counts_t;
 
   // Track word fields
   function automatic int track_pt(input logic [63:0] word);
@@ -159,10 +168,12 @@ package eg_model_pkg;
 
   // Packet of one event
   // Tracks are the present words of the event in arrival order, so list position is the
-  // track index.
+  // track index. A track outside completed never reached the duplicate table: it neither
+  // survives nor drops another.
   function automatic void predict_packet(const ref ecal_grid_t ecal, const ref track_list_t tracks,
                                          input int track_count, input thresholds_t thresholds,
-                                         output packet_t packet);
+                                         input track_mask_t completed, output packet_t packet,
+                                         output packet_counts_t counts);
     bit passed [MAX_TRACKS];
     bit survives [MAX_TRACKS];
     int window [MAX_TRACKS];
@@ -190,8 +201,8 @@ package eg_model_pkg;
       charge = track_charge(tracks[index]);
       window[index] = window_sum(ecal, eta, phi, charge);
       core = core_sum(ecal, eta, phi);
-      passed[index] = track_passes(window[index], core, track_pt(tracks[index]),
-                                   track_quality(tracks[index]), thresholds);
+      passed[index] = completed[index] && track_passes(window[index], core, track_pt(tracks[index]),
+                                                       track_quality(tracks[index]), thresholds);
       close[index] = closeness(window[index], track_pt(tracks[index]));
       et[index] = (window[index] > ET_LIMIT) ? ET_LIMIT : window[index];
     end
@@ -232,13 +243,24 @@ package eg_model_pkg;
       order.insert(place, index);
     end
 
-    // Top 16 and zero fill
+    // Survivor counts
+    counts.passing = 0;
+    for (int index = 0; index < count; index++) begin
+      if (passed[index]) begin
+        counts.passing++;
+      end
+    end
+    counts.survivors = order.size();
+    counts.truncated = (order.size() > PACKET_WORDS);
+
+    // Top 16 and zero fill, with the truncated flag in every word
     for (int word = 0; word < PACKET_WORDS; word++) begin
       if (word < order.size()) begin
         packet[word] = candidate_word(tracks[order[word]], order[word], window[order[word]]);
       end else begin
         packet[word] = '0;
       end
+      packet[word][TRUNCATED_BIT] = counts.truncated;
     end
   endfunction
 
@@ -291,16 +313,18 @@ package eg_model_pkg;
   endfunction
 
   // Slot figure: the slot cycle of the last result at the duplicate table, 0 without tracks,
-  // 255 when a track is left incomplete
+  // 255 when a track is left incomplete. completed marks the tracks whose result reached the
+  // table in time.
   function automatic int predict_slot_figure(const ref track_list_t tracks, input int track_count,
-                                             ref arbiter_masks_t masks);
+                                             ref arbiter_masks_t masks, output track_mask_t completed);
     bit free [ENGINES];
     int request_from [ENGINES];
     bit busy [ENGINES][2];
     int port_row [ENGINES][2];
     int row_last [ENGINES];
+    int holding [ENGINES];
     int next_track;
-    int completed;
+    int finished_tracks;
     int last_result;
     int count;
 
@@ -310,10 +334,12 @@ package eg_model_pkg;
       busy[engine][0] = 0;
       busy[engine][1] = 0;
       request_from[engine] = 0;
+      holding[engine] = 0;
     end
     next_track = 0;
-    completed = 0;
+    finished_tracks = 0;
     last_result = 0;
+    completed = '0;
 
     for (int cycle = 0; cycle <= REQUEST_LAST; cycle++) begin
       logic [ENGINES-1:0] requests [BANKS];
@@ -386,7 +412,8 @@ package eg_model_pkg;
         if (any_busy && finished) begin
           free[engine] = 1;
           if (cycle + RESULT_DELAY <= RESULT_LAST) begin
-            completed++;
+            finished_tracks++;
+            completed[holding[engine]] = 1'b1;
             last_result = cycle + RESULT_DELAY;
           end
         end
@@ -405,11 +432,12 @@ package eg_model_pkg;
         end
         free[taker] = 0;
         request_from[taker] = cycle + FIRST_REQUEST_DELAY;
+        holding[taker] = next_track;
         next_track++;
       end
     end
 
-    if (completed < count) begin
+    if (finished_tracks < count) begin
       return OVERRUN_FIGURE;
     end
     return last_result;

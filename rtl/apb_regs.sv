@@ -35,7 +35,7 @@ module apb_regs
   input  logic        status_cfg_received
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4547_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4547_0002;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CFG_STATE    = 12'h004;

@@ -143,13 +143,26 @@ module cand_sorter
     end
   end
 
+  // Truncation flag
+  // A kept fetch while the list is full is a 17th survivor, so the 16 sent
+  // are not all of them. The flag is cleared at every walk start.
+  logic truncated;
+
+  always_ff @(posedge clk) begin
+    if (rst || walk_start) begin
+      truncated <= 1'b0;
+    end else if (fetch_valid && list_valid[15]) begin
+      truncated <= 1'b1;
+    end
+  end
+
   // Output registers
   logic        valid_q;
   logic        last_q;
   logic [63:0] data_q;
   logic [63:0] word;
 
-  assign word = {6'd0, read_pt, read_closeness, list_index[0], read_charge, read_phi, read_eta, read_et};
+  assign word = {truncated, 5'd0, read_pt, read_closeness, list_index[0], read_charge, read_phi, read_eta, read_et};
 
   always_ff @(posedge clk) begin
     if (rst) begin

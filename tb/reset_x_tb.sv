@@ -74,8 +74,16 @@ module reset_x_tb;
   int candidates = 0;
   int packets = 0;
 
+  // In a layout's netlist scan_out is the last flop of a chain, which no
+  // reset needs to set, so it is left out there.
+`ifdef STITCHED
+  wire [7:0] scan_checked = '0;
+`else
+  wire [7:0] scan_checked = scan_out;
+`endif
+
   always @(posedge clk) begin
-    if (checking && $isunknown({cand_valid, cand_last, cand_data, scan_out})) begin
+    if (checking && $isunknown({cand_valid, cand_last, cand_data, scan_checked})) begin
       errors++;
       $error("unknown core output at %0t: valid %b last %b data %h scan %b", $realtime, cand_valid,
              cand_last, cand_data, scan_out);

@@ -55,7 +55,9 @@ case $mode in
     ;;
   netlist)
     # Every flop that synthesis built with a synchronous reset (named $_SDFF...)
-    # must be known once the resets have acted. Unlike an always_ff block, the
+    # must be known once the resets have acted, and in a layout's netlist also
+    # every spare flop that a functional ECO put on a clock, whose reset is
+    # folded into its D. Unlike an always_ff block, the
     # kit's flop model takes X from a clock edge into or out of X, so a register
     # behind a gate that the reset leaves shut stays unknown in the netlist.
     if [ ! -f "${2:-}" ]; then
@@ -68,8 +70,11 @@ case $mode in
       echo "// Flops with a synchronous reset in $netlist, written by tools/poppy_reset_check.sh"
       echo "task automatic check_reset_registers();"
       echo "  int unknown = 0;"
-      awk '$1 ~ /^DFF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$/ && $2 ~ /\$_SDFF/ {
-        name = substr($2, 2)
+      awk '$1 ~ /^(DFF|SDFH)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$/ && ($2 ~ /\$_SDFF/ || ($2 ~ /^spare_/ && $3 ~ /^\(\.CLK\(clknet_/)) {
+        name = $2
+        if (name ~ /^\\/) {
+          name = substr(name, 2)
+        }
         sub(/\$_SDFF.*$/, "", name)
         printf "  if ($isunknown(dut.%s .QN)) begin\n", $2
         printf "    unknown++;\n"
@@ -94,6 +99,9 @@ case $mode in
 
     {
       echo "-DNETLIST"
+      if grep -q '^ *SDFH' "$netlist"; then
+        echo "-DSTITCHED"
+      fi
       echo "-nospecify"
       echo "$netlist"
     } > "$list"

@@ -48,6 +48,12 @@ EQUIV_NETLIST ?= $(EQUIV_SYNTH)/synth.v
 EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_DIR = $(abspath $(shell mkdir -p $(BUILD) && readlink -f $(BUILD)))/equiv_$(EQUIV_NAME)
 
+# The synthesis stages guide eqcheck from the RTL to a netlist that they
+# built. A functional ECO's netlist does not come from them, and with them as
+# hints the search found no relation between the registers, so EQUIV_HINTS=no
+# leaves them out.
+EQUIV_HINTS ?= yes
+
 # Layout slows some macro clock buffers with RVT cells, which synthesis does
 # not read.
 EQUIV_LIBRARIES = $(shell cat $(EQUIV_SYNTH)/synth_libraries.txt) \
@@ -62,6 +68,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/synth.v
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/without_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v eg_finder scan_out
 	cp -r $(EQUIV_SYNTH)/synth_stages $(EQUIV_DIR)/in/stages
-	sed "s|@LIBRARIES@|$$(printf "'%s'\n" $(EQUIV_LIBRARIES) | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed "s|@LIBRARIES@|$$(printf "'%s'\n" $(EQUIV_LIBRARIES) | paste -sd, - | sed 's/,/, /g')|" tools/equiv.yaml \
+	  $(if $(filter no,$(EQUIV_HINTS)),| grep -v '^hints:') > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out || tail -5 $(EQUIV_DIR)/eqcheck.out; exit $$status

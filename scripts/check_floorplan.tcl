@@ -486,13 +486,19 @@ puts [format "reservation: %d %s signal shapes in %d nets, %s on a reserved trac
   $target_top_signal_layer]
 
 # Spare cells
-# Each spare gate and flop has every input on its cluster's tie cell and no
-# output in use. Every type of the set must have a spare within the reach of
-# every point of the core, by Manhattan distance on a 2 um grid of points.
+# A free spare has every input and clock pin on its own cluster's tie net and
+# no output in use. A used spare, taken by a metal change, drives a net and
+# has no pin left on a tie net. Each type must keep a free spare within the
+# reach of every point of the core, by Manhattan distance on a 2 um grid of
+# points.
 set spare_positions {}
+set spare_used_count {}
 foreach {master copies} $spare_cells {
   dict set spare_positions $master {}
+  dict set spare_used_count $master 0
 }
+set spare_state {}
+set spare_used {}
 set spare_count 0
 set spare_area 0.0
 set spare_clusters {}
@@ -503,9 +509,21 @@ proc spare_fault {message} {
     violation $message
   }
 }
+proc tie_driver {net} {
+  global spare_tie
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp "^${spare_prefix}_(\\d+)_" $name -> cluster]} {
+  if {![regexp "^${spare_prefix}_(\\d+)_(.*)$" $name -> cluster suffix]} {
     continue
   }
   set master [[$inst getMaster] getName]
@@ -519,44 +537,93 @@ foreach inst [$block getInsts] {
     spare_fault "spare $name is $master, which is not in the spare set"
     continue
   }
+  regsub {_ASAP7_75t_.*$} $master {} kind
+  if {![string match "${kind}_*" $suffix]} {
+    spare_fault "spare $name is $master, not the cell that its name gives"
+  }
+
+  # Pins by connection
+  set own_tie ${spare_prefix}_${cluster}_tie
+  set tied {}
+  set foreign {}
+  set open {}
+  set driven {}
+  set outputs {}
+  set connections {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    set pin [[$iterm getMTerm] getName]
+    set pin [$mterm getName]
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set tied 0
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie} {
-            set tied 1
-          }
-        }
-      }
-      if {!$tied} {
-        spare_fault "spare $name input $pin is not on a tie cell"
+    if {$net ne "NULL"} {
+      lappend connections "$pin=[$net getName]"
+    }
+    if {[$iterm isInputSignal] || [$mterm getSigType] eq "CLOCK"} {
+      set tie [tie_driver $net]
+      if {$tie eq $own_tie} {
+        lappend tied $pin
+      } elseif {$tie ne ""} {
+        lappend foreign $pin
+      } elseif {$net eq "NULL"} {
+        lappend open $pin
+      } else {
+        lappend driven $pin
       }
     } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-      spare_fault "spare $name output $pin drives net [$net getName]"
+      lappend outputs "$pin on [$net getName]"
     }
   }
+  if {[llength $foreign]} {
+    spare_fault "spare $name input [join $foreign {, }] is on the tie net of another cluster"
+  }
+  if {[llength $open]} {
+    spare_fault "spare $name input [join $open {, }] is not connected"
+  }
+  if {[llength $outputs] == 0 && [llength $foreign] + [llength $open] + [llength $driven] == 0} {
+    set state free
+  } elseif {[llength $outputs] > 0 && [llength $foreign] + [llength $open] + [llength $tied] == 0} {
+    set state used
+    dict incr spare_used_count $master
+    lappend spare_used [list $name $master $connections]
+  } else {
+    set state partial
+    if {[llength $outputs] == 0 && [llength $driven]} {
+      spare_fault "spare $name has input [join $driven {, }] off its tie net and its output open"
+    } elseif {[llength $outputs] && [llength $tied]} {
+      spare_fault "spare $name drives [join $outputs {, }] but input [join $tied {, }] is still on its tie net"
+    }
+  }
+  dict set spare_state $name $state
   if {![$inst isPlaced]} {
     spare_fault "spare $name is not placed"
     continue
   }
-  set box [$inst getBBox]
-  dict lappend spare_positions $master [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$state eq "free"} {
+    set box [$inst getBBox]
+    dict lappend spare_positions $master [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
 }
 if {$spare_faults > 10} {
   violation "[expr {$spare_faults - 10}] more spare cell faults"
 }
 if {$stage eq "placed"} {
-  puts [format "spares: %d clusters, %d cells with their ties, %.1f um2" [dict size $spare_clusters] $spare_count $spare_area]
+  puts [format "spares: %d clusters, %d cells with their ties, %.1f um2, %d in use" [dict size $spare_clusters] \
+    $spare_count $spare_area [llength $spare_used]]
+  foreach used [lsort -index 0 $spare_used] {
+    lassign $used name master connections
+    puts "spares: used $name $master [join $connections { }]"
+  }
   set step [expr {round(2.0 * $dbu)}]
   dict for {master positions} $spare_positions {
+    set used [dict get $spare_used_count $master]
     if {[llength $positions] == 0} {
-      violation "no spare $master"
+      if {$used == 0} {
+        violation "no spare $master"
+      } else {
+        violation "no spare $master left free, all $used in use"
+      }
       continue
     }
     set farthest 0
@@ -577,10 +644,10 @@ if {$stage eq "placed"} {
         }
       }
     }
-    puts [format "spares: %-22s %3d, farthest core point %.1f um away at (%.1f, %.1f)" $master [llength $positions] \
-      [um $farthest] [um [lindex $farthest_point 0]] [um [lindex $farthest_point 1]]]
+    puts [format "spares: %-22s %3d free, %2d used, farthest core point %.1f um from a free one at (%.1f, %.1f)" \
+      $master [llength $positions] $used [um $farthest] [um [lindex $farthest_point 0]] [um [lindex $farthest_point 1]]]
     if {[um $farthest] > $target_spare_reach} {
-      violation [format "core point (%.1f, %.1f) is %.1f um from the nearest spare %s, over %.0f um" \
+      violation [format "core point (%.1f, %.1f) is %.1f um from the nearest free spare %s, over %.0f um" \
         [um [lindex $farthest_point 0]] [um [lindex $farthest_point 1]] [um $farthest] $master $target_spare_reach]
     }
   }
@@ -589,10 +656,94 @@ if {$stage eq "placed"} {
 }
 
 # Scan chains
-# A chain link may pass buffers and inverters that repair put in.
+# A chain link may pass buffers and inverters that repair put in. A stage
+# built of spares in metal is an AO22 that takes the chain on A2 with A1 on a
+# scan enable net and B1 on that enable inverted, and drives the D of a plain
+# flop whose QN continues the chain.
 proc is_buffer {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
+
+# Nets of the scan_en buffer tree
+set scan_enable_nets {}
+set scan_enable_port [$block findBTerm scan_en]
+set nets [expr {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL" ? {} : [list [$scan_enable_port getNet]]}]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $scan_enable_nets $net]} {
+    continue
+  }
+  dict set scan_enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+
+# enable, inverted (driven by an inverter of an enable net) or nothing
+proc enable_kind {net} {
+  global scan_enable_nets
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[dict exists $scan_enable_nets $net]} {
+    return enable
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input ne "NULL" && [dict exists $scan_enable_nets $input]} {
+      return inverted
+    }
+  }
+  return ""
+}
+proc net_name {net} {
+  expr {$net eq "NULL" ? "no net" : [$net getName]}
+}
+
+# The flop behind a spare scan mux that the chain enters on pin, or nothing.
+# An AO22 with neither select on the scan enable is functional logic.
+proc mux_stage {inst pin} {
+  set name [$inst getName]
+  set select_a [[$inst findITerm A1] getNet]
+  set select_b [[$inst findITerm B1] getNet]
+  set kind_a [enable_kind $select_a]
+  set kind_b [enable_kind $select_b]
+  if {$kind_a eq "" && $kind_b eq ""} {
+    return {}
+  }
+  if {$kind_a eq "inverted" && $kind_b eq "enable"} {
+    violation "scan mux $name has its select swapped: A1 is on the inverted scan enable [net_name $select_a]\
+      and B1 on the scan enable [net_name $select_b], so shift takes B2 and capture takes the chain"
+    return {}
+  }
+  if {$pin ne "A2" || $kind_a ne "enable" || $kind_b ne "inverted"} {
+    violation "scan mux $name takes the chain on $pin with A1 on [net_name $select_a] and B1 on\
+      [net_name $select_b], not on A2 with A1 on the scan enable and B1 on its inverse"
+    return {}
+  }
+  set flops {}
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [regexp {^DFFHQNx} [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $flops] != 1} {
+    violation "scan mux $name drives the D of [llength $flops] plain flops, not one"
+    return {}
+  }
+  return [list flop [lindex $flops 0] $inst]
+}
+
 proc next_links {net} {
   set found {}
   set seen {}
@@ -613,8 +764,14 @@ proc next_links {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[regexp {^AO22x} [[$inst getMaster] getName]]} {
+        set stage [mux_stage $inst $pin]
+        if {[llength $stage]} {
+          lappend found $stage
+        }
       } elseif {[is_buffer $inst]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -662,6 +819,9 @@ proc clock_port {inst} {
   return $port
 }
 
+# Plain flops
+# Free spare flops stay off the chains. Every other plain flop, a used spare
+# among them, must be reached through a spare scan mux.
 set scan_flops {}
 set plain_flops {}
 foreach inst $cells {
@@ -673,17 +833,23 @@ foreach inst $cells {
   }
 }
 set reset_flops 0
+set muxed_flops {}
 foreach inst $plain_flops {
   set master [[$inst getMaster] getName]
+  set name [$inst getName]
   if {[string match DFFASRHQN* $master]} {
     incr reset_flops
-  } elseif {[regexp "^${spare_prefix}_\\d+_" [$inst getName]]} {
+  } elseif {[dict exists $spare_state $name] && [dict get $spare_state $name] eq "free"} {
     continue
+  } elseif {[dict exists $spare_state $name]} {
+    dict set muxed_flops $inst 0
   } elseif {[dict size $scan_flops] > 0} {
-    violation "flop [$inst getName] ($master) is not a scan flop"
+    violation "flop $name ($master) is not a scan flop"
   }
 }
-puts "scan: [dict size $scan_flops] scan flops, $reset_flops flops with an asynchronous reset left out"
+set used_flops [dict size $muxed_flops]
+puts "scan: [dict size $scan_flops] scan flops, $used_flops used spare [expr {$used_flops == 1 ? "flop" : "flops"}],\
+  $reset_flops flops with an asynchronous reset left out"
 
 set stitched 0
 foreach inst [dict keys $scan_flops] {
@@ -700,6 +866,7 @@ if {[dict size $scan_flops] == 0} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set links [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [next_links [$port getNet]]}]
     set length 0
+    set muxed 0
     set clocks {}
     set last ""
     set ended 0
@@ -708,7 +875,7 @@ if {[dict size $scan_flops] == 0} {
         violation "chain $chain breaks after $length flops at [expr {$last eq "" ? "its input" : [$last getName]}] with [llength $links] next links"
         break
       }
-      lassign [lindex $links 0] kind object
+      lassign [lindex $links 0] kind object mux
       if {$kind eq "port"} {
         if {$object ne "scan_out\[$chain\]"} {
           violation "chain $chain ends on port $object"
@@ -716,18 +883,31 @@ if {[dict size $scan_flops] == 0} {
         set ended 1
         break
       }
-      if {[dict get $scan_flops $object]} {
+      if {$mux ne ""} {
+        if {![dict exists $muxed_flops $object]} {
+          dict set muxed_flops $object 0
+          violation "chain $chain passes scan mux [$mux getName] into [$object getName], which is not a spare"
+        }
+        set visited [dict get $muxed_flops $object]
+        dict set muxed_flops $object 1
+        incr muxed
+        puts "scan: chain $chain after [expr {$last eq "" ? "scan_in" : [$last getName]}] passes scan mux\
+          [$mux getName] into [$object getName]"
+      } else {
+        set visited [dict get $scan_flops $object]
+        dict set scan_flops $object 1
+      }
+      if {$visited} {
         violation "chain $chain meets flop [$object getName] a second time"
         break
       }
-      dict set scan_flops $object 1
       incr length
       dict set clocks [clock_port $object] 1
       set last $object
       set links [next_links [[$object findITerm QN] getNet]]
     }
     set clock_list [dict keys $clocks]
-    puts "scan: chain $chain, $length flops on {$clock_list}"
+    puts "scan: chain $chain, $length flops on {$clock_list}[expr {$muxed ? ", $muxed behind a spare scan mux" : ""}]"
     if {$ended && $clock_list ne [list [lindex $target_chain_clocks $chain]]} {
       violation "chain $chain is on {$clock_list}, not [lindex $target_chain_clocks $chain]"
     }
@@ -743,6 +923,11 @@ if {[dict size $scan_flops] == 0} {
   }
   if {$outside} {
     violation "$outside scan flops are on no chain"
+  }
+  dict for {inst visited} $muxed_flops {
+    if {!$visited} {
+      violation "used spare flop [$inst getName] is on no chain"
+    }
   }
 }
 

@@ -173,6 +173,7 @@ foreach corner {slow fast} {
     set flop_high [tcl::mathfunc::max {*}$flops]
     set flop_mean [average $flops]
     set flop_midpoint [average $flop_midpoints]
+    dict set flop_means $corner $clock $flop_mean
     lappend lines [format "%-34s %6d %9.1f %9.1f %9.1f %9.1f   midway mean %.1f" "$clock flops" [llength $flops] \
       $flop_low $flop_mean $flop_high [expr {$flop_high - $flop_low}] $flop_midpoint]
     set sinks $flops
@@ -224,6 +225,81 @@ foreach corner {slow fast} {
       failure [format "%s skew %.1f ps at %s, over %.0f ps" $clock $skew $corner $skew_limit]
     }
   }
+}
+
+# Sinks of the functional ECO and the flagged port registers
+# A used spare flop has its clock pin off its cluster's tie net. Each port
+# register is found by walking back from the port through single-input cells.
+set eco_sinks {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && ![string match *_low [$net getName]]} {
+    dict lappend eco_sinks [$inst getName] "spare flop"
+  }
+}
+foreach bit {63 62 61 60 59 58} {
+  set net [[$block findBTerm "cand_data\[$bit\]"] getNet]
+  set register {}
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set register [string map {\\ {}} [$inst getName]]
+      break
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
+  if {$register eq ""} {
+    failure "no port register found behind cand_data\[$bit\]"
+  } else {
+    dict lappend eco_sinks $register "cand_data\[$bit\]"
+  }
+}
+set clocked {}
+foreach clock $clocks {
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] $clock
+  }
+}
+lappend lines "" "Sinks of the functional ECO and the port registers of cand_data\[63:58\]" ""
+lappend lines "Late rising arrival at the clock pin in ps, and its offset from the flop mean of its clock. They count among the flops above."
+lappend lines [format "%-40s %-36s %-5s %9s %9s %9s %9s" register role clock slow offset fast offset]
+dict for {register roles} $eco_sinks {
+  set row {}
+  set sink_clock none
+  if {![dict exists $clocked $register/CLK]} {
+    failure "no clock reaches $register/CLK"
+  } else {
+    set sink_clock [dict get $clocked $register/CLK]
+  }
+  foreach corner {slow fast} {
+    if {$sink_clock eq "none" || ![dict exists $flop_means $corner $sink_clock]} {
+      lappend row [format "%9s %9s" none none]
+      continue
+    }
+    set arrival [rising_arrival [get_pins $register/CLK] $corner]
+    if {[lindex $arrival 0] ne $sink_clock} {
+      failure "$register/CLK has no rising $sink_clock arrival at $corner"
+      lappend row [format "%9s %9s" none none]
+      continue
+    }
+    lassign $arrival pin_clock early late
+    lappend row [format "%9.1f %+9.1f" $late [expr {$late - [dict get $flop_means $corner $sink_clock]}]]
+  }
+  set role [expr {[lindex $roles 0] eq "spare flop" ? "spare flop" : "port register of [join $roles {, }]"}]
+  lappend lines [format "%-40s %-36s %-5s %s %s" $register $role $sink_clock {*}$row]
 }
 
 # Clock gates, with the arrival at the clock pin and at the output, and the

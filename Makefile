@@ -9,11 +9,20 @@ OPENROAD ?= openroad -exit -no_init -threads 4
 SIGNOFF ?= signoff
 export BUILD NETLIST FUNC_SDC
 
-.PHONY: all ci floorplan global_place place cts global_route route eco final gds handoff doc-image
+.PHONY: all ci floorplan global_place place cts global_route route eco final functional_eco gds handoff doc-image
+.PHONY: base-check
 .PHONY: early check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# The layout's base is release 1.2.1, whose RTL differs from the current one
+# in the two files under base/rtl. The current RTL reaches the layout only
+# through the functional ECO.
+BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+
+# The four-state reset check runs on the current RTL and its synthesis.
+RESET_NETLIST = $(RESYNTH_NETLIST)
 
 include tools/synth.mk
 include tools/layout.mk
@@ -36,6 +45,8 @@ ROUTE_INPUTS = $(SETUP_INPUTS) flow/route.tcl flow/report.tcl flow/settings/cts.
 ECO_INPUTS = $(SETUP_INPUTS) flow/eco.tcl flow/clock.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
 FINAL_INPUTS = $(SETUP_INPUTS) flow/final.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
+FUNCTIONAL_ECO_INPUTS = $(SETUP_INPUTS) flow/functional_eco.tcl flow/settings/functional_eco.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/route.tcl $(CONSTRAINTS)
 
 define stamp
@@ -68,6 +79,9 @@ $(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 $(BUILD)/stamps/final: $(FINAL_INPUTS) FORCE
 	$(stamp)
 
+$(BUILD)/stamps/functional_eco: $(FUNCTIONAL_ECO_INPUTS) FORCE
+	$(stamp)
+
 $(BUILD)/stamps/views: $(VIEWS_INPUTS) FORCE
 	$(stamp)
 
@@ -88,6 +102,41 @@ eco: $(BUILD)/5_3_eco.odb
 
 final: $(BUILD)/6_final.odb
 
+functional_eco: $(BUILD)/7_functional_eco.odb
+
+# Base of the functional ECO
+# The base's final DEF must be that of release 1.2.1 to the byte, the hand-off
+# DEF whose checksum the 1.2.1 release notes give. The check runs whenever the
+# ECO stage is asked for, without making the stage run again.
+BASE_DEF_SHA256 = 3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148
+
+base-check: $(BUILD)/final.def
+	@grep -q '$(BASE_DEF_SHA256)' doc/release_notes.rst || { echo "base: $(BASE_DEF_SHA256) is not in the release notes"; exit 1; }
+	@echo "$(BASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum -c --quiet \
+	  || { echo "base: $(BUILD)/final.def is not the final DEF of release 1.2.1"; exit 1; }
+	@echo "base: $(BUILD)/final.def is the final DEF of release 1.2.1"
+
+# Functional ECO on the base's final layout, after the base is checked. The
+# stage rules of the base stay as they were, since the tree builder's stage
+# hashes them.
+$(BUILD)/7_functional_eco.odb: $(BUILD)/stamps/functional_eco $(BUILD)/6_final.odb | base-check
+	$(call layout_stage,functional_eco)
+	@grep -E '^functional_eco:' $(BUILD)/logs/functional_eco.log | grep -v ': spare ' || true
+
+$(BUILD)/patched.def $(BUILD)/patched.v $(BUILD)/patched.spef: $(BUILD)/7_functional_eco.odb ;
+
+# Layout of the release
+# The functional ECO's database, DEF, netlist, parasitics and GDS. The views
+# are written from it.
+LAYOUT_ODB = $(BUILD)/7_functional_eco.odb
+LAYOUT_DEF = $(BUILD)/patched.def
+LAYOUT_NETLIST = $(BUILD)/patched.v
+LAYOUT_SPEF = $(BUILD)/patched.spef
+LAYOUT_GDS = $(BUILD)/patched.gds
+
+$(foreach view,eg_finder.lef eg_finder.v $(foreach corner,slow fast,eg_finder_$(corner).lib eg_finder_$(corner).spef) \
+  eg_finder_func.sdc eg_finder_shift.sdc,$(BUILD)/handoff/$(view)): $(LAYOUT_ODB)
+
 # Final layout
 # The register file has no layout of its own, so its empty cell is allowed.
 # The technology file is copied with the LEF paths seen from the DEF's folder,
@@ -99,18 +148,20 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-gds: $(BUILD)/final.gds
+gds: $(LAYOUT_GDS)
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/klayout_tech.log
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=eg_finder -rd in_def=$(BUILD)/final.def \
+# The base's GDS too, for the comparison of masks
+$(BUILD)/final.gds $(BUILD)/patched.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=eg_finder -rd in_def=$< \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BUILD)/logs/gds.log; exit 1; }
-	@grep -E 'ERROR|WARNING' $(BUILD)/logs/gds.log || true
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/logs/gds_$*.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(BUILD)/logs/gds_$*.log || true
+	@! grep -m 5 -E 'Macro not found in LEF|Cannot determine routing layers' $(BUILD)/logs/gds_$*.log || { rm -f $@; exit 1; }
 
 # Hand-off views
 # One folder holds every view of the final layout, with a manifest of their
@@ -129,24 +180,24 @@ MODES = func shift
 handoff: $(HANDOFF)/manifest.txt
 	$(MAKE) handoff-check
 
-$(HANDOFF)/eg_finder.gds: $(BUILD)/final.gds
+$(HANDOFF)/eg_finder.gds: $(LAYOUT_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/eg_finder.odb: $(BUILD)/6_final.odb
+$(HANDOFF)/eg_finder.odb: $(LAYOUT_ODB)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The routed database as DEF too, for tools that cannot read the database
-$(HANDOFF)/eg_finder.def: $(BUILD)/final.def
+$(HANDOFF)/eg_finder.def: $(LAYOUT_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The clock report as make clock-report writes it. The hand-off keeps it
 # whatever its result, which the own checks judge.
-$(HANDOFF)/clock_report.txt: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl
+$(HANDOFF)/clock_report.txt: $(LAYOUT_DEF) $(LAYOUT_SPEF) scripts/clock_report.tcl
 	@mkdir -p $(@D) $(HANDOFF_CHECK)
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef REPORT=$@.new timeout 1800 $(OPENROAD) scripts/clock_report.tcl \
+	DEF=$(LAYOUT_DEF) SPEF=$(LAYOUT_SPEF) REPORT=$@.new timeout 1800 $(OPENROAD) scripts/clock_report.tcl \
 	  > $(HANDOFF_CHECK)/clock_report.log 2>&1 || test -s $@.new || { tail -5 $(HANDOFF_CHECK)/clock_report.log; exit 1; }
 	mv $@.new $@
 	@grep -E '^Result' $@
@@ -174,9 +225,9 @@ handoff-gds: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_fin
 	@grep -E '^(gds|check_gds):' $(HANDOFF_CHECK)/gds.log
 
 # Ports, die, obstructions and the reserved M7 tracks against the final DEF
-handoff-lef: $(HANDOFF)/eg_finder.lef $(BUILD)/final.def
+handoff-lef: $(HANDOFF)/eg_finder.lef $(LAYOUT_DEF)
 	@mkdir -p $(HANDOFF_CHECK)
-	DEF=$(BUILD)/final.def LEF=$(HANDOFF)/eg_finder.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
+	DEF=$(LAYOUT_DEF) LEF=$(HANDOFF)/eg_finder.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
 	  > $(HANDOFF_CHECK)/lef.log 2>&1 || { grep -E '^FAIL|^check_lef|Error' $(HANDOFF_CHECK)/lef.log; exit 1; }
 	@grep -E '^(lef|check_lef):' $(HANDOFF_CHECK)/lef.log
 
@@ -190,8 +241,8 @@ $(1) RESULT=$(2) timeout 900 $(OPENROAD) scripts/port_timing.tcl > $(basename $(
 endef
 
 # Liberty models against the flat block in the mode they are written for
-$(HANDOFF_CHECK)/flat_%.txt: $(BUILD)/final.v $(BUILD)/final.spef $(CONSTRAINTS) scripts/port_timing.tcl
-	$(call port_timing,CORNER=$* NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef SDC=$(FUNC_SDC),$@)
+$(HANDOFF_CHECK)/flat_%.txt: $(LAYOUT_NETLIST) $(LAYOUT_SPEF) $(CONSTRAINTS) scripts/port_timing.tcl
+	$(call port_timing,CORNER=$* NETLIST=$(LAYOUT_NETLIST) SPEF=$(LAYOUT_SPEF) SDC=$(FUNC_SDC),$@)
 
 $(HANDOFF_CHECK)/model_%.txt: $(HANDOFF)/eg_finder_%.lib $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v \
   $(HANDOFF)/eg_finder_func.sdc $(HANDOFF_CHECK)/flat_%.txt scripts/port_timing.tcl
@@ -224,7 +275,7 @@ handoff-sdc: $(foreach session,$(SDC_SESSIONS),$(HANDOFF_CHECK)/project_$(sessio
 
 # Equivalence of the hand-off netlist with the RTL
 handoff-netlist: $(HANDOFF)/eg_finder.v
-	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF)/eg_finder.v
+	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF)/eg_finder.v EQUIV_HINTS=no
 
 # Each hand-off check must fail on a bad input: a shape in the register
 # file's cell, an abstract with an M7 obstruction over a reserved track, a
@@ -244,10 +295,10 @@ handoff-gds-test: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/e
 	  -rd macro=fakeregfile_64x64 -r scripts/check_gds.py > $(HANDOFF_TEST)/check_gds.log 2>&1
 	grep -E '^FAIL: cell fakeregfile_64x64 is not empty: 1 shapes' $(HANDOFF_TEST)/check_gds.log
 
-handoff-lef-test: $(HANDOFF)/eg_finder.lef $(BUILD)/final.def
+handoff-lef-test: $(HANDOFF)/eg_finder.lef $(LAYOUT_DEF)
 	@mkdir -p $(HANDOFF_TEST)
 	LEF=$(HANDOFF)/eg_finder.lef OUT=$(HANDOFF_TEST)/lef_faults.lef tclsh tests/cases/lef_faults.tcl
-	! DEF=$(BUILD)/final.def LEF=$(HANDOFF_TEST)/lef_faults.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
+	! DEF=$(LAYOUT_DEF) LEF=$(HANDOFF_TEST)/lef_faults.lef timeout 900 $(OPENROAD) scripts/check_lef.tcl \
 	  > $(HANDOFF_TEST)/check_lef.log 2>&1
 	grep -E '^FAIL: reserved M7 track at x [0-9.]+ is within the spacing of an obstruction' $(HANDOFF_TEST)/check_lef.log
 	grep -E '^FAIL: port cand_valid differs' $(HANDOFF_TEST)/check_lef.log
@@ -284,7 +335,7 @@ handoff-netlist-test: $(HANDOFF)/eg_finder.v
 	NETLIST=$(HANDOFF)/eg_finder.v OUT=$(HANDOFF_TEST)/output_inverted.v timeout 300 $(OPENROAD) \
 	  tests/cases/netlist_output_inverted.tcl > $(HANDOFF_TEST)/output_inverted.log 2>&1
 	@grep '^netlist_output_inverted:' $(HANDOFF_TEST)/output_inverted.log
-	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_TEST)/output_inverted.v > $(HANDOFF_TEST)/equiv.log 2>&1
+	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_TEST)/output_inverted.v EQUIV_HINTS=no > $(HANDOFF_TEST)/equiv.log 2>&1
 	grep -E 'equiv\] Error 1$$' $(HANDOFF_TEST)/equiv.log
 
 # Constraints and taps on the placed layout
@@ -314,15 +365,15 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	DEF=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log
 
 # About 800 pixels across
-$(BUILD)/final.png: $(BUILD)/final.def scripts/picture.tcl
+$(BUILD)/final.png: $(LAYOUT_DEF) scripts/picture.tcl
 	@mkdir -p $(BUILD)/logs
-	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.24 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
+	DEF=$(LAYOUT_DEF) IMAGE=$@ RESOLUTION=0.24 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
 	  > $(BUILD)/logs/final_picture.log
 
 # The README's picture: about 500 pixels across in 48 colours (ImageMagick)
-$(BUILD)/final_small.png: $(BUILD)/final.def scripts/picture.tcl
+$(BUILD)/final_small.png: $(LAYOUT_DEF) scripts/picture.tcl
 	@mkdir -p $(BUILD)/logs
-	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
+	DEF=$(LAYOUT_DEF) IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl \
 	  > $(BUILD)/logs/final_small_picture.log
 
 doc-image: $(BUILD)/final_small.png
@@ -357,7 +408,7 @@ ci:
 	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(MAKE) reset-check
 	$(MAKE) place
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v
+	$(MAKE) equiv EQUIV_RTL=base EQUIV_NETLIST=$(BUILD)/3_place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -365,11 +416,11 @@ ci:
 # The full run rebuilds the layout to GDS, runs the sign-off command and then
 # every own check, one after the other, and fails where any of them fails.
 .PHONY: signoff signoff-run own-checks clock-report vt-mix scan-flush check-floorplan-final read-paths cell-area equiv-final
-.PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test
+.PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test reset-check-layout reset-check-layout-test
 
 # The committed views are compared with the ones built from this layout, so
 # the hand-off views are built first.
-signoff: $(BUILD)/final.gds $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+signoff: $(LAYOUT_GDS) $(BUILD)/final.gds $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	$(MAKE) -k -j1 signoff-run own-checks
 
 SIGNOFF_JOBS ?= 8
@@ -382,20 +433,38 @@ signoff-run:
 # layout unless OWN_DEF and OWN_NETLIST name an earlier stage (4_cts.def,
 # 3_place.v). The clock report reads the final SPEF, extracts any other routed
 # layout and estimates the wires of one without routing.
-OWN_DEF ?= $(BUILD)/final.def
-OWN_NETLIST ?= $(BUILD)/final.v
-OWN_SPEF ?= $(if $(filter $(BUILD)/final.def,$(OWN_DEF)),$(BUILD)/final.spef)
+OWN_DEF ?= $(LAYOUT_DEF)
+OWN_NETLIST ?= $(LAYOUT_NETLIST)
+OWN_SPEF ?= $(if $(filter $(LAYOUT_DEF),$(OWN_DEF)),$(LAYOUT_SPEF))
 OWN_DIR = $(BUILD)/own
 YOSYS ?= yosys -q
 SCAN_FLUSH ?= tools/scan_flush.sh
 
-own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check equiv-final
+own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout eco-record eco-paths \
+  compare-masks equiv-final
+
+# Four-state reset check of the layout's netlist, where the spare flops of the
+# functional ECO have their reset folded into D. It must fail on a copy whose
+# flag register lost the reset term.
+RESET_CHECK ?= sh tools/poppy_reset_check.sh
+RESET_TEST_DIR = $(BUILD)/tests/reset_x
+
+reset-check-layout: $(LAYOUT_NETLIST)
+	$(RESET_CHECK) netlist $(LAYOUT_NETLIST)
+
+reset-check-layout-test: $(LAYOUT_NETLIST)
+	@mkdir -p $(RESET_TEST_DIR)
+	sed '/ spare_20_NOR2x1_1 (/,/;/ s/\.A(net1469)/.A(spare_20_low)/' $(LAYOUT_NETLIST) > $(RESET_TEST_DIR)/reset_cut.v
+	! cmp -s $(LAYOUT_NETLIST) $(RESET_TEST_DIR)/reset_cut.v
+	! $(RESET_CHECK) netlist $(RESET_TEST_DIR)/reset_cut.v > $(RESET_TEST_DIR)/reset_cut.log 2>&1
+	grep 'register spare_20_DFFHQNx1_0 unknown at the end of the reset' $(RESET_TEST_DIR)/reset_cut.log
 
 # Equivalence of the routed netlist with the RTL, beside the sign-off
-# command's own proof, with the registers free. The hand-off check test shows
-# it failing on an inverted output.
+# command's own proof, with the registers free. The synthesis stages are left
+# out as hints, since the functional ECO's netlist does not come from them.
+# The hand-off check test shows it failing on an inverted output.
 equiv-final: $(OWN_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST) EQUIV_HINTS=no
 
 # The report goes to runs/ whenever the script wrote one, passed or not.
 clock-report: $(OWN_DEF) $(OWN_SPEF)
@@ -444,13 +513,104 @@ check-floorplan-final: $(OWN_DEF)
 	  || { grep -E 'VIOLATION|check_floorplan|Error' $(OWN_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(outline|utilization|reservation|spares|check_floorplan):' $(OWN_DIR)/check_floorplan.log
 
+# Record of the functional ECO: used spares, nets routed again, paths and pictures
+.PHONY: eco-record eco-record-test eco-paths eco-paths-test eco-picture
+ECO_RECORD_DIR = $(BUILD)/eco_record
+ECO_LOG = $(BUILD)/logs/functional_eco.log
+
+eco-record: $(BUILD)/final.def $(LAYOUT_DEF)
+	@mkdir -p $(ECO_RECORD_DIR)
+	python3 scripts/eco_record.py --base $(BUILD)/final.def --eco $(LAYOUT_DEF) --log $(ECO_LOG) \
+	  --out $(ECO_RECORD_DIR)/eco_record.txt
+
+# The record must fail on an ECO'd DEF with one used spare moved a site.
+eco-record-test: $(BUILD)/final.def $(LAYOUT_DEF)
+	@mkdir -p $(ECO_RECORD_DIR)
+	DEF=$(LAYOUT_DEF) OUT=$(ECO_RECORD_DIR)/spare_moved.def python3 tests/cases/eco_record_spare_moved.py
+	! python3 scripts/eco_record.py --base $(BUILD)/final.def --eco $(ECO_RECORD_DIR)/spare_moved.def --log $(ECO_LOG) \
+	  > $(ECO_RECORD_DIR)/spare_moved.log
+	grep -E '^FAIL: spare_20_NOR2x1_0 moved from' $(ECO_RECORD_DIR)/spare_moved.log
+	rm -f $(ECO_RECORD_DIR)/spare_moved.def
+
+# One session for each corner and mode
+eco-paths: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@mkdir -p $(ECO_RECORD_DIR)
+	@for corner in slow fast; do for mode in func shift; do \
+	  result=$(ECO_RECORD_DIR)/paths_$${corner}_$$mode; \
+	  CORNER=$$corner MODE=$$mode DEF=$(LAYOUT_DEF) SPEF=$(LAYOUT_SPEF) RESULT=$$result.txt timeout 900 $(OPENROAD) \
+	    scripts/eco_paths.tcl > $$result.log 2>&1 || { grep -E '^FAIL|Error' $$result.log; exit 1; }; \
+	  tail -1 $$result.txt; \
+	done; done
+
+# The paths must fail with the candidate output budget raised from 465 to 865 ps.
+eco-paths-test: $(LAYOUT_DEF) $(LAYOUT_SPEF)
+	@mkdir -p $(ECO_RECORD_DIR)/late_output
+	cp constraints/func.sdc $(ECO_RECORD_DIR)/late_output/
+	sed 's/? 465 :/? 865 :/' constraints/eg_finder.sdc > $(ECO_RECORD_DIR)/late_output/eg_finder.sdc
+	! CORNER=slow MODE=func SDC=$(ECO_RECORD_DIR)/late_output/func.sdc DEF=$(LAYOUT_DEF) SPEF=$(LAYOUT_SPEF) \
+	  RESULT=$(ECO_RECORD_DIR)/late_output.txt timeout 900 $(OPENROAD) scripts/eco_paths.tcl > $(ECO_RECORD_DIR)/late_output.log 2>&1
+	grep -E '^FAIL: setup slack -[0-9.]+ ps at cand_data\[63\] in func at slow' $(ECO_RECORD_DIR)/late_output.txt
+
+eco-picture: $(LAYOUT_DEF) scripts/eco_picture.tcl
+	@mkdir -p $(ECO_RECORD_DIR)
+	DEF=$(LAYOUT_DEF) LOG=$(ECO_LOG) IMAGE=$(ECO_RECORD_DIR)/eco_full.png ZOOM_IMAGE=$(ECO_RECORD_DIR)/eco_zoom.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl > $(ECO_RECORD_DIR)/eco_picture.log
+
+# Masks of the functional ECO against the base: only M1 to M7 and V1 to V6 may
+# differ. The comparison flattens both layouts and takes about two and a half
+# minutes.
+.PHONY: compare-masks compare-masks-test scan-mux-test
+MASKS_BEFORE ?= $(BUILD)/final.gds
+MASKS_AFTER ?= $(LAYOUT_GDS)
+
+compare-masks: $(MASKS_BEFORE) $(MASKS_AFTER)
+	@mkdir -p $(OWN_DIR)
+	timeout 900 $(KLAYOUT) -b -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) -r scripts/compare_masks.py \
+	  > $(OWN_DIR)/compare_masks.log 2>&1 || { grep -E '^(FAIL|compare_masks)|rror' $(OWN_DIR)/compare_masks.log \
+	  || tail -5 $(OWN_DIR)/compare_masks.log; exit 1; }
+	@grep -E '^(masks|compare_masks):' $(OWN_DIR)/compare_masks.log
+
+# The comparison must fail on a copy of the ECO's GDS with one cell moved.
+compare-masks-test: $(MASKS_BEFORE) $(MASKS_AFTER)
+	@mkdir -p $(OWN_TEST_DIR)
+	$(KLAYOUT) -b -rd gds=$(MASKS_AFTER) -rd out=$(OWN_TEST_DIR)/cell_moved.gds -r tests/cases/gds_cell_moved.py \
+	  > $(OWN_TEST_DIR)/cell_moved.log 2>&1
+	! timeout 900 $(KLAYOUT) -b -rd before=$(MASKS_BEFORE) -rd after=$(OWN_TEST_DIR)/cell_moved.gds \
+	  -r scripts/compare_masks.py > $(OWN_TEST_DIR)/compare_masks.log 2>&1
+	grep -E '^FAIL: layer 2/0 fin drawing differs' $(OWN_TEST_DIR)/compare_masks.log
+	rm -f $(OWN_TEST_DIR)/cell_moved.gds
+
+# Both tracers must reject the spare scan mux with its select swapped, and the
+# flush must fail on it with the chain list of the good netlist.
+SCAN_MUX_DEF ?= $(LAYOUT_DEF)
+SCAN_MUX_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_MUX_TEST = $(OWN_TEST_DIR)/scan_mux
+
+scan-mux-test: $(SCAN_MUX_DEF) $(SCAN_MUX_NETLIST) $(OWN_DIR)/scan_flush/cells.v
+	@mkdir -p $(SCAN_MUX_TEST)
+	DEF=$(SCAN_MUX_DEF) OUT=$(SCAN_MUX_TEST)/swapped.def timeout 300 $(OPENROAD) tests/cases/scan_mux_select_swapped.tcl \
+	  > $(SCAN_MUX_TEST)/swapped_def.log 2>&1
+	! DEF=$(SCAN_MUX_TEST)/swapped.def timeout 600 $(OPENROAD) scripts/check_floorplan.tcl > $(SCAN_MUX_TEST)/check_floorplan.log 2>&1
+	grep -E '^VIOLATION: scan mux \S+ has its select swapped' $(SCAN_MUX_TEST)/check_floorplan.log
+	NETLIST=$(SCAN_MUX_NETLIST) OUT=$(SCAN_MUX_TEST)/swapped.v timeout 300 $(OPENROAD) tests/cases/scan_mux_select_swapped.tcl \
+	  > $(SCAN_MUX_TEST)/swapped_netlist.log 2>&1
+	! NETLIST=$(SCAN_MUX_TEST)/swapped.v timeout 300 $(OPENROAD) scripts/scan_chains.tcl > $(SCAN_MUX_TEST)/chains.log 2>&1
+	grep -E '^FAIL: scan mux \S+ has its select swapped' $(SCAN_MUX_TEST)/chains.log
+	NETLIST=$(SCAN_MUX_NETLIST) timeout 300 $(OPENROAD) scripts/scan_chains.tcl > $(SCAN_MUX_TEST)/good_chains.log 2>&1
+	grep '^chain' $(SCAN_MUX_TEST)/good_chains.log > $(SCAN_MUX_TEST)/chains.txt
+	! $(SCAN_FLUSH) $(abspath $(SCAN_MUX_TEST)/swapped.v) $(SCAN_MUX_TEST)/chains.txt $(OWN_DIR)/scan_flush/cells.v \
+	  $(SCAN_MUX_TEST)/flush
+	grep -E '^scan flush: chain [0-7] on clk, [0-9]+ flops, 96 bits checked, [1-9][0-9]* wrong' $(SCAN_MUX_TEST)/flush/scan_flush.log
+	rm -f $(SCAN_MUX_TEST)/swapped.def
+
 # Each own check must fail on a bad input: a macro clocked through eight more
 # buffers, SLVT at 40% of the cells, and a flop whose scan enable is tied low.
 OWN_TEST_DEF ?= $(BUILD)/4_cts.def
 OWN_TEST_NETLIST ?= $(BUILD)/3_place.v
 OWN_TEST_DIR = $(BUILD)/tests/own
 
-own-checks-test: clock-report-test vt-mix-test scan-flush-test
+own-checks-test: clock-report-test vt-mix-test scan-flush-test reset-check-layout-test compare-masks-test scan-mux-test \
+  eco-record-test eco-paths-test
 
 clock-report-test: $(OWN_TEST_DEF)
 	@mkdir -p $(OWN_TEST_DIR)

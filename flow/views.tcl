@@ -49,7 +49,7 @@ proc wire_models {} {
 # to every arc, so the constraints are copied without those lines.
 if {$view in {slow fast}} {
   read_libraries [dict get {slow SS fast FF} $view]
-  read_db $build_dir/6_final.odb
+  read_db $build_dir/7_functional_eco.odb
 
   set sdc_dir $work_dir/sdc_$view
   file mkdir $sdc_dir
@@ -88,7 +88,7 @@ if {$view in {func shift}} {
   define_corners slow fast
   read_libraries SS slow
   read_libraries FF fast
-  read_db $build_dir/6_final.odb
+  read_db $build_dir/7_functional_eco.odb
   wire_models
   read_spef -corner slow $handoff_dir/eg_finder_slow.spef
   read_spef -corner fast $handoff_dir/eg_finder_fast.spef
@@ -247,7 +247,7 @@ if {$view in {func shift}} {
 
 # Abstract and netlist
 if {$view eq "abstract"} {
-  read_db $build_dir/6_final.odb
+  read_db $build_dir/7_functional_eco.odb
   source [file join [file dirname [info script]] settings floorplan.tcl]
   source [file join [file dirname [info script]] settings route.tcl]
   write_abstract_lef $handoff_dir/eg_finder.lef

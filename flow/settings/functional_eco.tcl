@@ -24,10 +24,10 @@ set eco_terms {
 
 # New logic, spare by spare
 # The nearest spares are those of clusters 20 (sorter) and 17 (APB). The free
-# spares must still reach every core point within 25 um, and clusters 17 and
-# 20 have the only single-copy cells near the east edge, so the scan
-# multiplexer and the OR of read bit 1 come from cluster 19, 20 um west, and
-# cluster 17 gives one cell. Pins name a term or a new net (eco_*).
+# spares must still reach every core point within 25 um, and the single-copy
+# cells of clusters 17, 18 and 20 alone cover the south-east corner, so the
+# scan multiplexer and the OR of read bit 1 come from cluster 19, 20 um west,
+# and cluster 17 gives one cell. Pins name a term or a new net (eco_*).
 set eco_gates {
   spare_20_NOR2x1_0   sorter {A fetch_valid_n B list_full_n Y eco_survivor_17}
   spare_20_AO21x1_0   sorter {A1 eco_survivor_17 A2 eco_survivor_17 B eco_truncated Y eco_truncated_hold}

@@ -419,8 +419,9 @@ ci:
 .PHONY: own-checks-test clock-report-test vt-mix-test scan-flush-test reset-check-layout reset-check-layout-test
 
 # The committed views are compared with the ones built from this layout, so
-# the hand-off views are built first.
-signoff: $(LAYOUT_GDS) $(BUILD)/final.gds $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+# the hand-off views are built first, and the proofs compare the layout's
+# netlist with the current RTL's synthesis.
+signoff: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	$(MAKE) -k -j1 signoff-run own-checks
 
 SIGNOFF_JOBS ?= 8

@@ -8,8 +8,8 @@ eg_finder,exceptions,14
 eg_finder,hold_slack_ns,0.009584
 eg_finder,max_delays_ns,0.9259
 eg_finder,period_ns,0.9259
-eg_finder,power_mw,50.5335
-eg_finder,setup_slack_ns,0.022974
-eg_finder,synth_cells,39883
-eg_finder,timed_endpoints,49215
-eg_finder,wire_length_um,291747
+eg_finder,power_mw,50.5359
+eg_finder,setup_slack_ns,0.022975
+eg_finder,synth_cells,39702
+eg_finder,timed_endpoints,49219
+eg_finder,wire_length_um,291991

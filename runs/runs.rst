@@ -256,3 +256,14 @@ here is an estimate.
      - outline-5 built again after the stage arrays of the cluster test were
        declared counting down; synthesized netlist and final DEF equal
        outline-5's byte for byte, whole sign-off passes (:doc:`rtl_proof`)
+   * - release-1.3
+     - functional ECO, GDS
+     - 18.5 (sign-off 23.0)
+     - 0
+     - 9.7 (sign-off 9.6)
+     - 0
+     - 0
+     - 7,884
+     - release-1.2.1's layout built again (final DEF equal), then the
+       functional ECO: 12 spares, 28 nets routed again, no cell changed
+       (:doc:`eco`)

@@ -1,6 +1,86 @@
 Whole sign-off run
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the base layout of release 1.2.1 with the functional ECO of
+``flow/functional_eco.tcl`` (``runs/eco.rst``). A fresh clone of 0d85890, with
+an empty ``HOME`` and its ``build/`` linked to an empty folder, ran ``make
+signoff SIGNOFF_FLAGS=--record`` in 48 minutes (2,862 s) on eight cores,
+synthesis to GDS and every own check included. ``make base-check`` found the
+rebuilt base's final DEF equal to 1.2.1's. The sign-off command gave::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      5 of 5 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   PASS  faults       18 of 18 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eg_finder: 30 passed; not applicable: lock, antenna, levels, record
+
+The lines of the checks that the change concerns::
+
+   PASS  frozen       9 of 9 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=29
+   slack output_setup/func/SS 0.28096 ns, u_cand_sorter.data_q[63]$_DFF_P_/QN to cand_data[63]
+   note not a full proof: 566 of 37130 compare points rest on 20000 random cycles
+
+``frozen`` counts 29 rerouted nets: the 28 that the ECO stage unrouted and
+``net1140``, a neighbour whose vias near (157.5, 28.5) um the detailed router
+moved by under 0.1 um, with its pins unchanged. Setup (+23.0 ps), hold
+(+9.6 ps), shift setup (+788.5 ps), power (50.54 mW) and drop (0.74% and
+1.04%) equal 1.2.1's within 0.01. The worst output is now ``cand_data[63]``
+(+281.0 ps), a timed path since bit 63 left its tie cell. ``--record`` wrote
+the power, setup slack, endpoint count, wire length and the synthesized cell
+count of the new reference into ``runs/signoff.csv``, and the clock report
+gained its section on the ECO's sinks.
+
+Every own check passed in the same run: the clock report (every target met,
+hold cells 1.74%), the Vt mix (SLVT 7.77%), the scan flush (chain 6 with
+1,621 flops), the floorplan check on the floorplan, placed and ECO layouts
+(used and free spares, reach at most 24.4 um), the four-state reset check on
+the RTL, its synthesis and the ECO's netlist, the ECO record, the ECO paths at
+both corners in both modes, the mask comparison (only M2 to M7 and V1 to V6
+differ) and ``make equiv-final`` (EQUIVALENT). ``make handoff`` in the same
+clone then passed every hand-off check in 15 minutes (925 s), with the
+hand-off netlist EQUIVALENT to the current RTL and the five small views equal
+to those committed.
+
+An earlier clone of 5db33b0 failed ``size``, ``equiv`` and ``gatesim``
+because ``make signoff`` did not yet build the resynthesized reference,
+``rebuilt`` on the two Liberty views, which were then updated, and one fault,
+whose build failed in extraction after it moved a cell. 0d85890 mends all
+three.
+
 Release 1.2.1
 -------------
 

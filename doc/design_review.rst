@@ -342,3 +342,125 @@ equivalence check proved that netlist equal to the synthesized one.
        unchanged byte for byte.
      - sign-off ``rtl`` on the floorplan, placement, tree and final netlists
        of 1.2 (all pass), whole sign-off run of release 1.2.1
+
+Functional ECO of release 1.3
+-----------------------------
+
+The plan of the metal-only change of release 1.3 (bit 63 ``truncated`` and
+``ID`` 0x45470002 on the base layers of release 1.2.1) was read beside the
+specification, the RTL and the sign-off configuration before the change was
+made. Rows E1 to E5 are that reading's findings. Rows F1 to F6 were found
+while the change was made, on the 1.2.1 netlist, the ECO's layout and the
+checks that judge it. ``runs/eco.rst`` gives the patch and its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``cand_data[63:58]`` appeared to share one driver (the Liberty views
+       give them ``same_signal``), so a new D on it would put the flag on
+       bits 62:58 too.
+     - serious
+     - Bit 63 gets a port register of its own. The netlist already has one
+       (row F1), ``u_cand_sorter.data_q[63]``, whose D moves from its tie
+       cell to the new logic, and bits 62:58 keep theirs.
+     - the bench's 17-survivor cases check bits 62:58 zero in every word;
+       the clock report lists the port registers of ``cand_data[63:58]``
+   * - E2
+     - The floorplan check held every ``spare_*`` cell to its tie net, so
+       a used spare failed it, and a renamed spare could read to
+       ``frozen`` as a cell removed and another added.
+     - serious
+     - Used spares keep their names. The floorplan check tells used from
+       free spares by their connections and gives the reach over free
+       spares only, still held to 25 um. ``frozen`` passes without an
+       ``except``.
+     - ``frozen`` (0 cells added, removed, resized or moved); fault
+       ``eco_moves_base_cell`` fails ``frozen``; the ECO record shows each
+       used spare with the same master in the same place
+   * - E3
+     - Both chain tracers followed only ``SDFH*`` flops and buffers, so a
+       plain flop behind a spare scan mux broke the chain.
+     - serious
+     - Both tracers learn the spare stage (an AO22 taking the chain on A2,
+       A1 on the ``scan_en`` tree, B1 on its inverse, into the D of one
+       DFFHQN), and a used spare flop must be on a chain.
+     - scan flush of the ECO's netlist (chain 6, 1,621 flops); faults
+       ``scan_mux_select_swapped`` and ``scan_mux_select_swapped_flush``
+   * - E4
+     - ``flow/eco.tcl`` is the base's timing-ECO stage, and every base
+       stage is keyed on its inputs' content, so editing it or the RTL
+       would rebuild the base.
+     - serious
+     - The change is a stage of its own (``flow/functional_eco.tcl``,
+       ``make functional_eco``). The base's two changed RTL files stay as
+       they were under ``base/rtl``.
+     - ``make base-check`` compares the base's final DEF with release
+       1.2.1's checksum whenever the ECO stage is asked for
+   * - E5
+     - "More than 16 survivors" was ambiguous in an overrun, where tracks
+       are dropped.
+     - serious
+     - Survivors are counted as the packet counts them, and the Overrun
+       outcome says that bit 63 does not report dropped tracks.
+     - the model; the bench's overrun case fails on its intent (row F5)
+   * - F1
+     - Row E1's premise does not hold in the netlist. Each of
+       ``data_q[63:58]`` has its own scan flop, with D on its own tie cell,
+       an inverter and an output buffer. A spare port register beside it
+       would have left a register named ``data_q[63]`` with a constant D,
+       which both proofs pair by name with the RTL's ``data_q[63]``.
+     - serious
+     - Bit 63 keeps its base register, already scanned and on the port's
+       path. One spare flop (the flag) is new, not two.
+     - ``equiv`` and ``rtl`` of the whole sign-off run; clock report
+   * - F2
+     - Taking every gate from the nearest clusters (20 and 17) left the
+       free spares' reach at 29.5 um for AO21 and 26.6 um for AO22 and
+       OA21, over the 25 um target.
+     - serious
+     - The scan mux with its inverter and the OR of read bit 1 come from
+       cluster 19, and bit 63's AND is a NAND2 with an inverter. The
+       largest reach left is 24.4 um (NAND2).
+     - floorplan check on the ECO's layout
+   * - F3
+     - The own equivalence job, with the synthesis stages as hints, found
+       no relation between the registers of the ECO's netlist and gave no
+       answer after 9 minutes.
+     - moderate
+     - ``make equiv-final`` and the hand-off netlist check leave the
+       stages out (``EQUIV_HINTS=no``): EQUIVALENT in 11 minutes.
+     - ``equiv-final`` in the whole sign-off run
+   * - F4
+     - ``tools/layout.mk`` is an input of the tree stage (it holds the
+       tree builder's options), so the ECO's make rules could not go there
+       without rebuilding the base from the tree on.
+     - moderate
+     - The ECO stage's rule and the views' new prerequisite are in the
+       Makefile.
+     - ``make base-check`` in the fresh clone's run
+   * - F5
+     - No port stimulus can overrun a slot at six engines (at most 87 of
+       160 cycles in the model), so the overrun case of E5 cannot be built.
+       A stall forced inside the DUT matched the model in a scratch run,
+       but sign-off's design check refuses a bench that reaches inside the
+       DUT.
+     - moderate
+     - ``+test=overrun`` stays in the bench and fails on its intent. It is
+       left out of the sign-off runs and listed as a miss.
+     - listed miss (README, release notes)
+   * - F6
+     - The four-state reset check read ``scan_out`` of a stitched netlist
+       as an unknown output, and knew nothing of spare flops, so it could
+       not check the flag's folded reset.
+     - moderate
+     - On a stitched netlist ``scan_out`` is left out, and every spare
+       flop on a clock is checked.
+     - ``make reset-check-layout``; ``reset-check-layout-test`` cuts the
+       flag's reset term and fails

@@ -25,6 +25,21 @@ the RTL changed (``runs/rtl_proof.rst``), the synthesized netlist and the
 final DEF are those of 1.2 byte for byte, and every view equals 1.2's, so a
 top level that took the views of 1.2 needs nothing new.
 
+Release 1.3 is the layout of 1.2.1 changed in metal only. It defines bit 63 of
+the candidate word as ``truncated`` and raises ``ID`` to 0x45470002
+(``doc/interface.rst``). Twelve spare cells take the new logic, four pins of
+base cells move to new nets and 28 nets are routed again. No cell is added,
+removed, moved or resized, and fill, taps and the power grid are untouched.
+The outline, the pins and their order, the power grid and every base layer are
+those of 1.2.1, so the top keeps its floorplan, its pin placement and its
+power connection. It must take the GDS and the DEF anew, because the metal
+changed (Spare cells lists the masks), and with them the rebuilt netlist, both
+SPEF files, both Liberty models and both SDC files. The LEF is written from
+the outline, the pins and the M7 reservation, which the change keeps, and it
+came out equal to 1.2.1's byte for byte, as did both SDC views. Both Liberty
+models changed: ``cand_data[63]`` has arcs of its own, and the tables move by
+rounding.
+
 Every figure of release 1.2 comes from the layout of commit a8e7fac and from
 two runs on it in a fresh clone of that commit. "Sign-off" is the whole
 sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` there, which gave
@@ -35,10 +50,26 @@ The clock report, the floorplan check, the scan flush and the
 equivalence of the routed netlist with the RTL are the project's own checks
 in that run, and all of them passed. The clone's final DEF equals the one
 built in the project's checkout bit for bit.
+
+Figures of release 1.3 come from the functional ECO stage (``make
+functional_eco``) on a base rebuilt from the committed files, whose final DEF
+``make base-check`` found equal to 1.2.1's (SHA-256
+3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148), and from
+the project's own checks on the ECO's layout (``build/eg_finder/patched.def``,
+``patched.v``, ``patched.spef`` and ``patched.gds``). Because the change keeps
+the outline, the pins, the straps and the register files, the tables of the
+abstract hold for 1.3 as they stand. The whole sign-off run of 1.3, in a
+fresh clone of 0d85890, gave ``SIGNOFF PASS`` (30 passed) with the setup,
+hold, power and drop figures of 1.2.1 (+23.0 ps, +9.6 ps, 50.5 mW, 0.74% and
+1.04%), and its own checks and hand-off check passed. Figures of earlier
+releases below are named as such.
+
 The hand-off check is the check that ``make handoff`` ends with, on the views
 of the same layout. "Final DEF" is the routed layout of that build, handed off
 as ``eg_finder.def``, and "the LEF" is its abstract, committed as
-``views/eg_finder.lef``. Each table names its source in its caption. A figure
+``views/eg_finder.lef``. From release 1.3 the handed-off DEF is the ECO's
+``patched.def``, and "base DEF" names the final DEF of 1.2.1 that the change
+starts from. Each table names its source in its caption. A figure
 of release 1.0 or 1.1 appears only for comparison and is named as such.
 Figures that rest on the register file's abstract, typical-only model are
 marked as estimates.
@@ -298,6 +329,11 @@ the layout of release 1.2 in the project's checkout: each check failed on its
 fault. Its SDC test had to accept the planted 100 ps budget change as the
 +101.65 ps that it now shows at ``tower_data[0]``.
 
+From release 1.3 the views are written from the ECO's layout
+(``7_functional_eco.odb`` and the ``patched`` files), and the netlist check
+proves the netlist against the current RTL. The hand-off check of release 1.3
+passed every check in the fresh clone of 0d85890.
+
 .. list-table:: Hand-off files (``make handoff``)
    :header-rows: 1
    :widths: 34 66
@@ -314,7 +350,8 @@ fault. Its SDC test had to accept the planted 100 ps budget change as the
      - the block's constraints of each mode as the timer read them on the
        final layout, with the port budgets tied to one reference register
    * - ``eg_finder.v``
-     - routed netlist, without taps and fill, with the spare cells
+     - routed netlist, without taps and fill, with the spare cells, used and
+       free
    * - ``eg_finder_slow.spef``, ``eg_finder_fast.spef``
      - parasitics for flat timing. The platform has one set of RC rules, so
        the two files differ only in the nodes that some coupling capacitors
@@ -338,6 +375,8 @@ The LEF, both Liberty files and both SDC files are also committed under
 rebuilt check compares each committed view with the one built from the layout
 under sign-off. In the sign-off of release 1.2 all five matched, and the copies
 in the hand-off folder are byte for byte the files in ``views/``.
+In release 1.3 the two Liberty models differ from 1.2.1's and were updated
+by ``make views-update``. The LEF and both SDC files are unchanged.
 
 The manifest of release 1.2 names commit a8e7fac "with uncommitted changes",
 because ``--record`` had rewritten ``runs/signoff.csv`` in the clone. No
@@ -388,6 +427,14 @@ block's worst setup slack is +18.5 ps at the slow corner and its worst hold
 slack +9.2 ps at the fast corner (hand-off check of release 1.2). Sign-off,
 which extracts the layout afresh, reads +23.0 ps and +9.6 ps. A flat run at the
 top on the block's SPEF should therefore expect the smaller figures.
+
+The paths that release 1.3 changed are short. ``cand_data[63]`` has about
++300 ps of setup slack at the slow corner with its 465 ps output budget, and
+the tightest hold through the ECO's cells is about +22 ps, from the flag's
+``QN`` to the ``SI`` pin of ``u_cand_sorter.data_q[60]``. The block's worst
+setup and hold in release 1.3 are those of 1.2.1, +23.0 ps and +9.6 ps
+(sign-off). Its worst output is now ``cand_data[63]``, +281.0 ps at the slow
+corner, where 1.2.1's was +299.6 ps with bit 63 constant.
 
 What the models cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -575,6 +622,12 @@ of the flop mean at both corners by both readings, against the plan's 10 ps.
 Sign-off finds every ``clk`` port register within 12.2 ps of the mean at the
 slow corner.
 
+Release 1.3 adds one sink to ``clk``, the flag register
+``spare_20_DFFHQNx1_0`` on the leaf net ``clknet_leaf_229_clk``. The clock
+report of the ECO's layout gives it a late arrival of 225.2 ps at the slow
+corner (9.3 ps below the flop mean) and 132.5 ps at the fast corner, beside
+225.0 and 132.3 ps at the port register of ``cand_data[63]``.
+
 Every register-file clock pin sits behind its own clock gate (``ICGx4`` in
 SLVT), which stands in the macro's pin channel beside the clock pins and hangs
 with its twin on a pair of buffers. In release 1.2 every pair taps the tree net
@@ -681,19 +734,46 @@ into the banks. Stream s of ``tower_data`` carries its word in bits 64s+63 to
      - none
      - ignored, no register has a field above bit 16
 
-Bits 63:58 of every candidate word are always zero.
+Candidate word and ID
+---------------------
+
+Software tells the releases apart by ``ID`` (address 0x000), and the value
+says whether bit 63 of the candidate word is defined. Bits 62:58 are zero in
+every release.
+
+.. list-table:: Bit 63 by ``ID`` (RTL, ``doc/interface.rst``)
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - ``ID``
+     - Releases
+     - Bit 63 of the candidate word
+   * - 0x45470001
+     - 1.0 to 1.2.1
+     - always 0
+   * - 0x45470002
+     - 1.3
+     - ``truncated``: 1 in all 16 words of a packet whose event left more
+       than 16 survivors, 0 in every word of any other packet
+
+A survivor is a candidate that reached the duplicate table by the end of its
+slot and was not dropped there. Tracks that an overrun dropped are therefore
+not counted, and ``OVERRUNS`` reports them. Logic downstream that relied on
+bits 63:58 being zero must mask bit 63, or use it, from 0x45470002 on.
 
 Scan
 ----
 
-Scan is full, with every flop on a chain (11,539 scan flops) except the eight
-of the reset synchronizers and the 86 spare flops. No chain mixes clocks, so the phase
-between the two shift clocks is free. An inverting chain shows at ``scan_out``
+Scan is full, with every flop on a chain except the eight of the reset
+synchronizers and the free spare flops. In release 1.3 the chains hold 11,540
+flops, the 11,539 scan flops and the truncation flag, a spare flop behind a
+multiplexer of spare cells. No chain mixes clocks, so the phase between the
+two shift clocks is free. An inverting chain shows at ``scan_out``
 the complement of the bit shifted in, since every flop drives its next stage
 from ``QN``. The polarity follows the order of the chain, and a new layout may
 change it, so it is read again from each build.
 
-.. list-table:: Chains (floorplan check and scan flush of the sign-off of release 1.2, LEF of release 1.2)
+.. list-table:: Chains of release 1.3 (floorplan check and scan flush on the ECO's layout, LEF of release 1.2)
    :header-rows: 1
    :widths: 8 10 10 22 22 18
 
@@ -741,16 +821,26 @@ change it, so it is read again from each build.
      - same
    * - 6
      - ``clk``
-     - 1,620
+     - 1,621
      - 144.300
      - 155.676
-     - same
+     - inverting
    * - 7
      - ``pclk``
      - 201
      - 158.364
      - 159.852
      - inverting
+
+Chains 0 to 5 and 7 are those of release 1.2. Chain 6 had 1,620 flops and
+the same polarity until release 1.3, which puts the flag register
+``spare_20_DFFHQNx1_0`` between ``u_cand_sorter.data_q[63]`` and
+``data_q[60]``. The flag is a plain flop, so a spare ``AO22x1``
+(``spare_19_AO22x1_0``) ahead of its ``D`` passes the chain, the ``QN`` of
+``data_q[63]``, while ``scan_en`` is 1 and the complement of the flag's next
+state while it is 0. A spare ``INVx2`` (``spare_19_INVx2_0``) gives the
+inverted select. The flag's ``QN`` drives the ``SI`` pin of ``data_q[60]``, so
+the chain gains a flop and an inversion.
 
 ``scan_en`` stands at x = 81.756 um and ``test_mode`` at x = 82.764 um on the
 north edge.
@@ -786,7 +876,7 @@ synchronizers out of the path, so a reset port then acts directly on its
 domain. Every clock gate is open while ``scan_en`` is 1. After L rising edges
 of its clock, ``scan_out[c]`` shows the bit that stood on ``scan_in[c]`` L
 edges earlier, complemented on an inverting chain. A full load therefore takes
-1,620 ``clk`` edges and 201 ``pclk`` edges.
+1,621 ``clk`` edges (1,620 before release 1.3) and 201 ``pclk`` edges.
 
 To capture, the tester drops ``scan_en`` to 0 with ``test_mode`` still at 1.
 The flops then take their functional next state and the clock gates work as in
@@ -800,7 +890,9 @@ chain of the routed netlist and found none wrong. The bench drives both resets
 in the capture state (the ``reset_core`` and ``reset_apb`` runs), and those
 runs passed on the RTL and on the synthesized and routed netlists in the same
 sign-off. Capture was otherwise not timed or simulated, and no test patterns
-were generated.
+were generated. In the sign-off of release 1.3 the scan flush passed on every
+chain of the ECO's netlist, chain 6 with 1,621 flops, and the bench's reset
+runs passed on the RTL and both netlists.
 
 Spare cells
 -----------
@@ -811,59 +903,81 @@ cells and a tie cell, 645 cells of 73.4 um2 in all (0.9% of the cell area).
 The kit has no multiplexer cell, so a 2:1 multiplexer is an ``AO22x1`` with an
 ``INVx2`` for the select.
 
-.. list-table:: Spare cells and their reach (final DEF and floorplan check of the sign-off of release 1.2)
+.. list-table:: Spare cells and their reach (floorplan check on the final DEF of release 1.2.1 and on the ECO's layout of release 1.3)
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 28 12 12 12 18 18
 
    * - Cell
      - In each cluster
      - In the block
-     - Farthest core point from the nearest spare (um)
+     - Used in 1.3
+     - Reach in 1.2.1 (um)
+     - Reach in 1.3 (um)
    * - ``INVx2_ASAP7_75t_L``
      - 2
      - 86
+     - 3
      - 21.9
+     - 22.6
    * - ``BUFx2_ASAP7_75t_L``
      - 2
      - 86
+     - 0
+     - 22.3
      - 22.3
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
      - 86
+     - 2
      - 22.5
+     - 24.4
    * - ``NOR2x1_ASAP7_75t_L``
      - 2
      - 86
+     - 3
      - 22.8
+     - 24.1
    * - ``AO21x1_ASAP7_75t_L``
      - 1
      - 43
+     - 1
      - 22.9
+     - 24.1
    * - ``OA21x2_ASAP7_75t_L``
      - 1
      - 43
+     - 0
+     - 23.4
      - 23.4
    * - ``AO22x1_ASAP7_75t_L``
      - 1
      - 43
+     - 1
+     - 23.2
      - 23.2
    * - ``AOI22x1_ASAP7_75t_L``
      - 1
      - 43
+     - 1
      - 22.0
+     - 23.2
    * - ``DFFHQNx1_ASAP7_75t_L``
      - 2
      - 86
+     - 1
+     - 21.7
      - 21.7
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
      - 43
      -
+     -
+     -
 
 The reach is the largest Manhattan distance from a point of the core to the
-nearest spare of the type, and the floorplan check fails above 25 um. A wire
-of 25 um adds about 0.8 kohm and 4.3 fF, about 10 ps behind an x2 driver at
-the slow corner.
+nearest free spare of the type, and the floorplan check fails above 25 um. A
+wire of 25 um adds about 0.8 kohm and 4.3 fF, about 10 ps behind an x2 driver
+at the slow corner.
 
 One cluster stands in the pin channel of each register file at half the
 macro's height, and 26 more on a grid of about 19.9 x 17.7 um over the rest of
@@ -899,56 +1013,264 @@ cluster covers about 3 x 1.5 um.
 
 A spare cell is named ``spare_<cluster>_<type>_<copy>`` (for example
 ``spare_23_NAND2x1_1``), its tie cell ``spare_<cluster>_tie`` and the tie net
-``spare_<cluster>_low``. Every input of the cluster's gates, and the ``CLK``
-and ``D`` pins of its two flops, are on that net and held low, and every output
-is open. The spare flops are plain ``DFFHQNx1`` without scan or reset. They are
-on no chain and no clock, and the scan flops and chains above leave them out.
+``spare_<cluster>_low``. A free spare has every input, and the ``CLK`` and
+``D`` pins of a flop, on its own cluster's tie net and every output open. The
+spare flops are plain ``DFFHQNx1`` without scan or reset, and a free one is on
+no chain and no clock.
+
+A spare that a change puts to use keeps its name. The floorplan check tells
+used from free spares by their connections: a used spare drives a net and has
+no pin left on a tie net. A spare between the two, or one with a pin on
+another cluster's tie net, fails the check. The check lists the used spares
+and counts the reach over the free ones only. A used spare flop adds a sink to
+the clock tree, so the clock report must still pass, and it must be on a
+chain, through a scan multiplexer built of spares as in Scan.
+
+Spares used in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 takes 12 spares from clusters 17, 19 and 20. Nets named like
+``_11406_`` or ``net1469`` are those of the 1.2.1 netlist, and nets named
+``eco_*`` are new. Where a term of the logic is taken from a register's
+``QN``, the net carries it inverted.
+
+.. list-table:: Used spares (``flow/settings/functional_eco.tcl``, floorplan check on the ECO's layout)
+   :header-rows: 1
+   :widths: 26 8 30 36
+
+   * - Spare
+     - Cluster
+     - Function
+     - Pins and nets
+   * - ``spare_20_NOR2x1_0``
+     - 20
+     - a 17th survivor: a record is fetched while the list holds 16
+     - A ``_11406_`` (``fetch_valid``, ``QN``), B ``_11320_``
+       (``list_valid[15]``, ``QN``), Y ``eco_survivor_17``
+   * - ``spare_20_AO21x1_0``
+     - 20
+     - the flag, or a 17th survivor
+     - A1 and A2 ``eco_survivor_17``, B ``eco_truncated``, Y
+       ``eco_truncated_hold``
+   * - ``spare_20_NOR2x1_1``
+     - 20
+     - keep the flag: neither reset nor walk start
+     - A ``net1469`` (reset), B ``_14407_`` (walk start), Y
+       ``eco_truncated_keep``
+   * - ``spare_20_NAND2x1_0``
+     - 20
+     - complement of the flag's next state
+     - A ``eco_truncated_hold``, B ``eco_truncated_keep``, Y
+       ``eco_truncated_next_n``
+   * - ``spare_19_INVx2_0``
+     - 19
+     - scan enable, inverted
+     - A ``scan_enable_0_197``, Y ``eco_scan_en_n``
+   * - ``spare_19_AO22x1_0``
+     - 19
+     - scan multiplexer
+     - A1 ``scan_enable_0_197``, A2 ``_00348_`` (``data_q[63]``, ``QN``,
+       the chain), B1 ``eco_scan_en_n``, B2 ``eco_truncated_next_n``, Y
+       ``eco_truncated_d``
+   * - ``spare_20_DFFHQNx1_0``
+     - 20
+     - the flag register. ``D`` holds the complement of the next state with
+       the reset folded in, and ``QN`` is the flag.
+     - CLK ``clknet_leaf_229_clk``, D ``eco_truncated_d``, QN
+       ``eco_truncated``
+   * - ``spare_20_NAND2x1_1``
+     - 20
+     - the flag and the output select, inverted
+     - A ``eco_truncated``, B ``_15322_`` (sending, ``list_valid[0]`` and
+       not reset), Y ``eco_data_63_n``
+   * - ``spare_20_INVx2_0``
+     - 20
+     - ``D`` of bit 63's port register
+     - A ``eco_data_63_n``, Y ``eco_data_63``
+   * - ``spare_17_NOR2x1_0``
+     - 17
+     - read bit 0 unless ``ID`` is read
+     - A ``_14543_`` (read bit 0, inverted), B ``_14608_`` (read of
+       ``ID``, the ``D`` of ``read_q[30]``), Y ``eco_read_0``
+   * - ``spare_19_AOI22x1_0``
+     - 19
+     - NOR of the ``ID`` read and the old read bit 1
+     - A1 and A2 ``_14608_``, B1 and B2 ``_14553_``, Y ``eco_read_1_n``
+   * - ``spare_19_INVx2_1``
+     - 19
+     - read bit 1, set also when ``ID`` is read
+     - A ``eco_read_1_n``, Y ``eco_read_1``
+
+Four pins of base cells moved: the ``D`` of
+``u_cand_sorter.data_q[63]$_DFF_P_`` from its own tie cell to
+``eco_data_63``, the ``SI`` of ``u_cand_sorter.data_q[60]$_DFF_P_`` from
+``_00348_`` to ``eco_truncated``, and the ``D`` of
+``u_apb_regs.read_q[0]$_SDFF_PP0_`` and ``read_q[1]``. Bit 63 keeps the port
+register that 1.2.1 already had. Each of ``data_q[63:58]`` has its own scan
+flop with ``D`` on its own tie cell, followed by an inverter and an output
+buffer, and the ``same_signal`` of ``cand_data[62:58]`` in the Liberty views
+comes from equal arcs, not from a shared driver. The flag register is
+therefore the only new flop.
+
+Clusters 20 (150.4, 29.0 um, beside the sorter) and 17 (128.2, 11.5 um, beside
+the APB block) are the nearest. A cluster holds a single copy of each AND-OR
+and OR-AND cell, and a first mapping that took every gate from these two left
+the free spares' reach at 29.5 um for AO21 and 26.6 um for AO22 and OA21, over
+the limit. The scan multiplexer with its inverter and the OR of read bit 1
+therefore come from cluster 19 (130.7, 29.6 um), and bit 63's AND is a NAND2
+with an inverter.
+
+The stage routed 28 nets again, the 25 that changed and three tie nets, and
+their wire grew from 167.5 um to 411.8 um (ECO record). The router reported no
+violation. Two nets of the base, ``_14544_`` and ``net3026``, were left with
+only their driver, because no cell is removed.
+
+Masks changed in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mask comparison of the base's GDS with the ECO's (``final.gds`` against
+``patched.gds``) found 12 layers different, all from M2 to M7.
+
+.. list-table:: Layers that differ (mask comparison of release 1.3)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layer
+     - Shapes in the XOR
+   * - M2
+     - 162
+   * - V1
+     - 121
+   * - V2
+     - 241
+   * - M3
+     - 135
+   * - V3
+     - 105
+   * - M4
+     - 69
+   * - V4
+     - 46
+   * - M5
+     - 39
+   * - V5
+     - 35
+   * - M6
+     - 18
+   * - V6
+     - 2
+   * - M7
+     - 1
+
+Every layer below M1 (well, fin, gate, gcut, active, the selects, LIG, LISD
+and V0), M1, V7, M8, V8, M9, every pin and label layer and SDT are equal. A
+mask set of 1.2.1 therefore keeps its base layers, M1 and everything above
+V6, and needs these 12 layers anew.
+
+What the spares still allow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four clusters east of the track store carry most of what a change in the
+sorter or the APB block would use.
+
+.. list-table:: Clusters near the east edge after release 1.3 (floorplan check on the ECO's layout)
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cluster
+     - Used in 1.3
+     - Free
+   * - 17
+     - one NOR2
+     - all but one NOR2
+   * - 18
+     - none
+     - all 14 cells
+   * - 19
+     - both INVx2, the AO22, the AOI22
+     - two BUFx2, two NAND2, two NOR2, the AO21, the OA21, two DFFHQN
+   * - 20
+     - both NAND2, both NOR2, the AO21, one INVx2, one DFFHQN
+     - one INVx2, two BUFx2, the OA21, the AO22, the AOI22, one DFFHQN
+
+A next change in the sorter finds no NOR2, NAND2 or AO21 left in cluster 20.
+The nearest clusters that still hold them are 28 in the middle band and 18
+south of cluster 20, each 17 to 19 um away, and cluster 19, 20 um west. In
+the APB block cluster 17 still has every type, and cluster 16 in the track
+store's pin channel comes next. The reach of the free NAND2 is already
+24.4 um, and that of NOR2 and AO21 24.1 um, so taking another of these near
+the east edge can put the reach over 25 um. The floorplan check then fails,
+and the cell must come from another cluster.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only change keeps every base layer, so no cell is added, moved or
-resized. The owner of the block, or of the top where the fix is made there,
-makes it from the final DEF in these steps:
+resized. Release 1.3 was made in these steps, by ``flow/functional_eco.tcl``
+with its data in ``flow/settings/functional_eco.tcl``, and a next change can
+follow them.
 
-1. For each cell that the fix needs, pick the nearest spare of that type to
-   the logic it joins. The reach above bounds the distance.
-2. Disconnect the spare's inputs from its cluster's tie net and connect them
-   to the nets of the fix. Connect its output to the net it must drive, and
-   disconnect the old driver where the spare replaces one. On a spare flop
-   this includes ``CLK``, which joins its clock, best beside a leaf buffer of
-   the tree. The other cells of the cluster stay on the tie.
-3. Reroute the touched nets on M1 to M7, with the reserved M7 tracks left
-   free.
-4. Run the whole sign-off and ``make handoff`` again on the changed layout,
-   since the netlist, the SPEF, both Liberty models and possibly the LEF
-   change.
-
-The floorplan check holds every instance whose name begins with ``spare_`` to
-its tie net with its output open. A spare that the change puts to use must
-therefore be renamed out of that prefix, and the check then reports the reach
-left for each type. A spare flop in use adds a sink to the clock tree and is
-not scanned, so the clock report must still pass and the flop is left out of
-the scan test.
+1. ``make base-check`` compares the base's final DEF with the checksum of the
+   release that the change starts from, and ``make functional_eco`` runs it
+   first. The base's stage inputs, its RTL included, must stay as they were,
+   because a stage runs again whenever the content of one of its inputs
+   changes. The RTL files that the change edits are kept as they were under
+   ``base/rtl``.
+2. The settings list the change explicitly: the existing nets that it uses,
+   every spare by name with each pin and its net (an existing net or a new
+   one named ``eco_*``), and the base pins that move to new nets. Each gate
+   takes the nearest spare of its type that keeps the free spares' reach
+   within 25 um.
+3. The stage stops unless every listed spare is free.
+4. It connects the spares' pins and moves the base pins, each from its old net
+   to the new one. A spare flop's ``CLK`` joins a leaf net of the clock tree.
+   The other cells of a cluster stay on its tie.
+5. It destroys the wires of every touched net, the old and the new net of each
+   moved pin, and routes them again with an incremental global route and a
+   detailed route on M2 to M7, clear of the reserved M7 tracks. It reports
+   the router's violations.
+6. It compares each cell's master, place and orientation with the base, and
+   stops if any changed or the cell count differs.
+7. It writes ``7_functional_eco.odb``, ``patched.def`` and ``patched.v``,
+   extracts ``patched.spef`` and reports the used spares, the clock skew and
+   arrivals and the timing. ``make gds`` writes ``patched.gds``.
+8. The whole sign-off and ``make handoff`` run on the ECO's layout, since the
+   netlist, the SPEF, both Liberty models and the SDC files change. Sign-off's
+   ``frozen`` check holds the base layers, ports, pins, pin order, outline and
+   M8, M9, V7 and V8 to the base DEF. The own checks add the ECO record (every
+   used spare the same master in the same place, the rerouted nets' wire
+   before and after), the timing of the ECO's paths, the four-state reset
+   check of the layout's netlist and the mask comparison, which fails unless
+   only M1 to M7 and V1 to V6 differ.
 
 Known limitations
 -----------------
 
-Release 1.2.1 is signed off. The whole sign-off run of its layout gave
-``SIGNOFF PASS eg_finder: 29 passed``, and the release run beside the locked
-limits passed too. Every own check passed in the same run (the clock report,
-the Vt mix, the scan flush, the floorplan check, the four-state reset check
-and the equivalence of the routed netlist with the RTL). Release 1.2 had
-failed the proof of its routed netlist against the RTL, on the same layout,
-because of how three arrays of the RTL were declared (``runs/rtl_proof.rst``).
-The items below are limits of the checks and models, not failures.
+Release 1.3 is the signed-off layout of release 1.2.1 changed in metal. The
+whole sign-off run of its layout gave ``SIGNOFF PASS eg_finder: 30 passed``,
+and every own check passed. Its own checks add the
+ECO record, the timing of the ECO's paths, the four-state reset check of the
+layout's netlist and the mask comparison to those of 1.2.1. The bench's
+overrun case fails on its intent and is left out of the sign-off runs (see the
+table). Release 1.2.1 gave ``SIGNOFF PASS eg_finder: 29 passed`` in its whole
+sign-off run, the release run beside the locked limits passed too, and every
+own check passed (the clock report, the Vt mix, the scan flush, the floorplan
+check, the four-state reset check and the equivalence of the routed netlist
+with the RTL). Release 1.2 had failed the proof of its routed netlist against
+the RTL, on the same layout, because of how three arrays of the RTL were
+declared (``runs/rtl_proof.rst``). The items below are limits of the checks,
+the bench and the models, not failures.
 
-.. list-table:: Limitations (sign-off of release 1.2.1, hand-off check of release 1.2)
+.. list-table:: Limitations (sign-offs of releases 1.2.1 and 1.3, hand-off check of release 1.2)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - State
    * - hold at the scan inputs
-     - +9.6 ps at the fast corner, the block's worst hold, at the ``SI`` pin
-       of ``u_read_crossbar.port_data[422]``
+     - +9.6 ps at the fast corner in release 1.2.1, the block's worst hold, at
+       the ``SI`` pin of ``u_read_crossbar.port_data[422]``. In release 1.3
+       the block's worst hold is the same +9.6 ps.
    * - DRC
      - the deck runs on sampled windows. In the sign-off of release 1.2 it
        ran on 41 of the die's 204 windows and found nothing outside the 14
@@ -968,8 +1290,33 @@ The items below are limits of the checks and models, not failures.
    * - four-state reset check
      - runs from an unknown state on the RTL and the synthesized netlist, with
        ``test_mode`` at 0 (``tools/README.rst``), and passed on both in the
-       sign-off of release 1.2. The routed netlist and the capture state were
-       not run from an unknown state.
+       sign-off of release 1.2. From release 1.3 it also runs on the ECO's
+       routed netlist, where it holds every spare flop on a clock to a known
+       state after reset, and passed there in the sign-off of release 1.3.
+       The capture state was not run from
+       an unknown state.
+   * - bit 63 in an overrun
+     - no stimulus at the ports can overrun a slot with six engines (the
+       slot model's largest figure is 87, and a track may complete as late
+       as slot cycle 160). The bench's overrun case (``+test=overrun``)
+       therefore fails on its intent and is left out of the sign-off runs,
+       so the rule that bit 63 counts only completed survivors rests on the
+       model. A stall forced inside the design in a scratch copy matched the
+       model, but sign-off's design check refuses a bench that reaches
+       inside the design.
+   * - reset of the flag
+     - a core reset clears the flag, and so does every walk start. Every
+       packet follows a walk start, so no port shows the reset's clear. The
+       four-state reset check of the layout's netlist covers it, and its
+       test fails on a copy whose flag lost the reset term.
+   * - scan stages of spares
+     - the floorplan check and the scan flush accept a scan stage built of
+       spares only in the form of release 1.3: an ``AO22x1`` with the chain
+       on ``A2``, ``A1`` on the ``scan_en`` tree and ``B1`` on an inverter
+       of it, driving the ``D`` of one ``DFFHQNx1`` whose ``QN`` continues
+       the chain. They follow the ``scan_en`` tree through ``BUF`` and
+       ``HB`` cells only, so another multiplexer, or an enable taken through
+       any other cell, reads as a broken chain.
    * - size
      - about 45,700 standard cells besides taps, fill and spares, under the
        planned 50,000, at the largest legal ``N_ENGINES`` (6)

@@ -1,6 +1,216 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``eg_finder`` defines bit 63 of the candidate word as
+``truncated`` and reads ``ID`` as 0x45470002. It is the layout of release
+1.2.1 changed in metal only: twelve spare cells take the new logic and 28
+nets are routed again, and no cell is added, removed, moved or resized. The
+layout is built from commit 0d85890, and later commits add only records and
+documents.
+
+The change
+~~~~~~~~~~
+
+Bit 63 is 1 in all 16 words of a packet whose event left more than 16
+survivors for the sort, and 0 in every word of any other packet. Survivors are
+the candidates that reached the duplicate table by the end of the slot and
+survive there, so tracks that an overrun dropped are not counted
+(``OVERRUNS`` counts those). Bits 62:58 stay zero, an all-zero word stays all
+zero, and every other field, cycle and register is unchanged. ``ID`` 0x45470002
+tells software that bit 63 is defined (``doc/interface.rst``).
+
+In the RTL the sorter clears a flag at each walk start and on reset, and sets
+it on a kept fetch while its list already holds 16 (``rtl/cand_sorter.sv``).
+The RTL of 1.2.1's sorter and APB block stays under ``base/rtl``, so the base
+is synthesized and laid out as in 1.2.1, and the current RTL is synthesized
+with the same settings as the reference that the ECO's netlist is proved
+against.
+
+The patch
+~~~~~~~~~
+
+``flow/functional_eco.tcl`` (``make functional_eco``) starts from the rebuilt
+base's final database once ``make base-check`` has found the base's final
+DEF equal to the one of 1.2.1 (SHA-256
+3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148, the
+hand-off DEF in the table of release 1.2 below). It connects the spares of
+``flow/settings/functional_eco.tcl``, moves four base pins, destroys the wires
+of every touched net and routes them again (incremental global route, then
+detailed route), checks that no cell moved or changed, and writes the
+database, DEF, netlist and SPEF. A second run gives the same DEF.
+
+* The flag is a spare ``DFFHQNx1`` in cluster 20 on the clock leaf of
+  ``data_q[63:58]``, with the reset and walk start folded into its D. It joins
+  chain 6 between ``data_q[63]`` and ``data_q[60]`` through a spare AO22 and
+  inverter on ``scan_en`` from cluster 19.
+* Bit 63 keeps its own base register, ``u_cand_sorter.data_q[63]``, whose D
+  moves from its tie cell to the flag ANDed with the output select. Each of
+  ``data_q[63:58]`` had a register of its own in 1.2.1; the ``same_signal``
+  of the views comes from equal arcs (design review rows E1 and F1).
+* The ID read moves from bit 0 to bit 1 through a NOR2 (cluster 17) and an
+  AOI22 with an inverter (cluster 19), on the D pins of ``read_q[0]`` and
+  ``read_q[1]``.
+* Clusters 20 and 17 are the nearest. Cluster 19 gives the cells whose use
+  in 20 or 17 would have put the free spares' reach over 25 um.
+
+``runs/eco.rst`` lists every spare with its place, function, nets and
+distance, every rerouted net with its wire and layers before and after, the
+timing of the new paths and the reach left.
+
+Changed masks
+~~~~~~~~~~~~~
+
+The GDS of 1.2.1 and 1.3, compared layer by layer (``make compare-masks``),
+differ on M2 to M7 and V1 to V6 only: 12 masks. Every layer below M1, M1, V7,
+M8, V8, M9 and the pin and label layers are equal.
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Run
+     - Commit
+     - Verdict
+     - Time, notes
+   * - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
+       ``HOME``: synthesis to GDS with the base check and the ECO, the whole
+       sign-off run, the own checks
+     - 0d85890
+     - ``SIGNOFF PASS``, 30 passed; own checks pass
+     - 48 minutes on eight cores (``runs/signoff.rst``). ``frozen`` passed
+       (0 cells added, removed, resized or moved, 29 nets rerouted), 18 of 18
+       planted faults caught, ``make equiv-final`` EQUIVALENT
+   * - ``make handoff`` in the same clone
+     - 0d85890
+     - every check passes
+     - 15 minutes (925 s)
+   * - ``signoff run signoff/eg_finder.toml --release`` in a clone beside the
+       locked limits, on the layout of the run above
+     - 3b93007
+     - ``SIGNOFF PASS``, 32 passed
+     - 20 minutes (1,203 s); lock passed, 19 of 19 planted faults caught,
+       the record compared (16 of 16)
+   * - ``make ci`` through ``.ci/run``, fresh clone, empty ``HOME``
+     - 0d85890
+     - passes
+     - 8.3 minutes (499 s)
+   * - the same sign-off in a fresh clone of 5db33b0
+     - 5db33b0
+     - ``SIGNOFF FAIL``
+     - ``size``, ``equiv`` and ``gatesim`` found no resynthesized reference,
+       ``rebuilt`` found the two Liberty views changed, and one fault's
+       build failed; 0d85890 builds the reference, carries the new views and
+       mends the fault
+
+``make views-update`` was needed for the two Liberty models, which
+``cand_data[63]``'s new arcs change. The LEF and both SDC views are unchanged.
+
+The bench's changed checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of the 1.2.1 bench stays. Three changed with the two rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 22 28
+
+   * - Check
+     - 1.2.1
+     - 1.3
+     - Rule
+   * - the ``ID`` read in every run
+     - 0x45470001
+     - 0x45470002
+     - ``ID`` reads 0x45470002
+   * - expected candidate words
+     - bits 63:58 zero
+     - bit 63 set in all 16 words above 16 survivors, bits 62:58 zero
+     - bit 63 ``truncated``
+   * - the model's survivor set
+     - every track of the event
+     - tracks whose result reached the table by slot cycle 160
+     - survivors counted as the packet counts them
+
+No existing run overruns, so the third row changes no expected word. New
+directed cases, each of which fails when its stimulus misses its intended
+counts: 16 survivors; 17 survivors (with the 17th at the last index, lowest or
+highest ET); 17 passing of which 16 survive; 32 passing of which 16 survive;
+24 passing of which 10 survive; 32 and 17 of equal ET; packets right after a
+truncated one, an empty event among them; two framing-error packets after
+truncated ones, then 16 survivors; a core reset at seven points of a
+truncated event before a 16-survivor packet; and the ID read. The bench with
+the 1.2.1 checks fails every run on the new RTL (0 of 12).
+
+Views and checksums
+~~~~~~~~~~~~~~~~~~~
+
+SHA-256 of the hand-off folder that ``make handoff`` built in the fresh clone
+of 0d85890 (its ``manifest.txt``, which names that commit "with uncommitted
+changes", because ``--record`` had rewritten ``runs/signoff.csv`` there). The
+GDS merge writes the date into the file, so a rebuilt GDS has another hash
+with the same content. The five small views equal those in ``views/``. The
+DEF is the ECO's, and the base's final DEF stays that of 1.2.1 (3dc4e280...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``eg_finder.gds``
+     - ad787ed5539539166295593d24b47c313907b79cd6d5c625aec64699e77f5627
+   * - ``eg_finder.odb``
+     - 0738a9236385115c80171628a6eb281b4580e87e95009eab82ff3f9a621e29e9
+   * - ``eg_finder.def``
+     - 0480fae8bb1c42f5cbf981ee8f82a36e908d97bf8a94aaad6acd539bda0e1843
+   * - ``eg_finder.lef``
+     - 8c94e1d4986f1c4bd9730a2fcf10a4d947bc785353cac5d9948f30d826348673
+   * - ``eg_finder_slow.lib``
+     - 23646785006c639fdfccae7b9b1e44d9f392195c374618f6346bb15528921b28
+   * - ``eg_finder_fast.lib``
+     - b52c39e0c4ef0a8d7a3482528a468db6fe0aac4fa75ad09128e69e648eb145d0
+   * - ``eg_finder.v``
+     - 7f93b8283d216a39b2a06b332d6947ee8a58ffa2c9841586acbb0cdac9fc18a6
+   * - ``eg_finder_slow.spef``
+     - 074ef09fc8f1fca627958028d62eed5f85bccab94763818a9e0eac4ed47031ed
+   * - ``eg_finder_fast.spef``
+     - 4affecc9d5a587810aedd9d160c10bb13bbf2241d57dde4f784fa91a60b0ef93
+   * - ``eg_finder_func.sdc``
+     - 7b1eac8f7d8edeaa72e0d6c25967f6ce0dd579a9abacc90d54b6d01fac836408
+   * - ``eg_finder_shift.sdc``
+     - f0a83b5b8954296aebc13f22c13864ef684ff45d2410620863c591ead1d98c2d
+   * - ``clock_report.txt``
+     - 5c6453f23772a14e63172c6cd29149516c26e44f33db4275b444e978bc023065
+
+The hand-off checks found the register files empty in the GDS, the LEF in
+agreement with the ECO's DEF (852 reserved M7 tracks open), every port's slack
+through the models within the tolerance of flat timing at both corners, both
+SDC files read back with nothing unmatched, and the netlist EQUIVALENT to the
+current RTL.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing is pending. Open, and listed in the README:
+
+* The bench's overrun case fails on its intent, since no port stimulus can
+  overrun a slot with six engines, so bit 63 in an overrun is checked in the
+  model only (design review row F5).
+* A missing reset clear of the flag cannot be seen at the ports. The
+  four-state reset check of the layout's netlist covers it.
+* The chain tracers accept the spare multiplexer only with its enable through
+  buffers.
+* As in 1.2.1: mutant survivor 12 is equivalent in function mode,
+  register-file writes during scan shift are checked by no test, the DRC deck
+  runs on sampled windows, ASAP7 has no LVS deck, and the register-file
+  figures are estimates.
+
 Release 1.2.1
 -------------
 

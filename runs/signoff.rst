@@ -75,6 +75,15 @@ clone then passed every hand-off check in 15 minutes (925 s), with the
 hand-off netlist EQUIVALENT to the current RTL and the five small views equal
 to those committed.
 
+A clone of 3b93007 beside the locked limits, its ``build/`` linked to that
+layout, ran ``signoff run signoff/eg_finder.toml --release`` in 20 minutes
+(1,203 s)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  faults       19 of 19 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 32 passed; not applicable: antenna, levels
+
 An earlier clone of 5db33b0 failed ``size``, ``equiv`` and ``gatesim``
 because ``make signoff`` did not yet build the resynthesized reference,
 ``rebuilt`` on the two Liberty views, which were then updated, and one fault,

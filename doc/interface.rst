@@ -11,13 +11,58 @@ All cycle numbers count rising edges of ``clk`` unless ``pclk`` is named. Cycle 
 of a frame is the cycle in which the first tower word of that frame is presented
 at the ports (sampled at the rising edge that ends it).
 
+Speed grades
+------------
+
+The block comes in two speed grades with one RTL. They differ only in the core
+clock and in the cycles of a bunch crossing, which the project define
+``EG_CROSSING_CYCLES`` sets (27 when it is not set). Ports, pins, words,
+registers and function are the same.
+
+=============================  ====================  ====================
+Item                           1.08 GHz grade        1.20 GHz grade
+=============================  ====================  ====================
+sign-off level                 ``eg_finder``         ``eg_finder_1200``
+core clock ``clk``             925.9 ps              833.3 ps
+cycles a crossing, C           27                    30
+frame and slot, F = 6 C        162 cycles            180 cycles
+throughput                     32 tracks in 162      32 tracks in 180
+``ID``                         0x45470002            0x45470102
+=============================  ====================  ====================
+
+Every cycle number of a frame or a slot follows from F, as listed below. The
+rest of this document gives the 1.08 GHz grade's numbers, and the table gives
+each of them for the 1.20 GHz grade.
+
+==========================================  ================  =======  =======
+Constant                                    Formula           F=162    F=180
+==========================================  ================  =======  =======
+last frame cycle                            F - 1             161      179
+slot start, from frame cycle 0              F + 3             165      183
+last slot cycle of track takes and reads    F - 12            150      168
+last slot cycle in which a track completes  F - 2             160      178
+slot cycle that clears the engines          F - 1             161      179
+sorter walk start, slot cycle               F + 8             170      188
+packet, slot cycles                         F + 46 to F + 61  208-223  226-241
+packet, from frame cycle 0                  2F + 49 to 2F+64  373-388  409-424
+first write of event N+2, frame cycle       2F                324      360
+==========================================  ================  =======  =======
+
+What stays in cycles in both grades: the three-cycle read, the 12 cycles from
+a track's last grant to its result, the 22-cycle bound on a track without
+contention, 16 words a packet, 128 words a tower stream an event, and the three
+ignored cycles after ``rst_n`` rises. What stays in time: the port budgets, the
+``pclk`` period and scan shift at 10 ns, the configuration transfer's 100 ns,
+the status copy's 250 ns, and the reset lengths, which ``doc/plan.rst``
+(Speed grades) derives for both clock periods.
+
 Ports
 -----
 
 ======================  =====  =====  ==========================================
 Port                    Dir    Clock  Use
 ======================  =====  =====  ==========================================
-``clk``                 in     --     core clock, 1.08 GHz
+``clk``                 in     --     core clock, 1.08 or 1.20 GHz
 ``rst_n``               in     async  core reset, active low
 ``tower_valid[3:0]``    in     clk    word valid, one bit for each stream s
 ``tower_last[3:0]``     in     clk    last word of an event on stream s
@@ -312,9 +357,13 @@ read returns 0. Bits not listed read as 0 and ignore writes.
 =======  ================  ======  ==========  ==================================
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ==================================
-0x000    ``ID``            RO      0x45470002  block identifier. From
-                                               0x45470002 on, bit 63 of the
-                                               candidate word is ``truncated``.
+0x000    ``ID``            RO      per grade   block identifier: [31:16]
+                                               0x4547, [15:8] the speed grade
+                                               (0x00 at 1.08 GHz, 0x01 at
+                                               1.20 GHz), [7:0] the function's
+                                               revision. From revision 0x02 on,
+                                               bit 63 of the candidate word is
+                                               ``truncated``.
 0x004    ``CFG_STATE``     RO      0           bit 0: a configuration transfer is
                                                pending
 0x010    ``ET_MIN``        RW      0x00028     [16:0] least window ET

@@ -199,6 +199,68 @@ behaves like a late next frame, which the margins above already cover. Had it
 reused the failed frame's half, its slot would clear and fill the candidate half
 that the sorter was still walking for the failed frame's packet.
 
+Speed grades
+------------
+
+The block has a second speed grade for correlators that run their processors
+at 30 times the 40 MHz bunch clock. ``doc/interface.rst`` (Speed grades) lists
+the two grades and every frame and slot constant with its formula in F, the
+frame length of six crossings. The RTL takes the cycles a crossing from the
+define ``EG_CROSSING_CYCLES`` through ``eg_pkg``, and at 27 it is the logic of
+release 1.3. Each grade has its own design file, constraints and sign-off
+level:
+
+==================  ===========================  ================================
+Item                1.08 GHz grade               1.20 GHz grade
+==================  ===========================  ================================
+define              ``EG_CROSSING_CYCLES=27``    ``EG_CROSSING_CYCLES=30``
+design file         ``design.json``              ``design_1200.json``
+constraints         ``constraints/func.sdc``,    ``constraints/func_1200.sdc``,
+                    ``constraints/shift.sdc``    ``constraints/shift_1200.sdc``
+sign-off level      ``signoff/eg_finder.toml``   ``signoff/eg_finder_1200.toml``
+make                ``GRADE=1080`` (default)     ``GRADE=1200``
+build folder        ``build/eg_finder``          ``build/eg_finder_1200``
+layout              release 1.2.1 base and the   its own layout of the current
+                    functional ECO of 1.3        RTL
+==================  ===========================  ================================
+
+What the specification gives in time stays in time, since the neighbours'
+delays and the APB side do not change with our clock: the setup and hold
+uncertainty (28 and 8 ps), the port budgets (towers 420 ps, tracks 500 ps,
+candidates 465 ps, APB 4.0 ns), insertion at most 350 ps and skew at most
+80 ps, ``pclk`` and scan shift at 10 ns. The max-delay bounds of the crossings
+and the asynchronous resets are one functional core period, so they follow the
+grade (925.9 or 833.3 ps). What it gives in cycles stays in cycles: the
+three-cycle read, the 22-cycle bound on a track without contention (20 cycles
+used), 16 words a packet and 128 words a tower stream an event.
+
+The least reset length stays 4 ``pclk`` and 8 ``clk`` cycles. With the
+derivation of Resets, a handshake register needs 2 T_pclk + 2 T_clk, which is
+21.9 ns at 925.9 ps and 21.7 ns at 833.3 ps, and the 4 ``pclk`` cycles (40 ns)
+cover both. Eight ``clk`` cycles are 7.4 ns and 6.7 ns.
+
+The crossing latencies come from the handshake. A configuration set that is
+written just after a transfer has started waits for that transfer's four
+phases and then makes its own request. Each phase passes a two-stage
+synchronizer and one register, at most three cycles of the receiving clock,
+so the set reaches the shadow registers at most 6 ``pclk`` and 9 ``clk``
+cycles after the write: 68.3 ns at 1.08 GHz and 67.5 ns at 1.20 GHz, within
+the interface's 100 ns. A status round takes at most 6 ``pclk`` and 6 ``clk``
+cycles, so a copy is at most two rounds old, 131.1 ns or 130.0 ns, within the
+250 ns. Both bounds shrink with the faster core clock.
+
+Two cones of the cluster test are about 70 ps short at 833.3 ps on the 1.2
+layout (Budgets at the slow corner), and the 1.20 GHz grade changes them under
+the define, at the same latency:
+
+* The E/p products read thresholds that change only at a slot start, and a
+  track is first tested at least 12 cycles after it is taken. Each engine
+  therefore registers the thresholds once more beside its products.
+* The closeness divider keeps its six radix-4 steps. The divisor's multiple 3p
+  is formed once a track and carried beside the track through the steps, so
+  every step makes three two-operand subtractions side by side and a select,
+  where the 1.08 GHz grade subtracts p and 2p from the remainder in one.
+
 Tower banks
 -----------
 
@@ -423,7 +485,7 @@ Clocks and crossings
      - Shift
      - Domain
    * - ``clk``
-     - 925.9 ps (1.08 GHz)
+     - 925.9 ps (1.08 GHz) or 833.3 ps (1.20 GHz)
      - 10 ns
      - everything but the APB side
    * - ``pclk``
@@ -512,7 +574,7 @@ Modes and scan
      - Resets
    * - ``func``
      - 0, 0
-     - ``clk`` 925.9 ps, ``pclk`` 10 ns
+     - ``clk`` 925.9 or 833.3 ps, ``pclk`` 10 ns
      - in use
    * - ``shift``
      - 1, 1
@@ -862,8 +924,9 @@ Sign-off names
 
    * - Item
      - Name
-   * - level
-     - ``eg_finder`` (``signoff/eg_finder.toml``)
+   * - levels
+     - ``eg_finder`` (``signoff/eg_finder.toml``) at 1.08 GHz,
+       ``eg_finder_1200`` (``signoff/eg_finder_1200.toml``) at 1.20 GHz
    * - modes
      - ``func``, ``shift``
    * - clocks
@@ -871,7 +934,7 @@ Sign-off names
    * - throughput figure
      - ``FIGURE slot_cycles N``, printed by the workload run of the testbench
    * - throughput goal
-     - ``bench_slot_cycles`` at most 162
+     - ``bench_slot_cycles`` at most F: 162 at 1.08 GHz, 180 at 1.20 GHz
 
 The workload run reads the largest slot figure and the overrun count from
 ``SLOT_CYCLES`` and ``OVERRUNS`` and prints the figure, and it fails on any

@@ -4,14 +4,22 @@ BUILD ?= build/eg_finder
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_PARAMETERS ?=
+SYNTH_DEFINES ?=
+SYNTH_SDC ?= constraints/func.sdc
+export SYNTH_SDC
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
 BASE_RTL_FILES ?= $(RTL_FILES)
 SYNTH_NETLIST = $(BUILD)/synth.v
+# Where the layout's netlist comes from the current RTL, it is the reference too.
+ifeq ($(BASE_RTL_FILES),$(RTL_FILES))
+RESYNTH_DIR = $(BUILD)
+else
 RESYNTH_DIR = $(BUILD)/resynth
+endif
 RESYNTH_NETLIST = $(RESYNTH_DIR)/synth.v
-SYNTH_CONSTRAINTS = constraints/func.sdc constraints/eg_finder.sdc
+SYNTH_CONSTRAINTS = $(SYNTH_SDC) constraints/eg_finder.sdc
 
 .PHONY: synth resynth equiv
 
@@ -25,7 +33,7 @@ resynth: $(RESYNTH_NETLIST)
 define synthesize
 @mkdir -p $(1)
 rm -rf $(1)/synth_stages
-$(GATESYN) tools/synth.tcl $(1) $(SYNTH_PARAMETERS) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+$(GATESYN) tools/synth.tcl $(1) $(addprefix -D,$(SYNTH_DEFINES)) $(SYNTH_PARAMETERS) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 @grep -h "FLOW-040\|FLOW-042" $(1)/synth.log || true
 @cat $(1)/synth_results.txt $(1)/synth_vt.txt
 endef
@@ -33,8 +41,10 @@ endef
 $(SYNTH_NETLIST): tools/synth.tcl $(BASE_RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
 	$(call synthesize,$(BUILD),$(BASE_RTL_FILES))
 
+ifneq ($(RESYNTH_DIR),$(BUILD))
 $(RESYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
 	$(call synthesize,$(RESYNTH_DIR),$(RTL_FILES))
+endif
 
 # Equivalence of a netlist with the RTL, by default the current RTL and its
 # synthesized netlist. EQUIV_RTL=base compares with the base RTL, whose
@@ -63,7 +73,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top eg_finder $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
-	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
+	  $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/without_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v eg_finder scan_out

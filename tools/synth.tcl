@@ -1,11 +1,15 @@
 # Synthesis of eg_finder at the slow corner
-# gatesyn tools/synth.tcl OUT_DIR [NAME=VALUE ..] RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR [-DNAME=VALUE ..] [NAME=VALUE ..] RTL_FILES..
+# SYNTH_SDC names the functional constraints, constraints/func.sdc by default.
 
 set out [lindex $argv 0]
+set defines {}
 set parameters {}
 set sources {}
 foreach word [lrange $argv 1 end] {
-  if {[regexp {^(\w+)=(.+)$} $word -> name value]} {
+  if {[regexp {^-D(\w+=.+)$} $word -> define]} {
+    lappend defines $define
+  } elseif {[regexp {^(\w+)=(.+)$} $word -> name value]} {
     lappend parameters $name $value
   } else {
     lappend sources $word
@@ -55,6 +59,9 @@ flow_source $platform/setRC.tcl
 
 # Design
 set rtl_options {}
+foreach define $defines {
+  lappend rtl_options -define $define
+}
 foreach {name value} $parameters {
   lappend rtl_options -parameter $name=$value
 }
@@ -68,7 +75,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set constraints constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 # The port budgets count from the mean clock arrival at the registers, so the
 # tree's depth must not be charged to outputs or credited to inputs.
 set_clock_latency 0 [all_clocks]

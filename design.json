@@ -23,6 +23,7 @@
     "rtl/eg_finder.sv"
   ],
   "inc": [],
+  "defines": ["EG_CROSSING_CYCLES=27"],
   "clocks": [
     {"port": "clk", "period_ns": 0.9259, "target_ns": 0.9259},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
@@ -35,6 +36,7 @@
     "top": "eg_finder_tb",
     "files": ["tb/eg_model_pkg.sv", "tb/eg_finder_tb.sv"],
     "inc": [],
+    "defines": ["EG_CROSSING_CYCLES=27"],
     "data": [],
     "plusargs": [
       "+test=workload",

@@ -1,12 +1,22 @@
 // Shared sizes and record formats of eg_finder
 package eg_pkg;
 
+  // Speed grade
+  // EG_CROSSING_CYCLES gives the core cycles a bunch crossing, 27 at 1.08 GHz
+  // and 30 at 1.20 GHz. Every frame and slot constant follows from it.
+`ifdef EG_CROSSING_CYCLES
+  localparam int CROSSING_CYCLES = `EG_CROSSING_CYCLES;
+`else
+  localparam int CROSSING_CYCLES = 27;
+`endif
+  localparam bit FAST_GRADE = CROSSING_CYCLES > 27;
+
   // Frame and slot timing
-  localparam int FRAME_CYCLES  = 162;
+  localparam int FRAME_CYCLES  = 6 * CROSSING_CYCLES;
   localparam int WRITE_DEPTH   = 3;
-  localparam int SLOT_REQ_LAST = 150;
-  localparam int OUT_FIRST     = 208;
-  localparam int WALK_START    = 170;
+  localparam int SLOT_REQ_LAST = FRAME_CYCLES - 12;
+  localparam int OUT_FIRST     = FRAME_CYCLES + 46;
+  localparam int WALK_START    = FRAME_CYCLES + 8;
   localparam int MAX_TRACKS    = 32;
 
   // Track handed to an engine

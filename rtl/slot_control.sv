@@ -1,6 +1,6 @@
 // Frame grid, processing slots and the core's counters.
 // The grid starts on the first valid tower word once all four tower inputs are
-// armed, and counts 162-cycle frames until a frame with a framing error ends.
+// armed, and counts frames of six crossings until a frame with a framing error ends.
 // The frame signals are timed for the input registers, one cycle after the ports.
 // An eligible frame gets a slot three cycles after it ends, and eight cycles after
 // that slot closes its half is handed to the output side.

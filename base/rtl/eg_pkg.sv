@@ -1,0 +1,52 @@
+// Shared sizes and record formats of eg_finder
+package eg_pkg;
+
+  // Frame and slot timing
+  localparam int FRAME_CYCLES  = 162;
+  localparam int WRITE_DEPTH   = 3;
+  localparam int SLOT_REQ_LAST = 150;
+  localparam int OUT_FIRST     = 208;
+  localparam int WALK_START    = 170;
+  localparam int MAX_TRACKS    = 32;
+
+  // Track handed to an engine
+  typedef struct packed {
+    logic [4:0]  index;
+    logic [3:0]  quality;
+    logic        charge;
+    logic [4:0]  phi;
+    logic [4:0]  eta;
+    logic [13:0] pt;
+  } track_t;
+
+  // Working thresholds
+  typedef struct packed {
+    logic [16:0] et_min;
+    logic [7:0]  ep_min;
+    logic [7:0]  ep_max;
+    logic [7:0]  shape_min;
+    logic [3:0]  qual_min;
+  } cfg_t;
+
+  // Threshold reset values, as in the register map
+  localparam cfg_t CFG_RESET = '{
+    et_min:    17'h00028,
+    ep_min:    8'h08,
+    ep_max:    8'h30,
+    shape_min: 8'h80,
+    qual_min:  4'h1
+  };
+
+  // One track's result at the duplicate table input
+  typedef struct packed {
+    logic        pass;
+    logic [4:0]  index;
+    logic [4:0]  eta;
+    logic [4:0]  phi;
+    logic        charge;
+    logic [15:0] et;
+    logic [11:0] closeness;
+    logic [13:0] pt;
+  } result_t;
+
+endpackage

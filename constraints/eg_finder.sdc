@@ -3,11 +3,15 @@
 if {![info exists mode]} {
   set mode func
 }
+# The speed grade's functional core period, 925.9 ps (1.08 GHz) unless the mode file sets it
+if {![info exists grade_period]} {
+  set grade_period 925.9
+}
 set clock_tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # Core clock
 if {$mode eq "func"} {
-  set core_period 925.9
+  set core_period $grade_period
 } else {
   set core_period 10000.0
 }
@@ -99,13 +103,13 @@ set_output_delay {*}$apb -max $apb_test [get_ports {scan_out[7]}]
 # Resets
 if {$mode eq "func"} {
   # The core reset is asserted asynchronously and released through a reset synchronizer,
-  # so it only has to arrive within one core period, with the clock tree left out.
-  set_max_delay 925.9 -ignore_clock_latency -from [get_ports rst_n]
+  # so it only has to arrive within one functional core period, with the clock tree left out.
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
   # Release is timed by the synchronizer's second stage, so the port has no hold relation.
   set_false_path -hold -from [get_ports rst_n]
   # The APB reset is asserted asynchronously and released through a reset synchronizer
   # in each clock domain, so it gets the same bound as the core reset.
-  set_max_delay 925.9 -ignore_clock_latency -from [get_ports presetn]
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports presetn]
   # Release is timed by the synchronizers, so the port has no hold relation.
   set_false_path -hold -from [get_ports presetn]
 } else {
@@ -119,10 +123,10 @@ if {$mode eq "func"} {
 # The clocks are asynchronous. Configuration crosses into the core as a held bus
 # behind a request through a two-flop synchronizer, so bus and request need only
 # arrive within one core period, with the clock trees left out.
-set_max_delay 925.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No edge of clk is related to pclk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Status and the acknowledge cross back to the APB side the same way.
-set_max_delay 925.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # No edge of pclk is related to clk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

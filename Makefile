@@ -1,13 +1,37 @@
 # eg_finder: synthesis, layout and their checks
 
-BUILD ?= build/eg_finder
+# Speed grade
+# GRADE=1080 is the released 1.08 GHz grade, level eg_finder, whose layout is
+# release 1.2.1's base with the functional ECO of 1.3. GRADE=1200 is the
+# 1.20 GHz grade, level eg_finder_1200, laid out from the current RTL. The
+# grade's design file gives the define of the RTL, the bench and every
+# simulation.
+GRADE ?= 1080
+ifeq ($(GRADE),1080)
+LEVEL = eg_finder
+DESIGN_JSON = design.json
+GRADE_SDC =
+LAYOUT_BASE = yes
+else ifeq ($(GRADE),1200)
+LEVEL = eg_finder_1200
+DESIGN_JSON = design_1200.json
+GRADE_SDC = _1200
+LAYOUT_BASE = no
+else
+$(error GRADE is 1080 or 1200, not $(GRADE))
+endif
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SYNTH_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(DESIGN_JSON))
+
+BUILD = build/$(LEVEL)
 NETLIST = $(BUILD)/synth.v
-FUNC_SDC = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
+FUNC_SDC = constraints/func$(GRADE_SDC).sdc
+SHIFT_SDC = constraints/shift$(GRADE_SDC).sdc
+SYNTH_SDC = $(FUNC_SDC)
 CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC) constraints/eg_finder.sdc
 OPENROAD ?= openroad -exit -no_init -threads 4
 SIGNOFF ?= signoff
-export BUILD NETLIST FUNC_SDC
+export BUILD NETLIST FUNC_SDC DESIGN_JSON
 
 .PHONY: all ci floorplan global_place place cts global_route route eco final functional_eco gds handoff doc-image
 .PHONY: base-check
@@ -16,10 +40,14 @@ export BUILD NETLIST FUNC_SDC
 
 all: place
 
-# The layout's base is release 1.2.1, whose RTL differs from the current one
-# in the two files under base/rtl. The current RTL reaches the layout only
-# through the functional ECO.
+# The 1.08 GHz layout's base is release 1.2.1, whose RTL differs from the
+# current one in the files under base/rtl. The current RTL reaches that layout
+# only through the functional ECO. The 1.20 GHz grade lays out the current RTL.
+ifeq ($(LAYOUT_BASE),yes)
 BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+else
+BASE_RTL_FILES = $(RTL_FILES)
+endif
 
 # The four-state reset check runs on the current RTL and its synthesis.
 RESET_NETLIST = $(RESYNTH_NETLIST)
@@ -104,6 +132,7 @@ final: $(BUILD)/6_final.odb
 
 functional_eco: $(BUILD)/7_functional_eco.odb
 
+ifeq ($(LAYOUT_BASE),yes)
 # Base of the functional ECO
 # The base's final DEF must be that of release 1.2.1 to the byte, the hand-off
 # DEF whose checksum the 1.2.1 release notes give. The check runs whenever the
@@ -133,6 +162,16 @@ LAYOUT_DEF = $(BUILD)/patched.def
 LAYOUT_NETLIST = $(BUILD)/patched.v
 LAYOUT_SPEF = $(BUILD)/patched.spef
 LAYOUT_GDS = $(BUILD)/patched.gds
+
+else
+# Layout of the 1.20 GHz grade
+# The final stage's database, DEF, netlist, parasitics and GDS
+LAYOUT_ODB = $(BUILD)/6_final.odb
+LAYOUT_DEF = $(BUILD)/final.def
+LAYOUT_NETLIST = $(BUILD)/final.v
+LAYOUT_SPEF = $(BUILD)/final.spef
+LAYOUT_GDS = $(BUILD)/final.gds
+endif
 
 $(foreach view,eg_finder.lef eg_finder.v $(foreach corner,slow fast,eg_finder_$(corner).lib eg_finder_$(corner).spef) \
   eg_finder_func.sdc eg_finder_shift.sdc,$(BUILD)/handoff/$(view)): $(LAYOUT_ODB)
@@ -340,7 +379,26 @@ handoff-netlist-test: $(HANDOFF)/eg_finder.v
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/eg_finder.toml --early $(BUILD)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+# Worst setup path of each group at placement, after the tree and at global
+# route, a report for the trial of a grade (runs/grade_1200_trial.rst)
+.PHONY: trial-paths
+TRIAL_DIR = $(BUILD)/trial
+
+trial-paths: $(BUILD)/5_1_grt.odb scripts/trial_paths.tcl
+	@mkdir -p $(TRIAL_DIR)
+	@for stage in place cts grt; do \
+	  case $$stage in \
+	    place) odb=3_place.odb; guide= ;; \
+	    cts) odb=4_cts.odb; guide= ;; \
+	    grt) odb=5_1_grt.odb; guide=$(BUILD)/5_1_grt.guide ;; \
+	  esac; \
+	  ODB=$(BUILD)/$$odb GUIDE=$$guide STAGE=$$stage REPORT=$(TRIAL_DIR)/paths_$$stage.txt timeout 900 \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) scripts/trial_paths.tcl > $(TRIAL_DIR)/paths_$$stage.log 2>&1 \
+	    || { grep -E 'Error|FAIL' $(TRIAL_DIR)/paths_$$stage.log || tail -5 $(TRIAL_DIR)/paths_$$stage.log; exit 1; }; \
+	  echo "$$stage: $$(tail -1 $(TRIAL_DIR)/paths_$$stage.txt)"; \
+	done
 
 # Floorplan and scan targets
 # The check must also reject a layout with one pin moved to the wrong edge.
@@ -404,13 +462,27 @@ power-record-test:
 	grep -E '^power_record: FAIL: run bad: .* lists 16 register files' $(POWER_TEST_DIR)/bad.log
 
 # Continuous integration
+# The two grades run side by side. The 1.20 GHz grade goes through placement,
+# and its placed netlist is proved against the current RTL at 30 cycles.
+.PHONY: ci ci-1080 ci-1200
 ci:
-	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
-	$(MAKE) reset-check
-	$(MAKE) place
-	$(MAKE) equiv EQUIV_RTL=base EQUIV_NETLIST=$(BUILD)/3_place.v
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) -j2 --no-print-directory ci-1080 ci-1200
+
+ci-1080:
+	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
+	$(MAKE) GRADE=1080 reset-check
+	$(MAKE) GRADE=1080 LAYOUT_THREADS=4 place
+	$(MAKE) GRADE=1080 equiv EQUIV_RTL=base EQUIV_NETLIST=build/eg_finder/3_place.v
+	$(MAKE) GRADE=1080 early
+	$(MAKE) GRADE=1080 check-floorplan
+
+ci-1200:
+	$(SIGNOFF) run signoff/eg_finder_1200.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_1200
+	$(MAKE) GRADE=1200 reset-check
+	$(MAKE) GRADE=1200 LAYOUT_THREADS=4 place
+	$(MAKE) GRADE=1200 equiv EQUIV_NETLIST=build/eg_finder_1200/3_place.v
+	$(MAKE) GRADE=1200 early
+	$(MAKE) GRADE=1200 check-floorplan
 
 # Sign-off
 # The full run rebuilds the layout to GDS, runs the sign-off command and then
@@ -427,7 +499,7 @@ signoff: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDO
 SIGNOFF_JOBS ?= 8
 
 signoff-run:
-	$(SIGNOFF) run signoff/eg_finder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full$(GRADE_SDC)
 
 # Own checks
 # Targets of the specification that sign-off does not measure, on the final
@@ -441,8 +513,12 @@ OWN_DIR = $(BUILD)/own
 YOSYS ?= yosys -q
 SCAN_FLUSH ?= tools/scan_flush.sh
 
-own-checks: clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout eco-record eco-paths \
-  compare-masks equiv-final
+OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout
+ifeq ($(LAYOUT_BASE),yes)
+OWN_CHECKS += eco-record eco-paths compare-masks
+endif
+
+own-checks: $(OWN_CHECKS) equiv-final
 
 # Four-state reset check of the layout's netlist, where the spare flops of the
 # functional ECO have their reset folded into D. It must fail on a copy whose

@@ -67,7 +67,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Functional constraints with the tree propagated
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : [file join [file dirname [info script]] .. constraints func.sdc]}]
 
 # Parasitics
 # A routed layout without a given SPEF is extracted here. Before routing the

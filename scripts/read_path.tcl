@@ -26,7 +26,7 @@ foreach flavour $vt_flavours {
 read_lef $lef_dir/$macro_master.lef
 read_def $::env(DEF)
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : [file join [file dirname [info script]] .. constraints func.sdc]}]
 read_spef $::env(SPEF)
 
 # Cycles of the read path, and the cluster test after it

@@ -146,9 +146,10 @@ spare_20_low          17    6.5     M2 5.0, M3 1.4                           46 
 total                       167.5                                                  411.8
 ====================  ====  ======  =======================================  ====  =====  ===============================================  ====
 
-``frozen`` of the whole sign-off run counts the same: 0 cells added, removed,
-resized or moved, 28 nets rerouted, and every base layer, port, pin, pin
-order, outline and the M8, M9, V7 and V8 layers unchanged.
+``frozen`` of the whole sign-off run counts 29 nets rerouted: these 28 and
+one neighbour, ``net1140``, whose vias the router moved by less than 0.1 um.
+It finds 0 cells added, removed, resized or moved, and every base layer,
+port, pin, pin order, outline and the M8, M9, V7 and V8 layers unchanged.
 
 Masks
 -----

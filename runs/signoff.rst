@@ -9,9 +9,10 @@ Release 1.3 is the base layout of release 1.2.1 with the functional ECO of
 an empty ``HOME`` and its ``build/`` linked to an empty folder, ran ``make
 signoff SIGNOFF_FLAGS=--record`` in 48 minutes (2,862 s) on eight cores,
 synthesis to GDS and every own check included. ``make base-check`` found the
-rebuilt base's final DEF equal to 1.2.1's. The sign-off command gave::
+rebuilt base's final DEF equal to 1.2.1's. The clone had no locked limits
+beside it, so the lock check had nothing to compare and was not applicable.
+The sign-off command gave::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      5 of 5 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed

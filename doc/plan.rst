@@ -253,13 +253,22 @@ Two cones of the cluster test are about 70 ps short at 833.3 ps on the 1.2
 layout (Budgets at the slow corner), and the 1.20 GHz grade changes them under
 the define, at the same latency:
 
-* The E/p products read thresholds that change only at a slot start, and a
-  track is first tested at least 12 cycles after it is taken. Each engine
-  therefore registers the thresholds once more beside its products.
+* The E/p products read thresholds that change only at a slot start or while
+  no slot is open, and a track is first tested at least eight cycles after it
+  is taken (a window clipped to three rows at the region's edge, 12 for seven
+  rows). Each engine therefore registers the thresholds once more beside its
+  products, one cycle behind the working set.
 * The closeness divider keeps its six radix-4 steps. The divisor's multiple 3p
   is formed once a track and carried beside the track through the steps, so
-  every step makes three two-operand subtractions side by side and a select,
-  where the 1.08 GHz grade subtracts p and 2p from the remainder in one.
+  every step makes three compares and three 14-bit subtractions side by side
+  and a one-hot select, where the 1.08 GHz grade subtracts p and 2p from the
+  remainder in one. Steps 2 to 5 shift in only zeros and take them as
+  constants.
+
+The trial of the grade found one more port path (``runs/grade_1200_trial.rst``).
+The track store's input register sits behind a clock gate on ``track_valid``
+and also had ``track_valid`` as its enable, so the port reached 30 D pins
+through a multiplexer. At 1.20 GHz the register takes every gated edge.
 
 Tower banks
 -----------

@@ -3,7 +3,9 @@
 // the threshold compares and the saturation test |E - p| >= 16p. Six radix-4
 // restoring divider stages of two quotient bits each then give
 // floor(256 |E - p| / p). The pipeline never stalls, so every track gives one
-// result eight cycles after its sums, passed or failed.
+// result eight cycles after its sums, passed or failed. The 1.20 GHz grade
+// takes the products' thresholds from local copies and carries 3p beside each
+// track, so that every divider step makes three two-operand subtractions.
 module cluster_test
   import eg_pkg::*;
 (
@@ -67,6 +69,63 @@ module cluster_test
     return {2'd0, shifted[13:0]};
   endfunction
 
+  // The same step with 3p carried in, for the 1.20 GHz grade
+  // Each trial is a compare and a 14-bit subtraction, because only the low 14
+  // bits of a difference are kept. The compares are ordered (3p >= 2p >= p), so
+  // the select is one-hot without a priority chain.
+  function automatic logic [15:0] divide_step_triple(
+    input logic [13:0] remainder,
+    input logic [1:0]  dividend_bits,
+    input logic [13:0] divisor,
+    input logic [15:0] triple
+  );
+    logic [15:0] shifted;
+    logic        at_least_one;
+    logic        at_least_two;
+    logic        at_least_three;
+    logic [13:0] less_one;
+    logic [13:0] less_two;
+    logic [13:0] less_three;
+    logic [1:0]  digit;
+    logic [13:0] rest;
+
+    shifted = {remainder, dividend_bits};
+    at_least_one = shifted >= {2'b0, divisor};
+    at_least_two = shifted >= {1'b0, divisor, 1'b0};
+    at_least_three = shifted >= triple;
+    less_one = shifted[13:0] - divisor;
+    less_two = shifted[13:0] - {divisor[12:0], 1'b0};
+    less_three = shifted[13:0] - triple[13:0];
+
+    digit = {at_least_two, at_least_three || (at_least_one && !at_least_two)};
+    rest = ({14{at_least_three}} & less_three)
+         | ({14{at_least_two && !at_least_three}} & less_two)
+         | ({14{at_least_one && !at_least_two}} & less_one)
+         | ({14{!at_least_one}} & shifted[13:0]);
+    return {digit, rest};
+  endfunction
+
+  // Thresholds of the products
+  // The 1.20 GHz grade reads copies one cycle behind cfg. The thresholds change
+  // only between slots or at a slot start, and a track reaches this test at
+  // least eight cycles after its take, so the copies cost no latency and no
+  // visible change.
+  logic [7:0] product_ep_min;
+  logic [7:0] product_ep_max;
+  logic [7:0] product_shape_min;
+
+  if (FAST_GRADE) begin : g_threshold_copy
+    always_ff @(posedge clk) begin
+      product_ep_min <= cfg.ep_min;
+      product_ep_max <= cfg.ep_max;
+      product_shape_min <= cfg.shape_min;
+    end
+  end else begin : g_threshold_direct
+    assign product_ep_min = cfg.ep_min;
+    assign product_ep_max = cfg.ep_max;
+    assign product_shape_min = cfg.shape_min;
+  end
+
   // Products and difference
   logic        s1_valid;
   seed_t       s1_seed;
@@ -89,9 +148,9 @@ module cluster_test
     };
     s1_energy <= in_energy;
     s1_core <= in_core;
-    s1_ep_low <= in_track.pt * cfg.ep_min;
-    s1_ep_high <= in_track.pt * cfg.ep_max;
-    s1_shape <= in_energy * cfg.shape_min;
+    s1_ep_low <= in_track.pt * product_ep_min;
+    s1_ep_high <= in_track.pt * product_ep_max;
+    s1_shape <= in_energy * product_shape_min;
     if (in_energy >= {3'b0, in_track.pt}) begin
       s1_difference <= in_energy - {3'b0, in_track.pt};
     end else begin
@@ -135,6 +194,19 @@ module cluster_test
     end
   end
 
+  // Divisor triple
+  // Bit 0 of 3p is bit 0 of p, so we store only bits 15:1, which are p + p / 2.
+  // The triple and its stage copies exist only in the 1.20 GHz grade.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:1] s2_triple;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (FAST_GRADE) begin : g_triple
+    always_ff @(posedge clk) begin
+      s2_triple <= {1'b0, s1_seed.pt} + {2'b0, s1_seed.pt[13:1]};
+    end
+  end
+
   // Divider stages
   // Stage k makes quotient bits 11-2k and 10-2k. The dividend is 256 |E - p|,
   // so the low four bits of |E - p| shift in over the first two stages and
@@ -152,6 +224,9 @@ module cluster_test
   logic [13:0] stage_remainder [DIVIDE_STAGES];
   logic [3:0]  stage_dividend  [DIVIDE_STAGES];
   logic [11:0] stage_quotient  [DIVIDE_STAGES];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:1] stage_triple    [DIVIDE_STAGES];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     stage_valid[0] = s2_valid;
@@ -164,10 +239,27 @@ module cluster_test
     stage_quotient[0] = '0;
   end
 
+  if (FAST_GRADE) begin : g_triple_seed
+    assign stage_triple[0] = s2_triple;
+  end
+
   logic [15:0] step [DIVIDE_STAGES];
 
   for (genvar k = 0; k < DIVIDE_STAGES; k++) begin : g_divide
-    assign step[k] = divide_step(stage_remainder[k], stage_dividend[k][3:2], stage_seed[k].pt);
+    // From stage 2 on only zeros shift in, so the 1.20 GHz grade takes them as
+    // constants and leaves the low two bits out of the carry chains.
+    if (FAST_GRADE) begin : g_triple_step
+      assign step[k] = divide_step_triple(stage_remainder[k], k < 2 ? stage_dividend[k][3:2] : 2'b00,
+                                          stage_seed[k].pt, {stage_triple[k], stage_seed[k].pt[0]});
+    end else begin : g_plain_step
+      assign step[k] = divide_step(stage_remainder[k], stage_dividend[k][3:2], stage_seed[k].pt);
+    end
+
+    if (FAST_GRADE && k < DIVIDE_STAGES - 1) begin : g_triple_register
+      always_ff @(posedge clk) begin
+        stage_triple[k+1] <= stage_triple[k];
+      end
+    end
 
     if (k < DIVIDE_STAGES - 1) begin : g_register
       always_ff @(posedge clk) begin
@@ -214,7 +306,8 @@ module cluster_test
 
   // Latency without contention
   // The age rides beside the pipeline only for this check. Eight bits cannot
-  // wrap, because a flush ends every track within 170 cycles of its take.
+  // wrap, because a flush ends every track within WALK_START cycles of its
+  // take (170 at 1.08 GHz, 188 at 1.20 GHz).
   localparam int STAGES = DIVIDE_STAGES + 2;
 
   logic [STAGES-1:0]      age_uncontended;

@@ -79,10 +79,20 @@ module track_store
     word_last <= track_last;
   end
 
-  always_ff @(posedge input_clk) begin
-    if (track_valid) begin
+  // Apart from reset and scan shift, the gate opens only on a valid word. At
+  // 1.20 GHz the register takes every gated edge, which keeps track_valid out
+  // of its D path. A word taken in reset is never written, as word_valid is low.
+  if (FAST_GRADE) begin : g_input_gated
+    always_ff @(posedge input_clk) begin
       word_present <= track_data[31];
       word_fields <= track_data[28:0];
+    end
+  end else begin : g_input_enabled
+    always_ff @(posedge input_clk) begin
+      if (track_valid) begin
+        word_present <= track_data[31];
+        word_fields <= track_data[28:0];
+      end
     end
   end
 

@@ -381,24 +381,22 @@ handoff-netlist-test: $(HANDOFF)/eg_finder.v
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# Worst setup path of each group at placement, after the tree and at global
-# route, a report for the trial of a grade (runs/grade_1200_trial.rst)
+# Worst setup path of each group at placement and after the tree, a report
+# for the trial of a grade (runs/grade_1200_trial.rst), with the global route
+# stage's own figures beside them
 .PHONY: trial-paths
 TRIAL_DIR = $(BUILD)/trial
 
-trial-paths: $(BUILD)/5_1_grt.odb scripts/trial_paths.tcl
+trial-paths: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb scripts/trial_paths.tcl
 	@mkdir -p $(TRIAL_DIR)
-	@for stage in place cts grt; do \
-	  case $$stage in \
-	    place) odb=3_place.odb; guide= ;; \
-	    cts) odb=4_cts.odb; guide= ;; \
-	    grt) odb=5_1_grt.odb; guide=$(BUILD)/5_1_grt.guide ;; \
-	  esac; \
-	  ODB=$(BUILD)/$$odb GUIDE=$$guide STAGE=$$stage REPORT=$(TRIAL_DIR)/paths_$$stage.txt timeout 900 \
+	@for stage in place cts; do \
+	  odb=$$(case $$stage in place) echo 3_place.odb ;; cts) echo 4_cts.odb ;; esac); \
+	  ODB=$(BUILD)/$$odb STAGE=$$stage REPORT=$(TRIAL_DIR)/paths_$$stage.txt timeout 900 \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) scripts/trial_paths.tcl > $(TRIAL_DIR)/paths_$$stage.log 2>&1 \
 	    || { grep -E 'Error|FAIL' $(TRIAL_DIR)/paths_$$stage.log || tail -5 $(TRIAL_DIR)/paths_$$stage.log; exit 1; }; \
 	  echo "$$stage: $$(tail -1 $(TRIAL_DIR)/paths_$$stage.txt)"; \
 	done
+	@grep -E '^grt: (no overflow|setup WNS .* TNS|hold WNS .* TNS)' $(BUILD)/logs/global_route.log
 
 # Floorplan and scan targets
 # The check must also reject a layout with one pin moved to the wrong edge.

@@ -1,7 +1,8 @@
 # Worst setup path of each group of the cluster test, the read path, the
-# clock gates and the ports, at the slow corner, on a placed, clock-tree or
-# globally routed database. Wires are estimated from placement, or from the
-# global routes where GUIDE names their file.
+# clock gates and the ports, at the slow corner, on a placed or clock-tree
+# database, with wires estimated from placement. The global route stage's own
+# report gives its figures: estimates from its saved guides read up to 18 ps
+# below the stage's at the same endpoint.
 set flow_dir [file join [file dirname [info script]] .. flow]
 foreach name {ODB REPORT STAGE} {
   if {![info exists ::env($name)]} {
@@ -12,19 +13,12 @@ set design_db $::env(ODB)
 set stage $::env(STAGE)
 source $flow_dir/setup.tcl
 source $flow_dir/settings/cts.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again once the wires are known.
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(FUNC_SDC)
-if {[info exists ::env(GUIDE)] && $::env(GUIDE) ne ""} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  read_guides $::env(GUIDE)
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -global_routing
-  set wires "global routes"
-} else {
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-  set wires "placement"
-}
 
 # Endpoint cells of the cluster test, by register name
 proc test_cells {pattern} {
@@ -58,7 +52,7 @@ set groups [list \
   "ports: APB outputs" {} [get_ports {prdata* pready pslverr}]]
 
 set out [open $::env(REPORT) w]
-puts $out "Worst setup path by group, func mode, slow corner, $stage, wires from $wires"
+puts $out "Worst setup path by group, func mode, slow corner, $stage, wires from placement"
 puts $out "Database $::env(ODB), constraints $::env(FUNC_SDC)"
 puts $out ""
 puts $out [format "%-32s %9s  %s" group "slack ps" "start -> end"]

@@ -139,7 +139,10 @@ signoff/eg_finder_1200.toml --early`` on the placed DEF) gave ``SIGNOFF
 PARTIAL`` with lock, placement (taps), constrained, exceptions and sdc
 passing. ``make GRADE=1200 equiv EQUIV_NETLIST=build/eg_finder_1200/3_place.v``
 proved the placed netlist, scan chains stitched, equal to the RTL at 30 cycles
-(EQUIVALENT, exit 0).
+(EQUIVALENT, exit 0). The same netlist against the RTL at 27 cycles
+(``SYNTH_DEFINES=EG_CROSSING_CYCLES=27``) ended NOT-EQUIVALENT (exit 1), with
+5,931 points that differ (``prdata``, which carries the ``ID``, among them),
+so the define does reach the reference.
 
 .. image:: ../doc/images/grade_1200_place.png
    :alt: Placed 1.20 GHz grade, banks in the north and south rows

@@ -4,14 +4,10 @@
 module eg_finder_tb;
   import eg_model_pkg::*;
 
-  // Frame grid
-  localparam int FRAME_CYCLES = 162;
-  localparam int SLOT_OFFSET = 165;
-  localparam int PACKET_OFFSET = 373;
-  localparam int PACKET_FROM_SLOT = PACKET_OFFSET - SLOT_OFFSET;
+  // Frame grid, from the speed grade's frame length in the model package
   localparam int STREAM_WORDS = 128;
-  localparam int FIGURE_LIMIT = 161;
-  localparam int FIGURE_FROM_SLOT = FRAME_CYCLES - 1;
+  localparam int FIGURE_LIMIT = FRAME_CYCLES - 1;
+  localparam int FIGURE_FROM_SLOT = CLEAR_FROM_SLOT;
   localparam int TRACK_LANE = 4;
   localparam int IGNORED_AFTER_RESET = 3;
   localparam int IGNORED_IN_TEST = 1;
@@ -30,11 +26,11 @@ module eg_finder_tb;
   localparam logic [11:0] SLOT_CYCLES_ADDRESS = 12'h048;
   localparam logic [11:0] EVENTS_ADDRESS = 12'h04C;
   localparam logic [11:0] CORE_STATE_ADDRESS = 12'h050;
-  localparam logic [31:0] BLOCK_ID = 32'h4547_0002;
 
   // Crossing bounds and the least reset length
-  // The specification gives no latency for the two crossings, so the bench assumes these
-  // bounds and keeps every slot start and frame start that depends on them outside the window.
+  // The specification bounds the two crossings in time and gives no latency, so the bench
+  // takes the bounds in cycles of the run's clock and keeps every slot start and frame start
+  // that depends on them outside the window.
   // A set sent after a reset cannot reach the core within one pclk period of the release,
   // because the APB side of the crossing leaves reset through its own two-stage synchronizer.
   localparam real CONFIG_LATENCY_NS = 100.0;
@@ -451,9 +447,9 @@ module eg_finder_tb;
 
   // Models of the configuration, the status copies, the input framing and the output
   class Scoreboard;
-    static longint config_latency = 108;
-    static longint status_lag = 270;
-    static longint reset_crossing = 9;
+    static longint config_latency = 0;
+    static longint status_lag = 0;
+    static longint reset_crossing = 0;
 
     // Configuration
     static thresholds_t registers = RESET_THRESHOLDS;
@@ -1902,7 +1898,7 @@ module eg_finder_tb;
     endfunction
 
     // Survivors on places 0 up, then failing tracks on the seeds that gave the longest slot in a
-    // search of the slot model around 16 and 17 such survivors (78 of the 160 cycles)
+    // search of the slot model around 16 and 17 such survivors (78 cycles at 27 a crossing)
     static function EventStimulus overrun_event(input int survivors);
       EventStimulus stimulus;
       int seeds [$];
@@ -1968,7 +1964,7 @@ module eg_finder_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.9259;
+      period_ns = CROSSING_NS / real'(CROSSING_CYCLES);
     end
     forever begin
       #(period_ns / 2.0);
@@ -2064,6 +2060,70 @@ module eg_finder_tb;
     Scoreboard::check_outputs(cycle, rst_n, cand_valid, cand_last, cand_data);
     Scoreboard::track_inputs(cycle, rst_n, test_mode, tower_valid, tower_last, tower_data, track_valid,
                              track_last, track_data);
+  end
+
+  // Packet ends seen at the pins once the first reset has acted, for the grid check
+  longint packet_ends [$];
+
+  always @(posedge clk) begin
+    if (Scoreboard::output_checks && rst_n === 1'b1 && cand_valid === 1'b1 && cand_last === 1'b1) begin
+      packet_ends.push_back(cycle);
+    end
+  end
+
+  // Reset lengths, in rising edges of both clocks while each reset is low
+  localparam int LEAST_RESET_PCLK = 4;
+  localparam int LEAST_RESET_CLK = 8;
+
+  bit core_reset_low = 0;
+  bit apb_reset_low = 0;
+  int core_reset_edges [2];
+  int apb_reset_edges [2];
+  int least_core_resets = 0;
+  int least_apb_resets = 0;
+
+  always @(posedge pclk) begin
+    core_reset_edges[0] += int'(rst_n === 1'b0);
+    apb_reset_edges[0] += int'(presetn === 1'b0);
+  end
+
+  always @(posedge clk) begin
+    core_reset_edges[1] += int'(rst_n === 1'b0);
+    apb_reset_edges[1] += int'(presetn === 1'b0);
+  end
+
+  function automatic void reset_length(input string name, input int edges [2], ref int least);
+    if (edges[0] < LEAST_RESET_PCLK || edges[1] < LEAST_RESET_CLK) begin
+      Report::fail($sformatf("bench: %s low over %0d pclk and %0d clk edges, the least length is %0d and %0d",
+                             name, edges[0], edges[1], LEAST_RESET_PCLK, LEAST_RESET_CLK));
+    end
+    if (edges[0] == LEAST_RESET_PCLK) begin
+      least++;
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_low = 1;
+    core_reset_edges = '{0, 0};
+  end
+
+  always @(posedge rst_n) begin
+    if (core_reset_low) begin
+      reset_length("rst_n", core_reset_edges, least_core_resets);
+    end
+    core_reset_low = 0;
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_low = 1;
+    apb_reset_edges = '{0, 0};
+  end
+
+  always @(posedge presetn) begin
+    if (apb_reset_low) begin
+      reset_length("presetn", apb_reset_edges, least_apb_resets);
+    end
+    apb_reset_low = 0;
   end
 
   // APB side checks at every pclk edge
@@ -2252,6 +2312,39 @@ module eg_finder_tb;
     end
   endtask
 
+  // A reset of exactly the least length, low over four pclk edges and released a quarter
+  // period after the next clk edge
+  task automatic reset_least(input bit core, input bit apb);
+    @(posedge pclk);
+    @(posedge clk);
+    #(0.25 * period_ns);
+    if (core) begin
+      core_reset_assert();
+    end
+    if (apb) begin
+      apb_reset_assert();
+    end
+    repeat (LEAST_RESET_PCLK) @(posedge pclk);
+    @(posedge clk);
+    #(0.25 * period_ns);
+    if (core) begin
+      core_reset_release();
+    end
+    if (apb) begin
+      apb_reset_release();
+    end
+  endtask
+
+  task automatic least_resets_applied(input bit core, input bit apb);
+    if (core && least_core_resets == 0) begin
+      Report::fail("bench: no core reset of the least length in this run");
+    end
+    if (apb && least_apb_resets == 0) begin
+      Report::fail("bench: no APB reset of the least length in this run");
+    end
+    Report::note($sformatf("%0d core and %0d APB resets of the least length", least_core_resets, least_apb_resets));
+  endtask
+
   // Start of every run: both resets, then the first configuration
   task automatic bring_up();
     #(2.0);
@@ -2318,11 +2411,46 @@ module eg_finder_tb;
     end
   endtask
 
+  // Every frame of back-to-back traffic, and the empty one after it, ends its packet 2F + 64
+  // cycles after its cycle 0, so packets leave exactly one frame apart
+  task automatic check_grid(input longint first_frame, input int frames);
+    if (packet_ends.size() != frames) begin
+      Report::fail($sformatf("grid: %0d packets left, expected %0d", packet_ends.size(), frames));
+    end
+    foreach (packet_ends[index]) begin
+      longint expected;
+      expected = first_frame + longint'(index) * FRAME_CYCLES + PACKET_OFFSET + PACKET_WORDS - 1;
+      if (packet_ends[index] != expected) begin
+        Report::fail($sformatf("grid: packet %0d ended in cycle %0d, expected %0d with %0d-cycle frames", index,
+                               packet_ends[index], expected, FRAME_CYCLES));
+        break;
+      end
+    end
+    Report::note($sformatf("grid: %0d packets, %0d cycles apart", packet_ends.size(), FRAME_CYCLES));
+  endtask
+
   task automatic throughput_floor(input int wanted);
     logic [31:0] value;
     apb_read(SLOT_CYCLES_ADDRESS, value);
     if (int'(value[7:0]) < wanted) begin
       Report::fail($sformatf("apb: largest slot figure %0d, full events need at least %0d", value[7:0], wanted));
+    end
+  endtask
+
+  // A read that completes just after the bound has passed since a count changed must show the
+  // new count
+  task automatic read_settled(input logic [11:0] address, input string name, input longint changed,
+                              input longint bound, input logic [31:0] expected);
+    logic [31:0] value;
+    wait_until(changed + bound - cycles_for(2.0 * PCLK_PERIOD_NS) + 2);
+    apb_read(address, value);
+    if (apb_done_cycle < changed + bound || apb_done_cycle > changed + bound + cycles_for(PCLK_PERIOD_NS) + 3) begin
+      Report::fail($sformatf("bench: read of %s done %0d cycles after it changed, for a bound of %0d", name,
+                             apb_done_cycle - changed, bound));
+    end
+    if (value !== expected) begin
+      Report::fail($sformatf("status: %s read %0.1f ns after it changed shows %0d, expected %0d", name,
+                             real'(apb_done_cycle - changed) * period_ns, value, expected));
     end
   endtask
 
@@ -2357,22 +2485,24 @@ module eg_finder_tb;
   endtask
 
   // Status after every event of back-to-back traffic
-  // The read of SLOT_CYCLES completes 110 to 161 cycles after the event's slot ends. A copy
-  // may be 270 cycles old, so it holds the figures of this slot or of the one before, and the
-  // scoreboard accepts exactly these two values.
-  localparam int FIGURE_READ_FROM = 110;
-  localparam int FIGURE_READ_CALL = 96;
-
+  // The read of SLOT_CYCLES completes more than a status lag after the slot before ends, and
+  // before the next slot ends, so the copy holds the figures of this slot or of the one before,
+  // and the scoreboard accepts exactly these two values. An access takes two to three pclk
+  // periods, so the read is called 1.25 periods before that window opens.
   task automatic read_after_events(input longint first_frame, input int events);
     logic [31:0] value;
     logic [11:0] addresses [$];
+    longint read_from;
+    longint read_call;
     addresses = '{EVENTS_ADDRESS, OVERRUNS_ADDRESS, FRAME_ERRORS_ADDRESS, CORE_STATE_ADDRESS};
+    read_from = status_lag - FRAME_CYCLES + 2;
+    read_call = read_from - cycles_for(1.25 * PCLK_PERIOD_NS);
     for (int index = 0; index < events; index++) begin
       longint slot_end;
       slot_end = first_frame + longint'(index) * FRAME_CYCLES + SLOT_OFFSET + FIGURE_FROM_SLOT;
-      wait_until(slot_end + FIGURE_READ_CALL);
+      wait_until(slot_end + read_call);
       apb_read(SLOT_CYCLES_ADDRESS, value);
-      if (apb_done_cycle < slot_end + FIGURE_READ_FROM || apb_done_cycle >= slot_end + FRAME_CYCLES) begin
+      if (apb_done_cycle < slot_end + read_from || apb_done_cycle >= slot_end + FRAME_CYCLES) begin
         Report::fail($sformatf("bench: SLOT_CYCLES read %0d cycles after the slot end", apb_done_cycle - slot_end));
       end
       if (index % 2 == 0) begin
@@ -2403,6 +2533,7 @@ module eg_finder_tb;
     run_traffic(stimuli, first);
     read_after_events(first, 32);
     wait_packets_done();
+    check_grid(first, 32 + 1);
     final_status(32, 1);
     throughput_floor(FULL_EVENT_FLOOR);
     apb_read(SLOT_CYCLES_ADDRESS, value);
@@ -2631,6 +2762,11 @@ module eg_finder_tb;
   task automatic test_apb();
     logic [31:0] value;
     thresholds_t program_a;
+    thresholds_t old_set;
+    thresholds_t middle_set;
+    thresholds_t new_set;
+    longint slot;
+    longint latest;
     thresholds_t plan_sets [$];
     EventStimulus stimuli [$];
     longint first;
@@ -2639,8 +2775,8 @@ module eg_finder_tb;
 
     Report::note("identity and reset values");
     apb_read(ID_ADDRESS, value);
-    if (value !== 32'h4547_0002) begin
-      Report::fail($sformatf("apb: ID %h, expected 45470002", value));
+    if (value !== BLOCK_ID) begin
+      Report::fail($sformatf("apb: ID %h, expected %h at %0d cycles a crossing", value, BLOCK_ID, CROSSING_CYCLES));
     end
     read_all_registers();
 
@@ -2735,6 +2871,39 @@ module eg_finder_tb;
     wait_packets_done();
     final_status(9, 1);
     read_all_registers();
+
+    // Two writes back to back make the second set wait for the first one's handshake, the
+    // longest configuration transfer. The second write completes as late as the bound allows
+    // for the next slot start, within one pclk period.
+    Report::note("two writes back to back, the second one completing 100 ns before a slot start");
+    old_set = Scoreboard::registers;
+    middle_set = old_set;
+    middle_set.ep_max = 8'(int'(old_set.ep_max) + Random::range(4, 12));
+    new_set = middle_set;
+    new_set.et_min = 17'(int'(old_set.et_min) + Random::range(100, 400));
+    plan_sets = '{old_set, middle_set, new_set};
+    stimuli.delete();
+    for (int index = 0; index < 3; index++) begin
+      stimuli.push_back(Builder::threshold_event(plan_sets));
+      Builder::layout_event(stimuli[index], LAYOUT_RANDOM);
+    end
+    run_traffic(stimuli, first);
+    slot = first + FRAME_CYCLES + SLOT_OFFSET;
+    latest = slot - config_latency;
+    wait_until(latest - cycles_for(8.0 * PCLK_PERIOD_NS));
+    @(posedge pclk);
+    while (cycle + cycles_for(6.0 * PCLK_PERIOD_NS) + 1 <= latest) begin
+      @(posedge pclk);
+    end
+    apb_write(EP_MAX_ADDRESS, 32'(middle_set.ep_max));
+    apb_write(ET_MIN_ADDRESS, 32'(new_set.et_min));
+    if (apb_done_cycle > latest || apb_done_cycle + cycles_for(PCLK_PERIOD_NS) + 3 < latest) begin
+      Report::fail($sformatf("bench: second write done in cycle %0d, %0d cycles before the slot start at %0d",
+                             apb_done_cycle, slot - apb_done_cycle, slot));
+    end
+    Report::note($sformatf("second write done %0.1f ns before the slot start", real'(slot - apb_done_cycle) * period_ns));
+    wait_packets_done();
+    final_status(12, 2);
     drain_and_finish();
   endtask
 
@@ -2859,7 +3028,7 @@ module eg_finder_tb;
       // Released before the event's first last, with time for the configuration before the
       // next frame, or released after the event's last words
       frame_of_reset = first + longint'(3 * round + 1) * FRAME_CYCLES;
-      offset = (round % 2 == 0) ? Random::range(0, 8) : Random::range(130, 160);
+      offset = (round % 2 == 0) ? Random::range(0, 8) : Random::range(FRAME_CYCLES - 32, FRAME_CYCLES - 2);
       wait_until(frame_of_reset + offset);
       core_reset_assert();
       wait_cycles(reset_cycles);
@@ -2895,6 +3064,28 @@ module eg_finder_tb;
       wait_packets_done();
     end
     final_status(2, 1);
+
+    Report::note("core reset of the least length in a packet, then two events");
+    configs = '{Scoreboard::registers};
+    stimuli.delete();
+    stimuli.push_back(Builder::threshold_event(configs));
+    Builder::layout_event(stimuli[0], LAYOUT_RANDOM);
+    run_traffic(stimuli, first);
+    wait_until(first + PACKET_OFFSET - 2);
+    reset_least(1, 0);
+    apb_free_time = $realtime;
+    read_all_registers();
+    wait_cycles(config_latency + 4);
+    stimuli.delete();
+    stimuli.push_back(Builder::threshold_event(configs));
+    stimuli.push_back(Builder::threshold_event(configs));
+    foreach (stimuli[index]) begin
+      Builder::layout_event(stimuli[index], LAYOUT_RANDOM);
+    end
+    run_traffic(stimuli, first);
+    wait_packets_done();
+    final_status(2, 1);
+    least_resets_applied(1, 0);
     drain_and_finish();
   endtask
 
@@ -2926,7 +3117,7 @@ module eg_finder_tb;
       if (round == 1) begin
         apb_write(SHAPE_MIN_ADDRESS, 32'(program_a.shape_min));
       end
-      wait_until(slot + 145);
+      wait_until(slot + FRAME_CYCLES - 17);
       reset_pulse(0, 1, reset_cycles);
       apb_read(ET_MIN_ADDRESS, value);
       apb_read(EVENTS_ADDRESS, value);
@@ -2998,6 +3189,7 @@ module eg_finder_tb;
     run_traffic(stimuli, first);
     wait_packets_done();
     final_status(11, 2);
+    least_resets_applied(0, 1);
     drain_and_finish();
   endtask
 
@@ -3034,7 +3226,7 @@ module eg_finder_tb;
       InputPlan::add_event(stimulus, frame);
 
       // The write lands after the slot start, so only the reset decides what the core keeps
-      target = frame + SLOT_OFFSET + 8 + Random::range(0, 240);
+      target = frame + SLOT_OFFSET + 8 + Random::range(0, PACKET_FROM_SLOT + 32);
       wait_until(target - 25);
       apb_write(ET_MIN_ADDRESS, 32'(written.et_min));
       wait_until(apb_done_cycle + offset);
@@ -3090,6 +3282,27 @@ module eg_finder_tb;
     read_all_registers();
     wait_packets_done();
     final_status(1, 1);
+
+    Report::note("both resets of the least length in a truncated packet, then one event on the defaults");
+    stimulus = Builder::flag_case("17 survivors cut by both resets", 17, 0, 15, ARRANGE_MIXED, 1'b1);
+    stimulus.intent.may_be_cut = 1;
+    Builder::layout_event(stimulus, LAYOUT_RANDOM);
+    InputPlan::add_priming(cycle + 4);
+    frame = cycle + 10;
+    InputPlan::add_event(stimulus, frame);
+    wait_until(frame + PACKET_OFFSET - 2);
+    reset_least(1, 1);
+    apb_free_time = $realtime;
+    read_all_registers();
+    wait_cycles(config_latency + 4);
+    configs = '{RESET_THRESHOLDS};
+    stimulus = Builder::threshold_event(configs);
+    Builder::layout_event(stimulus, LAYOUT_RANDOM);
+    InputPlan::add_priming(cycle + 4);
+    InputPlan::add_event(stimulus, cycle + 10);
+    wait_packets_done();
+    final_status(1, 1);
+    least_resets_applied(1, 1);
     drain_and_finish();
   endtask
 
@@ -3114,9 +3327,9 @@ module eg_finder_tb;
     wait_packets_done();
     final_status(1, 1);
 
-    // The sorter walks from slot cycle 170 and sends in slot cycles 208 to 223
     Report::note("core reset in the walk of a truncated packet, before it and after it, then a packet of 16 survivors");
-    cut_points = '{170, 171, 185, 200, 207, 215, 230};
+    cut_points = '{WALK_FROM_SLOT, WALK_FROM_SLOT + 1, WALK_FROM_SLOT + 15, WALK_FROM_SLOT + 30, PACKET_FROM_SLOT - 1,
+                   PACKET_FROM_SLOT + 7, PACKET_FROM_SLOT + 22};
     foreach (cut_points[point]) begin
       EventStimulus truncated;
       EventStimulus next;
@@ -3157,7 +3370,11 @@ module eg_finder_tb;
     EventStimulus stimuli [$];
     int cases [$];
     longint first;
+    longint start;
     int errors;
+    bit long_frames;
+    int events_added;
+    int errors_added;
     Report::note("framing errors, each followed by a discarded and a processed event");
     cases = '{CASE_DROPPED_WORD, CASE_LATE_RELOCK, CASE_EXTRA_TRACKS, CASE_WORD_AFTER_TRACK_LAST,
               CASE_NO_TRACK_LAST, CASE_EARLY_LAST, CASE_EXTRA_WORD, CASE_EMPTY_FRAME, CASE_NO_TRACK_WORDS};
@@ -3284,6 +3501,44 @@ module eg_finder_tb;
     if (Scoreboard::error_frames_seen != errors + 3) begin
       Report::fail($sformatf("bench: the framing model saw %0d error frames, expected %0d", Scoreboard::error_frames_seen, errors + 3));
     end
+
+    // At 27 cycles a crossing the second event starts the next frame. In a longer frame its
+    // first words fall after the first event's last ones, so that frame has a framing error,
+    // the third event finds the track input unarmed and only the fourth is processed.
+    Report::note($sformatf("an event %0d cycles after the one before, in %0d-cycle frames", BASE_FRAME_CYCLES,
+                           FRAME_CYCLES));
+    long_frames = (FRAME_CYCLES > BASE_FRAME_CYCLES);
+    stimuli.delete();
+    stimuli.push_back(Builder::flag_case($sformatf("event before a word in frame cycle %0d", BASE_FRAME_CYCLES), 12,
+                                         0, 8, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::flag_case($sformatf("event %0d cycles after the one before", BASE_FRAME_CYCLES), 10, 2,
+                                         4, ARRANGE_MIXED, 1'b0));
+    stimuli.push_back(Builder::workload_event(8, RESET_THRESHOLDS));
+    stimuli.push_back(Builder::flag_case("16 survivors after the early event", 16, 3, 10, ARRANGE_MIXED, 1'b0));
+    if (long_frames) begin
+      stimuli[0].intent.survivors = 0;
+      stimuli[0].intent.passing = 0;
+      stimuli[0].intent.framing_error = 1;
+      stimuli[1].directed = 0;
+    end
+    foreach (stimuli[index]) begin
+      Builder::layout_event(stimuli[index], (index < 2) ? LAYOUT_PACKED : LAYOUT_RANDOM);
+    end
+    start = cycle + 8;
+    InputPlan::add_priming(start);
+    first = start + 6;
+    InputPlan::add_event(stimuli[0], first);
+    for (int index = 1; index < 4; index++) begin
+      InputPlan::add_event(stimuli[index], first + BASE_FRAME_CYCLES + longint'(index - 1) * FRAME_CYCLES);
+    end
+    wait_packets_done();
+    events_added = long_frames ? 1 : 4;
+    errors_added = long_frames ? 2 : 1;
+    final_status(1 + cases.size() + 3 + events_added, errors + 3 + errors_added);
+    if (Scoreboard::error_frames_seen != errors + 3 + errors_added) begin
+      Report::fail($sformatf("bench: the framing model saw %0d error frames, expected %0d", Scoreboard::error_frames_seen,
+                             errors + 3 + errors_added));
+    end
     drain_and_finish();
   endtask
 
@@ -3382,8 +3637,9 @@ module eg_finder_tb;
         Builder::layout_event(stimuli[index], LAYOUT_PACKED);
       end
       run_traffic(stimuli, first);
+      // Eight steps of 12 ns span a whole status round in either grade
       anchor = first + 4 * FRAME_CYCLES + PACKET_OFFSET + PACKET_WORDS + status_lag;
-      wait_until(anchor + 13 * round);
+      wait_until(anchor + cycles_for(12.0) * round);
       reset_pulse(1, 0, reset_cycles);
       wait_cycles(config_latency + 4);
     end
@@ -3423,6 +3679,18 @@ module eg_finder_tb;
     wait_packets_done();
     stop_reader();
     final_status(3, 1);
+
+    // EVENTS counts a slot from its start, and FRAME_ERRORS the empty frame after the event by
+    // the slot start that follows it
+    Report::note("status reads completing just after 250 ns have passed since each count changed");
+    stimuli.delete();
+    stimuli.push_back(Builder::workload_event(6, RESET_THRESHOLDS));
+    Builder::layout_event(stimuli[0], LAYOUT_PACKED);
+    run_traffic(stimuli, first);
+    read_settled(EVENTS_ADDRESS, "EVENTS", first + SLOT_OFFSET + 3, status_lag, 32'd4);
+    read_settled(FRAME_ERRORS_ADDRESS, "FRAME_ERRORS", first + FRAME_CYCLES + SLOT_OFFSET + 3, status_lag, 32'd2);
+    wait_packets_done();
+    final_status(4, 2);
     drain_and_finish();
   endtask
 
@@ -3450,6 +3718,15 @@ module eg_finder_tb;
     Report::test_name = test_name;
     Random::seed(seed, test_name);
     #(0.001);
+
+    // The grade's clock, since the crossing and reset bounds are in time
+    if (CROSSING_CYCLES != BASE_CROSSING_CYCLES && CROSSING_CYCLES != FAST_CROSSING_CYCLES) begin
+      Report::fail($sformatf("bench: no speed grade has %0d cycles a crossing", CROSSING_CYCLES));
+    end
+    if (period_ns * real'(CROSSING_CYCLES) > 1.01 * CROSSING_NS || period_ns * real'(CROSSING_CYCLES) < 0.99 * CROSSING_NS) begin
+      Report::fail($sformatf("bench: clk period %0.4f ns is not the clock of %0d cycles a crossing, %0.4f ns", period_ns,
+                             CROSSING_CYCLES, CROSSING_NS / real'(CROSSING_CYCLES)));
+    end
     config_latency = cycles_for(CONFIG_LATENCY_NS);
     status_lag = cycles_for(STATUS_LAG_NS);
     reset_cycles = int'(cycles_for(RESET_LENGTH_NS));

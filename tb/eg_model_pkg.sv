@@ -18,6 +18,32 @@ package eg_model_pkg;
     qual_min:  4'h1
   };
 
+  // Speed grade
+  // The grade's design file sets the define for the bench as it does for the RTL. Every frame
+  // and slot constant below follows from the frame length F, six crossings.
+`ifdef EG_CROSSING_CYCLES
+  localparam int CROSSING_CYCLES = `EG_CROSSING_CYCLES;
+`else
+  localparam int CROSSING_CYCLES = 27;
+`endif
+  localparam int BASE_CROSSING_CYCLES = 27;
+  localparam int FAST_CROSSING_CYCLES = 30;
+  localparam real CROSSING_NS = 25.0;
+  localparam logic [7:0] SPEED_GRADE = (CROSSING_CYCLES == FAST_CROSSING_CYCLES) ? 8'h01 : 8'h00;
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [31:0] BLOCK_ID = {16'h4547, SPEED_GRADE, REVISION};
+
+  // Frame and slot cycles
+  localparam int FRAME_CYCLES = 6 * CROSSING_CYCLES;
+  localparam int BASE_FRAME_CYCLES = 6 * BASE_CROSSING_CYCLES;
+  localparam int SLOT_OFFSET = FRAME_CYCLES + 3;
+  localparam int REQUEST_LAST = FRAME_CYCLES - 12;
+  localparam int RESULT_LAST = FRAME_CYCLES - 2;
+  localparam int CLEAR_FROM_SLOT = FRAME_CYCLES - 1;
+  localparam int WALK_FROM_SLOT = FRAME_CYCLES + 8;
+  localparam int PACKET_FROM_SLOT = FRAME_CYCLES + 46;
+  localparam int PACKET_OFFSET = 2 * FRAME_CYCLES + 49;
+
   localparam int REGION_SIZE = 32;
   localparam int MAX_TRACKS = 32;
   localparam int PACKET_WORDS = 16;
@@ -270,8 +296,6 @@ package eg_model_pkg;
   // arbiter grants by its round-robin rule. The arbiters' masks carry from slot to slot.
   localparam int ENGINES = 6;
   localparam int BANKS = 16;
-  localparam int REQUEST_LAST = 150;
-  localparam int RESULT_LAST = 160;
   localparam int FIRST_REQUEST_DELAY = 2;
   localparam int RESULT_DELAY = 12;
   localparam int OVERRUN_FIGURE = 255;

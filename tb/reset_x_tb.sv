@@ -4,11 +4,20 @@
 
 module reset_x_tb;
 
+  // Speed grade: a crossing is 25 ns, and a frame six crossings
+`ifdef EG_CROSSING_CYCLES
+  localparam int CROSSING_CYCLES = `EG_CROSSING_CYCLES;
+`else
+  localparam int CROSSING_CYCLES = 27;
+`endif
+  localparam int FRAME_CYCLES = 6 * CROSSING_CYCLES;
+  localparam real CLK_PERIOD_NS = 25.0 / real'(CROSSING_CYCLES);
+
   // Clocks at their functional periods, pclk at an odd phase
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
-  always #0.463 clk = ~clk;
+  always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
   initial begin
     #3.1379;
@@ -246,12 +255,12 @@ module reset_x_tb;
     return {high, low};
   endfunction
 
-  // One 162-cycle frame from the cycle after the next clk edge: 128 words on every
-  // tower stream, the tracks from cycle 0, and a null track word for an empty event
+  // One frame from the cycle after the next clk edge: 128 words on every tower stream,
+  // the tracks from cycle 0, and a null track word for an empty event
   task automatic send_frame();
     int count;
     count = tracks.size();
-    for (int cycle = 0; cycle < 162; cycle++) begin
+    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
       @(posedge clk);
       #0.2;
       tower_valid = cycle < 128 ? 4'hf : 4'h0;

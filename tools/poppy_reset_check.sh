@@ -1,13 +1,21 @@
 #!/bin/sh
 # Four-state reset check of eg_finder in Poppy (tb/reset_x_tb.sv), on the RTL or a netlist
 # Usage: poppy_reset_check.sh rtl | netlist NETLIST
-# RTL_DIR points the RTL run at another copy of the RTL.
+# RTL_DIR points the RTL run at another copy of the RTL. DESIGN_JSON names the
+# grade's design file (design.json by default), whose defines both runs take.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 mode=${1:-rtl}
 rtl=${RTL_DIR:-$root/rtl}
-out=$root/build/reset_x/$mode
+design=${DESIGN_JSON:-design.json}
+case $design in
+  /*) ;;
+  *) design=$root/$design ;;
+esac
+defines=$(python3 -c 'import json, sys; print(" ".join("-D" + name for name in (json.load(open(sys.argv[1]))["defines"] or [])))' "$design")
+# One folder for each grade, since the grades can run side by side
+out=$root/build/reset_x/$(basename "$design" .json)/$mode
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 libraries="AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101"
 rm -rf "$out"
@@ -44,7 +52,7 @@ case $mode in
       done
     done
     if ! yosys -q -p "read_verilog -lib $root/macros/fakeregfile_64x64.v; $cells
-        read_slang --ignore-assertions $(tr '\n' ' ' < "$list") --top eg_finder; hierarchy -top eg_finder; flatten;
+        read_slang --ignore-assertions $defines $(tr '\n' ' ' < "$list") --top eg_finder; hierarchy -top eg_finder; flatten;
         tee -q -o $out/gates.raw select -list t:ICGx*_ASAP7_75t_*;
         tee -q -o $out/macros.raw select -list t:fakeregfile_64x64" > "$out/instances.log" 2>&1; then
       echo "reset X check FAILED on the rtl: no instance list, see $out/instances.log"
@@ -168,7 +176,7 @@ awk -v mode="$mode" -v source="$([ "$mode" = rtl ] && echo "$rtl" || echo "$netl
 # Three seeds of traffic; poppy sim exits 1 on $error and on a failed assertion
 for seed in 1 2 3; do
   log=$out/seed_$seed.log
-  if ! poppy sim -f "$list" --top reset_x_tb --seed "$seed" --threads 4 > "$log" 2>&1; then
+  if ! poppy sim $defines -f "$list" --top reset_x_tb --seed "$seed" --threads 4 > "$log" 2>&1; then
     echo "reset X check FAILED on the $mode with seed $seed, see $log"
     grep -m 10 -i "error" "$log" || true
     grep -h "^reset registers:\|^gate enables:\|^clock pins:" "$log" || true

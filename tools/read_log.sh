@@ -5,9 +5,16 @@
 # access log is kept only after a clean run that ends in BENCH PASS, unless
 # the fourth argument is "keep", which a run on a faulty copy of the RTL needs.
 # Each -a SOURCE is compiled after the logger, for a fault bound into the bench.
+# DESIGN_JSON names the grade's design file (design.json by default), which
+# gives the file list, the defines and the clk period.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+design=${DESIGN_JSON:-design.json}
+case $design in
+  /*) ;;
+  *) design=$root/$design ;;
+esac
 added=""
 while getopts a: option; do
   case $option in
@@ -39,7 +46,7 @@ list=$out/files.f
   echo "$out/asap7_ao_L.v"
   python3 -c "
 import json, sys
-design = json.load(open('$root/design.json'))
+design = json.load(open('$design'))
 for name in design['files']:
     print('$rtl/' + name.split('/', 1)[1])
 for name in design['bench']['files']:
@@ -50,6 +57,8 @@ for name in design['bench']['files']:
     echo "$source"
   done
 } > "$list"
+defines=$(python3 -c 'import json, sys; print(" ".join("-D" + name for name in (json.load(open(sys.argv[1]))["defines"] or [])))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # The design starts from random two-state values (seed 1), as in the sign-off
 # testbench, because a four-state start fails the design's assertions at the
@@ -57,8 +66,8 @@ for name in design['bench']['files']:
 # log's lines in the order the simulator ran them.
 start=$(date +%s.%N)
 status=0
-timeout 600 poppy sim -f "$list" -nospecify --top eg_finder_tb --two-state=random:1 --two-state-module eg_finder \
-  --threads 1 +test="$test" +period_ns=0.9259 +register_file_log="$access.partial" > "$log" 2>&1 || status=$?
+timeout 600 poppy sim $defines -f "$list" -nospecify --top eg_finder_tb --two-state=random:1 --two-state-module eg_finder \
+  --threads 1 +test="$test" +period_ns="$period" +register_file_log="$access.partial" > "$log" 2>&1 || status=$?
 seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
 echo "$test on $rtl: simulator exit code $status, $seconds s"
 

@@ -464,3 +464,107 @@ checks that judge it. ``runs/eco.rst`` gives the patch and its figures.
        flop on a clock is checked.
      - ``make reset-check-layout``; ``reset-check-layout-test`` cuts the
        flag's reset term and fails
+
+1.20 GHz grade
+--------------
+
+The plan of the 1.20 GHz grade (833.3 ps, 30 cycles a crossing, level
+``eg_finder_1200``) was read beside the requirements, the locked limits of
+both grades, the specification, the RTL, the bench, the make includes, the
+constraints and the layout records before the grade was built. Its three
+serious findings keep the IDs S1 to S3 of that reading, within this section.
+Rows G1 to G5 were found while the define, the bench and the trial were made
+(``runs/grade_1200_trial.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The closeness divider's worst endpoints on the 1.2 layout lie in
+       three different steps within 2 ps, about 70 ps short at 833.3 ps in
+       each. One more stage would leave five steps as they are, and radix 2
+       needs six more cycles where two are spare.
+     - serious
+     - At 30 cycles 3p is formed once a track and carried through the six
+       steps, and each step makes three ordered compares, three 14-bit
+       subtractions and a one-hot select. Steps 2 to 5 take their shifted-in
+       zeros as constants. Same stage count and latency, so the model is
+       unchanged.
+     - trial record, worst path of each divider stage before and after
+       (steps 2 to 4 +35 to +45 ps placed, +17 to +31 ps after the tree);
+       ``result_in_time``
+       (22-cycle bound) in all 12 bench runs at 30 cycles
+   * - S2
+     - An exit bar of "within 5% of the period" accepts -41.7 ps placed,
+       which lands near -60 to -80 ps after the tree, and the bench is then
+       locked.
+     - serious
+     - The trial ends at a placed worst slack of at least +40 ps, or at
+       least zero after the tree at global route with no overflow.
+     - trial record: +29.5 ps placed, +18.0 ps after the tree, +16.6 ps at
+       global route with no overflow, so the second arm holds
+   * - S3
+     - The flow lays out the base RTL (1.2.1's files under ``base/rtl``),
+       passes no define to synthesis or equivalence, the reset bench drives
+       162-cycle frames, the read log and the SDC state 925.9 ps, and the
+       1.08 GHz level's view patterns and base stages would take the new
+       grade's files.
+     - serious
+     - ``make GRADE=1200`` names level, design file, define, constraints and
+       build folder; the grade synthesizes the current RTL with the define.
+       The mode files set the period, which the clock and the four max-delay
+       bounds take. Base-check, the ECO, the mask comparison and ``frozen``
+       stay with the 1.08 GHz level. Every shared RTL file that changed has
+       its 1.2.1 copy under ``base/rtl``.
+     - ``make base-check`` after the edits (1.2.1's DEF byte for byte, the
+       1.3 ECO's DEF and netlist unchanged); whole 1.08 GHz sign-off in a
+       fresh clone; placed 1.20 GHz netlist EQUIVALENT to the RTL at 30
+       cycles and NOT-EQUIVALENT at 27
+   * - G1
+     - Release 1.3's logic at 30 cycles, with no RTL change, placed at
+       +20.9 ps and reached +8.6 ps at global route. The plan's 70 ps came
+       from slack before the flow's repair, which recovers most of it.
+     - moderate
+     - None needed for the bar. The changes of S1 and the threshold copies
+       were made as planned and give +8.0 ps at global route.
+     - trial 0 in the trial record
+   * - G2
+     - The plan says a track is first tested at least 12 cycles after its
+       take. A window clipped to three rows at the region's edge is tested
+       eight cycles after it.
+     - moderate
+     - ``doc/plan.rst`` gives eight. The threshold copies lag the working
+       set by one cycle, so they still cost no latency and no visible change.
+     - ``test=edges`` and every other run at 30 cycles, which compare each
+       packet with the model
+   * - G3
+     - The track store's input register was behind a clock gate on
+       ``track_valid`` and also had ``track_valid`` as its enable. The port
+       drove 30 D-pin multiplexers, the tightest port path after the tree
+       (+13.3 ps in trial 0), where the plan had expected the gate's enable.
+     - serious
+     - At 30 cycles the register takes every gated edge. A word taken in
+       reset is never written, since its valid flag is cleared.
+     - trial record (+81.8 ps after the tree); all bench runs, coverage and
+       mutants at 30 cycles; placed netlist EQUIVALENT to the RTL
+   * - G4
+     - Measured alone in synthesis, a divider step gained 40 to 55 ps, not
+       the 70 ps that the plan asked for.
+     - moderate
+     - The redundant remainder was not built, since the trial met its bar
+       without it. It stays the next step should closure of the grade need
+       it.
+     - trial record, causes and fixes
+   * - G5
+     - Group slack at global route estimated from the saved guides read up
+       to 18 ps below the stage's own figure at the same endpoint.
+     - minor
+     - ``make trial-paths`` reports placement and the tree, and quotes the
+       global route stage's own figures.
+     - trial record

@@ -101,9 +101,9 @@ In trial 0 the products' worst path started at the working thresholds in
 ``slot_control`` (``cfg[5]`` to ``s1_shape[24]``), across the die. With the
 copies beside each engine, that path is gone and the products' worst path
 starts at the engine's own track register. It is a 14 x 8 product in one
-cycle, +18.1 ps after the tree. The divider's steps 2 to 4 gained 25 to 35 ps
-after the tree, and steps 0 and 1, which still shift in dividend bits, gained
-4 ps and lost 3 ps. Measured alone in synthesis, one step went from about
+cycle, +18.1 ps after the tree. The divider's steps 2 to 4 gained 35 to 45 ps
+placed and 17 to 31 ps after the tree, and steps 0 and 1, which still shift in
+dividend bits, gained 4 ps and lost 3 ps after the tree. Measured alone in synthesis, one step went from about
 361 ps to 306 to 320 ps, short of the 70 ps that the plan asked for. A
 redundant remainder would need a new divider with a final correction, and the
 trial met its bar without it.

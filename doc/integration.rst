@@ -40,6 +40,13 @@ came out equal to 1.2.1's byte for byte, as did both SDC views. Both Liberty
 models changed: ``cand_data[63]`` has arcs of its own, and the tables move by
 rounding.
 
+A 1.20 GHz grade of the block (level ``eg_finder_1200``, 30 cycles a bunch
+crossing, ``ID`` 0x45470102) is under way from the same RTL. It keeps the
+outline, the pins and their order, the macro places and the power grid of
+release 1.2, so that the top can place either grade in the same slot, and it
+will have views of its own, under other names than these. Until it is signed
+off, every view and figure here is the 1.08 GHz grade's.
+
 Every figure of release 1.2 comes from the layout of commit a8e7fac and from
 two runs on it in a fresh clone of that commit. "Sign-off" is the whole
 sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` there, which gave

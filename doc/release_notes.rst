@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Since release 1.3
+-----------------
+
+The RTL takes the speed grade from the define ``EG_CROSSING_CYCLES`` (27
+unless set), for a second grade at 1.20 GHz and 30 cycles a crossing. At 27
+cycles the current RTL synthesizes to the netlist of release 1.3 byte for
+byte. The constraints take the functional period from the grade's mode file,
+and for the 1.08 GHz grade they are the constraints of 1.3. The base keeps
+1.2.1 copies of every shared RTL file that changed, so ``make base-check``
+finds 1.2.1's final DEF and the functional ECO gives 1.3's DEF and netlist
+byte for byte. The bench and the model take the grade too, with new directed
+cases at both settings (``ID`` of each grade, the frame grid, least reset
+lengths, the configuration and status bounds in time). Release 1.3's layout,
+views and figures are unchanged.
+
+The 1.20 GHz grade has ended its trial through global route
+(``runs/grade_1200_trial.rst``) and is not released.
+
 Release 1.3
 -----------
 

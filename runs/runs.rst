@@ -267,3 +267,34 @@ here is an estimate.
      - release-1.2.1's layout built again (final DEF equal), then the
        functional ECO: 12 spares, 28 nets routed again, no cell changed
        (:doc:`eco`)
+   * - grade-1200-0
+     - 5_1_grt
+     - 8.6
+     - 0
+     - 10.1
+     - 0
+     -
+     - 8,074
+     - 1.20 GHz grade at 833.3 ps, release 1.3's logic at 30 cycles on the
+       1.2 floorplan; placed +20.9 (:doc:`grade_1200_trial`)
+   * - grade-1200-1
+     - 5_1_grt
+     - 9.2
+     - 0
+     - 10.0
+     - 0
+     -
+     - 8,247
+     - threshold copies and 3p carried through the divider, first form;
+       placed +25.1, +7.0 after the tree
+   * - grade-1200-2
+     - 5_1_grt
+     - 16.6
+     - 0
+     - 10.1
+     - 0
+     -
+     - 8,205
+     - one-hot divider steps and the track input register without its
+       enable (commit 03a8121); placed +29.5, +18.0 after the tree; the
+       trial's bar holds

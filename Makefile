@@ -248,10 +248,14 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	mv $@.new $@
 	@head -2 $@
 
-# The committed views, from a hand-off of the current layout
+# The committed views, from a hand-off of the current layout. The 1.20 GHz
+# grade's go to a folder of their own, outside the names that the 1.08 GHz
+# level compares with its build.
+VIEWS_DIR = $(if $(filter yes,$(LAYOUT_BASE)),views,views/$(GRADE))
+
 views-update: handoff
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 handoff-check: handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist
 

@@ -151,6 +151,10 @@ The picture is ``build/eg_finder_1200/place.png`` (``make GRADE=1200
 build/eg_finder_1200/place.png``), reduced with ImageMagick to 700 pixels
 across and 64 colours.
 
+The bench and the model, which take the grade from commit 6e49ff0, pass all
+12 runs, coverage and mutants at 27 and at 30 cycles (``make ci`` in a fresh
+clone of 2e847fe), and are locked from that commit for the grade's layout.
+
 Not run or not judged
 ---------------------
 

@@ -1,6 +1,35 @@
 Whole sign-off run
 ==================
 
+Release 1.3 on the RTL of two grades
+------------------------------------
+
+The RTL now takes the speed grade from ``EG_CROSSING_CYCLES``, the
+constraints take the period from the grade's mode file, and the base keeps
+1.2.1 copies of the shared files that changed. A fresh clone of 2e847fe, with
+an empty ``HOME`` and its ``build/`` linked to an empty folder, ran ``make
+signoff SIGNOFF_FLAGS=--record`` for the 1.08 GHz level in 42 minutes
+(2,537 s) on eight cores, synthesis to GDS and every own check included.
+``make base-check`` found the rebuilt base's final DEF equal to 1.2.1's. The
+clone had no locked limits beside it, so the lock check was not applicable.
+The command gave ``SIGNOFF PASS eg_finder: 30 passed``, every check at the
+item count of the run of 0d85890 below, with these lines among them::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  faults       18 of 18 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eg_finder: 30 passed; not applicable: lock, antenna, levels, record
+
+``frozen`` again counts 0 cells added, removed, resized or moved and 29 nets
+rerouted. Setup (+23.0 ps), hold (+9.6 ps), the worst output (+281.0 ps at
+``cand_data[63]``), power (50.54 mW) and drop (0.74% and 1.04%) are those of
+the run of 0d85890, and ``--record`` left ``runs/signoff.csv`` and the clock
+report as they were. Every own check passed in the same run, the routed
+netlist's proof against the current RTL at 27 cycles (EQUIVALENT) among
+them.
+
 Release 1.3
 -----------
 

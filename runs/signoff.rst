@@ -28,7 +28,17 @@ rerouted. Setup (+23.0 ps), hold (+9.6 ps), the worst output (+281.0 ps at
 the run of 0d85890, and ``--record`` left ``runs/signoff.csv`` and the clock
 report as they were. Every own check passed in the same run, the routed
 netlist's proof against the current RTL at 27 cycles (EQUIVALENT) among
-them.
+them, and ``make handoff`` in the same clone then passed every hand-off check
+(731 s).
+
+A clone of 4ca88cb beside the locked limits, its ``build/`` linked to that
+layout, ran ``signoff run signoff/eg_finder.toml --release`` in 20 minutes
+(1,229 s)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  faults       19 of 19 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 32 passed; not applicable: antenna, levels
 
 Release 1.3
 -----------

@@ -17,6 +17,8 @@ LEVEL = eg_finder_1200
 DESIGN_JSON = design_1200.json
 GRADE_SDC = _1200
 LAYOUT_BASE = no
+PIN_PLACES = flow/settings/pin_places.tcl
+export PIN_PLACES
 else
 $(error GRADE is 1080 or 1200, not $(GRADE))
 endif
@@ -62,7 +64,7 @@ include tools/reads.mk
 # holds their hashes and is rewritten only then, so that its date moves only
 # on a real change.
 SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(CONSTRAINTS)
-FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl $(PIN_PLACES)
 GLOBAL_PLACE_INPUTS = $(SETUP_INPUTS) flow/global_place.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl
 PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
 CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/scan.tcl flow/settings/place.tcl \

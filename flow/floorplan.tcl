@@ -135,19 +135,25 @@ set middle_x [expr {$core_llx + $core_width / 2}]
 place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list $middle_x $die_ury] -force_to_die_boundary
 place_pin -pin_name test_mode -layer $pin_layer_vertical -location [list [expr {$middle_x + 1.0}] $die_ury] -force_to_die_boundary
 
-set band_low [expr {$core_lly + $macro_height + 2.0}]
-set band_high [expr {$core_ury - $macro_height - 2.0}]
-set middle_channel [expr {$first_column + ($bank_columns / 2) * $column_pitch}]
-set track_store_east [expr {$track_store_x + $macro_width}]
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [get_ports $pins_south_core] \
-  -region bottom:[expr {$middle_channel - $pin_channel + 1.0}]-[expr {$middle_channel - 1.0}]
-set_io_pin_constraint -pin_names [get_ports $pins_south_track] \
-  -region bottom:[expr {$track_store_x - 3 * $pin_channel}]-$track_store_east
-set_io_pin_constraint -pin_names [get_ports $pins_south_apb] \
-  -region bottom:[expr {$track_store_east + 1.0}]-[expr {$core_urx - 1.0}]
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A second grade takes every other pin from the released abstract, since the
+# pin placer orders pins by the netlist it is given.
+if {[info exists ::env(PIN_PLACES)]} {
+  source $::env(PIN_PLACES)
+} else {
+  set band_low [expr {$core_lly + $macro_height + 2.0}]
+  set band_high [expr {$core_ury - $macro_height - 2.0}]
+  set middle_channel [expr {$first_column + ($bank_columns / 2) * $column_pitch}]
+  set track_store_east [expr {$track_store_x + $macro_width}]
+  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$band_low-$band_high
+  set_io_pin_constraint -pin_names [get_ports $pins_south_core] \
+    -region bottom:[expr {$middle_channel - $pin_channel + 1.0}]-[expr {$middle_channel - 1.0}]
+  set_io_pin_constraint -pin_names [get_ports $pins_south_track] \
+    -region bottom:[expr {$track_store_x - 3 * $pin_channel}]-$track_store_east
+  set_io_pin_constraint -pin_names [get_ports $pins_south_apb] \
+    -region bottom:[expr {$track_store_east + 1.0}]-[expr {$core_urx - 1.0}]
+  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Power grid
 source $flow_dir/pdn.tcl

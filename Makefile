@@ -33,7 +33,7 @@ SYNTH_SDC = $(FUNC_SDC)
 CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC) constraints/eg_finder.sdc
 OPENROAD ?= openroad -exit -no_init -threads 4
 SIGNOFF ?= signoff
-export BUILD NETLIST FUNC_SDC DESIGN_JSON
+export BUILD NETLIST FUNC_SDC SHIFT_SDC DESIGN_JSON
 
 .PHONY: all ci floorplan global_place place cts global_route route eco final functional_eco gds handoff doc-image
 .PHONY: base-check
@@ -174,6 +174,7 @@ LAYOUT_NETLIST = $(BUILD)/final.v
 LAYOUT_SPEF = $(BUILD)/final.spef
 LAYOUT_GDS = $(BUILD)/final.gds
 endif
+export LAYOUT_ODB
 
 $(foreach view,eg_finder.lef eg_finder.v $(foreach corner,slow fast,eg_finder_$(corner).lib eg_finder_$(corner).spef) \
   eg_finder_func.sdc eg_finder_shift.sdc,$(BUILD)/handoff/$(view)): $(LAYOUT_ODB)
@@ -305,7 +306,7 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 $(HANDOFF_CHECK)/project_%.txt: $(HANDOFF)/eg_finder.v $(HANDOFF)/eg_finder_slow.spef $(HANDOFF)/eg_finder_fast.spef \
   $(CONSTRAINTS) scripts/port_timing.tcl
 	$(call port_timing,CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/eg_finder.v \
-	  SPEF=$(HANDOFF)/eg_finder_$(call corner_of,$*).spef SDC=constraints/$(call mode_of,$*).sdc,$@)
+	  SPEF=$(HANDOFF)/eg_finder_$(call corner_of,$*).spef SDC=constraints/$(call mode_of,$*)$(GRADE_SDC).sdc,$@)
 
 $(HANDOFF_CHECK)/handoff_%.txt: $(HANDOFF)/eg_finder.v $(HANDOFF)/eg_finder_slow.spef $(HANDOFF)/eg_finder_fast.spef \
   $(HANDOFF)/eg_finder_func.sdc $(HANDOFF)/eg_finder_shift.sdc scripts/port_timing.tcl

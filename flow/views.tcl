@@ -6,6 +6,7 @@ set work_dir $build_dir/handoff_work
 set view $::env(VIEW)
 set lib_dir $platform_dir/lib/NLDM
 set constraints_dir [file dirname $::env(FUNC_SDC)]
+set mode_constraints [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 file mkdir $handoff_dir $work_dir
 
 proc read_libraries {process {corner ""}} {
@@ -49,11 +50,12 @@ proc wire_models {} {
 # to every arc, so the constraints are copied without those lines.
 if {$view in {slow fast}} {
   read_libraries [dict get {slow SS fast FF} $view]
-  read_db $build_dir/7_functional_eco.odb
+  read_db $::env(LAYOUT_ODB)
 
   set sdc_dir $work_dir/sdc_$view
   file mkdir $sdc_dir
-  foreach name {func.sdc eg_finder.sdc} {
+  set func_sdc [file tail $::env(FUNC_SDC)]
+  foreach name [list $func_sdc eg_finder.sdc] {
     set in [open $constraints_dir/$name]
     set out [open $sdc_dir/$name w]
     foreach line [split [read $in] \n] {
@@ -65,7 +67,7 @@ if {$view in {slow fast}} {
     close $out
   }
   set ::clock_tree_built 1
-  read_sdc $sdc_dir/func.sdc
+  read_sdc $sdc_dir/$func_sdc
 
   wire_models
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -88,12 +90,12 @@ if {$view in {func shift}} {
   define_corners slow fast
   read_libraries SS slow
   read_libraries FF fast
-  read_db $build_dir/7_functional_eco.odb
+  read_db $::env(LAYOUT_ODB)
   wire_models
   read_spef -corner slow $handoff_dir/eg_finder_slow.spef
   read_spef -corner fast $handoff_dir/eg_finder_fast.spef
   set ::clock_tree_built 1
-  read_sdc $constraints_dir/$view.sdc
+  read_sdc [dict get $mode_constraints $view]
   write_sdc $work_dir/eg_finder_$view.sdc
 
   # Reference pins
@@ -247,7 +249,7 @@ if {$view in {func shift}} {
 
 # Abstract and netlist
 if {$view eq "abstract"} {
-  read_db $build_dir/7_functional_eco.odb
+  read_db $::env(LAYOUT_ODB)
   source [file join [file dirname [info script]] settings floorplan.tcl]
   source [file join [file dirname [info script]] settings route.tcl]
   write_abstract_lef $handoff_dir/eg_finder.lef

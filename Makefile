@@ -260,7 +260,12 @@ views-update: handoff
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
-handoff-check: handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist
+HANDOFF_CHECKS = handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist
+ifneq ($(LAYOUT_BASE),yes)
+HANDOFF_CHECKS += compare-lef
+endif
+
+handoff-check: $(HANDOFF_CHECKS)
 
 # The register files stay black boxes: empty cells in the GDS.
 handoff-gds: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v
@@ -318,6 +323,29 @@ SDC_SESSIONS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(cor
 handoff-sdc: $(foreach session,$(SDC_SESSIONS),$(HANDOFF_CHECK)/project_$(session).txt $(HANDOFF_CHECK)/handoff_$(session).txt)
 	tclsh scripts/compare_ports.tcl sdc $(HANDOFF_CHECK)/sdc.txt \
 	  $(foreach session,$(SDC_SESSIONS),$(session) $(HANDOFF_CHECK)/project_$(session).txt $(HANDOFF_CHECK)/handoff_$(session).txt)
+
+# The 1.20 GHz grade's abstract against the released one: outline, pins, free
+# M7 tracks and the M8 and M9 cover must agree, so that the top level can
+# place either grade in the same slot. Exit code 2 is no answer.
+.PHONY: compare-lef compare-lef-test
+RELEASED_LEF = views/eg_finder.lef
+COMPARE_LEF = python3 scripts/compare_lef.py --macro eg_finder --platform $(PLATFORM_DIR)
+
+compare-lef: $(RELEASED_LEF) $(HANDOFF)/eg_finder.lef
+	@mkdir -p $(HANDOFF_CHECK)
+	$(COMPARE_LEF) $(RELEASED_LEF) $(HANDOFF)/eg_finder.lef > $(HANDOFF_CHECK)/compare_lef.log \
+	  || { grep -E '^(FAIL|lef_compare: [0-9]+ differences|lef_compare: cannot)' $(HANDOFF_CHECK)/compare_lef.log; exit 1; }
+	@grep -E '^lef_compare:' $(HANDOFF_CHECK)/compare_lef.log
+
+# The comparison must pass on the released abstract against itself and fail
+# on a copy with cand_valid moved one pin pitch.
+compare-lef-test: $(RELEASED_LEF)
+	@mkdir -p $(HANDOFF_TEST)
+	$(COMPARE_LEF) $(RELEASED_LEF) $(RELEASED_LEF) > $(HANDOFF_TEST)/compare_lef_same.log
+	python3 tests/cases/lef_pin_moved.py $(RELEASED_LEF) $(HANDOFF_TEST)/pin_moved.lef cand_valid
+	$(COMPARE_LEF) $(RELEASED_LEF) $(HANDOFF_TEST)/pin_moved.lef > $(HANDOFF_TEST)/compare_lef.log; test $$? -eq 1
+	grep -E '^FAIL: pin cand_valid differs in its port shapes' $(HANDOFF_TEST)/compare_lef.log
+	rm -f $(HANDOFF_TEST)/pin_moved.lef
 
 # Equivalence of the hand-off netlist with the RTL
 handoff-netlist: $(HANDOFF)/eg_finder.v
@@ -521,6 +549,8 @@ SCAN_FLUSH ?= tools/scan_flush.sh
 OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout
 ifeq ($(LAYOUT_BASE),yes)
 OWN_CHECKS += eco-record eco-paths compare-masks
+else
+OWN_CHECKS += compare-lef
 endif
 
 own-checks: $(OWN_CHECKS) equiv-final

@@ -419,7 +419,7 @@ early: $(BUILD)/3_place.odb
 # Worst setup path of each group at placement and after the tree, a report
 # for the trial of a grade (runs/grade_1200_trial.rst), with the global route
 # stage's own figures beside them
-.PHONY: trial-paths
+.PHONY: trial-paths final-paths
 TRIAL_DIR = $(BUILD)/trial
 
 trial-paths: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb scripts/trial_paths.tcl
@@ -432,6 +432,15 @@ trial-paths: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb scripts/trial_paths.tcl
 	  echo "$$stage: $$(tail -1 $(TRIAL_DIR)/paths_$$stage.txt)"; \
 	done
 	@grep -E '^grt: (no overflow|setup WNS .* TNS|hold WNS .* TNS)' $(BUILD)/logs/global_route.log
+
+# The same groups on the final layout with its extracted wires, for the
+# closing record (runs/grade_1200_closure.rst)
+final-paths: $(BUILD)/6_final.odb $(BUILD)/final.spef scripts/trial_paths.tcl
+	@mkdir -p $(TRIAL_DIR)
+	ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/final.spef STAGE=final REPORT=$(TRIAL_DIR)/paths_final.txt timeout 900 \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) scripts/trial_paths.tcl > $(TRIAL_DIR)/paths_final.log 2>&1 \
+	  || { grep -E 'Error|FAIL' $(TRIAL_DIR)/paths_final.log || tail -5 $(TRIAL_DIR)/paths_final.log; exit 1; }
+	@echo "final: $$(tail -1 $(TRIAL_DIR)/paths_final.txt)"
 
 # Floorplan and scan targets
 # The check must also reject a layout with one pin moved to the wrong edge.
@@ -557,19 +566,28 @@ own-checks: $(OWN_CHECKS) equiv-final
 
 # Four-state reset check of the layout's netlist, where the spare flops of the
 # functional ECO have their reset folded into D. It must fail on a copy whose
-# flag register lost the reset term.
+# flag register lost the reset term, or at 1.20 GHz, where the flag is a
+# synthesized register, on one whose flag register lost its D input.
 RESET_CHECK ?= sh tools/poppy_reset_check.sh
 RESET_TEST_DIR = $(BUILD)/tests/reset_x
 
 reset-check-layout: $(LAYOUT_NETLIST)
 	$(RESET_CHECK) netlist $(LAYOUT_NETLIST)
 
+ifeq ($(LAYOUT_BASE),yes)
+RESET_CUT = sed '/ spare_20_NOR2x1_1 (/,/;/ s/\.A(net1469)/.A(spare_20_low)/'
+RESET_CUT_REGISTER = spare_20_DFFHQNx1_0
+else
+RESET_CUT = sed '/ \\u_cand_sorter\.truncated\$$_SDFFE_PP0P_  (/,/;/ s/\.D([^)]*)/.D()/'
+RESET_CUT_REGISTER = u_cand_sorter.truncated
+endif
+
 reset-check-layout-test: $(LAYOUT_NETLIST)
 	@mkdir -p $(RESET_TEST_DIR)
-	sed '/ spare_20_NOR2x1_1 (/,/;/ s/\.A(net1469)/.A(spare_20_low)/' $(LAYOUT_NETLIST) > $(RESET_TEST_DIR)/reset_cut.v
+	$(RESET_CUT) $(LAYOUT_NETLIST) > $(RESET_TEST_DIR)/reset_cut.v
 	! cmp -s $(LAYOUT_NETLIST) $(RESET_TEST_DIR)/reset_cut.v
 	! $(RESET_CHECK) netlist $(RESET_TEST_DIR)/reset_cut.v > $(RESET_TEST_DIR)/reset_cut.log 2>&1
-	grep 'register spare_20_DFFHQNx1_0 unknown at the end of the reset' $(RESET_TEST_DIR)/reset_cut.log
+	grep -F 'register $(RESET_CUT_REGISTER) unknown at the end of the reset' $(RESET_TEST_DIR)/reset_cut.log
 
 # Equivalence of the routed netlist with the RTL, beside the sign-off
 # command's own proof, with the registers free. The synthesis stages are left
@@ -579,13 +597,15 @@ equiv-final: $(OWN_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST) EQUIV_HINTS=no
 
 # The report goes to runs/ whenever the script wrote one, passed or not.
+CLOCK_REPORT = runs/clock_report$(GRADE_SDC).txt
+
 clock-report: $(OWN_DEF) $(OWN_SPEF)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/clock_report.txt
 	@DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) REPORT=$(OWN_DIR)/clock_report.txt timeout 1800 $(OPENROAD) \
 	  scripts/clock_report.tcl > $(OWN_DIR)/clock_report.log 2>&1; status=$$?; \
-	if [ -f $(OWN_DIR)/clock_report.txt ]; then cp $(OWN_DIR)/clock_report.txt runs/clock_report.txt; \
-	  grep -E 'all sinks|^[0-9]+ hold cells|^Budget|^Result' runs/clock_report.txt; fi; \
+	if [ -f $(OWN_DIR)/clock_report.txt ]; then cp $(OWN_DIR)/clock_report.txt $(CLOCK_REPORT); \
+	  grep -E 'all sinks|^[0-9]+ hold cells|^Budget|^Result' $(CLOCK_REPORT); fi; \
 	if [ $$status -ne 0 ]; then grep -E '^FAIL|Error' $(OWN_DIR)/clock_report.log || tail -5 $(OWN_DIR)/clock_report.log; fi; \
 	exit $$status
 
@@ -721,8 +741,14 @@ OWN_TEST_DEF ?= $(BUILD)/4_cts.def
 OWN_TEST_NETLIST ?= $(BUILD)/3_place.v
 OWN_TEST_DIR = $(BUILD)/tests/own
 
-own-checks-test: clock-report-test vt-mix-test scan-flush-test reset-check-layout-test compare-masks-test scan-mux-test \
-  eco-record-test eco-paths-test
+OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test
+ifeq ($(LAYOUT_BASE),yes)
+OWN_CHECK_TESTS += compare-masks-test scan-mux-test eco-record-test eco-paths-test
+else
+OWN_CHECK_TESTS += compare-lef-test
+endif
+
+own-checks-test: $(OWN_CHECK_TESTS)
 
 clock-report-test: $(OWN_TEST_DEF)
 	@mkdir -p $(OWN_TEST_DIR)

@@ -273,7 +273,12 @@ foreach clock $clocks {
     dict set clocked [get_full_name $pin] $clock
   }
 }
-lappend lines "" "Sinks of the functional ECO and the port registers of cand_data\[63:58\]" ""
+set spare_sinks [llength [lsearch -all [dict values $eco_sinks] "*spare flop*"]]
+if {$spare_sinks} {
+  lappend lines "" "Sinks of the functional ECO and the port registers of cand_data\[63:58\]" ""
+} else {
+  lappend lines "" "Port registers of cand_data\[63:58\] (no spare flop is in use)" ""
+}
 lappend lines "Late rising arrival at the clock pin in ps, and its offset from the flop mean of its clock. They count among the flops above."
 lappend lines [format "%-40s %-36s %-5s %9s %9s %9s %9s" register role clock slow offset fast offset]
 dict for {register roles} $eco_sinks {

@@ -1,8 +1,9 @@
 # Worst setup path of each group of the cluster test, the read path, the
 # clock gates and the ports, at the slow corner, on a placed or clock-tree
-# database, with wires estimated from placement. The global route stage's own
-# report gives its figures: estimates from its saved guides read up to 18 ps
-# below the stage's at the same endpoint.
+# database with wires estimated from placement, or on a routed one with the
+# parasitics that SPEF names. The global route stage's own report gives its
+# figures: estimates from its saved guides read up to 18 ps below the stage's
+# at the same endpoint.
 set flow_dir [file join [file dirname [info script]] .. flow]
 foreach name {ODB REPORT STAGE} {
   if {![info exists ::env($name)]} {
@@ -13,8 +14,14 @@ set design_db $::env(ODB)
 set stage $::env(STAGE)
 source $flow_dir/setup.tcl
 source $flow_dir/settings/cts.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set wires "extracted wires"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set wires "wires from placement"
+}
 # The port budgets count from the mean clock arrival, which the constraints
 # take when they are read, so they are read again once the wires are known.
 set ::clock_tree_built [expr {$stage ne "place"}]
@@ -52,7 +59,7 @@ set groups [list \
   "ports: APB outputs" {} [get_ports {prdata* pready pslverr}]]
 
 set out [open $::env(REPORT) w]
-puts $out "Worst setup path by group, func mode, slow corner, $stage, wires from placement"
+puts $out "Worst setup path by group, func mode, slow corner, $stage, $wires"
 puts $out "Database $::env(ODB), constraints $::env(FUNC_SDC)"
 puts $out ""
 puts $out [format "%-32s %9s  %s" group "slack ps" "start -> end"]

@@ -79,6 +79,7 @@ build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder/patched.def"
 command = "make -o build/eg_finder/patched.def -o build/eg_finder/patched.spef clock-report"
 says = "FAIL: u_bank_12.u_sram.u_macro clock pins +"
 release = true
+needs = ["build/eg_finder/patched.def", "build/eg_finder/patched.spef"]
 
 [[fault]]
 name = "slvt_over_limit"
@@ -91,6 +92,7 @@ name = "track_pin_on_east_edge"
 build = "DEF=build/eg_finder/3_place.def OUT=build/eg_finder/3_place.def openroad -exit -no_init -threads 4 tests/faults/track_pin_on_east_edge.tcl"
 command = "make -o build/eg_finder/3_place.odb check-floorplan"
 says = "VIOLATION: port track_valid is not on the south edge"
+needs = ["build/eg_finder/2_floorplan.def", "build/eg_finder/3_place.def"]
 
 [[fault]]
 name = "reservation_removed"
@@ -115,6 +117,7 @@ name = "die_area_setting"
 patch = "tests/faults/die_area_setting.patch"
 command = "make -o build/eg_finder/3_place.odb check-floorplan"
 says = "VIOLATION: core_size {165.024 110.160} with the 2.16 um margin gives a die of 19387 um2, over the 18100 um2 target"
+needs = ["build/eg_finder/2_floorplan.def", "build/eg_finder/3_place.def"]
 
 [[fault]]
 name = "spares_removed"
@@ -127,6 +130,7 @@ name = "scan_enable_branch_cut"
 build = "NETLIST=build/eg_finder/patched.v OUT=build/eg_finder/patched.v openroad -exit -no_init -threads 4 tests/faults/scan_enable_branch_cut.tcl"
 command = "make -o build/eg_finder/patched.v scan-flush"
 says = "scan flush: chain 7 after"
+needs = ["build/eg_finder/patched.v"]
 
 [[fault]]
 name = "sorter_busy_without_reset"
@@ -159,6 +163,7 @@ name = "scan_mux_select_swapped_flush"
 build = "NETLIST=build/eg_finder/patched.v OUT=build/eg_finder/patched.v openroad -exit -no_init -threads 4 tests/cases/scan_mux_select_swapped.tcl"
 command = "make -o build/eg_finder/patched.v scan-flush"
 says = "FAIL: scan mux spare_19_AO22x1_0 has its select swapped"
+needs = ["build/eg_finder/patched.v"]
 
 [[fault]]
 name = "gds_cell_moved"

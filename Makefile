@@ -6,7 +6,12 @@
 # 1.20 GHz grade, level eg_finder_1200, laid out from the current RTL. The
 # grade's design file gives the define of the RTL, the bench and every
 # simulation.
+# With no GRADE on the command line, sign-off and hand-off run for both.
+ifeq ($(origin GRADE),undefined)
+BOTH_GRADES = yes
+endif
 GRADE ?= 1080
+GRADES = 1080 1200
 ifeq ($(GRADE),1080)
 LEVEL = eg_finder
 DESIGN_JSON = design.json
@@ -219,8 +224,13 @@ MODES = func shift
 .PHONY: handoff-check handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist views-update
 .PHONY: handoff-check-test handoff-gds-test handoff-lef-test handoff-liberty-test handoff-sdc-test handoff-netlist-test
 
+ifeq ($(BOTH_GRADES),yes)
+handoff:
+	@status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; exit $$status
+else
 handoff: $(HANDOFF)/manifest.txt
 	$(MAKE) handoff-check
+endif
 
 $(HANDOFF)/eg_finder.gds: $(LAYOUT_GDS)
 	@mkdir -p $(@D)
@@ -478,7 +488,7 @@ $(BUILD)/final_small.png: $(LAYOUT_DEF) scripts/picture.tcl
 
 doc-image: $(BUILD)/final_small.png
 	mkdir -p doc/images
-	convert $< -strip -colors 48 PNG8:doc/images/eg_finder.png
+	convert $< -strip -colors 48 PNG8:doc/images/eg_finder$(GRADE_SDC).png
 
 # Power record
 # The tables of runs/power.rst, one column for each LABEL=FOLDER of a whole
@@ -535,8 +545,22 @@ ci-1200:
 # The committed views are compared with the ones built from this layout, so
 # the hand-off views are built first, and the proofs compare the layout's
 # netlist with the current RTL's synthesis.
-signoff: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+# With both grades, the two layouts are built side by side and then signed
+# off one after the other, each in its own build and sign-off folder.
+.PHONY: signoff-inputs $(addprefix signoff-inputs-,$(GRADES))
+signoff-inputs: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+
+$(addprefix signoff-inputs-,$(GRADES)): signoff-inputs-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
+
+ifeq ($(BOTH_GRADES),yes)
+signoff:
+	-$(MAKE) -k -j2 --no-print-directory $(addprefix signoff-inputs-,$(GRADES))
+	@status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; exit $$status
+else
+signoff: signoff-inputs
 	$(MAKE) -k -j1 signoff-run own-checks
+endif
 
 SIGNOFF_JOBS ?= 8
 

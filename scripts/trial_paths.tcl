@@ -43,6 +43,7 @@ set groups [list \
   "read: grant and address" {} [get_pins -of_objects $macros -filter "name =~ raddr_in* || name =~ ren_in"] \
   "read: macro read" $macros [get_cells u_bank_*.rdata_q*] \
   "read: crossbar" [get_cells u_bank_*.rdata_q*] [get_cells u_read_crossbar.port_data*] \
+  "gather: tower sums" {} [get_cells g_engine*.u_gather.sum_*] \
   "test: E/p and shape products" {} [test_cells {\.u_test\.s1_(ep_low|ep_high|shape)\[}] \
   "test: threshold compares" {} [test_cells {\.u_test\.s2_}] \
   "test: divider stage 0" {} [test_cells {\.u_test\.stage_(remainder|quotient)\[1\]\[}] \

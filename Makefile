@@ -198,6 +198,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 gds: $(LAYOUT_GDS)
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/klayout_tech.log
 

@@ -13,3 +13,17 @@ eg_finder,setup_slack_ns,0.022975
 eg_finder,synth_cells,39702
 eg_finder,timed_endpoints,49219
 eg_finder,wire_length_um,291991
+eg_finder_1200,bench_slot_cycles,73
+eg_finder_1200,cell_area_um2,8320.12
+eg_finder_1200,core_area_um2,16891.9
+eg_finder_1200,die_area_um2,18056.6
+eg_finder_1200,excepted_endpoints,496
+eg_finder_1200,exceptions,14
+eg_finder_1200,hold_slack_ns,0.009806
+eg_finder_1200,max_delays_ns,0.8333
+eg_finder_1200,period_ns,0.8333
+eg_finder_1200,power_mw,53.554
+eg_finder_1200,setup_slack_ns,0.014362
+eg_finder_1200,synth_cells,41470
+eg_finder_1200,timed_endpoints,51669
+eg_finder_1200,wire_length_um,301593

@@ -568,3 +568,70 @@ Rows G1 to G5 were found while the define, the bench and the trial were made
      - ``make trial-paths`` reports placement and the tree, and quotes the
        global route stage's own figures.
      - trial record
+
+1.20 GHz layout and sign-off
+----------------------------
+
+Rows L1 to L5 were found while the grade was laid out, closed and signed off
+(``runs/grade_1200_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The floorplan leaves the signal pins to the pin placer, which orders
+       the bits of a bus by the netlist. The grade's first full layout, and
+       the trial before it, had 474 of 499 signal pins elsewhere on their
+       edges than the released abstract, in another order, so the top could
+       not place either grade in one slot.
+     - serious
+     - At 1.20 GHz the floorplan places every signal pin at its centre and
+       size in ``views/eg_finder.lef`` (``flow/settings/pin_places.tcl``,
+       written by ``scripts/pin_places.py``). The 1.08 GHz grade keeps the
+       pin placer and its base.
+     - ``make GRADE=1200 compare-lef`` in the own checks and the hand-off
+       check (501 pins and 852 free M7 tracks agree); ``compare-lef-test``
+       and the fault ``pin_moved_in_abstract`` (cand_valid one pitch along
+       its edge fails); ``make base-check`` after the floorplan change
+   * - L2
+     - The hand-off views read the functional ECO's database and the
+       1.08 GHz mode files by name, so the grade's views could not be
+       written (ORD-0007 on ``7_functional_eco.odb``).
+     - serious
+     - The views read the grade's final database and its func and shift
+       SDC, and the hand-off check times the grade's constraints.
+     - ``make GRADE=1200 handoff`` (every check passes, ``[[rebuilt]]``
+       entries for ``views/1200``); the 1.08 GHz views written again equal
+       the committed ones byte for byte
+   * - L3
+     - The clock report was copied to ``runs/clock_report.txt`` whatever
+       the grade, over release 1.3's report.
+     - moderate
+     - The grade's report goes to ``runs/clock_report_1200.txt``.
+     - ``make GRADE=1200 clock-report`` leaves ``runs/clock_report.txt``
+       as it was
+   * - L4
+     - Past 3 GB of project a fault's copy lacks built files over 1 MB that
+       it does not name. With both grades built, the floorplan check's
+       DEFs, the scan flush's netlist and the late macro clock's SPEF were
+       missing, and three of the grade's faults failed on the clean copy.
+     - moderate
+     - Those faults list the files under ``needs``, in both
+       configurations.
+     - ``signoff run ... --only faults`` of ``eg_finder_1200`` (15 of 15),
+       and both levels' whole runs with both grades built
+   * - L5
+     - The test of the four-state reset check on the layout's netlist cut a
+       spare cell's net of the 1.3 ECO, which the 1.20 GHz layout does not
+       use.
+     - minor
+     - At 1.20 GHz the test cuts the D input of the synthesized
+       ``truncated`` register.
+     - ``make GRADE=1200 reset-check-layout-test`` (the register is
+       reported unknown at the end of the reset)

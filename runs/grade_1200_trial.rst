@@ -14,6 +14,14 @@ is ``make GRADE=1200 global_route trial-paths`` at commit 03a8121 in
 scratch copies of the RTL, at four threads. The final RTL at four threads gave
 the same figures as the committed run to the last digit.
 
+The trial's pins were not those of release 1.2, although the floorplan
+settings named the same edges and regions. The pin placer ordered the bits by
+the grade's own netlist, and 474 of the 499 signal pins stood elsewhere on
+their edges than in the released abstract. The grade's layout now takes every
+pin from that abstract, and ``runs/grade_1200_closure.rst`` gives the
+figures with the released pins (+23.3 ps placed, +15.6 ps after the tree,
++7.4 ps at global route).
+
 Trials
 ------
 

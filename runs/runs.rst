@@ -298,3 +298,25 @@ here is an estimate.
      - one-hot divider steps and the track input register without its
        enable (commit 03a8121); placed +29.5, +18.0 after the tree; the
        trial's bar holds
+   * - grade-1200-3
+     - 6_final
+     - 19.0
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 8,215
+     - grade-1200-2 routed to the final stage; sign-off +24.9 / +7.7 ps,
+       but 474 signal pins stood elsewhere than in the released abstract,
+       so not signed off (:doc:`grade_1200_closure`)
+   * - grade-1200-4
+     - 6_final
+     - 8.6
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 8,268
+     - every signal pin from the released abstract (commit 4c32164);
+       placed +23.3, +15.6 after the tree, +7.4 at global route; sign-off
+       +14.4 / +9.8 ps, signed off as release 1.4's 1.20 GHz grade

@@ -40,12 +40,10 @@ came out equal to 1.2.1's byte for byte, as did both SDC views. Both Liberty
 models changed: ``cand_data[63]`` has arcs of its own, and the tables move by
 rounding.
 
-A 1.20 GHz grade of the block (level ``eg_finder_1200``, 30 cycles a bunch
-crossing, ``ID`` 0x45470102) is under way from the same RTL. It keeps the
-outline, the pins and their order, the macro places and the power grid of
-release 1.2, so that the top can place either grade in the same slot, and it
-will have views of its own, under other names than these. Until it is signed
-off, every view and figure here is the 1.08 GHz grade's.
+Release 1.4 adds a 1.20 GHz grade of the block, laid out from the same RTL
+(Speed grades below). The 1.08 GHz grade of release 1.4 is release 1.3,
+layout and views unchanged. Outside Speed grades every view and figure here
+is the 1.08 GHz grade's.
 
 Every figure of release 1.2 comes from the layout of commit a8e7fac and from
 two runs on it in a fresh clone of that commit. "Sign-off" is the whole
@@ -80,6 +78,112 @@ starts from. Each table names its source in its caption. A figure
 of release 1.0 or 1.1 appears only for comparison and is named as such.
 Figures that rest on the register file's abstract, typical-only model are
 marked as estimates.
+
+Speed grades
+------------
+
+Both grades are the same RTL with a different define, on the same floorplan.
+The top level picks one by its clock plan and reads that grade's views. Both
+abstracts, models and netlists name the cell ``eg_finder``.
+
+.. list-table:: Speed grades (``doc/interface.rst``, Speed grades)
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - 1.08 GHz grade
+     - 1.20 GHz grade
+   * - sign-off level
+     - ``eg_finder``
+     - ``eg_finder_1200``
+   * - ``ID`` register
+     - 0x45470002
+     - 0x45470102 (bits 15:8 are the grade)
+   * - core clock ``clk``
+     - 925.9 ps, 27 cycles a crossing
+     - 833.3 ps, 30 cycles a crossing
+   * - event frame and slot
+     - 162 cycles
+     - 180 cycles
+   * - ``pclk``, scan shift
+     - 10 ns each
+     - 10 ns each
+   * - layout
+     - release 1.2.1's base with the ECO of 1.3
+     - its own layout of the current RTL
+   * - committed views
+     - ``views/``
+     - ``views/1200/``
+   * - hand-off folder
+     - ``build/eg_finder/handoff``
+     - ``build/eg_finder_1200/handoff``
+   * - make
+     - ``make GRADE=1080 handoff``
+     - ``make GRADE=1200 handoff``
+
+The two grades share the outline (163.512 x 110.430 um), every pin with its
+layer, rectangle and order, the macro places, the power grid and its M9
+pins, and the reserved M7 tracks. The 1.20 GHz floorplan takes every signal
+pin from the released abstract (``flow/settings/pin_places.tcl``) rather
+than from the pin placer. ``make GRADE=1200 compare-lef``, part of the
+grade's hand-off check, compares the two abstracts: outline, class and
+origin agree, all 501 pins agree in direction, use and shape, the same 852
+M7 tracks are free over the whole height, and the M8 cover is the same. The
+M4 and M5 obstructions have the same counts (333 and 172) but other shapes,
+since they follow each layout's own wires. A block placed for one grade
+therefore takes the other without a change to the top's floorplan, pin
+access or power connection.
+
+The 43 spare clusters stand at the same sites, which the floorplan
+computes. Their cells are legalized with each layout, so within a cluster
+they sit up to 4.8 um from their place in the other grade (cluster centres
+up to 3.6 um, from the two final DEFs). A metal-only change of a grade takes
+that grade's DEF.
+
+At the top the grades differ in the clock period, in the port timing of
+the Liberty models and in the constraints' period and the four period-long
+max-delay bounds. The port budgets are the same in ps in both. Timed through each grade's
+Liberty models against the block's own port budgets, the ports keep this
+least slack (setup / hold, in ps; ``model_slow.txt`` and ``model_fast.txt``
+of each grade's hand-off check on the layouts of commit 34c301d):
+
+.. list-table:: Least port slack through the models (setup / hold, ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Ports
+     - 1.08 GHz, slow
+     - 1.20 GHz, slow
+     - 1.08 GHz, fast
+     - 1.20 GHz, fast
+   * - ``tower_*``
+     - +123.5 / +27.1
+     - +41.2 / +44.1
+     - +285.1 / +8.6
+     - +198.3 / +24.3
+   * - ``track_*``
+     - +205.6 / +35.3
+     - +116.2 / +42.1
+     - +294.2 / +14.5
+     - +203.1 / +20.6
+   * - ``cand_*``
+     - +282.8 / +89.7
+     - +209.9 / +82.5
+     - +358.3 / +42.9
+     - +268.3 / +41.3
+   * - APB
+     - +5387.3 / +31.8
+     - +5376.5 / +33.7
+     - +5656.9 / +10.5
+     - +5654.3 / +12.8
+
+The 1.20 GHz grade's setup slack at the ports is 73 to 89 ps less at the
+slow corner, close to the 92.6 ps by which the period shrinks, and its
+tower inputs keep +41.2 ps, the least of any port group. A top that meets the budgets of
+``doc/plan.rst`` needs no other change for the faster grade. The
+``ID`` value, the 180-cycle frame and the status and configuration
+latencies in ``clk`` cycles are what software sees of the grade.
+
 
 Abstract
 --------

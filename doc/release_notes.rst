@@ -1,23 +1,67 @@
 Release notes
 =============
 
-Since release 1.3
------------------
+Release 1.4
+-----------
 
-The RTL takes the speed grade from the define ``EG_CROSSING_CYCLES`` (27
-unless set), for a second grade at 1.20 GHz and 30 cycles a crossing. At 27
-cycles the current RTL synthesizes to the netlist of release 1.3 byte for
-byte. The constraints take the functional period from the grade's mode file,
-and for the 1.08 GHz grade they are the constraints of 1.3. The base keeps
-1.2.1 copies of every shared RTL file that changed, so ``make base-check``
-finds 1.2.1's final DEF and the functional ECO gives 1.3's DEF and netlist
-byte for byte. The bench and the model take the grade too, with new directed
-cases at both settings (``ID`` of each grade, the frame grid, least reset
-lengths, the configuration and status bounds in time). Release 1.3's layout,
-views and figures are unchanged.
+Release 1.4 of ``eg_finder`` comes in two speed grades from one RTL. The
+1.08 GHz grade (level ``eg_finder``) is release 1.3: the same layout, views
+and figures. The 1.20 GHz grade (level ``eg_finder_1200``) runs the core clock
+at 833.3 ps, 30 cycles a bunch crossing, one event every 180 cycles, and
+reads ``ID`` as 0x45470102. It has the function, ports, outline, pins and pin
+order of release 1.3, so the top places either grade in the same slot. The
+figures below are from commit 34c301d and its sign-off run in a fresh clone.
 
-The 1.20 GHz grade has ended its trial through global route
-(``runs/grade_1200_trial.rst``) and is not released.
+The RTL and the bench
+~~~~~~~~~~~~~~~~~~~~~
+
+The define ``EG_CROSSING_CYCLES`` (27 unless set) gives every frame, slot,
+walk and request-window constant, and each grade's design file sets it for
+the RTL and the bench. At 27 cycles the current RTL synthesizes to the
+netlist of release 1.3 byte for byte. At 30 the E/p products take copies of
+the thresholds beside each engine, the closeness divider carries 3p through
+its six steps, and the track store's input register loses its redundant
+enable, all at the same latency (``runs/grade_1200_trial.rst``). The bench
+and the model take the define too and are locked from commit 6e49ff0.
+
+The 1.20 GHz layout
+~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out from synthesis by the flow of release 1.3 on the
+floorplan of release 1.2 (163.512 x 110.430 um, the macro places, 43 spare
+clusters, the grid and the M7 reservation), with every signal pin placed
+where the released abstract has it (``flow/settings/pin_places.tcl``). The
+scripted ECO stage on the routed database balances the macro clocks and
+repairs on extracted wires. ``runs/grade_1200_closure.rst`` records the runs.
+
+At sign-off the grade has +14.4 ps setup at SS and +9.8 ps hold at FF, no
+router or deck violation, 53.6 mW of workload power at TT and a static drop
+of 0.80% on VDD and 1.05% on VSS (estimates, with the register files' 1.0
+mW each). Insertion is 269.2 ps, skew 26.6 ps, the macro clock pins lie
+within 5.5 ps of the flop mean, hold cells take 2.51% of the cell area
+(over the plan's 2%), and SLVT 9.54% of the cells.
+
+Sign-off
+~~~~~~~~
+
+A fresh clone of 34c301d with an empty ``HOME`` ran ``make signoff
+SIGNOFF_FLAGS=--record`` for both levels in 3,565 s: ``SIGNOFF PASS
+eg_finder: 30 passed`` and ``SIGNOFF PASS eg_finder_1200: 29 passed``, each
+with every own check passing, and ``make handoff`` then checked both grades'
+views. ``--record`` added the 1.20 GHz level's rows to ``runs/signoff.csv``
+and left the 1.08 GHz level's as they were. ``runs/signoff.rst`` gives the
+runs, and the release runs of both configurations beside the locked limits.
+
+Views
+~~~~~
+
+``make GRADE=1200 handoff`` writes the grade's views into
+``build/eg_finder_1200/handoff`` and checks them as release 1.3's are, with
+the LEF comparison against ``views/eg_finder.lef`` added. The LEF, both
+Liberty models and both SDC files are committed under ``views/1200`` and
+compared by the grade's own ``[[rebuilt]]`` entries. The cell is
+``eg_finder`` in both grades. ``doc/integration.rst`` (Speed grades) gives
+what differs at the top.
 
 Release 1.3
 -----------

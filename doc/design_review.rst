@@ -635,3 +635,14 @@ Rows L1 to L5 were found while the grade was laid out, closed and signed off
        ``truncated`` register.
      - ``make GRADE=1200 reset-check-layout-test`` (the register is
        reported unknown at the end of the reset)
+   * - L6
+     - The release-only fault ``late_macro_clock`` sizes bank 12's macro
+       clock buffers down to BUFx2. In the 1.20 GHz layout they are BUFx4,
+       so the macro moved by 2.5 ps, under the 10 ps limit, and the first
+       ``--release`` run of ``eg_finder_1200`` failed its faults (15 of 16).
+     - moderate
+     - The fault script takes the cell as an argument, and the grade's
+       fault swaps in the delay cell HB1xp67 (+76.9 ps at slow). The
+       1.08 GHz level's fault is unchanged.
+     - ``signoff run signoff/eg_finder_1200.toml --release`` beside the
+       locked limits

@@ -71,9 +71,11 @@ reason = "the track word format ignores bits 30:29 and 63:32"
 # The 1.08 GHz level's faults of the functional ECO (its spare scan
 # multiplexer, its masks against the base and [frozen]) have no counterpart in
 # this layout, which is built from the RTL.
+# Bank 12's macro clock buffers are BUFx4 in this layout, and BUFx2 in their
+# place moves the macro by 2.5 ps only, so the fault swaps in a delay cell.
 [[fault]]
 name = "late_macro_clock"
-build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder_1200/final.def"
+build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder_1200/final.def HB1xp67_ASAP7_75t_L"
 command = "make GRADE=1200 -o build/eg_finder_1200/final.def -o build/eg_finder_1200/final.spef clock-report"
 says = "FAIL: u_bank_12.u_sram.u_macro clock pins +"
 release = true

@@ -1,13 +1,14 @@
-# A routed layout whose u_bank_12 macro clock buffers were sized down to the smallest buffer
-# Argument: the DEF, which is rewritten in place
+# A routed layout whose u_bank_12 macro clock buffers were swapped for a slower cell
+# Arguments: the DEF, which is rewritten in place, and the cell (BUFx2 unless given)
 set def [lindex $argv 0]
+set cell [expr {[llength $argv] > 1 ? [lindex $argv 1] : "BUFx2_ASAP7_75t_L"}]
 set file [open $def]
 set text [read $file]
 close $file
 
 foreach buffer {u_macro_clock_trunk u_macro_clock_leaf} {
   set pattern "(\n    - u_bank_12\\.u_sram\\.$buffer) BUF\[A-Za-z0-9]+_ASAP7_75t_(L|SL|R) "
-  if {[regsub $pattern $text {\1 BUFx2_ASAP7_75t_L } text] != 1} {
+  if {[regsub $pattern $text "\\1 $cell " text] != 1} {
     error "late_macro_clock: no buffer u_bank_12.u_sram.$buffer in $def"
   }
 }
@@ -15,4 +16,4 @@ foreach buffer {u_macro_clock_trunk u_macro_clock_leaf} {
 set file [open $def w]
 puts -nonewline $file $text
 close $file
-puts "late_macro_clock: u_bank_12.u_sram clock trunk and leaf are BUFx2 in $def"
+puts "late_macro_clock: u_bank_12.u_sram clock trunk and leaf are $cell in $def"

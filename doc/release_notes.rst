@@ -49,8 +49,11 @@ SIGNOFF_FLAGS=--record`` for both levels in 3,565 s: ``SIGNOFF PASS
 eg_finder: 30 passed`` and ``SIGNOFF PASS eg_finder_1200: 29 passed``, each
 with every own check passing, and ``make handoff`` then checked both grades'
 views. ``--record`` added the 1.20 GHz level's rows to ``runs/signoff.csv``
-and left the 1.08 GHz level's as they were. ``runs/signoff.rst`` gives the
-runs, and the release runs of both configurations beside the locked limits.
+and left the 1.08 GHz level's as they were. ``signoff run --release`` of
+each configuration in a clone of 2927f0e beside the locked limits gave
+``SIGNOFF PASS`` (32 and 31 passed, lock, faults and record included), after
+the 1.20 GHz late macro clock fault was made strong enough for that layout
+(design review L6). ``runs/signoff.rst`` gives the runs.
 
 Views
 ~~~~~

@@ -1,6 +1,94 @@
 Whole sign-off run
 ==================
 
+Release 1.4, both grades
+------------------------
+
+A fresh clone of 34c301d, with an empty ``HOME`` and its ``build/`` linked
+to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` in 59
+minutes (3,565 s) on 15 cores. It built both layouts side by side, then ran
+the whole sign-off and the own checks of ``eg_finder`` and then of
+``eg_finder_1200``. ``make base-check`` found the rebuilt base's final DEF
+equal to 1.2.1's, and the 1.20 GHz final DEF equals the one built in the
+project's checkout byte for byte. The clone had no locked limits beside it,
+so the lock check was not applicable.
+
+The 1.08 GHz level gave the same items and figures as release 1.3 (+23.0
+ps, +9.6 ps, 50.54 mW, 0.74% and 1.04%)::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  faults       18 of 18 items passed
+   PASS  rebuilt      5 of 5 items passed
+   SIGNOFF PASS eg_finder: 30 passed; not applicable: lock, antenna, levels, record
+
+The 1.20 GHz level, from ``build/signoff_full_1200``::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  faults       15 of 15 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eg_finder_1200: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+Lines from its report::
+
+   setup/func/SS   0.014362 ns (at least 0), g_engine[3].u_gather.tag_valid[5] to g_engine[3].u_gather.sum_energy[16]
+   hold/func/FF    0.009806 ns (at least 0), g_engine[1].u_gather.tag_valid[5] to g_engine[1].u_gather.tag_mask[11]/SI
+   output_setup/func/SS  0.21201 ns, u_cand_sorter.data_q[52] to cand_data[52]
+   total           53.55 mW on the run test=workload, mode func, corner TT
+   drop/VDD        0.80314 % (at most 3);  drop/VSS  1.0496 % (at most 3)
+   goals           bench_slot_cycles 73 (at most 180), die_area_um2 18057 (at most 24165)
+   deck            ran 258 rules on 41 of the die's 204 windows, 0 violations
+
+Every own check of both grades passed in the same run: for the 1.20 GHz
+grade the clock report (``runs/clock_report_1200.txt``, every target met),
+Vt mix, scan flush of the eight chains, the floorplan checks, the four-state
+reset check of the RTL and the layout's netlist, the LEF comparison with
+``views/eg_finder.lef`` and the routed netlist EQUIVALENT to the RTL at 30
+cycles. ``--record`` added the 14 figures of ``eg_finder_1200`` to
+``runs/signoff.csv`` and left those of ``eg_finder`` and both clock reports
+unchanged.
+
+A clone of 2927f0e beside the locked limits (the bench and model of 6e49ff0
+among them), its ``build/`` linked to that clone's layouts, then ran
+``signoff run --release`` of each configuration, one after the other::
+
+   signoff/eg_finder.toml --release, 1,203 s
+   PASS  lock         3 of 3 items passed
+   PASS  faults       19 of 19 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder: 32 passed; not applicable: antenna, levels
+
+   signoff/eg_finder_1200.toml --release, 1,188 s
+   PASS  lock         3 of 3 items passed
+   PASS  faults       16 of 16 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS eg_finder_1200: 31 passed; not applicable: frozen, antenna, levels
+
+The first release run of ``eg_finder_1200``, in a clone of 5fa59c1, failed
+its faults (15 of 16): the release-only ``late_macro_clock`` moved bank 12's
+macro by 2.5 ps, under the limit, because that layout's buffers were already
+BUFx4. Commit 2927f0e plants a delay cell instead (design review L6), and
+the runs above are on it. The 1.08 GHz release run of 5fa59c1 had passed
+(32 passed, 1,001 s). ``make handoff`` in the clone of 34c301d passed for
+both grades in 1,011 s. Its manifests name 34c301d "with uncommitted
+changes", since ``--record`` had rewritten ``runs/signoff.csv`` there.
+
 Release 1.3 on the RTL of two grades
 ------------------------------------
 

@@ -53,7 +53,9 @@ and left the 1.08 GHz level's as they were. ``signoff run --release`` of
 each configuration in a clone of 2927f0e beside the locked limits gave
 ``SIGNOFF PASS`` (32 and 31 passed, lock, faults and record included), after
 the 1.20 GHz late macro clock fault was made strong enough for that layout
-(design review L6). ``runs/signoff.rst`` gives the runs.
+(design review L6). A fresh clone of b0bb510 gave both ``SIGNOFF PASS``
+verdicts again with the record unchanged, and ``make handoff`` passed for
+both grades. ``runs/signoff.rst`` gives the runs.
 
 Views
 ~~~~~

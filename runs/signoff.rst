@@ -89,6 +89,14 @@ the runs above are on it. The 1.08 GHz release run of 5fa59c1 had passed
 both grades in 1,011 s. Its manifests name 34c301d "with uncommitted
 changes", since ``--record`` had rewritten ``runs/signoff.csv`` there.
 
+A last fresh clone of b0bb510, the commit with the records above, ran the
+same ``make signoff SIGNOFF_FLAGS=--record`` in 4,107 s, beside a CI run:
+``SIGNOFF PASS eg_finder: 30 passed`` (frozen, 18 of 18 faults) and
+``SIGNOFF PASS eg_finder_1200: 29 passed`` (15 of 15 faults), every own
+check passing, and ``--record`` left ``runs/signoff.csv`` and both clock
+reports unchanged. ``make handoff`` then passed for both grades (1,500 s).
+CI in a fresh clone of b0bb510 passed in 732 s beside it.
+
 Release 1.3 on the RTL of two grades
 ------------------------------------
 

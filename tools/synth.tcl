@@ -34,6 +34,11 @@ foreach flavour {LVT SLVT} {
 }
 lappend libraries $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 lappend libraries $nldm/fakeregfile_64x64.lib
+# The eight-bank derivative's tower banks are the 128-word register file.
+set eight_banks [expr {[lsearch -glob $defines EG_TOWER_BANKS=*] >= 0}]
+if {$eight_banks} {
+  lappend libraries $nldm/fakeregfile_128x64.lib
+}
 foreach library $libraries {
   read_liberty $library
 }
@@ -55,6 +60,9 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
+if {$eight_banks} {
+  read_lef $platform/lef/fakeregfile_128x64.lef
+}
 flow_source $platform/setRC.tcl
 
 # Design

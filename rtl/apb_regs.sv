@@ -35,8 +35,9 @@ module apb_regs
   input  logic        status_cfg_received
 );
 
-  // Bits 15:8 name the speed grade, bits 7:0 the function's revision.
-  localparam logic [31:0] ID_VALUE = FAST_GRADE ? 32'h4547_0102 : 32'h4547_0002;
+  // Bits 15:12 name the bank organisation, bits 11:8 the speed grade and bits
+  // 7:0 the function's revision.
+  localparam logic [31:0] ID_VALUE = EIGHT_BANKS ? 32'h4547_1002 : FAST_GRADE ? 32'h4547_0102 : 32'h4547_0002;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CFG_STATE    = 12'h004;

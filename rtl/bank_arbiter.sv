@@ -1,18 +1,21 @@
 // Round-robin read arbiter of one tower bank.
-// Each engine has one request port on this bank. The grant is combinational in
-// the request cycle and drives the macro's read enable and address directly.
-// We keep the mask of the ports after the last winner in a register, so the
-// grant path is only a masked priority pick and the address select.
+// With sixteen banks each engine has one request port on this bank, and with
+// eight both ports of every engine do, port p of engine e as requester 2e + p.
+// The grant is combinational in the request cycle and drives the macro's read
+// enable and address directly. We keep the mask of the ports after the last
+// winner in a register, so the grant path is only a masked priority pick and
+// the address select.
 module bank_arbiter #(
-  parameter int N_ENGINES = 4
+  parameter int N_ENGINES = 4,
+  parameter int ADDR_BITS = 6
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic [N_ENGINES-1:0]      req,
-  input  logic [N_ENGINES-1:0][5:0] req_addr,
-  output logic [N_ENGINES-1:0]      grant,
-  output logic                      ren,
-  output logic [5:0]                raddr
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic [N_ENGINES-1:0]                req,
+  input  logic [N_ENGINES-1:0][ADDR_BITS-1:0] req_addr,
+  output logic [N_ENGINES-1:0]                grant,
+  output logic                                ren,
+  output logic [ADDR_BITS-1:0]                raddr
 );
 
   logic [N_ENGINES-1:0] priority_mask;
@@ -43,7 +46,7 @@ module bank_arbiter #(
     ren = |req;
     raddr = '0;
     for (int e = 0; e < N_ENGINES; e++) begin
-      raddr = raddr | ({6{grant[e]}} & req_addr[e]);
+      raddr = raddr | ({ADDR_BITS{grant[e]}} & req_addr[e]);
     end
   end
 

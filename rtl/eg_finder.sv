@@ -155,12 +155,21 @@ module eg_finder
   );
 
   // Tower input and banks
-  logic [15:0]       bank_wen;
-  logic [15:0][5:0]  bank_waddr;
-  logic [15:0][63:0] bank_wdata;
-  logic [15:0]       bank_ren;
-  logic [15:0][5:0]  bank_raddr;
-  logic [15:0][63:0] bank_rdata;
+`ifdef EG_TOWER_BANKS
+  if (TOWER_BANKS != 8) begin : g_bank_count
+    $error("EG_TOWER_BANKS is 8 when it is set, and sixteen banks leave it unset");
+  end
+  if (FAST_GRADE) begin : g_bank_grade
+    $error("the eight-bank derivative has 27 cycles a crossing");
+  end
+
+`endif
+  logic [TOWER_BANKS-1:0]                     bank_wen;
+  logic [TOWER_BANKS-1:0][BANK_ADDR_BITS-1:0] bank_waddr;
+  logic [TOWER_BANKS-1:0][63:0]               bank_wdata;
+  logic [TOWER_BANKS-1:0]                     bank_ren;
+  logic [TOWER_BANKS-1:0][BANK_ADDR_BITS-1:0] bank_raddr;
+  logic [TOWER_BANKS-1:0][63:0]               bank_rdata;
 
   tower_loader u_tower_loader (
     .clk         (clk),
@@ -270,6 +279,7 @@ module eg_finder
     .rdata_q (bank_rdata[7])
   );
 
+`ifndef EG_TOWER_BANKS
   tower_bank u_bank_8 (
     .clk     (clk),
     .test_en (scan_en),
@@ -357,11 +367,12 @@ module eg_finder
     .raddr   (bank_raddr[15]),
     .rdata_q (bank_rdata[15])
   );
+`endif
 
   // No bank write may reach the half that the open slot still reads
-  for (genvar b = 0; b < 16; b++) begin : g_write_check
+  for (genvar b = 0; b < TOWER_BANKS; b++) begin : g_write_check
     write_outside_slot_half: assert property (@(posedge clk) disable iff (rst)
-      !(bank_wen[b] && req_en && bank_waddr[b][5] == slot_half));
+      !(bank_wen[b] && req_en && bank_waddr[b][BANK_ADDR_BITS-1] == slot_half));
   end
 
   // Track store
@@ -396,13 +407,43 @@ module eg_finder
   );
 
   // Arbiters
+  localparam int REQUESTERS = BANK_REQUESTERS * N_ENGINES;
+
   logic [N_ENGINES-1:0][1:0][7:0]  req_bank;
-  logic [N_ENGINES-1:0][1:0][5:0]  req_addr;
+  logic [N_ENGINES-1:0][1:0][BANK_ADDR_BITS-1:0] req_addr;
   logic [N_ENGINES-1:0][1:0][7:0]  grant_bank;
-  logic [15:0][N_ENGINES-1:0]      bank_grant;
+  logic [TOWER_BANKS-1:0][REQUESTERS-1:0] bank_grant;
   logic [N_ENGINES-1:0][1:0]       port_valid;
   logic [N_ENGINES-1:0][1:0][63:0] port_data;
 
+`ifdef EG_TOWER_BANKS
+  // Port p of engine e is requester 2e + p of every bank.
+  for (genvar b = 0; b < 8; b++) begin : g_arbiter
+    logic [REQUESTERS-1:0]                     req;
+    logic [REQUESTERS-1:0][BANK_ADDR_BITS-1:0] addr;
+
+    for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine_ports
+      for (genvar p = 0; p < 2; p++) begin : g_port
+        assign req[2*e+p] = req_bank[e][p][b];
+        assign addr[2*e+p] = req_addr[e][p];
+        assign grant_bank[e][p][b] = bank_grant[b][2*e+p];
+      end
+    end
+
+    bank_arbiter #(
+      .N_ENGINES (REQUESTERS),
+      .ADDR_BITS (BANK_ADDR_BITS)
+    ) u_arbiter (
+      .clk      (clk),
+      .rst      (rst),
+      .req      (req),
+      .req_addr (addr),
+      .grant    (bank_grant[b]),
+      .ren      (bank_ren[b]),
+      .raddr    (bank_raddr[b])
+    );
+  end
+`else
   for (genvar b = 0; b < 16; b++) begin : g_arbiter
     logic [N_ENGINES-1:0]      req;
     logic [N_ENGINES-1:0][5:0] addr;
@@ -425,6 +466,7 @@ module eg_finder
       .raddr    (bank_raddr[b])
     );
   end
+`endif
 
   read_crossbar #(
     .N_ENGINES (N_ENGINES)

@@ -11,6 +11,19 @@ package eg_pkg;
 `endif
   localparam bit FAST_GRADE = CROSSING_CYCLES > 27;
 
+  // Tower banks
+  // EG_TOWER_BANKS=8 selects the eight-bank derivative, eight 128-word banks
+  // interleaved by phi mod 8. Unset, the block has sixteen 64-word banks
+  // interleaved by eta-pair parity and phi mod 8.
+`ifdef EG_TOWER_BANKS
+  localparam int TOWER_BANKS = `EG_TOWER_BANKS;
+`else
+  localparam int TOWER_BANKS = 16;
+`endif
+  localparam bit EIGHT_BANKS     = TOWER_BANKS == 8;
+  localparam int BANK_ADDR_BITS  = EIGHT_BANKS ? 7 : 6;
+  localparam int BANK_REQUESTERS = EIGHT_BANKS ? 2 : 1;
+
   // Frame and slot timing
   localparam int FRAME_CYCLES  = 6 * CROSSING_CYCLES;
   localparam int WRITE_DEPTH   = 3;

@@ -4,7 +4,9 @@
 // word returns exactly three cycles later and is added at once, so the sums
 // are complete one cycle after the last word. We take the next track as soon
 // as the last request is granted, because the fixed read latency keeps the
-// words of two tracks apart.
+// words of two tracks apart. With eight banks port 0 reads the lower eta pair
+// and port 1 the upper, both over the rows inside the region, with port 1's
+// order rotated by half the rows so that the two ask different banks.
 module gather_engine
   import eg_pkg::*;
 (
@@ -19,7 +21,7 @@ module gather_engine
   input  track_t           eng_track,
 
   output logic [1:0][7:0]  req_bank,
-  output logic [1:0][5:0]  req_addr,
+  output logic [1:0][BANK_ADDR_BITS-1:0] req_addr,
   input  logic [1:0][7:0]  grant_bank,
 
   input  logic [1:0]       rd_valid,
@@ -40,7 +42,7 @@ module gather_engine
   logic [2:0]      row_last;
   logic [1:0]      port_busy;
   logic [1:0][7:0] bank_q;
-  logic [1:0][5:0] addr_q;
+  logic [1:0][BANK_ADDR_BITS-1:0] addr_q;
   logic [1:0][2:0] row_q;
   logic [1:0][1:0] tower_mask;
 
@@ -74,12 +76,35 @@ module gather_engine
 
   // Eta pairs of each port
   logic [3:0]      seed_pair;
-  logic [3:0]      side_pair;
-  logic            side_inside;
-  logic [1:0]      side_mask;
   logic [1:0][3:0] port_pair;
   logic [1:0]      port_inside;
   logic [1:0][1:0] port_mask;
+
+`ifdef EG_TOWER_BANKS
+  // An odd seed eta lies in the lower pair, with the upper pair's first tower
+  // beside it. An even one lies in the upper pair.
+  always_comb begin
+    seed_pair = track.eta[4:1];
+    if (track.eta[0]) begin
+      port_pair[0] = seed_pair;
+      port_inside[0] = 1'b1;
+      port_mask[0] = 2'b11;
+      port_pair[1] = seed_pair + 4'd1;
+      port_inside[1] = seed_pair != 4'd15;
+      port_mask[1] = 2'b01;
+    end else begin
+      port_pair[0] = seed_pair - 4'd1;
+      port_inside[0] = seed_pair != 4'd0;
+      port_mask[0] = 2'b10;
+      port_pair[1] = seed_pair;
+      port_inside[1] = 1'b1;
+      port_mask[1] = 2'b11;
+    end
+  end
+`else
+  logic [3:0]      side_pair;
+  logic            side_inside;
+  logic [1:0]      side_mask;
 
   always_comb begin
     seed_pair = track.eta[4:1];
@@ -105,7 +130,26 @@ module gather_engine
       end
     end
   end
+`endif
 
+`ifdef EG_TOWER_BANKS
+  // Rows of each port
+  // Port 1 starts half the rows inside the region after port 0 and wraps from
+  // the last row to the first, so that it ends one row before its start.
+  logic [2:0]      row_last_next;
+  logic [2:0]      rotation;
+  logic [4:0]      phi_rotated;
+  logic [2:0]      first_row_q;
+  logic [4:0]      first_phi_q;
+  logic [1:0][2:0] end_row_q;
+
+  always_comb begin
+    row_last_next = phi_top > 6'd31 ? 3'd6 - phi_excess : 3'd6;
+    rotation = (row_last_next - row_first + 3'd1) >> 1;
+    phi_rotated = phi_first + {2'b0, rotation};
+  end
+
+`endif
   // Grants
   logic [1:0] granted;
   logic [1:0] lost;
@@ -116,12 +160,56 @@ module gather_engine
     for (int p = 0; p < 2; p++) begin
       granted[p] = |grant_bank[p];
       lost[p] = port_busy[p] & ~granted[p];
+`ifdef EG_TOWER_BANKS
+      port_done[p] = ~port_busy[p] | (granted[p] && row_q[p] == end_row_q[p]);
+`else
       port_done[p] = ~port_busy[p] | (granted[p] && row_q[p] == row_last);
+`endif
     end
     all_done = (|port_busy) & (&port_done);
   end
 
   // Request sequence
+`ifdef EG_TOWER_BANKS
+  always_ff @(posedge clk) begin
+    if (seed) begin
+      row_last <= row_last_next;
+      first_row_q <= row_first;
+      first_phi_q <= phi_first;
+      end_row_q[0] <= row_last_next;
+      end_row_q[1] <= row_first + rotation - 3'd1;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      if (rst || flush) begin
+        port_busy[p] <= 1'b0;
+        bank_q[p] <= '0;
+      end else if (seed) begin
+        logic [4:0] phi_start;
+
+        phi_start = p == 0 ? phi_first : phi_rotated;
+        port_busy[p] <= port_inside[p];
+        bank_q[p] <= port_inside[p] ? 8'd1 << phi_start[2:0] : 8'd0;
+        addr_q[p] <= {slot_half, port_pair[p], phi_start[4:3]};
+        row_q[p] <= p == 0 ? row_first : row_first + rotation;
+        tower_mask[p] <= port_mask[p];
+      end else if (granted[p]) begin
+        if (row_q[p] == end_row_q[p]) begin
+          port_busy[p] <= 1'b0;
+          bank_q[p] <= '0;
+        end else if (row_q[p] == row_last) begin
+          bank_q[p] <= 8'd1 << first_phi_q[2:0];
+          addr_q[p][1:0] <= first_phi_q[4:3];
+          row_q[p] <= first_row_q;
+        end else begin
+          bank_q[p] <= {bank_q[p][6:0], bank_q[p][7]};
+          addr_q[p][1:0] <= addr_q[p][1:0] + {1'b0, bank_q[p][7]};
+          row_q[p] <= row_q[p] + 3'd1;
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (seed) begin
       row_last <= phi_top > 6'd31 ? 3'd6 - phi_excess : 3'd6;
@@ -149,6 +237,7 @@ module gather_engine
       end
     end
   end
+`endif
 
   // Gated requests
   always_comb begin

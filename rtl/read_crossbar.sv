@@ -1,22 +1,27 @@
-// Read crossbar from the 16 bank registers to the engine read ports.
-// Port 0 of every engine reads the parity-0 banks (0 to 7) and port 1 the
-// parity-1 banks (8 to 15). The grant of each bank is delayed two cycles to
-// become a one-hot select for the cycle in which the bank register holds the
-// word, and the selected word is registered at the engine port.
-module read_crossbar #(
-  parameter int N_ENGINES = 4
+// Read crossbar from the bank registers to the engine read ports.
+// With sixteen banks port 0 of every engine reads the parity-0 banks (0 to 7)
+// and port 1 the parity-1 banks (8 to 15). With eight banks both ports read
+// every bank, port p of engine e as the bank's requester 2e + p. The grant of
+// each bank is delayed two cycles to become a one-hot select for the cycle in
+// which the bank register holds the word, and the selected word is registered
+// at the engine port.
+module read_crossbar
+  import eg_pkg::*;
+#(
+  parameter int N_ENGINES = 4,
+  localparam int REQUESTERS = BANK_REQUESTERS * N_ENGINES
 ) (
-  input  logic                              clk,
-  input  logic                              rst,
-  input  logic                              flush,
-  input  logic [15:0][N_ENGINES-1:0]        bank_grant,
-  input  logic [15:0][63:0]                 bank_rdata,
-  output logic [N_ENGINES-1:0][1:0]         port_valid,
-  output logic [N_ENGINES-1:0][1:0][63:0]   port_data
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic                                  flush,
+  input  logic [TOWER_BANKS-1:0][REQUESTERS-1:0] bank_grant,
+  input  logic [TOWER_BANKS-1:0][63:0]           bank_rdata,
+  output logic [N_ENGINES-1:0][1:0]             port_valid,
+  output logic [N_ENGINES-1:0][1:0][63:0]       port_data
 );
 
-  logic [15:0][N_ENGINES-1:0] select_read;
-  logic [15:0][N_ENGINES-1:0] select_cross;
+  logic [TOWER_BANKS-1:0][REQUESTERS-1:0] select_read;
+  logic [TOWER_BANKS-1:0][REQUESTERS-1:0] select_cross;
 
   // Select pipeline
   always_ff @(posedge clk) begin
@@ -38,10 +43,17 @@ module read_crossbar #(
 
         hit = 1'b0;
         word = '0;
+`ifdef EG_TOWER_BANKS
+        for (int m = 0; m < 8; m++) begin
+          hit = hit | select_cross[m][2*e+p];
+          word = word | ({64{select_cross[m][2*e+p]}} & bank_rdata[m]);
+        end
+`else
         for (int m = 0; m < 8; m++) begin
           hit = hit | select_cross[8*p+m][e];
           word = word | ({64{select_cross[8*p+m][e]}} & bank_rdata[8*p+m]);
         end
+`endif
 
         port_data[e][p] <= word;
         if (rst || flush) begin
@@ -64,7 +76,11 @@ module read_crossbar #(
 
         granted = 1'b0;
         for (int m = 0; m < 8; m++) begin
+`ifdef EG_TOWER_BANKS
+          granted = granted | bank_grant[m][2*e+p];
+`else
           granted = granted | bank_grant[8*p+m][e];
+`endif
         end
 
         if (rst || flush) begin
@@ -90,7 +106,11 @@ module read_crossbar #(
         logic [7:0] row_grants;
 
         for (int m = 0; m < 8; m++) begin
+`ifdef EG_TOWER_BANKS
+          row_grants[m] = bank_grant[m][2*e+p];
+`else
           row_grants[m] = bank_grant[8*p+m][e];
+`endif
         end
         granted_twice[e][p] = (row_grants & (row_grants - 8'd1)) != 8'd0;
       end

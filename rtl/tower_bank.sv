@@ -1,18 +1,24 @@
 // Tower bank memory with its read register beside the macro
-module tower_bank (
-  input  logic        clk,
-  input  logic        test_en,
-  input  logic        wen,
-  input  logic [5:0]  waddr,
-  input  logic [63:0] wdata,
-  input  logic        ren,
-  input  logic [5:0]  raddr,
-  output logic [63:0] rdata_q
+module tower_bank
+  import eg_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      test_en,
+  input  logic                      wen,
+  input  logic [BANK_ADDR_BITS-1:0] waddr,
+  input  logic [63:0]               wdata,
+  input  logic                      ren,
+  input  logic [BANK_ADDR_BITS-1:0] raddr,
+  output logic [63:0]               rdata_q
 );
 
   logic [63:0] rdata;
 
+`ifdef EG_TOWER_BANKS
+  sram_1r1w_128x64 u_sram (
+`else
   sram_1r1w_64x64 u_sram (
+`endif
     .clk     (clk),
     .test_en (test_en),
     .wen     (wen),

@@ -1,9 +1,12 @@
-// Tower input streams, their framing and the write ports of the 16 banks.
+// Tower input streams, their framing and the write ports of the banks.
 // Each stream has its own input register and checks its words against the frame
 // grid. Word k of stream s goes to bank {k[0], s, k[4]} at address
 // {half, k[3:1], k[6:5]} through one write register a stream, so a word presented
 // in cycle c drives the macro pins in cycle c+2 and can be read from cycle c+3.
-module tower_loader (
+// With eight banks the word goes to bank {s, k[4]} at address {half, k[3:0], k[6:5]}.
+module tower_loader
+  import eg_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_en,
@@ -24,9 +27,9 @@ module tower_loader (
   output logic                  frame_error,
 
   // bank write ports
-  output logic [15:0]           bank_wen,
-  output logic [15:0][5:0]      bank_waddr,
-  output logic [15:0][63:0]     bank_wdata
+  output logic [TOWER_BANKS-1:0]                     bank_wen,
+  output logic [TOWER_BANKS-1:0][BANK_ADDR_BITS-1:0] bank_waddr,
+  output logic [TOWER_BANKS-1:0][63:0]               bank_wdata
 );
 
   localparam int WORDS = 128;
@@ -48,9 +51,9 @@ module tower_loader (
   logic [3:0][7:0]  word_number;
   logic [3:0]       write;
   logic [3:0]       stream_error;
-  logic [3:0][5:0]  write_addr;
+  logic [3:0][BANK_ADDR_BITS-1:0] write_addr;
   logic [3:0][63:0] write_data;
-  logic [15:0]      write_enable;
+  logic [TOWER_BANKS-1:0] write_enable;
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
 
@@ -133,6 +136,29 @@ module tower_loader (
       .gclk    (write_clk)
     );
 
+`ifdef EG_TOWER_BANKS
+    always_ff @(posedge write_clk) begin
+      if (write[s]) begin
+        write_addr[s] <= {frame_half, word_number[s][3:0], word_number[s][6:5]};
+        write_data[s] <= word_data[s];
+      end
+    end
+
+    for (genvar j = 0; j < 2; j++) begin : g_bank
+      localparam int BANK = 2 * s + j;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          write_enable[BANK] <= 1'b0;
+        end else begin
+          write_enable[BANK] <= write[s] && word_number[s][4] == 1'(j);
+        end
+      end
+
+      assign bank_waddr[BANK] = write_addr[s];
+      assign bank_wdata[BANK] = write_data[s];
+    end
+`else
     always_ff @(posedge write_clk) begin
       if (write[s]) begin
         write_addr[s] <= {frame_half, word_number[s][3:1], word_number[s][6:5]};
@@ -154,6 +180,7 @@ module tower_loader (
       assign bank_waddr[BANK] = write_addr[s];
       assign bank_wdata[BANK] = write_data[s];
     end
+`endif
   end
 
   assign frame_error = |stream_error;

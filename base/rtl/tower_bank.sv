@@ -1,0 +1,48 @@
+// Tower bank memory with its read register beside the macro
+module tower_bank (
+  input  logic        clk,
+  input  logic        test_en,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata_q
+);
+
+  logic [63:0] rdata;
+
+  sram_1r1w_64x64 u_sram (
+    .clk     (clk),
+    .test_en (test_en),
+    .wen     (wen),
+    .waddr   (waddr),
+    .wdata   (wdata),
+    .ren     (ren),
+    .raddr   (raddr),
+    .rdata   (rdata)
+  );
+
+  // Read register
+  // The macro holds its output between reads, so the register needs an edge
+  // only in the cycle after a read, and holds the same word otherwise.
+  logic read_done;
+  logic data_clk;
+
+  always_ff @(posedge clk) begin
+    read_done <= ren;
+  end
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (read_done),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rdata_q <= rdata;
+  end
+
+endmodule

@@ -51,10 +51,14 @@ case $mode in
         done
       done
     done
-    if ! yosys -q -p "read_verilog -lib $root/macros/fakeregfile_64x64.v; $cells
+    models=""
+    for model in "$root"/macros/fakeregfile_*.v; do
+      models="$models read_verilog -lib $model;"
+    done
+    if ! yosys -q -p "$models $cells
         read_slang --ignore-assertions $defines $(tr '\n' ' ' < "$list") --top eg_finder; hierarchy -top eg_finder; flatten;
         tee -q -o $out/gates.raw select -list t:ICGx*_ASAP7_75t_*;
-        tee -q -o $out/macros.raw select -list t:fakeregfile_64x64" > "$out/instances.log" 2>&1; then
+        tee -q -o $out/macros.raw select -list t:fakeregfile_*" > "$out/instances.log" 2>&1; then
       echo "reset X check FAILED on the rtl: no instance list, see $out/instances.log"
       exit 1
     fi
@@ -103,7 +107,7 @@ case $mode in
 
     # Clock gates and register files of the netlist
     awk '$1 ~ /^ICGx[0-9]+_ASAP7_75t_[A-Z]+$/ && $2 != "" { sub(/^\\/, "", $2); print $2 }' "$netlist" | LC_ALL=C sort > "$out/gates.txt"
-    awk '$1 == "fakeregfile_64x64" && $2 != "" { sub(/^\\/, "", $2); print $2 }' "$netlist" | LC_ALL=C sort > "$out/macros.txt"
+    awk '$1 ~ /^fakeregfile_[0-9]+x64$/ && $2 != "" { sub(/^\\/, "", $2); print $2 }' "$netlist" | LC_ALL=C sort > "$out/macros.txt"
 
     {
       echo "-DNETLIST"
@@ -164,7 +168,9 @@ awk -v mode="$mode" -v source="$([ "$mode" = rtl ] && echo "$rtl" || echo "$netl
 
 {
   echo "+incdir+$out"
-  echo "$root/macros/fakeregfile_64x64.v"
+  for model in "$root"/macros/fakeregfile_*.v; do
+    echo "$model"
+  done
   for library in $libraries; do
     echo "$kit/asap7sc7p5t_$library.v"
   done

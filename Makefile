@@ -5,8 +5,10 @@
 # release 1.2.1's base with the functional ECO of 1.3. GRADE=1200 is the
 # 1.20 GHz grade, level eg_finder_1200, laid out from the current RTL. The
 # grade's design file gives the define of the RTL, the bench and every
-# simulation.
-# With no GRADE on the command line, sign-off and hand-off run for both.
+# simulation. GRADE=b8 is the eight-bank derivative at 1.08 GHz, level
+# eg_finder_b8, laid out from the current RTL at eight banks.
+# With no GRADE on the command line, sign-off and hand-off run for the two
+# speed grades.
 ifeq ($(origin GRADE),undefined)
 BOTH_GRADES = yes
 endif
@@ -24,8 +26,22 @@ GRADE_SDC = _1200
 LAYOUT_BASE = no
 PIN_PLACES = flow/settings/pin_places.tcl
 export PIN_PLACES
+else ifeq ($(GRADE),b8)
+LEVEL = eg_finder_b8
+DESIGN_JSON = design_b8.json
+GRADE_SDC = _b8
+LAYOUT_BASE = no
+LAYOUT_VARIANT = b8
+VARIANT_SETTINGS = flow/settings/common_b8.tcl
+VARIANT_FLOORPLAN = flow/settings/floorplan_b8.tcl $(BUILD)/stamps/outline
+# The outline study gives the bank arrangement and the core on the command
+# line, and their values count as a floorplan input.
+B8_ARRANGEMENT ?=
+B8_CORE_SIZE ?=
+export LAYOUT_VARIANT B8_ARRANGEMENT B8_CORE_SIZE
+EARLY_OUT = build/signoff_b8_early
 else
-$(error GRADE is 1080 or 1200, not $(GRADE))
+$(error GRADE is 1080, 1200 or b8, not $(GRADE))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SYNTH_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(DESIGN_JSON))
@@ -68,10 +84,12 @@ include tools/reads.mk
 # A stage reruns when the content of one of its inputs changes. Its stamp
 # holds their hashes and is rewritten only then, so that its date moves only
 # on a real change.
-SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(CONSTRAINTS)
-FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl $(PIN_PLACES)
+SETUP_INPUTS = flow/setup.tcl flow/settings/common.tcl $(VARIANT_SETTINGS) $(CONSTRAINTS)
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/settings/floorplan.tcl $(VARIANT_FLOORPLAN) \
+  $(PIN_PLACES)
 GLOBAL_PLACE_INPUTS = $(SETUP_INPUTS) flow/global_place.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl
-PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
+PLACE_INPUTS = $(SETUP_INPUTS) flow/place.tcl flow/spares.tcl flow/settings/floorplan.tcl $(VARIANT_FLOORPLAN) \
+  flow/settings/place.tcl
 CTS_INPUTS = $(SETUP_INPUTS) flow/cts.tcl flow/clock.tcl flow/report.tcl flow/scan.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl flow/settings/scan.tcl tools/layout.mk
 GLOBAL_ROUTE_INPUTS = $(SETUP_INPUTS) flow/global_route.tcl flow/report.tcl flow/settings/place.tcl \
@@ -82,7 +100,8 @@ ECO_INPUTS = $(SETUP_INPUTS) flow/eco.tcl flow/clock.tcl flow/report.tcl flow/se
 FINAL_INPUTS = $(SETUP_INPUTS) flow/final.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
 FUNCTIONAL_ECO_INPUTS = $(SETUP_INPUTS) flow/functional_eco.tcl flow/settings/functional_eco.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl
-VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/route.tcl $(CONSTRAINTS)
+VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl $(VARIANT_SETTINGS) flow/settings/floorplan.tcl $(VARIANT_FLOORPLAN) \
+  flow/settings/route.tcl $(CONSTRAINTS)
 
 define stamp
 @mkdir -p $(@D)
@@ -92,6 +111,11 @@ endef
 
 $(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(stamp)
+
+$(BUILD)/stamps/outline: FORCE
+	@mkdir -p $(@D)
+	@echo "B8_ARRANGEMENT=$(B8_ARRANGEMENT) B8_CORE_SIZE=$(B8_CORE_SIZE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/stamps/global_place: $(GLOBAL_PLACE_INPUTS) FORCE
 	$(stamp)
@@ -425,7 +449,7 @@ handoff-netlist-test: $(HANDOFF)/eg_finder.v
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
 # Worst setup path of each group at placement and after the tree, a report
 # for the trial of a grade (runs/grade_1200_trial.rst), with the global route
@@ -515,11 +539,14 @@ power-record-test:
 	grep -E '^power_record: FAIL: run bad: .* lists 16 register files' $(POWER_TEST_DIR)/bad.log
 
 # Continuous integration
-# The two grades run side by side. The 1.20 GHz grade goes through placement,
-# and its placed netlist is proved against the current RTL at 30 cycles.
-.PHONY: ci ci-1080 ci-1200
+# The two grades and the eight-bank derivative run side by side. The 1.20 GHz
+# grade and the derivative go through placement, and their placed netlists
+# are proved against the current RTL at 30 cycles and at eight banks. The
+# released netlists are then compared with their checksums.
+.PHONY: ci ci-1080 ci-1200 ci-b8
 ci:
-	$(MAKE) -j2 --no-print-directory ci-1080 ci-1200
+	$(MAKE) -j3 --no-print-directory ci-1080 ci-1200 ci-b8
+	$(MAKE) --no-print-directory released-netlists
 
 ci-1080:
 	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
@@ -536,6 +563,44 @@ ci-1200:
 	$(MAKE) GRADE=1200 equiv EQUIV_NETLIST=build/eg_finder_1200/3_place.v
 	$(MAKE) GRADE=1200 early
 	$(MAKE) GRADE=1200 check-floorplan
+
+ci-b8:
+	$(SIGNOFF) run signoff/eg_finder_b8.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_b8
+	$(MAKE) GRADE=b8 reset-check
+	$(MAKE) GRADE=b8 LAYOUT_THREADS=4 place
+	$(MAKE) GRADE=b8 equiv EQUIV_NETLIST=build/eg_finder_b8/3_place.v
+	$(MAKE) GRADE=b8 early
+	$(MAKE) GRADE=b8 check-floorplan
+
+# Released netlists
+# At sixteen banks the RTL must give both released netlists byte for byte:
+# release 1.3's reference at 27 cycles and the 1.20 GHz grade's at 30. The
+# sums file gives their SHA-256 under the paths that make builds them at.
+.PHONY: released-netlists released-netlists-test
+RELEASED_NETLISTS = scripts/released_netlists.sha256
+RELEASED_NETLISTS_TEST = build/tests/released_netlists
+
+released-netlists:
+	$(MAKE) --no-print-directory GRADE=1080 resynth
+	$(MAKE) --no-print-directory GRADE=1200 synth
+	grep -v '^#' $(RELEASED_NETLISTS) | sha256sum -c
+
+# The comparison must fail on a copy of the 1.20 GHz netlist with one cell
+# one size up, beside the 1.08 GHz netlist as built. RELEASED_NETLISTS_FROM
+# names a folder whose build/ holds the two netlists, the project's own by
+# default.
+RELEASED_NETLISTS_FROM ?= .
+
+released-netlists-test:
+	rm -rf $(RELEASED_NETLISTS_TEST)
+	mkdir -p $(RELEASED_NETLISTS_TEST)/build/eg_finder/resynth $(RELEASED_NETLISTS_TEST)/build/eg_finder_1200
+	cp $(RELEASED_NETLISTS_FROM)/build/eg_finder/resynth/synth.v $(RELEASED_NETLISTS_TEST)/build/eg_finder/resynth/
+	python3 tests/cases/netlist_cell_resized.py $(RELEASED_NETLISTS_FROM)/build/eg_finder_1200/synth.v \
+	  $(RELEASED_NETLISTS_TEST)/build/eg_finder_1200/synth.v
+	! (cd $(RELEASED_NETLISTS_TEST) && grep -v '^#' $(abspath $(RELEASED_NETLISTS)) | sha256sum -c) \
+	  > $(RELEASED_NETLISTS_TEST)/check.log 2>&1
+	grep -x 'build/eg_finder/resynth/synth.v: OK' $(RELEASED_NETLISTS_TEST)/check.log
+	grep -x 'build/eg_finder_1200/synth.v: FAILED' $(RELEASED_NETLISTS_TEST)/check.log
 
 # Sign-off
 # The full run rebuilds the layout to GDS, runs the sign-off command and then

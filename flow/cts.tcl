@@ -36,7 +36,7 @@ proc net_driver {net} {
 set macro_insts {}
 set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   set gates {}
@@ -176,7 +176,7 @@ dict for {macro names} $macro_buffers {
 # Budgets again, now that the macros hang on the tree
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
-report_clock_arrivals cts_tree $macro_master $macro_clock_pins
+report_clock_arrivals cts_tree $macro_masters $macro_clock_pins
 report_stage_timing cts_tree
 
 # Setup and hold repair
@@ -203,7 +203,7 @@ set hold_area [instances_area $hold_cells_added]
 puts [format "cts: %d hold cells, %.1f um2, %.2f%% of cell area" [llength $hold_cells_added] $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 report_clock_skew -clock clk
-report_clock_arrivals cts $macro_master $macro_clock_pins
+report_clock_arrivals cts $macro_masters $macro_clock_pins
 report_stage_timing cts
 
 write_db $build_dir/4_cts.odb

@@ -13,7 +13,7 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master getName] eq $macro_master} {
+  if {[$master getName] in $macro_masters} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {[$master isBlock]} {
@@ -44,12 +44,14 @@ initialize_floorplan -die_area [list 0 0 $die_urx $die_ury] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Bank and track store macros
-# Bank b holds parity b/8 and column b%8. Parity 0 stands on the north edge
-# in R0 and parity 1 on the south edge in MX, so both rows keep their pins on
-# the west edge and read data faces the middle band. A pin channel opens west
-# of every macro, and the track store closes the south row.
-set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
-set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+# Bank b holds column b % bank_columns. The first row (parity 0 of sixteen
+# banks) stands on the north edge in R0 and the second on the south edge in
+# MX, so both rows keep their pins on the west edge and read data faces the
+# middle band. A pin channel opens west of every macro, and the track store
+# closes the south row. The rows and columns are sized by a bank.
+set bank_master [[lindex $macros [lsearch -regexp [lmap inst $macros {$inst getName}] $bank_pattern]] getMaster]
+set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
+set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 set column_pitch [expr {ceil(($macro_width + $pin_channel) / $site_width) * $site_width}]
 set first_column [expr {$core_llx + ceil($pin_channel / $site_width) * $site_width}]
 set north_y [expr {$core_ury - $macro_height}]
@@ -140,7 +142,8 @@ place_pin -pin_name test_mode -layer $pin_layer_vertical -location [list [expr {
 if {[info exists ::env(PIN_PLACES)]} {
   source $::env(PIN_PLACES)
 } else {
-  set band_low [expr {$core_lly + $macro_height + 2.0}]
+  # With one row of banks the west edge is free down to the south edge.
+  set band_low [expr {$core_lly + ([llength $macros] > $bank_columns + 1 ? $macro_height : 0.0) + 2.0}]
   set band_high [expr {$core_ury - $macro_height - 2.0}]
   set middle_channel [expr {$first_column + ($bank_columns / 2) * $column_pitch}]
   set track_store_east [expr {$track_store_x + $macro_width}]

@@ -45,7 +45,7 @@ foreach net {VDD VSS} {
 estimate_parasitics -global_routing
 set cell_area [report_cells grt]
 puts [format "grt: %d hold cells added, %.1f um2" [llength $hold_cells_added] [instances_area $hold_cells_added]]
-report_clock_arrivals grt $macro_master $macro_clock_pins
+report_clock_arrivals grt $macro_masters $macro_clock_pins
 report_stage_timing grt
 
 write_db $build_dir/5_1_grt.odb

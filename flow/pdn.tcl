@@ -45,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # area, through M4 rails that are 0.1 um wide. Dense M5 straps over the
 # macro tap every rail at many points, and they keep clear of the pin
 # column at the west edge.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_macro_m5 -offset $strap_offset_macro_m5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -91,7 +91,7 @@ proc clock_pin_arrival {pin corner} {
 
 # Insertion and spread of the clk tree at the flops and at every macro
 # clock pin, for each corner
-proc report_clock_arrivals {stage macro_master pins} {
+proc report_clock_arrivals {stage macro_masters pins} {
   global build_dir
   set out [open $build_dir/reports/${stage}_clock.rpt w]
   foreach corner {slow fast} {
@@ -109,7 +109,7 @@ proc report_clock_arrivals {stage macro_master pins} {
       [llength $flop_arrivals] $mean $low $high]]
     set all_low $low
     set all_high $high
-    foreach inst [get_cells -hierarchical -filter "ref_name == $macro_master"] {
+    foreach inst [get_cells -hierarchical -filter [join [lmap master $macro_masters {string cat "ref_name == $master"}] " || "]] {
       foreach pin $pins {
         set arrival [clock_pin_arrival [get_pins [get_full_name $inst]/$pin] $corner]
         set all_low [expr {min($all_low, $arrival)}]

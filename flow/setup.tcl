@@ -16,9 +16,11 @@ foreach flavour $vt_flavours {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
 }
-# The macro has a typical view only, read at both corners and derated in the SDC.
-read_liberty -corner slow $lib_dir/$macro_master.lib
-read_liberty -corner fast $lib_dir/$macro_master.lib
+# The register files have a typical view only, read at both corners and derated in the SDC.
+foreach master $macro_masters {
+  read_liberty -corner slow $lib_dir/$master.lib
+  read_liberty -corner fast $lib_dir/$master.lib
+}
 
 # Design
 if {[info exists design_db]} {
@@ -28,7 +30,9 @@ if {[info exists design_db]} {
   foreach flavour $vt_flavours {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $lef_dir/$macro_master.lef
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
   read_verilog $::env(NETLIST)
   link_design $design_top
 }

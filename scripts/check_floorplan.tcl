@@ -19,6 +19,12 @@ set target_edges {
 }
 set target_chain_clocks {clk clk clk clk clk clk clk pclk}
 set target_spare_reach 25.0
+set target_banks 16
+# The eight-bank derivative is for a slot 10% smaller than release 1.2's.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) eq "b8"} {
+  set target_die_area 16250
+  set target_banks 8
+}
 
 set violations 0
 proc violation {message} {
@@ -31,7 +37,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
@@ -142,8 +150,8 @@ foreach inst $macros {
     violation "macro $name is neither a bank nor the track store"
   }
 }
-if {[dict size $banks] != 16 || [llength $track_store] != 1} {
-  violation "[dict size $banks] banks and [llength $track_store] track stores, not 16 and 1"
+if {[dict size $banks] != $target_banks || [llength $track_store] != 1} {
+  violation "[dict size $banks] banks and [llength $track_store] track stores, not $target_banks and 1"
 }
 set north_edge [$core yMax]
 set south_edge [$core yMin]

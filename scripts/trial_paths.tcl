@@ -38,9 +38,12 @@ proc test_cells {pattern} {
   return $cells
 }
 
-set macros [get_cells -filter "ref_name == $macro_master" *]
+set macro_filter [join [lmap master $macro_masters {string cat "ref_name == $master"}] " || "]
+set macros [get_cells -filter $macro_filter *]
+# The grant cycle ends at the banks' read address, not at the track store's.
+set bank_macros [get_cells -filter $macro_filter u_bank_*]
 set groups [list \
-  "read: grant and address" {} [get_pins -of_objects $macros -filter "name =~ raddr_in* || name =~ ren_in"] \
+  "read: grant and address" {} [get_pins -of_objects $bank_macros -filter "name =~ raddr_in* || name =~ ren_in"] \
   "read: macro read" $macros [get_cells u_bank_*.rdata_q*] \
   "read: crossbar" [get_cells u_bank_*.rdata_q*] [get_cells u_read_crossbar.port_data*] \
   "gather: tower sums" {} [get_cells g_engine*.u_gather.sum_*] \

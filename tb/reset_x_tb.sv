@@ -11,6 +11,11 @@ module reset_x_tb;
   localparam int CROSSING_CYCLES = 27;
 `endif
   localparam int FRAME_CYCLES = 6 * CROSSING_CYCLES;
+`ifdef EG_TOWER_BANKS
+  localparam int TOWER_BANKS = `EG_TOWER_BANKS;
+`else
+  localparam int TOWER_BANKS = 16;
+`endif
   localparam real CLK_PERIOD_NS = 25.0 / real'(CROSSING_CYCLES);
 
   // Clocks at their functional periods, pclk at an odd phase
@@ -278,10 +283,10 @@ module reset_x_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
 
-    // 16 tower banks and the track store, two clock pins each
-    if (MACRO_CLOCK_PINS != 34) begin
+    // The tower banks and the track store, two clock pins each
+    if (MACRO_CLOCK_PINS != 2 * (TOWER_BANKS + 1)) begin
       errors++;
-      $error("%0d register-file clock pins listed, the block has 34", MACRO_CLOCK_PINS);
+      $error("%0d register-file clock pins listed, the block has %0d", MACRO_CLOCK_PINS, 2 * (TOWER_BANKS + 1));
     end
 
     // Outputs from the second clk edge on, registers, gate enables and gated clocks

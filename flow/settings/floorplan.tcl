@@ -46,3 +46,8 @@ set strap_pitch_macro_m5 1.08
 set strap_offset_macro_m5 0.9
 set strap_pitch_top 10.8
 set strap_width_top 1.6
+
+# A derivative level's own outline and macro rows
+if {[info exists ::env(LAYOUT_VARIANT)]} {
+  source [file join [file dirname [info script]] floorplan_$::env(LAYOUT_VARIANT).tcl]
+}

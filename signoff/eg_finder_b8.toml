@@ -70,3 +70,35 @@ what = "unread_input"
 names = ["track_data[29]", "track_data[30]",
          "track_data[32]", "track_data[33]", "track_data[34]", "track_data[35]", "track_data[36]", "track_data[37]", "track_data[38]", "track_data[39]", "track_data[40]", "track_data[41]", "track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]", "track_data[58]", "track_data[59]", "track_data[60]", "track_data[61]", "track_data[62]", "track_data[63]"]
 reason = "the track word format ignores bits 30:29 and 63:32"
+
+# Faults of the eight-bank read order, arbitration, crossbar and mapping
+# Each patch changes only the eight-bank text, and the bench must catch it.
+[[fault]]
+name = "b8_rotation_off_by_one"
+patch = "tests/faults/b8_rotation_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "b8_wrap_skipped"
+patch = "tests/faults/b8_wrap_skipped.patch"
+fails = "bench"
+
+[[fault]]
+name = "b8_requester_order_swapped"
+patch = "tests/faults/b8_requester_order_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "b8_crossbar_port1_from_port0"
+patch = "tests/faults/b8_crossbar_port1_from_port0.patch"
+fails = "bench"
+
+[[fault]]
+name = "b8_loader_bank_from_k0"
+patch = "tests/faults/b8_loader_bank_from_k0.patch"
+fails = "bench"
+
+[[fault]]
+name = "b8_upper_pair_at_eta_31"
+patch = "tests/faults/b8_upper_pair_at_eta_31.patch"
+fails = "bench"

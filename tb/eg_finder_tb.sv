@@ -230,6 +230,7 @@ module eg_finder_tb;
     bit framing_error;
     bit overrun;
     bit may_be_cut;
+    bit meeting;
   } flag_intent_t;
 
   class FlagCases;
@@ -247,7 +248,7 @@ module eg_finder_tb;
 
     // The model's counts against the intent, then the literal flag on every output word
     static function void slot_started(input longint frame, input longint first_word, input bit error,
-                                      input int figure, input packet_counts_t counts,
+                                      input int figure, input int meetings, input packet_counts_t counts,
                                       input logic [63:0] first_data);
       flag_intent_t intent;
       string framing;
@@ -265,6 +266,9 @@ module eg_finder_tb;
       if (error != intent.framing_error) begin
         Report::fail($sformatf("flag case '%s': framing error %0d, built for %0d", intent.name, error,
                                intent.framing_error));
+      end
+      if (intent.meeting && meetings == 0) begin
+        Report::fail($sformatf("flag case '%s': no engine's two ports met on a bank", intent.name));
       end
       if (intent.overrun && figure != OVERRUN_FIGURE) begin
         Report::fail($sformatf("flag case '%s': the stimulus gives no overrun, slot figure %0d",
@@ -469,6 +473,7 @@ module eg_finder_tb;
     static TimedValue last_figure_value;
     static TimedValue largest_figure_value;
     static arbiter_masks_t arbiter_masks;
+    static int port_meetings = 0;
     static int largest_figure = 0;
     static longint figure_due [$];
     static int figure_value [$];
@@ -812,8 +817,11 @@ module eg_finder_tb;
       packet_counts_t counts;
       track_mask_t completed;
       int figure;
+      int meetings;
       config_at(now, value, received, uncertain, ambiguous);
-      figure = predict_slot_figure(slot.tracks, slot.error ? 0 : slot.track_count, arbiter_masks, completed);
+      figure = predict_slot_figure(slot.tracks, slot.error ? 0 : slot.track_count, arbiter_masks, completed,
+                                   meetings);
+      port_meetings += meetings;
       if (slot.error) begin
         for (int word = 0; word < PACKET_WORDS; word++) begin
           packet[word] = '0;
@@ -842,7 +850,7 @@ module eg_finder_tb;
       for (int word = 0; word < PACKET_WORDS; word++) begin
         expected_output[now + PACKET_FROM_SLOT + word] = {(word == PACKET_WORDS - 1), packet[word]};
       end
-      FlagCases::slot_started(slot.frame, now + PACKET_FROM_SLOT, slot.error, figure, counts, packet[0]);
+      FlagCases::slot_started(slot.frame, now + PACKET_FROM_SLOT, slot.error, figure, meetings, counts, packet[0]);
       figure_due.push_back(now + FIGURE_FROM_SLOT);
       figure_value.push_back(figure);
     endfunction
@@ -1681,6 +1689,143 @@ module eg_finder_tb;
     endfunction
 
 
+    // Phi and eta edges at eight banks. Eight seeds stand at the bottom of the region and eight
+    // at the top, one for each window that the edge cuts to 3 to 7 rows, on eta places three
+    // apart that always take in both ends of the variant's eta range. Every tower near the phi
+    // edges is lit, so a row or tower read twice or missed changes the window ET, and each seed
+    // tower is bright enough that the sixteen tracks on the seeds pass and survive with
+    // closeness 0. A loser with a worse closeness on each seed doubles the load on the banks.
+    static function EventStimulus bank_edge_event(input int variant);
+      EventStimulus stimulus;
+      int bottom_phi [8];
+      int top_phi [8];
+      int places [$];
+      int chosen [$];
+      logic [63:0] words [$];
+      bottom_phi = '{0, 0, 1, 1, 2, 2, 3, 3};
+      top_phi = '{31, 31, 30, 30, 29, 29, 28, 28};
+      stimulus = new_event();
+      for (int eta = 0; eta < REGION_SIZE; eta++) begin
+        for (int phi = 0; phi < REGION_SIZE; phi++) begin
+          if (phi < 8 || phi > 23) begin
+            set_energy(stimulus, eta, phi, Random::range(16, 60));
+          end
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        int order [$];
+        case (variant % 3)
+          0: places = '{0, 3, 6, 9, 12, 15, 18, 21, 24, 27, 31};
+          1: places = '{1, 4, 7, 10, 13, 16, 19, 22, 25, 28, 31};
+          default: places = '{0, 3, 6, 9, 12, 15, 18, 21, 24, 27, 30};
+        endcase
+        chosen = '{places[0], places[places.size() - 1]};
+        places.delete(places.size() - 1);
+        places.delete(0);
+        while (chosen.size() < 8) begin
+          int pick;
+          pick = Random::range(0, places.size() - 1);
+          chosen.push_back(places[pick]);
+          places.delete(pick);
+        end
+        for (int window = 0; window < 8; window++) begin
+          order.insert(Random::range(0, order.size()), window);
+        end
+        for (int index = 0; index < 8; index++) begin
+          int eta;
+          int phi;
+          int charge;
+          int energy;
+          eta = chosen[index];
+          phi = (side == 0) ? bottom_phi[order[index]] : top_phi[order[index]];
+          charge = order[index] % 2;
+          set_energy(stimulus, eta, phi, Random::range(1300, 3000));
+          energy = window_of(stimulus, eta, phi, charge);
+          words.insert(Random::range(0, words.size()), track_word(energy, eta, phi, charge, Random::range(1, 15)));
+          words.insert(Random::range(0, words.size()),
+                       track_word((Random::range(0, 1) == 0) ? (3 * energy) / 4 : energy + energy / 8, eta, phi,
+                                  charge, Random::range(1, 15)));
+        end
+      end
+      stimulus.track_words = words;
+      return stimulus;
+    endfunction
+
+    // Windows of three rows beside full windows three rows in, at eight banks: at the bottom
+    // seeds at phi 0 with charge 1 (rows 0 to 2) and at phi 3 with charge 0 (rows 1 to 7), at
+    // the top seeds at phi 31 with charge 0 (rows 29 to 31) and at phi 28 with charge 1 (rows 24
+    // to 30). The short windows crowd three banks that the long ones cross in a rotated order,
+    // so a port 1 loses while its port 0 wins, and port 0 then asks for port 1's row. Windows of
+    // one kind alone pipeline without a meeting. Sixteen survivors stand on eta places three
+    // apart inside eta 1 to 29, so both ports of every engine are busy, and each has a loser on
+    // its own seed with a worse closeness.
+    static function EventStimulus meeting_event(input int variant);
+      EventStimulus stimulus;
+      logic [63:0] words [$];
+      int short_phi;
+      int long_phi;
+      stimulus = new_event();
+      short_phi = (variant % 2 == 0) ? 0 : 31;
+      long_phi = (variant % 2 == 0) ? 3 : 28;
+      for (int eta = 0; eta < REGION_SIZE; eta++) begin
+        for (int phi = 0; phi < REGION_SIZE; phi++) begin
+          if (phi < 8 || phi > 23) begin
+            set_energy(stimulus, eta, phi, Random::range(16, 60));
+          end
+        end
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        int places [$];
+        int phi;
+        int charge;
+        phi = (kind == 0) ? short_phi : long_phi;
+        charge = (kind == 0) ? 1 - variant % 2 : variant % 2;
+        for (int place = 0; place < 10; place++) begin
+          places.push_back(1 + kind + 3 * place);
+        end
+        for (int index = 0; index < 8; index++) begin
+          int pick;
+          int eta;
+          int energy;
+          logic [63:0] loser;
+          pick = Random::range(0, places.size() - 1);
+          eta = places[pick];
+          places.delete(pick);
+          set_energy(stimulus, eta, phi, Random::range(1300, 3000));
+          energy = window_of(stimulus, eta, phi, charge);
+          words.insert(Random::range(0, words.size()), track_word(energy, eta, phi, charge, Random::range(1, 15)));
+          loser = track_word((Random::range(0, 1) == 0) ? (3 * energy) / 4 : energy + energy / 8, eta, phi, charge,
+                             Random::range(1, 15));
+          words.insert(Random::range(0, words.size()), loser);
+        end
+      end
+      stimulus.track_words = words;
+      return stimulus;
+    endfunction
+
+    // The event with the longest slot that the search of the slot model found at eight banks,
+    // seeds as eta, phi and charge in track order, on random towers with each pT at its window ET
+    static function EventStimulus searched_worst_event();
+      EventStimulus stimulus;
+      int seeds [$];
+      stimulus = new_event();
+      seeds = '{11, 19, 1, 16, 11, 1, 24, 12, 1, 4, 22, 1, 6, 29, 0, 23, 9, 1, 19, 11, 1, 11, 12, 1,
+                14, 12, 1, 3, 16, 1, 22, 12, 1, 22, 22, 1, 1, 18, 1, 12, 10, 1, 1, 4, 0, 26, 26, 1,
+                9, 0, 0, 29, 25, 1, 5, 22, 1, 18, 18, 1, 9, 11, 1, 15, 11, 1, 23, 4, 1, 1, 4, 0,
+                25, 29, 0, 10, 4, 0, 18, 20, 0, 14, 9, 1, 30, 25, 1, 15, 9, 1, 29, 17, 1, 15, 12, 1};
+      for (int index = 0; index + 2 < seeds.size(); index += 3) begin
+        int eta;
+        int phi;
+        int charge;
+        eta = seeds[index];
+        phi = seeds[index + 1];
+        charge = seeds[index + 2];
+        stimulus.track_words.push_back(track_word(window_of(stimulus, eta, phi, charge), eta, phi, charge,
+                                                  Random::range(1, 15)));
+      end
+      return stimulus;
+    endfunction
+
     // Two events for one half, two frames apart. The first passes 20 isolated tracks with
     // closeness 0. The second has 8 tracks on the seeds of the first one's indices 12 to 19,
     // with a worse closeness, so only its own candidates may decide its packet.
@@ -1929,7 +2074,7 @@ module eg_finder_tb;
                                 input int passing, input bit flag);
       stimulus.directed = 1;
       stimulus.intent = '{name: name, survivors: survivors, passing: passing, flag: flag, framing_error: 0,
-                          overrun: 0, may_be_cut: 0};
+                          overrun: 0, may_be_cut: 0, meeting: 0};
     endfunction
 
     static function EventStimulus flag_case(input string name, input int survivors, input int losers,
@@ -2381,6 +2526,10 @@ module eg_finder_tb;
     if (Scoreboard::expected_output.size() != 0) begin
       Report::fail($sformatf("bench: %0d expected words never checked", Scoreboard::expected_output.size()));
     end
+    if (BANKS == 16 && Scoreboard::port_meetings != 0) begin
+      Report::fail($sformatf("model: the two ports of an engine met on a bank %0d times at sixteen banks",
+                             Scoreboard::port_meetings));
+    end
     FlagCases::finish();
     Report::finish();
   endtask
@@ -2513,6 +2662,56 @@ module eg_finder_tb;
     end
   endtask
 
+  // The ports of an engine must meet in the event from any state of the arbiters, so the
+  // meeting case does not rest on the masks that the slots before it leave
+  localparam int MEETING_STATES = 48;
+
+  function automatic void check_meeting_event(EventStimulus stimulus);
+    track_list_t tracks;
+    track_mask_t completed;
+    int missed;
+    missed = 0;
+    foreach (stimulus.track_words[index]) begin
+      tracks[index] = stimulus.track_words[index];
+    end
+    for (int trial = 0; trial < MEETING_STATES; trial++) begin
+      arbiter_masks_t masks;
+      int meetings;
+      reset_arbiters(masks);
+      if (trial > 0) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int last_winner;
+          last_winner = Random::range(-1, REQUESTERS - 1);
+          for (int requester = 0; requester < REQUESTERS; requester++) begin
+            masks[bank][requester] = (last_winner < 0) || (requester > last_winner);
+          end
+        end
+      end
+      void'(predict_slot_figure(tracks, stimulus.track_words.size(), masks, completed, meetings));
+      if (meetings == 0) begin
+        missed++;
+      end
+    end
+    if (missed != 0) begin
+      Report::fail($sformatf("bench: the ports never meet in the meeting event from %0d of %0d arbiter states", missed,
+                             MEETING_STATES));
+    end
+  endfunction
+
+  // Survivors of an event on the reset thresholds, every track complete
+  function automatic int survivors_of(EventStimulus stimulus);
+    ecal_grid_t grid;
+    track_list_t tracks;
+    packet_t packet;
+    packet_counts_t counts;
+    Builder::grid_of(stimulus, grid);
+    foreach (stimulus.track_words[index]) begin
+      tracks[index] = stimulus.track_words[index];
+    end
+    predict_packet(grid, tracks, stimulus.track_words.size(), RESET_THRESHOLDS, '1, packet, counts);
+    return counts.survivors;
+  endfunction
+
   // Tests
   localparam int FULL_EVENT_FLOOR = 40;
 
@@ -2543,6 +2742,8 @@ module eg_finder_tb;
 
   localparam int ONE_SEED_EVENTS = 10;
   localparam int TWO_SEED_EVENTS = 12;
+  localparam int MEETING_EVENTS = 8;
+  localparam int SEARCHED_WORST_FIGURE = 103;
 
   task automatic test_conflict();
     EventStimulus stimuli [$];
@@ -2582,6 +2783,48 @@ module eg_finder_tb;
     wait_packets_done();
     final_status(ONE_SEED_EVENTS + TWO_SEED_EVENTS, 1);
     throughput_floor(FULL_EVENT_FLOOR);
+
+    if (BANKS == 8) begin
+      EventStimulus worst;
+      logic [31:0] value;
+      Report::note("eight banks: short and full windows at the phi edges, where the ports of an engine meet");
+      stimuli.delete();
+      for (int index = 0; index < MEETING_EVENTS; index++) begin
+        EventStimulus stimulus;
+        stimulus = Builder::meeting_event(index);
+        check_meeting_event(stimulus);
+        Builder::intend(stimulus, $sformatf("ports meeting %0d", index), 16, 32, 1'b0);
+        stimulus.intent.meeting = 1;
+        Builder::layout_event(stimulus, (index % 2 == 0) ? LAYOUT_PACKED : LAYOUT_RANDOM);
+        stimuli.push_back(stimulus);
+      end
+      run_traffic(stimuli, first);
+      read_after_events(first, MEETING_EVENTS);
+      wait_packets_done();
+      final_status(ONE_SEED_EVENTS + TWO_SEED_EVENTS + MEETING_EVENTS, 2);
+      Report::note($sformatf("eight banks: the ports of an engine met on a bank in %0d cycles of this run",
+                             Scoreboard::port_meetings));
+
+      // The search started its event from arbiters in their reset state, which a core reset gives
+      Report::note("eight banks: the searched worst event after a core reset");
+      reset_pulse(1, 0, reset_cycles);
+      wait_cycles(config_latency + 4);
+      stimuli.delete();
+      worst = Builder::searched_worst_event();
+      Builder::intend(worst, "searched worst event", survivors_of(worst), -1, 1'b0);
+      worst.intent.flag = (worst.intent.survivors > PACKET_WORDS);
+      Builder::layout_event(worst, LAYOUT_PACKED);
+      stimuli.push_back(worst);
+      run_traffic(stimuli, first);
+      read_after_events(first, 1);
+      wait_packets_done();
+      final_status(1, 1);
+      apb_read(SLOT_CYCLES_ADDRESS, value);
+      if (int'(value[7:0]) != SEARCHED_WORST_FIGURE) begin
+        Report::fail($sformatf("apb: largest slot figure %0d after the searched worst event, the search gives %0d",
+                               value[7:0], SEARCHED_WORST_FIGURE));
+      end
+    end
     drain_and_finish();
   endtask
 
@@ -2657,6 +2900,7 @@ module eg_finder_tb;
   localparam int EDGE_LOAD_EVENTS = 18;
   localparam int STALE_ROUNDS = 2;
   localparam int TIE_GROUP_EVENTS = 6;
+  localparam int BANK_EDGE_EVENTS = 12;
 
   task automatic test_edges();
     EventStimulus stimuli [$];
@@ -2756,6 +3000,21 @@ module eg_finder_tb;
     run_traffic(stimuli, first);
     wait_packets_done();
     final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS + TIE_GROUP_EVENTS + 11, 3);
+
+    if (BANKS == 8) begin
+      Report::note("eight banks: windows cut by both phi edges, on both eta edges, back to back");
+      stimuli.delete();
+      for (int index = 0; index < BANK_EDGE_EVENTS; index++) begin
+        stimulus = Builder::bank_edge_event(index);
+        Builder::intend(stimulus, $sformatf("phi and eta edges %0d", index), 16, 32, 1'b0);
+        Builder::layout_event(stimulus, (index % 2 == 0) ? LAYOUT_PACKED : LAYOUT_RANDOM);
+        stimuli.push_back(stimulus);
+      end
+      run_traffic(stimuli, first);
+      read_after_events(first, BANK_EDGE_EVENTS);
+      wait_packets_done();
+      final_status(18 + EDGE_LOAD_EVENTS + 4 * STALE_ROUNDS + TIE_GROUP_EVENTS + 11 + BANK_EDGE_EVENTS, 4);
+    end
     drain_and_finish();
   endtask
 
@@ -3726,6 +3985,9 @@ module eg_finder_tb;
     if (period_ns * real'(CROSSING_CYCLES) > 1.01 * CROSSING_NS || period_ns * real'(CROSSING_CYCLES) < 0.99 * CROSSING_NS) begin
       Report::fail($sformatf("bench: clk period %0.4f ns is not the clock of %0d cycles a crossing, %0.4f ns", period_ns,
                              CROSSING_CYCLES, CROSSING_NS / real'(CROSSING_CYCLES)));
+    end
+    if (BANKS != 16 && (BANKS != 8 || CROSSING_CYCLES != BASE_CROSSING_CYCLES)) begin
+      Report::fail($sformatf("bench: no level has %0d tower banks at %0d cycles a crossing", BANKS, CROSSING_CYCLES));
     end
     config_latency = cycles_for(CONFIG_LATENCY_NS);
     status_lag = cycles_for(STATUS_LAG_NS);

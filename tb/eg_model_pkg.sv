@@ -29,9 +29,19 @@ package eg_model_pkg;
   localparam int BASE_CROSSING_CYCLES = 27;
   localparam int FAST_CROSSING_CYCLES = 30;
   localparam real CROSSING_NS = 25.0;
-  localparam logic [7:0] SPEED_GRADE = (CROSSING_CYCLES == FAST_CROSSING_CYCLES) ? 8'h01 : 8'h00;
+  localparam logic [3:0] SPEED_GRADE = (CROSSING_CYCLES == FAST_CROSSING_CYCLES) ? 4'h1 : 4'h0;
   localparam logic [7:0] REVISION = 8'h02;
-  localparam logic [31:0] BLOCK_ID = {16'h4547, SPEED_GRADE, REVISION};
+
+  // Tower banks
+  // Sixteen 64-word banks unless the derivative's design file sets eight 128-word ones. The
+  // bank organisation goes into ID bits 15:12 beside the speed grade.
+`ifdef EG_TOWER_BANKS
+  localparam int TOWER_BANKS = `EG_TOWER_BANKS;
+`else
+  localparam int TOWER_BANKS = 16;
+`endif
+  localparam logic [3:0] BANK_ORGANISATION = (TOWER_BANKS == 8) ? 4'h1 : 4'h0;
+  localparam logic [31:0] BLOCK_ID = {16'h4547, BANK_ORGANISATION, SPEED_GRADE, REVISION};
 
   // Frame and slot cycles
   localparam int FRAME_CYCLES = 6 * CROSSING_CYCLES;
@@ -292,36 +302,51 @@ package eg_model_pkg;
 
   // Slot timing of one event
   // Cycle model of the read path: tracks go in index order to the lowest-numbered free engine,
-  // each engine port asks for its rows in phi order and repeats a lost request, and every bank
-  // arbiter grants by its round-robin rule. The arbiters' masks carry from slot to slot.
+  // each engine port asks for its rows in its own order and repeats a lost request, and every
+  // bank arbiter grants by its round-robin rule. Requests and grants are kept per port, since at
+  // eight banks both ports of an engine can ask one bank in a cycle. The arbiters' masks carry
+  // from slot to slot.
   localparam int ENGINES = 6;
-  localparam int BANKS = 16;
+  localparam int BANKS = TOWER_BANKS;
+  localparam int MAX_BANKS = 16;
+  localparam int REQUESTERS = 2 * ENGINES;
   localparam int FIRST_REQUEST_DELAY = 2;
   localparam int RESULT_DELAY = 12;
   localparam int OVERRUN_FIGURE = 255;
 
-  typedef logic [ENGINES-1:0] arbiter_masks_t [BANKS];
+  typedef logic [REQUESTERS-1:0] arbiter_masks_t [MAX_BANKS];
 
   function automatic void reset_arbiters(output arbiter_masks_t masks);
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 0; bank < MAX_BANKS; bank++) begin
       masks[bank] = '1;
     end
   endfunction
 
-  // Round-robin pick: the lowest requesting port above the last winner, else the lowest
-  function automatic int arbiter_pick(input logic [ENGINES-1:0] requests,
-                                      input logic [ENGINES-1:0] mask);
-    logic [ENGINES-1:0] preferred;
+  // Round-robin pick: the lowest requester above the last winner, else the lowest
+  function automatic int arbiter_pick(input logic [REQUESTERS-1:0] requests,
+                                      input logic [REQUESTERS-1:0] mask);
+    logic [REQUESTERS-1:0] preferred;
     preferred = requests & mask;
     if (preferred == 0) begin
       preferred = requests;
     end
-    for (int port = 0; port < ENGINES; port++) begin
-      if (preferred[port]) begin
-        return port;
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (preferred[requester]) begin
+        return requester;
       end
     end
     return -1;
+  endfunction
+
+  // Requester and bank of an engine port
+  // At sixteen banks port p asks only the banks of eta-pair parity p, so the engine number is
+  // the requester. At eight banks both ports share every bank, and port p of engine e is 2e + p.
+  function automatic int requester_of(input int banks, input int engine, input int port);
+    return (banks == 8) ? 2 * engine + port : engine;
+  endfunction
+
+  function automatic int bank_of(input int banks, input int port, input int phi);
+    return (banks == 8) ? phi % 8 : 8 * port + phi % 8;
   endfunction
 
   // Eta pair read by port 0 (even pairs) or port 1 (odd pairs), -1 outside the region
@@ -336,16 +361,37 @@ package eg_model_pkg;
     return (side_pair < 0 || side_pair > 15) ? -1 : side_pair;
   endfunction
 
+  // Eta pair of a port at eight banks: port 0 reads the window's lower pair and port 1 the
+  // upper one, -1 outside the region
+  function automatic int window_pair(input int eta, input int port);
+    int lower;
+    lower = (eta % 2 == 1) ? eta / 2 : eta / 2 - 1;
+    return (lower + port < 0 || lower + port > 15) ? -1 : lower + port;
+  endfunction
+
+  function automatic bit port_reads(input int banks, input int eta, input int port);
+    return ((banks == 8) ? window_pair(eta, port) : port_pair(eta, port)) >= 0;
+  endfunction
+
+  // At eight banks port 1 starts floor(n/2) rows in, counted over the n rows inside the region
+  function automatic int port_rotation(input int banks, input int port, input int rows);
+    return (banks == 8 && port == 1) ? rows / 2 : 0;
+  endfunction
+
   // Slot figure: the slot cycle of the last result at the duplicate table, 0 without tracks,
   // 255 when a track is left incomplete. completed marks the tracks whose result reached the
-  // table in time.
+  // table in time, and meetings counts the cycles in which both ports of one engine asked one
+  // bank. The bank count is the build's unless the caller gives another.
   function automatic int predict_slot_figure(const ref track_list_t tracks, input int track_count,
-                                             ref arbiter_masks_t masks, output track_mask_t completed);
+                                             ref arbiter_masks_t masks, output track_mask_t completed,
+                                             output int meetings, input int banks = TOWER_BANKS);
     bit free [ENGINES];
     int request_from [ENGINES];
     bit busy [ENGINES][2];
-    int port_row [ENGINES][2];
-    int row_last [ENGINES];
+    int row_first [ENGINES];
+    int rows [ENGINES];
+    int rotation [ENGINES][2];
+    int step [ENGINES][2];
     int holding [ENGINES];
     int next_track;
     int finished_tracks;
@@ -364,34 +410,44 @@ package eg_model_pkg;
     finished_tracks = 0;
     last_result = 0;
     completed = '0;
+    meetings = 0;
 
     for (int cycle = 0; cycle <= REQUEST_LAST; cycle++) begin
-      logic [ENGINES-1:0] requests [BANKS];
-      int winner [BANKS];
+      logic [REQUESTERS-1:0] requests [MAX_BANKS];
+      int winner [MAX_BANKS];
+      int asked [ENGINES][2];
       int taker;
 
       // Requests of this cycle
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int bank = 0; bank < MAX_BANKS; bank++) begin
         requests[bank] = '0;
       end
       for (int engine = 0; engine < ENGINES; engine++) begin
+        asked[engine][0] = -1;
+        asked[engine][1] = -1;
         if (free[engine] || cycle < request_from[engine]) begin
           continue;
         end
         for (int port = 0; port < 2; port++) begin
           if (busy[engine][port]) begin
-            requests[8 * port + port_row[engine][port] % 8][engine] = 1'b1;
+            int phi;
+            phi = row_first[engine] + (rotation[engine][port] + step[engine][port]) % rows[engine];
+            asked[engine][port] = bank_of(banks, port, phi);
+            requests[asked[engine][port]][requester_of(banks, engine, port)] = 1'b1;
           end
+        end
+        if (asked[engine][0] >= 0 && asked[engine][0] == asked[engine][1]) begin
+          meetings++;
         end
       end
 
       // Grants, and the mask moves in every cycle with a request
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int bank = 0; bank < MAX_BANKS; bank++) begin
         winner[bank] = -1;
         if (requests[bank] != 0) begin
           winner[bank] = arbiter_pick(requests[bank], masks[bank]);
-          for (int port = 0; port < ENGINES; port++) begin
-            masks[bank][port] = (port > winner[bank]);
+          for (int requester = 0; requester < REQUESTERS; requester++) begin
+            masks[bank][requester] = (requester > winner[bank]);
           end
         end
       end
@@ -406,7 +462,7 @@ package eg_model_pkg;
         end
       end
 
-      // Ports advance on a grant, and an engine is free after its last grant
+      // Ports advance on their own grant, and an engine is free after its last grant
       for (int engine = 0; engine < ENGINES; engine++) begin
         bit any_busy;
         bit finished;
@@ -416,17 +472,15 @@ package eg_model_pkg;
         any_busy = 0;
         finished = 1;
         for (int port = 0; port < 2; port++) begin
-          int bank;
           if (!busy[engine][port]) begin
             continue;
           end
           any_busy = 1;
-          bank = 8 * port + port_row[engine][port] % 8;
-          if (winner[bank] == engine) begin
-            if (port_row[engine][port] == row_last[engine]) begin
+          if (winner[asked[engine][port]] == requester_of(banks, engine, port)) begin
+            if (step[engine][port] == rows[engine] - 1) begin
               busy[engine][port] = 0;
             end else begin
-              port_row[engine][port]++;
+              step[engine][port]++;
               finished = 0;
             end
           end else begin
@@ -447,12 +501,16 @@ package eg_model_pkg;
       if (taker >= 0) begin
         int eta;
         int first;
+        int last;
         eta = track_eta(tracks[next_track]);
         first = first_row(track_phi(tracks[next_track]), track_charge(tracks[next_track]));
-        row_last[taker] = (first + 6 > REGION_SIZE - 1) ? REGION_SIZE - 1 : first + 6;
+        last = (first + 6 > REGION_SIZE - 1) ? REGION_SIZE - 1 : first + 6;
+        row_first[taker] = (first < 0) ? 0 : first;
+        rows[taker] = last - row_first[taker] + 1;
         for (int port = 0; port < 2; port++) begin
-          busy[taker][port] = (port_pair(eta, port) >= 0);
-          port_row[taker][port] = (first < 0) ? 0 : first;
+          busy[taker][port] = port_reads(banks, eta, port);
+          rotation[taker][port] = port_rotation(banks, port, rows[taker]);
+          step[taker][port] = 0;
         end
         free[taker] = 0;
         request_from[taker] = cycle + FIRST_REQUEST_DELAY;

@@ -538,6 +538,29 @@ power-record-test:
 	! python3 scripts/power_record.py --run bad=$(POWER_TEST_DIR)/bad > $(POWER_TEST_DIR)/bad.log 2>&1
 	grep -E '^power_record: FAIL: run bad: .* lists 16 register files' $(POWER_TEST_DIR)/bad.log
 
+# Worst-case slot search
+# The slot model alone searches the events at the ports for the longest slot,
+# at sixteen and at eight banks, with a pinned seed and budget. It fails on an
+# overrun or a figure past the 150-cycle request window. The search needs the
+# generated C++ built at -O2, which takes it from about 30 minutes to 100 s.
+SLOT_SEARCH_DIR = build/slot_search
+.PHONY: slot-search slot-search-test
+
+slot-search:
+	rm -rf $(SLOT_SEARCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 -DEG_CROSSING_CYCLES=27 \
+	  --Mdir $(SLOT_SEARCH_DIR) --top-module slot_search -o slot_search tb/eg_model_pkg.sv tb/slot_search.sv \
+	  > $(SLOT_SEARCH_DIR).build.log 2>&1 || { tail -20 $(SLOT_SEARCH_DIR).build.log; exit 1; }
+	$(SLOT_SEARCH_DIR)/slot_search > $(SLOT_SEARCH_DIR).log 2>&1; status=$$?; \
+	  grep -E 'worst slot figure|^FIGURE|^SEARCH|ERROR' $(SLOT_SEARCH_DIR).log; \
+	  [ $$status -eq 0 ] && grep -qx 'SEARCH PASS' $(SLOT_SEARCH_DIR).log
+
+# The search must fail with the window cut to 60 cycles, on a short budget
+slot-search-test: slot-search
+	! $(SLOT_SEARCH_DIR)/slot_search +window=60 +restarts=2 +steps=500 +stall=200 > $(SLOT_SEARCH_DIR)_test.log 2>&1
+	grep -E '^ERROR eight banks: slot figure [0-9]+, beyond the 60-cycle request window' $(SLOT_SEARCH_DIR)_test.log
+	! grep -qx 'SEARCH PASS' $(SLOT_SEARCH_DIR)_test.log
+
 # Continuous integration
 # The two grades and the eight-bank derivative run side by side. The 1.20 GHz
 # grade and the derivative go through placement, and their placed netlists

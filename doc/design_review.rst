@@ -646,3 +646,104 @@ Rows L1 to L5 were found while the grade was laid out, closed and signed off
        1.08 GHz level's fault is unchanged.
      - ``signoff run signoff/eg_finder_1200.toml --release`` beside the
        locked limits
+
+Eight-bank derivative
+---------------------
+
+Rows D1 to D5 come from the review of the plan for ``eg_finder_b8``. Rows B1 on
+were found while its RTL, model, bench and trial were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With a rotation of one, a track over phi 10 to 16 has port 0 on phi 10
+       (bank 2) and port 1 on phi 11 (bank 3). If port 1 loses and port 0
+       wins, both ask bank 3 in the next cycle. A model that keys requests
+       by engine would then grant two words of one bank in one cycle, and
+       its slot figure would stop matching the RTL. At a phi edge a rotation
+       over all seven rows can give both ports one order.
+     - serious
+     - The ports may meet. Each bank's arbiter takes twelve requesters, port
+       p of engine e as 2e + p. The model takes requests and grants per
+       port. Port 1's rotation is floor(n / 2) over the n rows inside the
+       region.
+     - ``test=conflict`` at eight banks (eight events whose ports meet,
+       each checked in the model from 48 arbiter states), ``test=edges``
+       (both phi and both eta edges), the bench's exact check of
+       ``SLOT_CYCLES`` against the model, and the faults
+       ``b8_requester_order_swapped`` and ``b8_rotation_off_by_one``
+   * - D2
+     - The 1.20 GHz grade has no frozen RTL, and synthesis names registers
+       after the source text. An edit to a changed unit for the derivative
+       would rerun the grade's synthesis and could give another netlist,
+       and with it a new layout to close.
+     - serious
+     - The sixteen-bank text stands as it was beside the eight-bank text
+       under ``EG_TOWER_BANKS``, and every register keeps its name and
+       declaration. CI compares both released netlists with their
+       checksums. The base synthesizes the 1.2.1 copies of the six changed
+       files under ``base/rtl``.
+     - ``make released-netlists`` in CI (fails in
+       ``released-netlists-test``), ``make GRADE=1080 base-check``, and
+       both released levels' whole sign-off from a fresh clone
+       (``runs/signoff.rst``)
+   * - D3
+     - The plan expected a clustered event to overrun at eight banks. A
+       search of the slot model gives a worst case well inside the 150-cycle
+       request window, so the bench's overrun case still cannot be built,
+       and an overrun, had it been reachable, would drop tracks that release
+       1.3 keeps.
+     - serious
+     - The model's worst-case search runs at eight banks and its figure is
+       in ``doc/plan.rst``. The overrun case stays a listed miss. An
+       overrun found by the search would send the read order and
+       arbitration back for redesign.
+     - ``make slot-search`` (103 cycles at eight banks, no overrun; it
+       fails in ``slot-search-test``), and ``doc/plan.rst`` (The eight-bank
+       derivative, Throughput)
+   * - D4
+     - With the locked goal at release 1.2's die (18,057 um2), the
+       derivative would sign off at any size up to it and miss the smaller
+       slot that it exists for.
+     - serious
+     - The outline chosen by the study at global route is locked as the
+       derivative's die goal at its RTL freeze, after the trial.
+     - ``runs/b8_outline.rst``, and the sign-off goals item once the goal
+       is locked
+   * - D5
+     - The requirements call for sixteen 64 x 64 banks interleaved by phi
+       mod 8 and eta-pair parity, seventeen macros and windows read row by
+       row. The derivative changes all three while the plan said that it
+       keeps every target.
+     - serious
+     - ``doc/plan.rst`` and ``doc/interface.rst`` (Eight-bank derivative)
+       name the three departures as the derivative's purpose. Every target
+       of the requirements holds for it, and the released levels keep the
+       requirements' organisation.
+     - the specification's derivative tables, and the README's status of
+       each level
+   * - B1
+     - The four-state reset check read only the 64-word model and expected
+       34 register-file clock pins, so at eight banks it could not
+       elaborate the RTL and then stopped on the pin count (18).
+     - moderate
+     - The check reads every register-file model and counts two clock pins
+       for each bank and the track store under ``EG_TOWER_BANKS``.
+     - ``make GRADE=b8 reset-check`` in CI (0 of 1,196 registers and 0 of
+       169 gate enables unknown)
+   * - B2
+     - The trial report's grant group ended at every register file's read
+       address and enable, the track store's included, so the twelve-way
+       arbitration could hide behind a track-store path.
+     - minor
+     - The group ends at the tower banks' ``raddr_in`` and ``ren_in``
+       alone. A rerun of the 1.20 GHz trial report could read that group
+       differently from its record.
+     - ``runs/b8_trial.rst`` (grant and address +182.3 ps placed)

@@ -56,6 +56,34 @@ ignored cycles after ``rst_n`` rises. What stays in time: the port budgets, the
 the status copy's 250 ns, and the reset lengths, which ``doc/plan.rst``
 (Speed grades) derives for both clock periods.
 
+Eight-bank derivative
+---------------------
+
+``eg_finder_b8`` is a derivative of the 1.08 GHz grade with eight 128-word tower
+banks in place of sixteen of 64 words, nine macros in all, for a smaller
+correlator slot. The project define ``EG_TOWER_BANKS=8`` selects it. Its ports,
+pins, words, registers and function are those of the 1.08 GHz grade, with
+C = 27 and F = 162. Only ``ID`` and the order of the reads differ, and the read
+order shows in ``SLOT_CYCLES`` alone (Slot timing). It departs from the bank
+organisation of the released levels in three places:
+
+* eight banks of 128 words interleaved by phi mod 8 alone, in place of sixteen
+  banks of 64 words interleaved by phi mod 8 and eta-pair parity,
+* nine macros in place of seventeen,
+* each read port takes its half of the window row by row, with the two
+  halves in a rotated order, in place of one window row a cycle.
+
+=============================  ==========================================
+Item                           ``eg_finder_b8``
+=============================  ==========================================
+sign-off level                 ``eg_finder_b8``
+core clock ``clk``             925.9 ps
+cycles a crossing, C           27
+``ID``                         0x45471002
+bank of a tower word           ``phi[2:0]``
+address in the bank            ``{half, eta_pair[3:0], phi[4:3]}``
+=============================  ==========================================
+
 Ports
 -----
 
@@ -280,6 +308,18 @@ core reset each arbiter acts as if it had granted none yet, so the
 lowest-numbered asking engine wins first. The last grant is kept from slot to
 slot, and a cycle without requests leaves it as it is.
 
+Requests and arbitration at eight banks. In ``eg_finder_b8`` every word of a
+window row lies in bank ``phi mod 8``. Port 0 reads the lower of the window's
+two eta pairs (``eta / 2`` for an odd seed eta, ``eta / 2 - 1`` for an even
+one) and port 1 the upper pair, one above. Of the n window rows inside the
+region, port 0 asks in ascending phi and port 1 starts floor(n / 2) rows later,
+goes up to the last row and then takes the first rows up to the one before its
+start. Port p of engine e is request input 2e + p of every bank arbiter, and
+each arbiter grants by the rule above over its twelve inputs. A port that loses
+asks again, so after one port of an engine loses and the other wins, both can
+ask one bank in the next cycle, and the arbiter grants one of them. Every other
+rule of this section holds as stated.
+
 Results. A granted word reaches its engine three cycles after the grant (grant
 and address, macro read, crossbar). The track's result reaches the duplicate
 table 12 cycles after the grant of its last word, which is the three-cycle read,
@@ -305,6 +345,10 @@ Three examples show the rules at work.
   behind, and the figure is 22. Had both arbiters last granted engine 0 in an
   earlier slot, engine 1 would win in cycle 3, engine 0 would fall one row
   behind, and the figure would be 21.
+
+At eight banks the first example reads the lower pair 4 on port 0 over phi 10
+to 16 and the upper pair 5 on port 1 over phi 13 to 16 and then 10 to 12. The
+two ports never ask one bank, and the figure is again 20.
 
 Contention outcomes
 -------------------
@@ -357,9 +401,11 @@ read returns 0. Bits not listed read as 0 and ignore writes.
 =======  ================  ======  ==========  ==================================
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ==================================
-0x000    ``ID``            RO      per grade   block identifier: [31:16]
-                                               0x4547, [15:8] the speed grade
-                                               (0x00 at 1.08 GHz, 0x01 at
+0x000    ``ID``            RO      per level   block identifier: [31:16]
+                                               0x4547, [15:12] the bank
+                                               organisation (0 sixteen banks,
+                                               1 eight banks), [11:8] the speed
+                                               grade (0 at 1.08 GHz, 1 at
                                                1.20 GHz), [7:0] the function's
                                                revision. From revision 0x02 on,
                                                bit 63 of the candidate word is

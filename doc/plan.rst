@@ -369,6 +369,145 @@ tracking relies on the fixed three cycles, and an assertion in ``read_crossbar``
 checks that every granted word reaches its engine port three cycles after its
 grant.
 
+The eight-bank derivative
+-------------------------
+
+``eg_finder_b8`` is a derivative of the 1.08 GHz grade for a correlator slot
+smaller than release 1.2's. Its tower banks are eight ``fakeregfile_128x64``
+in place of sixteen ``fakeregfile_64x64``, so it has nine macros with the
+track store. The register file of 128 words has the same two clocks, one read
+and one write port, 8.36 x 33.6 um and the same Liberty read delay and clock
+power as the 64-word one. The derivative saves 1,498 um2 of macro area (2,481
+against 3,979), and the crossbar draws 192 used bits to the middle of the block
+instead of 384. Ports, pins, words, registers other than ``ID``, the function
+and every target of the requirements are those of release 1.3.
+
+The derivative departs from the requirements' bank organisation in three
+places, and these departures are its purpose. The released levels keep the
+organisation that the requirements give.
+
+1. Eight banks of 128 words, interleaved by phi mod 8 alone, instead of
+   sixteen of 64 interleaved by phi mod 8 and eta-pair parity.
+2. Nine macros instead of seventeen.
+3. Each read port takes its half of the window row by row, with the two
+   halves in a rotated order, instead of one window row a cycle.
+
+==========================  ======================================  ====================================
+Item                        ``eg_finder`` (release 1.3)             ``eg_finder_b8``
+==========================  ======================================  ====================================
+define                      ``EG_TOWER_BANKS`` unset                ``EG_TOWER_BANKS=8``
+tower banks                 16 x ``fakeregfile_64x64``              8 x ``fakeregfile_128x64``
+bank of a tower word        ``{eta_pair[0], phi[2:0]}``             ``phi[2:0]``
+address in the bank         ``{half, eta_pair[3:1], phi[4:3]}``     ``{half, eta_pair[3:0], phi[4:3]}``
+banks written by stream s   the four of phi mod 8 = 2s, 2s+1        2s and 2s+1
+requesters of a bank        6, one port of every engine             12, both ports of every engine
+port 0 reads                the even eta pair                       the lower eta pair
+port 1 reads                the odd eta pair                        the upper eta pair, rotated rows
+crossbar                    384 used bits, 8:1 a port               192 used bits, 8:1 a port
+``ID``                      0x45470002                              0x45471002
+design file, level          ``design.json``, ``eg_finder``          ``design_b8.json``, ``eg_finder_b8``
+make                        ``GRADE=1080``                          ``GRADE=b8``
+==========================  ======================================  ====================================
+
+For example, word 37 of stream 1 (k = 0100101) holds eta pair 5 at phi 10. It
+goes to bank 2 (phi mod 8), at address 21 of its half (pair 5, phi[4:3] = 1).
+
+Read order
+~~~~~~~~~~
+
+A window row's two words now lie in one bank, so an engine can no longer read a
+row a cycle. Port 0 reads the lower of the window's two eta pairs and port 1 the
+upper, each over the n rows of the window that lie inside the region (3 to 7).
+Port 0 takes them in ascending phi. Port 1 starts floor(n / 2) rows later and
+wraps from the last row to the first. While both ports win, the two phi values
+asked for in one cycle differ by 1 to 6, never by a multiple of 8, so they lie
+in different banks and a window is still read in n cycles. The rotation is
+counted over the rows inside the region, since a rotation over all seven rows
+would give a track at a phi edge the same order on both ports.
+
+For example, a positive track at eta 10, phi 12 reads phi 10 to 16 (n = 7).
+Eta 10 is even, so the lower pair is pair 4 (tower eta 9) and the upper pair 5
+(eta 10 and 11). Port 0 asks phi 10, 11, ..., 16 from banks 2 to 7 and 0, and
+port 1 asks phi 13, 14, 15, 16, 10, 11, 12 from banks 5, 6, 7, 0, 2, 3, 4. A
+negative track at phi 0 has the rows phi 0 to 2 inside (n = 3), and port 1 asks
+phi 1, 2, 0.
+
+The two ports stay apart only while both win. When one loses and the other
+wins, the next cycle can ask one bank for both words. Each bank's arbiter
+therefore takes twelve requesters, port p of engine e as requester 2e + p, with
+the round-robin rule of the released levels, and one of the two ports waits a
+cycle. A track that loses no request never has its ports meet, so the 22-cycle
+bound and its assertion are unchanged. The model in the testbench takes requests
+and grants per port, and the bench checks ``SLOT_CYCLES`` against it exactly.
+
+The read stays three cycles. The arbiter's priority pick and address select over
+twelve requesters add about two gate levels to the grant cycle. The crossbar
+keeps an 8:1 select at every port, now over all eight bank registers. The
+window sums add each word as it arrives, as in the released levels, so the
+rotated order costs no cycle.
+
+Throughput
+~~~~~~~~~~
+
+A full event of 32 tracks asks for up to 448 words of eight banks, at least 56
+cycles of reads. With twelve ports asking, a bank is busy in about 80% of
+cycles when the requests spread evenly (1 - (7/8)^12), so about 70 cycles of
+reads and 90 to 130 cycles a slot were expected once the workload's clustering
+and the pipeline tail are counted. The design keeps the slot at most 140 cycles
+(about 15% under the 162-cycle frame), so that the derivative keeps every track
+that release 1.3 keeps.
+
+==============================================  ==============================  ======
+Figure at eight banks                           Run                             Cycles
+==============================================  ==============================  ======
+workload slot figure (``FIGURE slot_cycles``)   bench of ``eg_finder_b8``       91
+worst slot of any event at the ports found by   ``make slot-search``            103
+the model's search
+request window (last request, slot cycle F-12)  --                              150
+==============================================  ==============================  ======
+
+Both figures are from commit fa19b59. At sixteen banks the workload gives 72
+and the search 91. The search (``tb/slot_search.sv``) runs the slot model
+alone. Each of its 300 restarts starts from 32 tracks spread, clustered or on
+the phi edges, and climbs by moving, swapping, copying and recharging seeds,
+changing the track count and changing any bank arbiter's state at the slot
+start, keeping every change that does not lower the figure. Its seed and
+budget are pinned, so it repeats exactly. It found no overrun, and its worst
+event leaves 47 cycles to the request window. The search is a heuristic and
+not a proof, so the overrun case of the bench stays a listed miss. The bench
+replays the searched event after a core reset, and the RTL reads 103 as
+well.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's die is 154.980 x 104.760 um (16,236 um2), 10% under release
+1.2's, with the core margin, pin sides, M7 reservation, grid and spare
+clusters of release 1.2. The outline study at global route
+(``runs/b8_outline.rst``) took two arrangements of the banks: two rows of four
+in the west half, and one row of eight on the north edge with the logic
+below it. Both closed without overflow, and the row of eight was chosen for
+its lower share of hold cells and its slack. The track store stands on the
+south edge after the last bank column, beside the track pins. The tree
+balances the 18 macro clock pins on the register tree. Settings that differ
+from the released levels are in ``flow/settings/floorplan_b8.tcl`` and
+``flow/settings/common_b8.tcl``, which the shared scripts read only for
+``GRADE=b8``. The trial through global route is in ``runs/b8_trial.rst``.
+
+One RTL
+~~~~~~~
+
+One source serves all three levels. The bank wrapper, the loader's bank and
+address mapping, the arbiters' requesters, the engines' read order, the
+crossbar's selects and ``ID`` follow ``EG_TOWER_BANKS``, and the sixteen-bank
+text stands as it was beside the eight-bank text, so that every register
+keeps its name and declaration. Unset, the RTL synthesizes byte for byte to
+the released netlists: release 1.3's reference at 27 cycles a crossing and the
+1.20 GHz grade's at 30. CI compares both with their released checksums
+(``make released-netlists``). The six changed files that the 1.2.1 base
+synthesizes are kept under ``base/rtl``. Eight banks at 30 cycles a crossing
+is not a product, and elaboration refuses it.
+
 Engines and tests
 -----------------
 

@@ -320,3 +320,43 @@ here is an estimate.
      - every signal pin from the released abstract (commit 4c32164);
        placed +23.3, +15.6 after the tree, +7.4 at global route; sign-off
        +14.4 / +9.8 ps, signed off as release 1.4's 1.20 GHz grade
+   * - b8-A
+     - 5_1_grt
+     - 11.9
+     - 0
+     - 10.0
+     - 0
+     -
+     - 7,903.0
+     - eight-bank derivative, banks in two rows of four, 16,236 um2
+       (commit fb355e0); placed +26.3, +19.0 after the tree
+       (:doc:`b8_outline`)
+   * - b8-B
+     - 5_1_grt
+     - 12.8
+     - 0
+     - 10.0
+     - 0
+     -
+     - 7,886.5
+     - one row of eight on the north edge, the same die; placed +30.9,
+       +19.4 after the tree; chosen outline and the trial
+       (:doc:`b8_trial`)
+   * - b8-A2
+     - 5_1_grt
+     - 12.1
+     - 0
+     - 10.1
+     - 0
+     -
+     - 7,905.4
+     - b8-A on a core one site wider, a second draw of the placement
+   * - b8-B2
+     - 5_1_grt
+     - 16.3
+     - 0
+     - 10.1
+     - 0
+     -
+     - 7,882.0
+     - b8-B on a core one site wider, a second draw of the placement

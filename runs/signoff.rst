@@ -1,6 +1,42 @@
 Whole sign-off run
 ==================
 
+Both released levels with the derivative's bench and model
+----------------------------------------------------------
+
+The model and bench of the eight-bank derivative replace the locked ones, and
+the RTL now carries the bank-count define, so both released levels ran their
+whole sign-off again. A fresh clone of fa19b59, with an empty ``HOME`` and its
+``build/`` linked to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` in 66 minutes (3,954 s) on 15 cores, beside a CI run
+and a fault run of the derivative. Both layouts were built again from the
+committed files: ``make base-check`` found 1.2.1's final DEF, and the patched
+DEF of 1.3 and the 1.20 GHz final DEF equal release 1.4's byte for byte. The
+record wrote the same figures to ``runs/signoff.csv``, which came out
+unchanged, and every own check of both grades passed::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  faults       18 of 18 items passed
+   SIGNOFF PASS eg_finder: 30 passed; not applicable: lock, antenna, levels, record
+   SIGNOFF PASS eg_finder_1200: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   signoff exit 0 after 3954 s
+
+==========================  =====================  =====================
+Figure                      ``eg_finder``          ``eg_finder_1200``
+==========================  =====================  =====================
+setup at SS, hold at FF     +23.0 ps, +9.6 ps      +14.4 ps, +9.8 ps
+shift setup at SS           +788.5 ps              +701.2 ps
+power at TT, workload       50.54 mW               53.55 mW
+drop, worst net             1.04%                  1.05%
+bench slot figure           72                     73
+mutants, control mutants    90%, 90%               90%, 90%
+lines, branches             99.76%, 99.37%         99.77%, 99.36%
+==========================  =====================  =====================
+
+Every figure equals release 1.4's. The clone had no locked limits beside it,
+so the lock check was not applicable, and the release runs with ``--release``
+were not repeated.
+
 Release 1.4, both grades
 ------------------------
 

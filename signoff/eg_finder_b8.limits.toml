@@ -89,7 +89,7 @@ output_pct = [0.0, 40.0]
 figure = "bench_slot_cycles"
 max = 162
 
-# outline no larger than the released compact one: die 163.512 x 110.430 um
+# outline fixed at the derivative's RTL freeze: die 154.980 x 104.760 um, 3:2
 [[goal]]
 figure = "die_area_um2"
-max = 18057
+max = 16236

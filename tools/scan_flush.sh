@@ -16,6 +16,7 @@ list=$out/files.f
   echo "$root/scripts/ICGx1_ASAP7_75t_R.v"
   echo "$root/scripts/ICGx4_ASAP7_75t_SL.v"
   echo "$root/macros/fakeregfile_64x64.v"
+  echo "$root/macros/fakeregfile_128x64.v"
   echo "$netlist"
   echo "$root/scripts/scan_flush.sv"
 } > "$list"

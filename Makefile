@@ -7,13 +7,13 @@
 # grade's design file gives the define of the RTL, the bench and every
 # simulation. GRADE=b8 is the eight-bank derivative at 1.08 GHz, level
 # eg_finder_b8, laid out from the current RTL at eight banks.
-# With no GRADE on the command line, sign-off and hand-off run for the two
-# speed grades.
+# With no GRADE on the command line, sign-off and hand-off run for all three
+# levels.
 ifeq ($(origin GRADE),undefined)
-BOTH_GRADES = yes
+ALL_LEVELS = yes
 endif
 GRADE ?= 1080
-GRADES = 1080 1200
+GRADES = 1080 1200 b8
 ifeq ($(GRADE),1080)
 LEVEL = eg_finder
 DESIGN_JSON = design.json
@@ -32,6 +32,7 @@ DESIGN_JSON = design_b8.json
 GRADE_SDC = _b8
 LAYOUT_BASE = no
 LAYOUT_VARIANT = b8
+MACRO_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 VARIANT_SETTINGS = flow/settings/common_b8.tcl
 VARIANT_FLOORPLAN = flow/settings/floorplan_b8.tcl $(BUILD)/stamps/outline
 # The outline study gives the bank arrangement and the core on the command
@@ -44,6 +45,8 @@ else
 $(error GRADE is 1080, 1200 or b8, not $(GRADE))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+# The register files of the level: the track store's and the banks' masters
+MACRO_MASTERS ?= fakeregfile_64x64
 SYNTH_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(DESIGN_JSON))
 
 BUILD = build/$(LEVEL)
@@ -217,7 +220,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_CELLS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+  $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 
 gds: $(LAYOUT_GDS)
 
@@ -249,7 +252,7 @@ MODES = func shift
 .PHONY: handoff-check handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist views-update
 .PHONY: handoff-check-test handoff-gds-test handoff-lef-test handoff-liberty-test handoff-sdc-test handoff-netlist-test
 
-ifeq ($(BOTH_GRADES),yes)
+ifeq ($(ALL_LEVELS),yes)
 handoff:
 	@status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; exit $$status
 else
@@ -296,17 +299,21 @@ views-update: handoff
 	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 HANDOFF_CHECKS = handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist
-ifneq ($(LAYOUT_BASE),yes)
+ifeq ($(GRADE),1200)
 HANDOFF_CHECKS += compare-lef
+else ifeq ($(GRADE),b8)
+HANDOFF_CHECKS += compare-pin-sides
 endif
 
 handoff-check: $(HANDOFF_CHECKS)
 
 # The register files stay black boxes: empty cells in the GDS.
+comma = ,
+space = $(empty) $(empty)
 handoff-gds: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/eg_finder.v
 	@mkdir -p $(HANDOFF_CHECK)
 	$(KLAYOUT) -b -rd gds=$(HANDOFF)/eg_finder.gds -rd lef=$(HANDOFF)/eg_finder.lef -rd netlist=$(HANDOFF)/eg_finder.v \
-	  -rd macro=fakeregfile_64x64 -r scripts/check_gds.py > $(HANDOFF_CHECK)/gds.log 2>&1 \
+	  -rd macro=$(subst $(space),$(comma),$(MACRO_MASTERS)) -r scripts/check_gds.py > $(HANDOFF_CHECK)/gds.log 2>&1 \
 	  || { grep -E '^FAIL|rror' $(HANDOFF_CHECK)/gds.log || tail -5 $(HANDOFF_CHECK)/gds.log; exit 1; }
 	@grep -E '^(gds|check_gds):' $(HANDOFF_CHECK)/gds.log
 
@@ -382,6 +389,26 @@ compare-lef-test: $(RELEASED_LEF)
 	grep -E '^FAIL: pin cand_valid differs in its port shapes' $(HANDOFF_TEST)/compare_lef.log
 	rm -f $(HANDOFF_TEST)/pin_moved.lef
 
+# The derivative's abstract against the released one: its outline is
+# smaller, so only each signal pin's edge and layer must agree. The order
+# along each edge is reported.
+.PHONY: compare-pin-sides compare-pin-sides-test
+COMPARE_PIN_SIDES = python3 scripts/compare_pin_sides.py --macro eg_finder
+
+compare-pin-sides: $(RELEASED_LEF) $(HANDOFF)/eg_finder.lef
+	@mkdir -p $(HANDOFF_CHECK)
+	$(COMPARE_PIN_SIDES) $(RELEASED_LEF) $(HANDOFF)/eg_finder.lef > $(HANDOFF_CHECK)/compare_pin_sides.log \
+	  || { grep -E '^(FAIL|pin_sides: [0-9]+ differences)' $(HANDOFF_CHECK)/compare_pin_sides.log; exit 1; }
+	@grep -E '^pin_sides:' $(HANDOFF_CHECK)/compare_pin_sides.log
+
+# It must fail on a copy with cand_valid and tower_valid[0] exchanged across
+# the die.
+compare-pin-sides-test: $(RELEASED_LEF) $(HANDOFF)/eg_finder.lef
+	@mkdir -p $(HANDOFF_TEST)
+	python3 tests/cases/lef_pins_swapped.py $(HANDOFF)/eg_finder.lef $(HANDOFF_TEST)/edges_swapped.lef cand_valid 'tower_valid[0]'
+	$(COMPARE_PIN_SIDES) $(RELEASED_LEF) $(HANDOFF_TEST)/edges_swapped.lef > $(HANDOFF_TEST)/edges_swapped.log; test $$? -eq 1
+	grep -E '^FAIL: pin cand_valid is on the west edge on M4, the reference on the east edge on M4' $(HANDOFF_TEST)/edges_swapped.log
+
 # Equivalence of the hand-off netlist with the RTL
 handoff-netlist: $(HANDOFF)/eg_finder.v
 	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF)/eg_finder.v EQUIV_HINTS=no
@@ -401,7 +428,7 @@ handoff-gds-test: $(HANDOFF)/eg_finder.gds $(HANDOFF)/eg_finder.lef $(HANDOFF)/e
 	$(KLAYOUT) -b -rd gds=$(HANDOFF)/eg_finder.gds -rd macro=fakeregfile_64x64 -rd out=$(HANDOFF_TEST)/macro_drawn.gds \
 	  -r tests/cases/gds_macro_drawn.py > $(HANDOFF_TEST)/macro_drawn.log 2>&1
 	! $(KLAYOUT) -b -rd gds=$(HANDOFF_TEST)/macro_drawn.gds -rd lef=$(HANDOFF)/eg_finder.lef -rd netlist=$(HANDOFF)/eg_finder.v \
-	  -rd macro=fakeregfile_64x64 -r scripts/check_gds.py > $(HANDOFF_TEST)/check_gds.log 2>&1
+	  -rd macro=$(subst $(space),$(comma),$(MACRO_MASTERS)) -r scripts/check_gds.py > $(HANDOFF_TEST)/check_gds.log 2>&1
 	grep -E '^FAIL: cell fakeregfile_64x64 is not empty: 1 shapes' $(HANDOFF_TEST)/check_gds.log
 
 handoff-lef-test: $(HANDOFF)/eg_finder.lef $(LAYOUT_DEF)
@@ -634,7 +661,7 @@ released-netlists-test:
 # The committed views are compared with the ones built from this layout, so
 # the hand-off views are built first, and the proofs compare the layout's
 # netlist with the current RTL's synthesis.
-# With both grades, the two layouts are built side by side and then signed
+# With no GRADE, the three layouts are built side by side and then signed
 # off one after the other, each in its own build and sign-off folder.
 .PHONY: signoff-inputs $(addprefix signoff-inputs-,$(GRADES))
 signoff-inputs: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
@@ -642,9 +669,9 @@ signoff-inputs: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix 
 $(addprefix signoff-inputs-,$(GRADES)): signoff-inputs-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
 
-ifeq ($(BOTH_GRADES),yes)
+ifeq ($(ALL_LEVELS),yes)
 signoff:
-	-$(MAKE) -k -j2 --no-print-directory $(addprefix signoff-inputs-,$(GRADES))
+	-$(MAKE) -k -j3 --no-print-directory $(addprefix signoff-inputs-,$(GRADES))
 	@status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; exit $$status
 else
 signoff: signoff-inputs
@@ -671,8 +698,10 @@ SCAN_FLUSH ?= tools/scan_flush.sh
 OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout
 ifeq ($(LAYOUT_BASE),yes)
 OWN_CHECKS += eco-record eco-paths compare-masks
-else
+else ifeq ($(GRADE),1200)
 OWN_CHECKS += compare-lef
+else
+OWN_CHECKS += compare-pin-sides
 endif
 
 own-checks: $(OWN_CHECKS) equiv-final
@@ -857,8 +886,10 @@ OWN_TEST_DIR = $(BUILD)/tests/own
 OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test
 ifeq ($(LAYOUT_BASE),yes)
 OWN_CHECK_TESTS += compare-masks-test scan-mux-test eco-record-test eco-paths-test
-else
+else ifeq ($(GRADE),1200)
 OWN_CHECK_TESTS += compare-lef-test
+else
+OWN_CHECK_TESTS += compare-pin-sides-test
 endif
 
 own-checks-test: $(OWN_CHECK_TESTS)

@@ -10,11 +10,11 @@ proc macro_clock_error {macro pin targets} {
 }
 
 # The two buffers of each macro, trunk first, found by name
-proc macro_clock_buffers {macro_master} {
+proc macro_clock_buffers {macro_masters} {
   set block [ord::get_db_block]
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master} {
+    if {[[$inst getMaster] getName] in $macro_masters} {
       set name [$inst getName]
       dict set buffers $name [list ${name}_clock_trunk ${name}_clock_leaf]
     }
@@ -81,10 +81,10 @@ proc clock_pin_edges {pin corner} {
 # Mean midway and late arrival of the clk flops at each corner, over the
 # sinks that the clock report counts: every edge-triggered register but the
 # macros.
-proc flop_clock_means {macro_master} {
+proc flop_clock_means {macro_masters} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ne $macro_master} {
+    if {[get_property [$pin instance] ref_name] ni $macro_masters} {
       lappend pins $pin
     }
   }
@@ -133,10 +133,10 @@ proc macro_clock_offsets {macro pins means} {
 # macro branches spread less between early and late than the deeper flop
 # branches, so a macro reads about 5 ps earlier by the late edge than midway
 # at the slow corner, and about 2 ps at the fast one.
-proc balance_macro_clock_pairs {stage_name macro_buffers sizes pins limit macro_master gain} {
+proc balance_macro_clock_pairs {stage_name macro_buffers sizes pins limit macro_masters gain} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set means [flop_clock_means $macro_master]
+  set means [flop_clock_means $macro_masters]
   puts [format "%s: flop mean %.1f ps midway, %.1f ps late at slow, %.1f and %.1f ps at fast" $stage_name \
     {*}[dict get $means slow] {*}[dict get $means fast]]
   puts [format "%s: sign-off's mean arrival %.1f ps slow, %.1f ps fast" $stage_name \
@@ -162,7 +162,7 @@ proc balance_macro_clock_pairs {stage_name macro_buffers sizes pins limit macro_
       $trunk swapMaster [$db findMaster [lindex $best 0]]
       $leaf swapMaster [$db findMaster [lindex $best 1]]
     }
-    set means [flop_clock_means $macro_master]
+    set means [flop_clock_means $macro_masters]
     puts [format "%s: pass %d, flop mean %.1f ps midway, %.1f ps late at slow, %.1f and %.1f ps at fast" \
       $stage_name $pass {*}[dict get $means slow] {*}[dict get $means fast]]
   }

@@ -96,13 +96,13 @@ report_stage_timing eco_before
 # placement's estimate of them. A resized buffer is legalized and its nets
 # routed anew, which moves its macro by up to 2.5 ps, so the sizing repeats
 # on the new wires until no size changes.
-set macro_buffers [macro_clock_buffers $macro_master]
+set macro_buffers [macro_clock_buffers $macro_masters]
 set macro_buffer_cells [get_cells [concat {*}[dict values $macro_buffers]]]
 unset_dont_touch $macro_buffer_cells
 for {set round 1} {$round <= $macro_balance_rounds} {incr round} {
   set cells_before [cell_snapshot]
   balance_macro_clock_pairs "eco: balance $round" $macro_buffers $macro_clock_sizes $macro_clock_pins \
-    $macro_balance_limit $macro_master $macro_balance_gain
+    $macro_balance_limit $macro_masters $macro_balance_gain
   global_route -start_incremental
   if {![route_changes "eco: balance $round" eco_balance_$round $cells_before]} {
     break
@@ -141,5 +141,5 @@ report_router_violations eco
 
 write_db $build_dir/5_3_eco.odb
 extract_wires 5_3_eco
-report_clock_arrivals eco $macro_master $macro_clock_pins
+report_clock_arrivals eco $macro_masters $macro_clock_pins
 report_stage_timing eco

@@ -38,5 +38,5 @@ set hold_area [instances_area $hold_names]
 puts [format "final: %d hold cells, %.1f um2, %.2f%% of cell area" [llength $hold_names] $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 report_clock_skew -clock clk
-report_clock_arrivals final $macro_master $macro_clock_pins
+report_clock_arrivals final $macro_masters $macro_clock_pins
 report_stage_timing final

@@ -10,7 +10,7 @@ set mode_constraints [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 file mkdir $handoff_dir $work_dir
 
 proc read_libraries {process {corner ""}} {
-  global vt_flavours lib_dir macro_master
+  global vt_flavours lib_dir macro_masters
   set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach flavour $vt_flavours {
     set vt [dict get {L LVT R RVT SL SLVT} $flavour]
@@ -19,7 +19,9 @@ proc read_libraries {process {corner ""}} {
     }
     read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  read_liberty {*}$option $lib_dir/$macro_master.lib
+  foreach master $macro_masters {
+    read_liberty {*}$option $lib_dir/$master.lib
+  }
 }
 
 # The writers put the tool's name in the first line. It is replaced by the

@@ -33,23 +33,27 @@ def main():
         failures += fail(f"the layout reaches beyond the abstract's {width} x {height} um")
 
     # Register files
-    expected = len(re.findall(r"^\s*" + re.escape(macro) + r"\s", open(netlist).read(), re.M))
-    cell = layout.cell(macro)
-    if cell is None:
-        return fail(f"no cell {macro}")
-    placed = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
-    print(f"gds: {placed} instances of {macro}, {expected} in the netlist; the cell holds {shapes} shapes "
-          f"and {cell.child_cells()} cells")
-    if placed != expected:
-        failures += fail(f"{placed} instances of {macro}, the netlist has {expected}")
-    if shapes or cell.child_cells():
-        failures += fail(f"cell {macro} is not empty: {shapes} shapes, {cell.child_cells()} cells")
+    # The macro variable names one master, or several with commas.
+    macros = macro.split(",")
+    netlist_text = open(netlist).read()
+    for master in macros:
+        expected = len(re.findall(r"^\s*" + re.escape(master) + r"\s", netlist_text, re.M))
+        cell = layout.cell(master)
+        if cell is None:
+            return fail(f"no cell {master}")
+        placed = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+        shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+        print(f"gds: {placed} instances of {master}, {expected} in the netlist; the cell holds {shapes} shapes "
+              f"and {cell.child_cells()} cells")
+        if placed != expected:
+            failures += fail(f"{placed} instances of {master}, the netlist has {expected}")
+        if shapes or cell.child_cells():
+            failures += fail(f"cell {master} is not empty: {shapes} shapes, {cell.child_cells()} cells")
 
     # Every other cell has a layout
     empty = [other.name for other in layout.each_cell()
-             if other.name != macro and other.is_empty() and other.child_cells() == 0]
-    print(f"gds: {layout.cells() - 2} other cells, {len(empty)} of them empty")
+             if other.name not in macros and other.is_empty() and other.child_cells() == 0]
+    print(f"gds: {layout.cells() - 1 - len(macros)} other cells, {len(empty)} of them empty")
     if empty:
         failures += fail(f"cells without layout: {', '.join(sorted(empty)[:5])}")
 

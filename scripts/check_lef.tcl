@@ -22,7 +22,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
 read_lef $::env(LEF)
 read_def $::env(DEF)
 

@@ -12,7 +12,9 @@ set macro_balance_limit 10.0
 set hold_share_limit 10.0
 set hold_share_budget 2.0
 set clocks {clk pclk}
-set macro_count 17
+# Seventeen register files, or nine in the eight-bank derivative
+set layout_variant [expr {[info exists ::env(LAYOUT_VARIANT)] ? $::env(LAYOUT_VARIANT) : ""}]
+set macro_count [dict get {{} 17 b8 9} $layout_variant]
 
 # The macro's Liberty has no clock tree path arcs, so its internal clock
 # arrival counts as zero, an estimate. The run stops if such arcs appear.
@@ -47,20 +49,24 @@ foreach flavour $vt_flavours {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
 }
-read_liberty -corner slow $lib_dir/$macro_master.lib
-read_liberty -corner fast $lib_dir/$macro_master.lib
-set liberty [open $lib_dir/$macro_master.lib]
-if {[regexp {clock_tree_path} [read $liberty]]} {
-  error "clock_report: the macro's Liberty now states an internal clock delay, which this report counts as zero"
+foreach master $macro_masters {
+  read_liberty -corner slow $lib_dir/$master.lib
+  read_liberty -corner fast $lib_dir/$master.lib
+  set liberty [open $lib_dir/$master.lib]
+  if {[regexp {clock_tree_path} [read $liberty]]} {
+    error "clock_report: the Liberty of $master now states an internal clock delay, which this report counts as zero"
+  }
+  close $liberty
 }
-close $liberty
 
 # Layout
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -125,9 +131,9 @@ proc spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
-set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]
+set macros [get_cells -hierarchical -filter [join [lmap master $macro_masters {string cat "ref_name == $master"}] " || "]]
 if {[llength $macros] != $macro_count} {
-  failure "[llength $macros] $macro_master macros, not $macro_count"
+  failure "[llength $macros] register files, not $macro_count"
 }
 
 set lines {}
@@ -150,7 +156,7 @@ foreach corner {slow fast} {
     set missing 0
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
       # The timer lists the macro's rclk among the registers
-      if {[get_property [$pin instance] ref_name] eq $macro_master} {
+      if {[get_property [$pin instance] ref_name] in $macro_masters} {
         continue
       }
       set arrival [rising_arrival $pin $corner]

@@ -26,11 +26,15 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 if {$model eq ""} {
 
   # The flat block
-  read_liberty $lib_dir/$macro_master.lib
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
   foreach flavour $vt_flavours {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $lef_dir/$macro_master.lef
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
   read_verilog $::env(NETLIST)
   link_design $design_top
 } else {
@@ -86,7 +90,7 @@ if {$model eq ""} {
   close $in
   set lines {}
   foreach line [split $text \n] {
-    if {[string match current_design* $line] || [string match "*get_lib_cells*$macro_master*" $line]} {
+    if {[string match current_design* $line] || [string match "*get_lib_cells*fakeregfile_*" $line]} {
       continue
     }
     if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)$} $line \

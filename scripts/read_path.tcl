@@ -18,22 +18,29 @@ foreach flavour $vt_flavours {
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/$macro_master.lib
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/$macro_master.lef
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : [file join [file dirname [info script]] .. constraints func.sdc]}]
 read_spef $::env(SPEF)
 
+# The banks' register file is the level's last master.
+set bank_master [lindex $macro_masters end]
+
 # Cycles of the read path, and the cluster test after it
 # Each entry gives the cycle, where its paths start and where they end.
 set cycles [list \
-  "grant and address" {} [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name =~ raddr_in* || name =~ ren_in"] \
-  "macro read" [get_cells -filter "ref_name == $macro_master" *] [get_cells u_bank_*.rdata_q*] \
+  "grant and address" {} [get_pins -of_objects [get_cells -filter "ref_name == $bank_master" *] -filter "name =~ raddr_in* || name =~ ren_in"] \
+  "macro read" [get_cells -filter "ref_name == $bank_master" *] [get_cells u_bank_*.rdata_q*] \
   "crossbar" [get_cells u_bank_*.rdata_q*] [get_cells u_read_crossbar.port_data*] \
   "cluster test" [get_cells g_engine*.u_test.*] [get_cells g_engine*.u_test.*]]
 

@@ -4,7 +4,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeregfile_64x64.lef
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
 read_def $::env(DEF)
 
 set block [ord::get_db_block]

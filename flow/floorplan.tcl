@@ -53,6 +53,11 @@ set bank_master [[lindex $macros [lsearch -regexp [lmap inst $macros {$inst getN
 set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 set column_pitch [expr {ceil(($macro_width + $pin_channel) / $site_width) * $site_width}]
+# A level may step its columns on a coarser grid, so that every macro's pins
+# stand at the same place against the vertical tracks above them.
+if {[info exists column_pitch_step]} {
+  set column_pitch [expr {ceil(($macro_width + $pin_channel) / $column_pitch_step) * $column_pitch_step}]
+}
 set first_column [expr {$core_llx + ceil($pin_channel / $site_width) * $site_width}]
 set north_y [expr {$core_ury - $macro_height}]
 set south_y $core_lly

@@ -164,12 +164,22 @@ across and 64 colours.
 Not run or not judged
 ---------------------
 
-``make GRADE=b8 reset-check`` runs but fails on one line of the four-state
-bench, which expects the 34 register-file clock pins of sixteen banks; at
-eight banks there are 18. Everything it judges beside that is known at the
-end of the reset, on the RTL and on the netlist (1,196 reset registers, 169
-clock gate enables, 4,813 checks of gate outputs and register-file clocks).
+An earlier version of this record said that ``make GRADE=b8 reset-check``
+fails at eight banks, since the four-state bench expected the 34
+register-file clock pins of sixteen banks. That was true of the trial's RTL
+commit (fb355e0) and no longer is: commit 825ecf5 counts the register files
+by the define and reads both macro models, and CI runs the check at eight
+banks. Run again on the frozen RTL (that of fb355e0, unchanged since) with the
+reset check of 825ecf5, ``make GRADE=b8 reset-check`` passes on the RTL and
+on the synthesized netlist, three seeds each::
+
+   rtl seed 1: clock pins: 0 unknown in 4813 checks of 169 gate outputs and 18 register-file clocks
+   rtl seed 1: RESET X PASS: 4 packets, 11 candidates
+   netlist seed 1: reset registers: 0 of 1196 unknown at the end of the reset
+   netlist seed 1: gate enables: 0 of 169 unknown at the end of the reset
+   reset X check passed on the netlist
+
 Detailed routing, extraction, sign-off timing, power and static drop of the
-derivative belong to the next step. The workload's slot figure and the
+derivative are recorded in ``runs/b8_closure.rst``. The workload's slot figure and the
 model's worst-case search are the bench's and are not part of this record.
 Every figure here rests on the typical-only models of both register files.

@@ -20,9 +20,9 @@ set target_edges {
 set target_chain_clocks {clk clk clk clk clk clk clk pclk}
 set target_spare_reach 25.0
 set target_banks 16
-# The eight-bank derivative is for a slot 10% smaller than release 1.2's.
+# The eight-bank derivative's die is the outline fixed at its RTL freeze.
 if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) eq "b8"} {
-  set target_die_area 16250
+  set target_die_area 16236
   set target_banks 8
 }
 
@@ -183,6 +183,17 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set west [[dict get $banks [expr {$bank - 1}]] getBBox]
     if {[$west xMin] >= [$box xMin]} {
       violation "bank $bank is not east of bank [expr {$bank - 1}]"
+    }
+  }
+
+  # Where the settings step the columns, each bank's pins stand where bank
+  # 0's do against the vertical tracks.
+  if {[info exists column_pitch_step]} {
+    set offset [expr {[$box xMin] - [[[dict get $banks 0] getBBox] xMin]}]
+    set step [expr {round($column_pitch_step * $dbu)}]
+    if {$offset % $step != 0} {
+      violation [format "bank %d is %.3f um east of bank 0, not a multiple of the %.3f um column step" \
+        $bank [um $offset] $column_pitch_step]
     }
   }
 }

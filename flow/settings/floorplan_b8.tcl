@@ -24,3 +24,15 @@ set bank_columns [dict get {A 4 B 8} $bank_arrangement]
 if {[info exists ::env(B8_CORE_SIZE)] && $::env(B8_CORE_SIZE) ne ""} {
   set core_size $::env(B8_CORE_SIZE)
 }
+
+# Column pitch
+# The bank's pins are 24 nm squares on its west edge, and its M4 obstruction
+# starts 100 nm inside it. At the shared pitch of 13.77 um (286.875 M5
+# pitches) the M5 tracks cross the pins of banks 4 to 7, where the router
+# then drops its M4-M5 via inside the pin, and the via's M4 breaks the
+# spacing to the obstruction (the first detailed route of the trial layout
+# left 710 violations, all but a few at the pins of banks 4, 5 and 7). A
+# pitch of 0.432 um steps, nine M5 pitches and eight sites, gives every bank
+# the pins' place against the M5 tracks that bank 0 has, where the router
+# reaches each pin along M4 from the channel.
+set column_pitch_step 0.432

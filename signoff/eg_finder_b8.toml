@@ -102,3 +102,142 @@ fails = "bench"
 name = "b8_upper_pair_at_eta_31"
 patch = "tests/faults/b8_upper_pair_at_eta_31.patch"
 fails = "bench"
+
+# Faults of the own checks
+# Each own check runs as make signoff runs it, with the layout it reads given
+# to make with -o. The copy's sources are newer than its build, so make would
+# otherwise synthesize and lay the design out again over the planted input.
+# The 1.08 GHz level's faults of the functional ECO (its spare scan
+# multiplexer, its masks against the base and [frozen]) have no counterpart in
+# this layout, which is built from the RTL.
+# Bank 12 does not exist at eight banks, so the fault takes bank 4, and swaps
+# in a delay cell as at 1.20 GHz.
+[[fault]]
+name = "late_macro_clock"
+build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder_b8/final.def HB1xp67_ASAP7_75t_L 4"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def -o build/eg_finder_b8/final.spef clock-report"
+says = "FAIL: u_bank_4.u_sram.u_macro clock pins +"
+release = true
+needs = ["build/eg_finder_b8/final.def", "build/eg_finder_b8/final.spef"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "DEF=build/eg_finder_b8/final.def OUT=build/eg_finder_b8/final.def openroad -exit -no_init -threads 4 tests/cases/slvt_over_limit.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def vt-mix"
+says = "FAIL: SLVT is 40.00% of the cells, over 32%"
+
+[[fault]]
+name = "track_pin_on_east_edge"
+build = "DEF=build/eg_finder_b8/3_place.def OUT=build/eg_finder_b8/3_place.def openroad -exit -no_init -threads 4 tests/faults/track_pin_on_east_edge.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/3_place.odb check-floorplan"
+says = "VIOLATION: port track_valid is not on the south edge"
+needs = ["build/eg_finder_b8/2_floorplan.def", "build/eg_finder_b8/3_place.def"]
+
+[[fault]]
+name = "reservation_removed"
+build = "tclsh tests/faults/reservation_removed.tcl build/eg_finder_b8/final.def"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: M7 track 1212 is not blocked"
+
+[[fault]]
+name = "strap_on_reserved_track"
+build = "tclsh tests/faults/strap_on_reserved_track.tcl build/eg_finder_b8/final.def"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: VDD strap at x 77.584 is not on a free M7 track"
+
+[[fault]]
+name = "core_rows_removed"
+build = "tclsh tests/faults/core_rows_removed.tcl build/eg_finder_b8/final.def"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: core 150.660 x 99.900 um is not the frozen 150.660 100.440"
+
+# Release 1.2's core in the derivative's settings
+[[fault]]
+name = "die_area_setting"
+patch = "tests/faults/b8_die_area_setting.patch"
+command = "make GRADE=b8 -o build/eg_finder_b8/3_place.odb check-floorplan"
+says = "VIOLATION: core_size {159.192 106.110} with the 2.16 um margin gives a die of 18057 um2, over the 16236 um2 target"
+needs = ["build/eg_finder_b8/2_floorplan.def", "build/eg_finder_b8/3_place.def"]
+
+# Bank 4 one site off its column step
+[[fault]]
+name = "bank_off_column_step"
+build = "tclsh tests/faults/bank_off_column_step.tcl build/eg_finder_b8/final.def"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: bank 4 is 55.350 um east of bank 0, not a multiple of the 0.432 um column step"
+
+[[fault]]
+name = "spares_removed"
+build = "DEF=build/eg_finder_b8/final.def OUT=build/eg_finder_b8/final.def openroad -exit -no_init -threads 4 tests/cases/spares_removed.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: no spare INVx2_ASAP7_75t_L"
+
+[[fault]]
+name = "scan_enable_branch_cut"
+build = "NETLIST=build/eg_finder_b8/final.v OUT=build/eg_finder_b8/final.v openroad -exit -no_init -threads 4 tests/faults/scan_enable_branch_cut.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.v scan-flush"
+says = "scan flush: chain 7 after"
+needs = ["build/eg_finder_b8/final.v"]
+
+[[fault]]
+name = "sorter_busy_without_reset"
+patch = "tests/faults/sorter_busy_without_reset.patch"
+command = "make GRADE=b8 reset-check"
+says = "unknown core output"
+
+[[fault]]
+name = "signal_on_reserved_track"
+build = "DEF=build/eg_finder_b8/final.def OUT=build/eg_finder_b8/final.def openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "VIOLATION: M7 reserved track 1212 at x 77.584 um has a wire of signal net"
+
+[[fault]]
+name = "signal_above_m7"
+build = "DEF=build/eg_finder_b8/final.def OUT=build/eg_finder_b8/final.def LAYER=M8 openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make GRADE=b8 -o build/eg_finder_b8/final.def check-floorplan-final"
+says = "is routed on M8"
+
+# The reset check runs on the netlist too, which make synthesizes again from
+# the patched RTL of the copy, in seconds.
+[[fault]]
+name = "clock_gate_without_reset"
+patch = "tests/faults/clock_gate_without_reset.patch"
+command = "make GRADE=b8 reset-check"
+says = "register u_slot_control.cfg[0] unknown at the end of the reset"
+
+# At eight banks the unknown slot flag leaves the core outputs known, and is
+# seen at the threshold load's clock gate.
+[[fault]]
+name = "slot_open_without_reset"
+patch = "tests/faults/slot_open_without_reset.patch"
+command = "make GRADE=b8 reset-check"
+says = "clock gate u_slot_control.u_cfg_gate.u_icg output unknown"
+
+[[fault]]
+name = "read_done_holds_itself"
+patch = "tests/faults/read_done_holds_itself.patch"
+command = "make GRADE=b8 reset-check"
+says = "clock gate u_bank_0.u_data_gate.u_icg has an unknown enable at the end of the reset"
+
+# The derivative's abstract with a candidate pin and a track pin exchanged,
+# against the released abstract's pin sides
+[[fault]]
+name = "pins_swapped_in_abstract"
+build = "python3 tests/cases/lef_pins_swapped.py build/eg_finder_b8/handoff/eg_finder.lef build/eg_finder_b8/handoff/eg_finder.lef cand_last track_last"
+command = "make GRADE=b8 -o build/eg_finder_b8/handoff/eg_finder.lef compare-pin-sides"
+says = "FAIL: pin cand_last is on the south edge on M5, the reference on the east edge on M4"
+needs = ["build/eg_finder_b8/handoff/eg_finder.lef"]
+
+# Committed hand-off views of the derivative, which make GRADE=b8
+# views-update copies from make GRADE=b8 handoff
+[[rebuilt]]
+committed = "views/b8/eg_finder.lef"
+built = "build/eg_finder_b8/handoff/eg_finder.lef"
+
+[[rebuilt]]
+committed = "views/b8/eg_finder_*.lib"
+built = "build/eg_finder_b8/handoff/eg_finder_*.lib"
+
+[[rebuilt]]
+committed = "views/b8/eg_finder_*.sdc"
+built = "build/eg_finder_b8/handoff/eg_finder_*.sdc"

@@ -1,4 +1,4 @@
-# A clock tree layout with eight more buffers in front of the first macro's clock pins
+# A clock tree layout with eight more buffers in front of bank 0's clock pins
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
@@ -11,12 +11,7 @@ read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set macro $inst
-    break
-  }
-}
+set macro [$block findInst u_bank_0.u_sram.u_macro]
 
 set pins [list [$macro findITerm rclk] [$macro findITerm wclk]]
 set net [[lindex $pins 0] getNet]

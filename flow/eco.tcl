@@ -81,10 +81,16 @@ proc route_changes {label report cells_before} {
 }
 
 proc extract_wires {name} {
-  global build_dir platform_dir
+  global build_dir platform_dir eco_spef_by_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  if {$eco_spef_by_corner} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/$name.spef
+    }
+  } else {
+    read_spef $build_dir/$name.spef
+  }
 }
 
 set block [ord::get_db_block]

@@ -747,3 +747,77 @@ were found while its RTL, model, bench and trial were built.
        alone. A rerun of the 1.20 GHz trial report could read that group
        differently from its record.
      - ``runs/b8_trial.rst`` (grant and address +182.3 ps placed)
+
+Eight-bank derivative layout
+----------------------------
+
+Rows C1 on were found while the derivative was laid out, closed, signed off
+and handed off, from the router's reports, the runs of the own checks on its
+layout and the planted faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At the shared column pitch of 13.77 um (286.875 M5 pitches) the M5
+       tracks cross the 24 nm pins of banks 4 to 7. The router drops its
+       M4-M5 via inside the pin, and the via's M4 breaks the spacing to the
+       macro's M4 obstruction 100 nm inside the edge: the first detailed
+       route left 710 violations, 698 of them at those pins.
+     - serious
+     - The derivative's columns step by 0.432 um (nine M5 pitches, eight
+       sites), so every bank's pins stand against the M5 tracks as bank 0's
+       do. The floorplan check checks the step.
+     - ``runs/b8_closure.rst`` (0 violations after the change), the
+       floorplan check and the ``bank_off_column_step`` fault
+   * - C2
+     - The ECO stage's macro clock balance, the final stage's arrival report,
+       the views and the clock report each took one register-file master. At
+       eight banks the balance would count the track store's clock pins
+       among the flops and miss the banks, and the clock report would find
+       one of its seventeen macros.
+     - serious
+     - Every layout script and own check reads the level's list of masters;
+       the clock report expects nine register files at eight banks.
+     - ``runs/clock_report_b8.txt`` (nine register files, each within 4.9
+       ps of the flop mean), and the released levels' DEFs, views and clock
+       reports unchanged byte for byte
+   * - C3
+     - The scan flush and five layout fault scripts read only the 64-word
+       model or LEF, so on the derivative they stopped at a missing
+       module or master, and the faults they plant could not be judged.
+     - moderate
+     - Both register files' models and LEFs are read.
+     - ``make GRADE=b8 scan-flush`` (8 chains, 0 wrong) and the derivative's
+       faults
+   * - C4
+     - The derivative's pin placer set its own order along the west, south
+       and east edges, so its abstract has the released sides and layers
+       but not the released order, and a comparison of the whole abstract
+       cannot apply to the smaller outline.
+     - moderate
+     - ``make GRADE=b8 compare-pin-sides`` fails on a pin off its released
+       edge or layer and reports the order. ``doc/integration.rst`` tells
+       the top to route to the derivative's own order.
+     - the hand-off check, the own checks and the
+       ``pins_swapped_in_abstract`` fault
+   * - C5
+     - The bank-0 clock fault of the clock report's test took the first
+       64-word register file, which at eight banks is the track store.
+     - minor
+     - The test takes ``u_bank_0.u_sram.u_macro`` by name.
+     - ``make GRADE=b8 clock-report-test``
+   * - C6
+     - At eight banks the planted slot flag without reset leaves every core
+       output known, so the fault's text of the sixteen-bank levels is not
+       printed.
+     - minor
+     - The derivative's entry expects the unknown output of the threshold
+       load's clock gate, which the check reports in both runs.
+     - the ``slot_open_without_reset`` fault of ``eg_finder_b8.toml``

@@ -185,6 +185,112 @@ tower inputs keep +41.2 ps, the least of any port group. A top that meets the bu
 latencies in ``clk`` cycles are what software sees of the grade.
 
 
+The eight-bank derivative
+-------------------------
+
+The derivative (level ``eg_finder_b8``) is the same block for a correlator
+slot 10% smaller than release 1.2's. It has the function, ports, clocks and
+port budgets of the 1.08 GHz grade, but holds the towers in eight
+``fakeregfile_128x64`` banks instead of sixteen of 64 words, so it has nine
+register files in place of seventeen (``doc/interface.rst``, The eight-bank
+derivative). Its cell is also ``eg_finder``, and its views are in
+``views/b8`` (``make GRADE=b8 handoff``, ``build/eg_finder_b8/handoff``).
+Figures here come from the layout of commit 26211b7, whose tree it shares
+with release 1.5.
+
+.. list-table:: The derivative's slot against the released abstract
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - ``eg_finder`` (release 1.3)
+     - ``eg_finder_b8``
+   * - outline
+     - 163.512 x 110.430 um (18,057 um2)
+     - 154.980 x 104.760 um (16,236 um2), also 3:2
+   * - ``ID`` register
+     - 0x45470002
+     - 0x45471002 (bits 15:12 give the bank organisation)
+   * - register files
+     - 17 ``fakeregfile_64x64``, 3,979 um2
+     - 8 ``fakeregfile_128x64`` and the track store's ``fakeregfile_64x64``,
+       2,481 um2
+   * - banks
+     - two rows of eight, north and south edges
+     - one row of eight on the north edge
+   * - reserved M7 tracks
+     - 852 of 2,555, every third, open over the whole height
+     - 808 of 2,422, every third, open over the whole height
+   * - power grid
+     - M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh, M9 pins
+     - the same layers and pitches on the smaller die
+
+Every signal pin stands on the edge and layer it has in the released
+abstract: towers on the west edge (M4), tracks, APB, clocks and resets on the
+south edge (M5), candidates on the east edge (M4) and the test pins on the
+north edge (M5). ``make GRADE=b8 compare-pin-sides`` compares the two
+abstracts. The 18 north-edge pins keep the released order, but along the
+other three edges the derivative's pin placer set its own order for its
+netlist (the west edge's 264 tower pins share no place with the released
+order, the east edge's 66 share 2, the south edge's 151 share 26). The
+positions also differ, since the edges are shorter. A top level that
+places the derivative therefore routes its buses to the derivative's own pin
+order and positions, as its abstract gives them, and does not reuse the
+released pin placement.
+
+The reserved M7 tracks follow the same rule (every third track, starting at
+the first), so the top's layer-2 links cross the derivative on the same
+pitch. The 808 free tracks are checked against the final layout by
+``make GRADE=b8 handoff-lef``, as for the released levels. The block stays on
+the top's tracks at the same placement steps as the released one (Abstract),
+an x that is a multiple of 0.192 um and a y that is a multiple of 0.048 um.
+Copies side by side need a pitch of at least 155.136 um (808 x 0.192 um), and
+one above the other at least 104.784 um (2,183 x 0.048 um).
+
+Timed through the derivative's Liberty models against the block's own port
+budgets, the ports keep this least slack (setup / hold, in ps;
+``model_slow.txt`` and ``model_fast.txt`` of ``make GRADE=b8 handoff`` on the
+layout of commit 26211b7):
+
+.. list-table:: Least port slack of the derivative through its models (setup / hold, ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - slow
+     - fast
+     - 1.08 GHz grade, slow
+   * - ``tower_*``
+     - +119.8 / +30.3
+     - +283.7 / +16.4
+     - +123.5 / +27.1
+   * - ``track_*``
+     - +213.3 / +34.8
+     - +300.7 / +13.8
+     - +205.6 / +35.3
+   * - ``cand_*``
+     - +263.5 / +95.8
+     - +345.9 / +45.8
+     - +282.8 / +89.7
+   * - APB
+     - +5262.5 / +31.5
+     - +5596.2 / +11.0
+     - +5387.3 / +31.8
+
+The workload draws 41.2 mW at the typical corner, of which 24.4 mW is the
+nine register files' clock and access power as their Liberty states it
+(an estimate, since the macros' models are typical only), against 50.5 mW for
+release 1.3 with seventeen. Static drop is 1.10% with 1.0 mW for each
+macro. Both figures are from the derivative's sign-off run (``runs/signoff.rst``).
+
+At the top the derivative differs from the released grades in its outline,
+its pin positions and order along three edges, its M9 supply pins and
+reserved-track positions (which follow the die), its ``ID`` and its nine
+register files. Software sees the same register map and frame timing, and
+a slot figure of up to 91 cycles of the 162 in the workload (103 in the
+model's worst-case search) against 72 at sixteen banks.
+
+
 Abstract
 --------
 

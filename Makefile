@@ -589,6 +589,26 @@ slot-search-test: slot-search
 	grep -E '^ERROR eight banks: slot figure [0-9]+, beyond the 60-cycle request window' $(SLOT_SEARCH_DIR)_test.log
 	! grep -qx 'SEARCH PASS' $(SLOT_SEARCH_DIR)_test.log
 
+# Mutant 102 of the derivative's second mutant draw
+# The mutant loads engine 1's first-row register in every cycle. It is
+# proved equal to the RTL for one engine behind the arbiters' rule that a
+# grant answers a request, and that rule is proved of the whole finder; the
+# whole finder in one proof ends undecided (tools/mutant_102_proof.rst). The
+# test must fail on a first-row register that is never loaded.
+MUTANT_PROOF = sh tools/mutant_proof.sh
+MUTANT_PROOF_DIR = build/mutant_proof
+.PHONY: mutant-proof mutant-proof-test
+
+mutant-proof:
+	$(MUTANT_PROOF) tests/cases/mutant_102_first_row_every_cycle.patch $(MUTANT_PROOF_DIR)/mutant_102
+
+mutant-proof-test:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	! $(MUTANT_PROOF) tests/cases/first_row_never_loaded.patch $(MUTANT_PROOF_DIR)/never_loaded \
+	  > $(MUTANT_PROOF_DIR)/never_loaded.log 2>&1
+	grep -F 'Found difference for PO: req_bank' $(MUTANT_PROOF_DIR)/never_loaded/engine.out
+	grep -x 'engine: exit 1 after [0-9]* s' $(MUTANT_PROOF_DIR)/never_loaded.log
+
 # Continuous integration
 # The two grades and the eight-bank derivative run side by side. The 1.20 GHz
 # grade and the derivative go through placement, and their placed netlists

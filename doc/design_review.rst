@@ -821,3 +821,15 @@ layout and the planted faults.
      - The derivative's entry expects the unknown output of the threshold
        load's clock gate, which the check reports in both runs.
      - the ``slot_open_without_reset`` fault of ``eg_finder_b8.toml``
+   * - C7
+     - Mutant 102 of the derivative's second draw (engine 1 loads its
+       first-row register in every cycle) survived the bench, and its
+       equivalence rested on reading. At the engine's own ports it is not
+       equivalent: a grant without a request lets it differ.
+     - moderate
+     - It is proved equal to the RTL for one engine behind the arbiters'
+       rule that a grant answers a request, and that rule is proved of the
+       whole finder; the whole finder in one proof stays undecided, and the
+       step between the two is reasoning.
+     - ``make mutant-proof`` and ``make mutant-proof-test``
+       (``tools/mutant_102_proof.rst``)

@@ -195,8 +195,8 @@ port budgets of the 1.08 GHz grade, but holds the towers in eight
 register files in place of seventeen (``doc/interface.rst``, The eight-bank
 derivative). Its cell is also ``eg_finder``, and its views are in
 ``views/b8`` (``make GRADE=b8 handoff``, ``build/eg_finder_b8/handoff``).
-Figures here come from the layout of commit 26211b7, whose tree it shares
-with release 1.5.
+Figures here come from the layout of commit edf5b16, release 1.5, and its
+release run in a fresh clone.
 
 .. list-table:: The derivative's slot against the released abstract
    :header-rows: 1
@@ -250,7 +250,7 @@ one above the other at least 104.784 um (2,183 x 0.048 um).
 Timed through the derivative's Liberty models against the block's own port
 budgets, the ports keep this least slack (setup / hold, in ps;
 ``model_slow.txt`` and ``model_fast.txt`` of ``make GRADE=b8 handoff`` on the
-layout of commit 26211b7):
+layout of commit edf5b16):
 
 .. list-table:: Least port slack of the derivative through its models (setup / hold, ps)
    :header-rows: 1
@@ -261,20 +261,20 @@ layout of commit 26211b7):
      - fast
      - 1.08 GHz grade, slow
    * - ``tower_*``
-     - +119.8 / +30.3
-     - +283.7 / +16.4
+     - +120.3 / +34.4
+     - +283.5 / +19.7
      - +123.5 / +27.1
    * - ``track_*``
-     - +213.3 / +34.8
-     - +300.7 / +13.8
+     - +213.7 / +36.9
+     - +300.5 / +14.5
      - +205.6 / +35.3
    * - ``cand_*``
-     - +263.5 / +95.8
-     - +345.9 / +45.8
+     - +263.1 / +95.3
+     - +346.1 / +46.0
      - +282.8 / +89.7
    * - APB
-     - +5262.5 / +31.5
-     - +5596.2 / +11.0
+     - +5262.3 / +34.4
+     - +5596.1 / +12.6
      - +5387.3 / +31.8
 
 The workload draws 41.2 mW at the typical corner, of which 24.4 mW is the
@@ -1537,3 +1537,11 @@ the bench and the models, not failures.
    * - size
      - about 45,700 standard cells besides taps, fill and spares, under the
        planned 50,000, at the largest legal ``N_ENGINES`` (6)
+   * - eight-bank derivative
+     - signed off in release 1.5 with +24.9 ps setup and +9.9 ps hold. Its
+       pins keep the released edges and layers but not the released order
+       along the west, south and east edges. Its deck ran on 36 of the
+       die's 176 windows. Its register files' paths and power rest on the
+       typical-only models of both macros. Its overrun case stays out of
+       reach as at sixteen banks: the model's worst-case search found 103
+       cycles, a heuristic and not a bound.

@@ -488,11 +488,21 @@ clusters of release 1.2. The outline study at global route
 in the west half, and one row of eight on the north edge with the logic
 below it. Both closed without overflow, and the row of eight was chosen for
 its lower share of hold cells and its slack. The track store stands on the
-south edge after the last bank column, beside the track pins. The tree
-balances the 18 macro clock pins on the register tree. Settings that differ
+south edge after the last bank column, beside the track pins. The bank
+columns stand at a pitch of 13.824 um, a multiple of 0.432 um (nine M5
+pitches and eight sites), rather than the released 13.77 um. Each bank pin is
+a 24 nm square on the macro's west edge with the macro's M4 obstruction
+100 nm inside, and where an M5 track crosses the pin the router's via there
+breaks the spacing to that obstruction. At the stepped pitch every bank's
+pins stand against the M5 tracks as bank 0's do, where the router reaches
+them along M4 (``runs/b8_closure.rst``). The pin channels are 5.464 um. The
+tree balances the 18 macro clock pins on the register tree, and the ECO
+stage repairs hold at the fast corner to 7 ps on parasitics read for each
+corner. Settings that differ
 from the released levels are in ``flow/settings/floorplan_b8.tcl`` and
-``flow/settings/common_b8.tcl``, which the shared scripts read only for
-``GRADE=b8``. The trial through global route is in ``runs/b8_trial.rst``.
+``flow/settings/common_b8.tcl`` and ``flow/settings/eco_b8.tcl``, which the
+shared scripts read only for ``GRADE=b8``. The trial through global route is
+in ``runs/b8_trial.rst`` and the closure in ``runs/b8_closure.rst``.
 
 One RTL
 ~~~~~~~

@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 signs off three levels of ``eg_finder`` from one tree. The
+1.08 GHz grade (``eg_finder``) is release 1.3 and the 1.20 GHz grade
+(``eg_finder_1200``) is release 1.4's, both with their layouts, views and
+figures unchanged. The eight-bank derivative (``eg_finder_b8``) is new: the
+function, ports, clocks and pin sides of the 1.08 GHz grade with eight
+``fakeregfile_128x64`` tower banks in place of sixteen 64-word ones, nine
+register files in all, on a die of 154.980 x 104.760 um (16,236 um2), 10%
+under release 1.2's, and ``ID`` 0x45471002. The figures below are from the
+release run of commit edf5b16 in a fresh clone.
+
+The RTL, the bench and the lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The define ``EG_TOWER_BANKS`` (16 unless set) selects the bank wrapper, the
+loader's mapping, the arbiters' twelve requesters, the engines' rotated read
+order and the crossbar's selects (``doc/interface.rst``, The eight-bank
+derivative). At sixteen banks ``rtl/`` synthesizes to both released netlists
+byte for byte, which CI checks (``make released-netlists``). The
+derivative's RTL is frozen since fb355e0. The bench and model of 633fb4d are
+locked, and the derivative's locked limits hold its die goal at 16,236 um2.
+Its workload's slot is 91 cycles of 162 and the model's worst-case search
+finds 103 (``make slot-search``).
+
+The derivative's layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight banks stand in one row on the north edge, the track store on the south
+edge beside the track pins, with the released pin sides, a third of the M7
+tracks reserved, M8 and M9 for power and 47 spare clusters. The bank columns
+step by 0.432 um, so that every bank's pins stand against the M5 tracks as
+bank 0's do, and the derivative's ECO reads the parasitics for each corner and
+repairs hold to 7 ps (``runs/b8_closure.rst``). The route, ECO, final, view
+and clock-report scripts take the level's list of register-file masters, and
+the released levels' DEFs and views came out byte for byte after the change.
+
+At sign-off the derivative has +24.9 ps setup at SS, in the closeness
+divider, and +9.9 ps hold at FF, no router or deck violation, 41.2 mW of
+workload power at TT with 24.4 mW in the nine register files (against 50.5
+mW and 33.5 mW with seventeen in release 1.3), and a static drop of 0.81% on
+VDD and 1.10% on VSS (estimates, with the register files' 1.0 mW each).
+Insertion is 243.6 ps, skew 22.9 ps, the 18 macro clock pins lie within
+4.9 ps of the flop mean, hold cells take 1.92% of the cell area and SLVT
+7.94% of the cells. The bench gives 91 cycles on the workload, mutants 28 of
+30 and 19 of 20, lines 99.77% and branches 99.38%, and the 22 planted faults
+of the level are caught.
+
+Sign-off
+~~~~~~~~
+
+A fresh clone of edf5b16 beside the locked limits and bench, with an empty
+``HOME``, ran ``make signoff SIGNOFF_FLAGS=--record`` for the three levels in
+5,330 s: ``SIGNOFF PASS eg_finder: 31 passed``, ``SIGNOFF PASS
+eg_finder_1200: 30 passed`` and ``SIGNOFF PASS eg_finder_b8: 30 passed``,
+each with every own check passing. ``make base-check`` found 1.2.1's DEF, and
+the patched DEF of 1.3 and the 1.20 GHz final DEF equal release 1.4's byte
+for byte. ``--record`` added the derivative's rows to ``runs/signoff.csv``
+and left the released levels' as they were. ``signoff run --release`` of
+each configuration in the same clone then gave ``SIGNOFF PASS`` (32, 31 and
+31 passed, with 19, 16 and 23 planted faults caught, lock and record
+compared), and ``make handoff`` passed for all three levels in 1,983 s. CI
+passed from a fresh clone of 8de6c10 in 621 s. ``signoff/pending`` is empty.
+``runs/signoff.rst`` gives the runs. The commits after edf5b16 add the proof
+of mutant 102 (``make mutant-proof``) and the records.
+
+Views
+~~~~~
+
+``make GRADE=b8 handoff`` writes the derivative's views into
+``build/eg_finder_b8/handoff`` and checks them as the released levels' are,
+with ``make GRADE=b8 compare-pin-sides`` against ``views/eg_finder.lef`` in
+place of the whole-abstract comparison of the 1.20 GHz grade. The LEF, both
+Liberty models and both SDC files are committed under ``views/b8`` and
+compared by the derivative's own ``[[rebuilt]]`` entries. The GDS, the routed
+netlist, both SPEF files and the database stay in the hand-off folder with
+their manifest, as for the released levels. The cell is ``eg_finder``.
+Every signal pin keeps its released edge and layer, but the order along the
+west, south and east edges is the derivative's own, and
+``doc/integration.rst`` (The eight-bank derivative) gives what differs at the
+top.
+
 Release 1.4
 -----------
 

@@ -102,5 +102,68 @@ final-paths``)::
 
 The binding paths are release 1.3's cluster-test and tower-sum cones, which
 the derivative does not change. The twelve-way grant cycle keeps +88.7 ps.
-No class was left open at this run, so no further closing run was needed, and
-the ECO stage had nothing to fix beyond its sizing of the macro clock buffers.
+
+The whole sign-off run of this layout (``signoff run
+signoff/eg_finder_b8.toml``, bench faults only) passed every check: setup
++24.9 ps at SS, no router or deck violation, 41.2 mW, static drop 1.10%.
+Its hold at FF, though, was only +2.2 ps, from a loader write register into
+a bank's write data::
+
+   hold/func/FF 0.002187 ns (at least 0), u_tower_loader.write_data[168]$_DFFE_PP_/QN to u_bank_4.u_sram.u_macro/wdata_in[40]
+
+Run 2: hold at the fast corner
+------------------------------
+
+Cause. The ECO stage read +5.1 ps on the same layout and so repaired no hold,
+since its margin is 5 ps. It reads the extracted SPEF once for both corners,
+which leaves the fast corner's wires some 3 ps better for hold than
+sign-off's reading of the file for each corner. The released levels have the
+same reading but more hold at sign-off (+9.6 and +9.8 ps). Flat timing at the
+top reads hold inside a block a few ps worse than the block alone, so +2.2
+ps leaves the top no room.
+
+Fix. ``flow/settings/eco_b8.tcl`` has the derivative's ECO read the SPEF for
+each corner and repair hold to a 7 ps margin. The released levels keep the
+single read and their 5 ps, and their ECO stages ran again to the same DEFs.
+The margin was chosen at the ECO stage on a copy of the routed database:
+
+===========  ============  ===========  ==========
+hold margin  cells added   hold cells   share
+===========  ============  ===========  ==========
+5 ps, shared 5             2,007        1.77%
+7 ps         218           2,214        1.92%
+8 ps         326           2,321        2.00%
+10 ps        568           2,566        2.18%
+===========  ============  ===========  ==========
+
+Seven ps is the largest margin that keeps the hold cells under the plan's 2%.
+The repair's 218 cells routed with no violation and left setup at +20.7 ps.
+The own checks of that layout pass: the clock report (insertion 243.6 ps at
+slow, skew 22.9 ps, the nine register files between -3.6 and +4.9 ps of the
+flop mean, hold cells 1.92%, ``runs/clock_report_b8.txt``), SLVT 7.94% of
+46,480 cells, the scan flush of all eight chains, the floorplan check, the
+four-state reset check on the RTL and the layout's netlist, the pin sides
+against the released abstract, and equivalence of the routed netlist with
+the RTL at eight banks. Each own check's test failed on its planted input
+on the layout of run 1 (``make GRADE=b8 own-checks-test handoff-check-test``),
+and the planted faults of ``signoff/eg_finder_b8.toml`` were caught there too
+(22 of 22 outside the release-only one).
+
+Sign-off
+--------
+
+The layout of run 2, rebuilt from commit edf5b16 in a fresh clone, signed
+off with ``make signoff`` and then with ``signoff run --release`` beside the
+locked limits and bench (``runs/signoff.rst``)::
+
+   setup/func/SS 0.024864 ns (at least 0), g_engine[4].u_test.stage_dividend[3][2]$_DFF_P_/QN to g_engine[4].u_test.stage_remainder[4][13]$_DFF_P_/D
+   hold/func/FF 0.00986 ns (at least 0), g_engine[3].u_gather.tag_mask[9]$_DFF_P_/QN to u_read_crossbar.port_data[576]$_DFF_P_/SI
+   SIGNOFF PASS eg_finder_b8: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS eg_finder_b8: 31 passed; not applicable: frozen, antenna, levels
+
+Its final DEF equals the one built in the project's checkout. The hold at the
+bank's write data, +2.2 ps in run 1, no longer binds: the worst hold is now a
+scan input at +9.9 ps, as in the released levels. Workload power is 41.24 mW
+at TT with 24.41 mW in the register files, and the static drop 0.81% on VDD
+and 1.10% on VSS, both estimates on the register files' typical-only models.
+The deck ran on 36 of the die's 176 windows.

@@ -360,3 +360,35 @@ here is an estimate.
      -
      - 7,882.0
      - b8-B on a core one site wider, a second draw of the placement
+   * - b8-B3
+     - 5_2_route
+     - 12.8
+     - 0
+     - 10.0
+     - 0
+     - 710
+     - 7,886.5
+     - b8-B's global route detailed-routed once: 710 violations at the pins
+       of banks 4 to 7, where M5 tracks cross the pins (:doc:`b8_closure`,
+       run 0)
+   * - b8-1
+     - 6_final
+     - 20.7
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 7,904.4
+     - bank columns on a 0.432 um step (commit 07ac7c6); 0 violations;
+       sign-off +24.9 / +2.2 ps, hold too thin (:doc:`b8_closure`, run 1)
+   * - b8-2
+     - 6_final
+     - 20.7
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 7,915.5
+     - the ECO reads parasitics by corner and repairs hold to 7 ps (commit
+       8c93291); hold cells 1.92%; signed off as release 1.5's derivative
+       (:doc:`b8_closure`, run 2)

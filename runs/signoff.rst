@@ -1,6 +1,76 @@
 Whole sign-off run
 ==================
 
+Release 1.5, three levels
+-------------------------
+
+A fresh clone of edf5b16 beside the locked limits and bench, with an empty
+``HOME`` and its ``build/`` linked to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` in 89 minutes (5,330 s) on 15 cores, beside a CI
+run in its first ten minutes. It built the three layouts side by side from
+the committed files and then ran the whole sign-off and the own checks of
+each level in turn. ``make base-check`` found 1.2.1's final DEF, the patched
+DEF of 1.3 and the 1.20 GHz final DEF equal release 1.4's byte for byte, and
+the derivative's final DEF equals the one of the project's checkout. The
+record added the derivative's rows to ``runs/signoff.csv`` and left the
+released levels' as they were. Every own check of the three levels passed::
+
+   SIGNOFF PASS eg_finder: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS eg_finder_1200: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS eg_finder_b8: 30 passed; not applicable: frozen, antenna, levels, record
+   signoff exit 0 after 5330 s
+
+The derivative, from ``build/signoff_full_b8``::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  faults       22 of 22 items passed
+   setup/func/SS 0.024864 ns (at least 0), g_engine[4].u_test.stage_dividend[3][2]$_DFF_P_/QN to g_engine[4].u_test.stage_remainder[4][13]$_DFF_P_/D
+   hold/func/FF 0.00986 ns (at least 0), g_engine[3].u_gather.tag_mask[9]$_DFF_P_/QN to u_read_crossbar.port_data[576]$_DFF_P_/SI
+   drop/VDD 0.80957 % (at most 3), 5.67 mV at clkbuf_leaf_8_clk (102.816, 81.27)
+   drop/VSS 1.0989 % (at most 3), 7.69 mV at clkbuf_leaf_200_clk (74.898, 80.46)
+   bench_slot_cycles 91 (at most 162)
+   die_area_um2 16236 (at most 16236)
+
+==========================  =================  =================  =================
+Figure                      ``eg_finder``      ``eg_finder_1200`` ``eg_finder_b8``
+==========================  =================  =================  =================
+setup at SS, hold at FF     +23.0, +9.6 ps     +14.4, +9.8 ps     +24.9, +9.9 ps
+shift setup at SS           +788.5 ps          +701.2 ps          +737.2 ps
+power at TT, workload       50.54 mW           53.55 mW           41.24 mW
+register files' power       33.52 mW           33.62 mW           24.41 mW
+drop, VDD and VSS           0.74%, 1.04%       0.80%, 1.05%       0.81%, 1.10%
+bench slot figure           72                 73                 91
+mutants, control mutants    90%, 90%           90%, 90%           93.3%, 95%
+lines, branches             99.76%, 99.37%     99.77%, 99.36%     99.77%, 99.38%
+planted faults              18 of 18           15 of 15           22 of 22
+==========================  =================  =================  =================
+
+The released levels' figures equal release 1.4's. Beside the locked files
+the lock check ran and passed in each level, which is why the released levels
+count one more passed check than in the runs below.
+
+``signoff run --release`` of each configuration then ran in the same clone,
+one after the other, beside ``make handoff`` for the three levels (1,983 s,
+every check passed)::
+
+   SIGNOFF PASS eg_finder: 32 passed; not applicable: antenna, levels
+   release eg_finder exit 0 after 1142 s
+   SIGNOFF PASS eg_finder_1200: 31 passed; not applicable: frozen, antenna, levels
+   release eg_finder_1200 exit 0 after 1052 s
+   SIGNOFF PASS eg_finder_b8: 31 passed; not applicable: frozen, antenna, levels
+   release eg_finder_b8 exit 0 after 1040 s
+
+Each compared the record (16 of 16 figures) and caught every planted fault
+including the release-only late macro clock (19, 16 and 23).
+
 Both released levels with the derivative's bench and model
 ----------------------------------------------------------
 

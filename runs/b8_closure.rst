@@ -1,5 +1,5 @@
 Closure of the eight-bank derivative
-===================================
+====================================
 
 The derivative (level ``eg_finder_b8``) is laid out from the frozen RTL at
 eight banks (``design_b8.json``) on the outline of its trial: die 154.980 x
@@ -130,7 +130,7 @@ The margin was chosen at the ECO stage on a copy of the routed database:
 ===========  ============  ===========  ==========
 hold margin  cells added   hold cells   share
 ===========  ============  ===========  ==========
-5 ps, shared 5             2,007        1.77%
+5 ps shared  5             2,007        1.77%
 7 ps         218           2,214        1.92%
 8 ps         326           2,321        2.00%
 10 ps        568           2,566        2.18%

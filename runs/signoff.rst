@@ -39,19 +39,19 @@ The derivative, from ``build/signoff_full_b8``::
    bench_slot_cycles 91 (at most 162)
    die_area_um2 16236 (at most 16236)
 
-==========================  =================  =================  =================
-Figure                      ``eg_finder``      ``eg_finder_1200`` ``eg_finder_b8``
-==========================  =================  =================  =================
-setup at SS, hold at FF     +23.0, +9.6 ps     +14.4, +9.8 ps     +24.9, +9.9 ps
-shift setup at SS           +788.5 ps          +701.2 ps          +737.2 ps
-power at TT, workload       50.54 mW           53.55 mW           41.24 mW
-register files' power       33.52 mW           33.62 mW           24.41 mW
-drop, VDD and VSS           0.74%, 1.04%       0.80%, 1.05%       0.81%, 1.10%
-bench slot figure           72                 73                 91
-mutants, control mutants    90%, 90%           90%, 90%           93.3%, 95%
-lines, branches             99.76%, 99.37%     99.77%, 99.36%     99.77%, 99.38%
-planted faults              18 of 18           15 of 15           22 of 22
-==========================  =================  =================  =================
+==========================  ===================  ===================  ===================
+Figure                      ``eg_finder``        ``eg_finder_1200``   ``eg_finder_b8``
+==========================  ===================  ===================  ===================
+setup at SS, hold at FF     +23.0, +9.6 ps       +14.4, +9.8 ps       +24.9, +9.9 ps
+shift setup at SS           +788.5 ps            +701.2 ps            +737.2 ps
+power at TT, workload       50.54 mW             53.55 mW             41.24 mW
+register files' power       33.52 mW             33.62 mW             24.41 mW
+drop, VDD and VSS           0.74%, 1.04%         0.80%, 1.05%         0.81%, 1.10%
+bench slot figure           72                   73                   91
+mutants, control mutants    90%, 90%             90%, 90%             93.3%, 95%
+lines, branches             99.76%, 99.37%       99.77%, 99.36%       99.77%, 99.38%
+planted faults              18 of 18             15 of 15             22 of 22
+==========================  ===================  ===================  ===================
 
 The released levels' figures equal release 1.4's. Beside the locked files
 the lock check ran and passed in each level, which is why the released levels

@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/sram_1r1w_64x64.sv",
     "rtl/tower_bank.sv",
     "rtl/tower_loader.sv",

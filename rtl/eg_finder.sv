@@ -59,14 +59,14 @@ module eg_finder
     .rst       (prst)
   );
 
-  reset_sync u_rst_any_sync (
+  reset_sync_clocked u_rst_any_sync (
     .clk       (clk),
     .arst_n    (either_n),
     .test_mode (test_mode),
     .rst       (rst_any)
   );
 
-  reset_sync u_prst_any_sync (
+  reset_sync_clocked u_prst_any_sync (
     .clk       (pclk),
     .arst_n    (either_n),
     .test_mode (test_mode),

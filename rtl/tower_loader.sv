@@ -60,10 +60,11 @@ module tower_loader
     // Input register
     logic input_clk;
 
+    // No register behind this gate is reset, so the reset does not open it
     clock_gate u_input_gate (
       .clk     (clk),
       .en      (tower_valid[s]),
-      .rst     (rst),
+      .rst     (1'b0),
       .test_en (test_en),
       .gclk    (input_clk)
     );

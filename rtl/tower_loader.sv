@@ -129,10 +129,11 @@ module tower_loader
     // Write register
     logic write_clk;
 
+    // No register behind this gate is reset, so the reset does not open it
     clock_gate u_write_gate (
       .clk     (clk),
       .en      (write[s]),
-      .rst     (rst),
+      .rst     (1'b0),
       .test_en (test_en),
       .gclk    (write_clk)
     );

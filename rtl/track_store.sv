@@ -62,10 +62,11 @@ module track_store
   logic [28:0] word_fields;
   logic        input_clk;
 
+  // No register behind this gate is reset, so the reset does not open it
   clock_gate u_input_gate (
     .clk     (clk),
     .en      (track_valid),
-    .rst     (rst),
+    .rst     (1'b0),
     .test_en (test_en),
     .gclk    (input_clk)
   );
@@ -79,9 +80,9 @@ module track_store
     word_last <= track_last;
   end
 
-  // Apart from reset and scan shift, the gate opens only on a valid word. At
-  // 1.20 GHz the register takes every gated edge, which keeps track_valid out
-  // of its D path. A word taken in reset is never written, as word_valid is low.
+  // Apart from scan shift, the gate opens only on a valid word. At 1.20 GHz
+  // the register takes every gated edge, which keeps track_valid out of its D
+  // path. A word taken in reset is never written, as word_valid is low.
   if (FAST_GRADE) begin : g_input_gated
     always_ff @(posedge input_clk) begin
       word_present <= track_data[31];

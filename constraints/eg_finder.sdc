@@ -102,16 +102,23 @@ set_output_delay {*}$apb -max $apb_test [get_ports {scan_out[7]}]
 
 # Resets
 if {$mode eq "func"} {
-  # The core reset is asserted asynchronously and released through a reset synchronizer,
-  # so it only has to arrive within one functional core period, with the clock tree left out.
+  # The core reset clears its own synchronizer asynchronously, and together with the APB
+  # reset it enters the two-flop synchronizers of the crossings' resets on clk and pclk.
+  # Both end in synchronizer stages, so the port only has to arrive within one functional
+  # core period, with the clock tree left out.
   set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
-  # Release is timed by the synchronizer's second stage, so the port has no hold relation.
+  # Release, and for the crossings also assertion, is timed by the synchronizers' second
+  # stages, so the port has no hold relation.
   set_false_path -hold -from [get_ports rst_n]
-  # The APB reset is asserted asynchronously and released through a reset synchronizer
-  # in each clock domain, so it gets the same bound as the core reset.
+  # The APB reset reaches the same kinds of synchronizer stages, so it gets the same bound.
   set_max_delay $grade_period -ignore_clock_latency -from [get_ports presetn]
-  # Release is timed by the synchronizers, so the port has no hold relation.
+  # Its release and its assertion into the crossings are timed by those stages as well.
   set_false_path -hold -from [get_ports presetn]
+  # An asynchronous port has no input delay of its own. One of 0 gives the crossings'
+  # first synchronizer stages a clocked start, so that the timer counts them as
+  # constrained, and the bounds above still decide every path from the ports.
+  set_input_delay {*}$core 0 [get_ports rst_n]
+  set_input_delay {*}$apb 0 [get_ports presetn]
 } else {
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$core -max $core_test [get_ports rst_n]

@@ -123,7 +123,7 @@ estimates, and the first synthesis will replace them.
      - 1,000
      - 400
    * - wrappers
-     - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``reset_sync_clocked``
      - 200
      - 20
    * - total at N = 4
@@ -682,12 +682,24 @@ Resets
 
 The resets are ``rst_n`` for the core and ``presetn`` for the APB side, both
 active low. The kit's scan flops have no asynchronous reset, so each reset
-passes a ``reset_sync``, which asserts at once and releases after two stages.
-Behind it every register is reset synchronously. A synchronous reset needs clock edges, so
-``clock_gate`` ORs its domain's synchronized reset into the enable. The top has
-four synchronizers: ``rst`` (``rst_n`` on ``clk``), ``prst`` (``presetn`` on
-``pclk``), and ``rst_any`` and ``prst_any``, which carry the AND of both resets
-into ``clk`` and ``pclk`` for the handshake registers of both crossings.
+passes a synchronizer, and behind it every register is reset synchronously. The
+top has four synchronizers. ``rst`` (``rst_n`` on ``clk``) and ``prst``
+(``presetn`` on ``pclk``) come from ``reset_sync``, which asserts at once and
+releases after two stages. ``rst_any`` and ``prst_any`` carry the AND of both
+resets into ``clk`` and ``pclk`` for the handshake registers of both crossings.
+They come from ``reset_sync_clocked``, a ``sync_2ff`` on the domain's clock, so
+they assert on that clock as well as release on it.
+
+The crossing resets are clocked because they also sit in enables of registers
+that they do not clear: the shadow's clock gate and ``cfg_arrived``, both held
+buses and the status copies. Asserted asynchronously, a port falling just before
+an edge would move such an enable inside the setup window, and the register
+could keep some old bits and take some new ones. With ``presetn`` alone, for
+example, the shadow could hold an ET_MIN made of bits of two sets, which the
+core applies at its next slot start. The same holds for every clock gate. A
+synchronous reset needs clock edges, so ``clock_gate`` ORs its domain's ``rst``
+into the enable where the registers behind the gate are reset. A gate with no
+reset register behind it takes no reset.
 
 ``doc/interface.rst`` (Resets) states what each reset does. ``rst_n`` alone
 clears the core and leaves the APB registers as they are. The APB side then
@@ -701,23 +713,30 @@ have passed.
 The least length of each reset is 4 ``pclk`` and 8 ``clk`` cycles, with both
 clocks running. We derive it as follows.
 
-* A register behind a closed clock gate sees the reset only after the gate's
-  latch has passed the enable, which it does while the clock is low. The first
-  clearing edge can therefore come up to two cycles after the reset is asserted,
-  one for the latch and one for the edge.
-* Either reset clears the handshake registers of both crossings in both
-  domains. Each handshake register is sampled in the other domain by two
-  synchronizer stages, and both stages must hold the cleared value before
-  either domain leaves reset. Otherwise a domain can leave reset and act on a
-  stale request or acknowledge.
-* A handshake register thus needs up to two cycles of its clock to clear and
-  two cycles of the other clock to pass the stages, which is 2 T_pclk + 2 T_clk
-  in either direction.
+* ``rst`` and ``prst`` assert at once. A register behind a closed clock gate sees
+  the reset only after the gate's latch has passed the enable, which it does
+  while the clock is low, so every core and APB register has cleared within two
+  cycles of its clock.
+* ``rst_any`` and ``prst_any`` assert once both stages hold the low level. The
+  first stage can sample the fall too close to an edge and take it one edge
+  later, so that takes up to two cycles of the domain's clock and a setup
+  window. The handshake registers sit behind no clock gate and clear at the
+  next edge, so each has cleared within three cycles of its clock and a setup
+  window after the port falls.
+* Each handshake register is sampled in the other domain by two synchronizer
+  stages, and both stages must hold the cleared value before either domain
+  leaves reset. Otherwise a domain can leave reset and act on a stale request or
+  acknowledge. That takes two cycles of the other clock.
+* A port must therefore stay low for 3 T_pclk + 2 T_clk for the registers on
+  ``pclk`` and 3 T_clk + 2 T_pclk for those on ``clk``.
 
-The longer of 4 T_pclk and 8 T_clk is at least 2 T_pclk + 2 T_clk whichever
-clock is slower, so the length holds at any ratio of the two clocks. In function
-the 4 ``pclk`` cycles (40 ns) set it, against 21.9 ns needed. The two release
-stages of the reset synchronizers come on top and are not counted.
+The longer of 4 T_pclk and 8 T_clk covers both sums at any ratio of the two
+clocks. Where T_pclk is at least 2 T_clk, 4 T_pclk is at least 3 T_pclk + 2 T_clk
+and 2 T_pclk + 3 T_clk. Where it is shorter, 8 T_clk exceeds both. In function
+the 4 ``pclk`` cycles (40 ns) set it, against 31.9 ns needed at 1.08 GHz and
+31.7 ns at 1.20 GHz. The two release stages of the synchronizers, and the two
+cycles for which each side of a crossing ignores its synchronized input after a
+reset, come on top and are not counted.
 
 Modes and scan
 --------------

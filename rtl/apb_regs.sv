@@ -144,7 +144,10 @@ module apb_regs
   assign pslverr = error_q && !prst;
 
   // Threshold registers
-  assign cfg_write = access && pwrite && writable && !prst;
+  // The reset stays out of the write enable, because cfg_sync's dirty flag
+  // takes it and is set only by prst_any, which follows on pclk. The
+  // registers themselves take the reset first.
+  assign cfg_write = access && pwrite && writable;
 
   always_ff @(posedge pclk) begin
     if (prst) begin

@@ -181,28 +181,37 @@ module gather_engine
     end
 
     for (int p = 0; p < 2; p++) begin
+      logic [4:0] phi_start;
+
+      phi_start = p == 0 ? phi_first : phi_rotated;
       if (rst || flush) begin
         port_busy[p] <= 1'b0;
         bank_q[p] <= '0;
       end else if (seed) begin
-        logic [4:0] phi_start;
-
-        phi_start = p == 0 ? phi_first : phi_rotated;
         port_busy[p] <= port_inside[p];
         bank_q[p] <= port_inside[p] ? 8'd1 << phi_start[2:0] : 8'd0;
-        addr_q[p] <= {slot_half, port_pair[p], phi_start[4:3]};
-        row_q[p] <= p == 0 ? row_first : row_first + rotation;
-        tower_mask[p] <= port_mask[p];
       end else if (granted[p]) begin
         if (row_q[p] == end_row_q[p]) begin
           port_busy[p] <= 1'b0;
           bank_q[p] <= '0;
         end else if (row_q[p] == row_last) begin
           bank_q[p] <= 8'd1 << first_phi_q[2:0];
+        end else begin
+          bank_q[p] <= {bank_q[p][6:0], bank_q[p][7]};
+        end
+      end
+
+      // These have no reset, so the reset stays out of their load enable. A
+      // port reads them only while busy, and every seed loads them again.
+      if (!flush && seed) begin
+        addr_q[p] <= {slot_half, port_pair[p], phi_start[4:3]};
+        row_q[p] <= p == 0 ? row_first : row_first + rotation;
+        tower_mask[p] <= port_mask[p];
+      end else if (!flush && granted[p] && row_q[p] != end_row_q[p]) begin
+        if (row_q[p] == row_last) begin
           addr_q[p][1:0] <= first_phi_q[4:3];
           row_q[p] <= first_row_q;
         end else begin
-          bank_q[p] <= {bank_q[p][6:0], bank_q[p][7]};
           addr_q[p][1:0] <= addr_q[p][1:0] + {1'b0, bank_q[p][7]};
           row_q[p] <= row_q[p] + 3'd1;
         end
@@ -222,18 +231,24 @@ module gather_engine
       end else if (seed) begin
         port_busy[p] <= port_inside[p];
         bank_q[p] <= port_inside[p] ? 8'd1 << phi_first[2:0] : 8'd0;
-        addr_q[p] <= {slot_half, port_pair[p][3:1], phi_first[4:3]};
-        row_q[p] <= row_first;
-        tower_mask[p] <= port_mask[p];
       end else if (granted[p]) begin
         if (row_q[p] == row_last) begin
           port_busy[p] <= 1'b0;
           bank_q[p] <= '0;
         end else begin
           bank_q[p] <= {bank_q[p][6:0], bank_q[p][7]};
-          addr_q[p][1:0] <= addr_q[p][1:0] + {1'b0, bank_q[p][7]};
-          row_q[p] <= row_q[p] + 3'd1;
         end
+      end
+
+      // These have no reset, so the reset stays out of their load enable. A
+      // port reads them only while busy, and every seed loads them again.
+      if (!flush && seed) begin
+        addr_q[p] <= {slot_half, port_pair[p][3:1], phi_first[4:3]};
+        row_q[p] <= row_first;
+        tower_mask[p] <= port_mask[p];
+      end else if (!flush && granted[p] && row_q[p] != row_last) begin
+        addr_q[p][1:0] <= addr_q[p][1:0] + {1'b0, bank_q[p][7]};
+        row_q[p] <= row_q[p] + 3'd1;
       end
     end
   end

@@ -752,6 +752,29 @@ reset-check-layout-test: $(LAYOUT_NETLIST)
 	! $(RESET_CHECK) netlist $(RESET_TEST_DIR)/reset_cut.v > $(RESET_TEST_DIR)/reset_cut.log 2>&1
 	grep -F 'register $(RESET_CUT_REGISTER) unknown at the end of the reset' $(RESET_TEST_DIR)/reset_cut.log
 
+# Enables that a reset reaches between clock edges, on the current RTL in
+# function (test_mode and scan_en low). Every register that the port reaches
+# must be cleared by it.
+.PHONY: reset-enables reset-enables-test
+RESET_ENABLES = python3 scripts/reset_enables.py --design $(DESIGN_JSON) --level $(LEVEL) --hold test_mode=0 --hold scan_en=0
+RESET_ENABLES_TEST = $(BUILD)/tests/reset_enables
+
+reset-enables:
+	$(RESET_ENABLES) --work $(BUILD)/reset_enables
+
+# The check must fail on a copy of the RTL whose crossing resets assert
+# asynchronously again.
+reset-enables-test:
+	rm -rf $(RESET_ENABLES_TEST)
+	mkdir -p $(RESET_ENABLES_TEST)
+	cp -r rtl $(RESET_ENABLES_TEST)/rtl
+	sed -i -E 's/^( *)reset_sync_clocked (u_p?rst_any_sync) \(/\1reset_sync \2 (/' $(RESET_ENABLES_TEST)/rtl/eg_finder.sv
+	test "$$(grep -cE '^ *reset_sync u_p?rst_any_sync \(' $(RESET_ENABLES_TEST)/rtl/eg_finder.sv)" = 2
+	! $(RESET_ENABLES) --rtl-dir $(RESET_ENABLES_TEST)/rtl --work $(RESET_ENABLES_TEST)/work > $(RESET_ENABLES_TEST)/check.log 2>&1
+	grep -E '^FAIL: (rst_n|presetn): gate u_cfg_sync\.u_shadow_gate\.' $(RESET_ENABLES_TEST)/check.log
+	grep -E '^FAIL: rst_n: register u_status_sync\.copies ' $(RESET_ENABLES_TEST)/check.log
+	grep -F 'reset enables FAILED on $(LEVEL):' $(RESET_ENABLES_TEST)/check.log
+
 # Equivalence of the routed netlist with the RTL, beside the sign-off
 # command's own proof, with the registers free. The synthesis stages are left
 # out as hints, since the functional ECO's netlist does not come from them.

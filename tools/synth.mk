@@ -10,25 +10,13 @@ export SYNTH_SDC
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-BASE_RTL_FILES ?= $(RTL_FILES)
 SYNTH_NETLIST = $(BUILD)/synth.v
-# Where the layout's netlist comes from the current RTL, it is the reference too.
-ifeq ($(BASE_RTL_FILES),$(RTL_FILES))
-RESYNTH_DIR = $(BUILD)
-else
-RESYNTH_DIR = $(BUILD)/resynth
-endif
-RESYNTH_NETLIST = $(RESYNTH_DIR)/synth.v
 SYNTH_CONSTRAINTS = $(SYNTH_SDC) constraints/eg_finder.sdc
 
-.PHONY: synth resynth equiv
+.PHONY: synth equiv
 
 # Synthesis
-# The layout's netlist comes from the base RTL, and the current RTL is
-# synthesized with the same settings as the reference of the functional ECO.
 synth: $(SYNTH_NETLIST)
-
-resynth: $(RESYNTH_NETLIST)
 
 define synthesize
 @mkdir -p $(1)
@@ -38,30 +26,20 @@ $(GATESYN) tools/synth.tcl $(1) $(addprefix -D,$(SYNTH_DEFINES)) $(SYNTH_PARAMET
 @cat $(1)/synth_results.txt $(1)/synth_vt.txt
 endef
 
-$(SYNTH_NETLIST): tools/synth.tcl $(BASE_RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
-	$(call synthesize,$(BUILD),$(BASE_RTL_FILES))
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
+	$(call synthesize,$(BUILD),$(RTL_FILES))
 
-ifneq ($(RESYNTH_DIR),$(BUILD))
-$(RESYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(DESIGN_JSON)
-	$(call synthesize,$(RESYNTH_DIR),$(RTL_FILES))
-endif
-
-# Equivalence of a netlist with the RTL, by default the current RTL and its
-# synthesized netlist. EQUIV_RTL=base compares with the base RTL, whose
-# synthesis is the layout's netlist. eqcheck refuses paths through links and
-# inputs in its own folder, so the job runs in the real build folder with its
-# inputs copied one level below.
-EQUIV_RTL ?= current
-EQUIV_FILES = $(if $(filter base,$(EQUIV_RTL)),$(BASE_RTL_FILES),$(RTL_FILES))
-EQUIV_SYNTH = $(if $(filter base,$(EQUIV_RTL)),$(BUILD),$(RESYNTH_DIR))
+# Equivalence of a netlist with the RTL, by default the synthesized netlist.
+# eqcheck refuses paths through links and inputs in its own folder, so the job
+# runs in the real build folder with its inputs copied one level below.
+EQUIV_FILES = $(RTL_FILES)
+EQUIV_SYNTH = $(BUILD)
 EQUIV_NETLIST ?= $(EQUIV_SYNTH)/synth.v
 EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_DIR = $(abspath $(shell mkdir -p $(BUILD) && readlink -f $(BUILD)))/equiv_$(EQUIV_NAME)
 
 # The synthesis stages guide eqcheck from the RTL to a netlist that they
-# built. A functional ECO's netlist does not come from them, and with them as
-# hints the search found no relation between the registers, so EQUIV_HINTS=no
-# leaves them out.
+# built. EQUIV_HINTS=no leaves them out for a netlist that layout has changed.
 EQUIV_HINTS ?= yes
 
 # Layout slows some macro clock buffers with RVT cells, which synthesis does

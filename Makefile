@@ -1,12 +1,12 @@
 # eg_finder: synthesis, layout and their checks
 
 # Speed grade
-# GRADE=1080 is the released 1.08 GHz grade, level eg_finder, whose layout is
-# release 1.2.1's base with the functional ECO of 1.3. GRADE=1200 is the
-# 1.20 GHz grade, level eg_finder_1200, laid out from the current RTL. The
-# grade's design file gives the define of the RTL, the bench and every
-# simulation. GRADE=b8 is the eight-bank derivative at 1.08 GHz, level
-# eg_finder_b8, laid out from the current RTL at eight banks.
+# GRADE=1080 is the 1.08 GHz grade, level eg_finder, and GRADE=1200 the
+# 1.20 GHz grade, level eg_finder_1200, both laid out from the current RTL on
+# the released outline and pins. The grade's design file gives the define of
+# the RTL, the bench and every simulation. GRADE=b8 is the eight-bank
+# derivative at 1.08 GHz, level eg_finder_b8, laid out from the current RTL at
+# eight banks.
 # With no GRADE on the command line, sign-off and hand-off run for all three
 # levels.
 ifeq ($(origin GRADE),undefined)
@@ -18,19 +18,18 @@ ifeq ($(GRADE),1080)
 LEVEL = eg_finder
 DESIGN_JSON = design.json
 GRADE_SDC =
-LAYOUT_BASE = yes
+PIN_PLACES = flow/settings/pin_places.tcl
+export PIN_PLACES
 else ifeq ($(GRADE),1200)
 LEVEL = eg_finder_1200
 DESIGN_JSON = design_1200.json
 GRADE_SDC = _1200
-LAYOUT_BASE = no
 PIN_PLACES = flow/settings/pin_places.tcl
 export PIN_PLACES
 else ifeq ($(GRADE),b8)
 LEVEL = eg_finder_b8
 DESIGN_JSON = design_b8.json
 GRADE_SDC = _b8
-LAYOUT_BASE = no
 LAYOUT_VARIANT = b8
 MACRO_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 VARIANT_SETTINGS = flow/settings/common_b8.tcl
@@ -60,24 +59,14 @@ OPENROAD ?= openroad -exit -no_init -threads 4
 SIGNOFF ?= signoff
 export BUILD NETLIST FUNC_SDC SHIFT_SDC DESIGN_JSON
 
-.PHONY: all ci floorplan global_place place cts global_route route eco final functional_eco gds handoff doc-image
-.PHONY: base-check
+.PHONY: all ci floorplan global_place place cts global_route route eco final gds handoff doc-image
 .PHONY: early check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
-# The 1.08 GHz layout's base is release 1.2.1, whose RTL differs from the
-# current one in the files under base/rtl. The current RTL reaches that layout
-# only through the functional ECO. The 1.20 GHz grade lays out the current RTL.
-ifeq ($(LAYOUT_BASE),yes)
-BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
-else
-BASE_RTL_FILES = $(RTL_FILES)
-endif
-
 # The four-state reset check runs on the current RTL and its synthesis.
-RESET_NETLIST = $(RESYNTH_NETLIST)
+RESET_NETLIST = $(NETLIST)
 
 include tools/synth.mk
 include tools/layout.mk
@@ -102,8 +91,6 @@ ROUTE_INPUTS = $(SETUP_INPUTS) flow/route.tcl flow/report.tcl flow/settings/cts.
 ECO_INPUTS = $(SETUP_INPUTS) flow/eco.tcl flow/clock.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl $(VARIANT_ECO)
 FINAL_INPUTS = $(SETUP_INPUTS) flow/final.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
-FUNCTIONAL_ECO_INPUTS = $(SETUP_INPUTS) flow/functional_eco.tcl flow/settings/functional_eco.tcl flow/settings/place.tcl \
-  flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl
 VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl $(VARIANT_SETTINGS) flow/settings/floorplan.tcl $(VARIANT_FLOORPLAN) \
   flow/settings/route.tcl $(CONSTRAINTS)
 
@@ -142,9 +129,6 @@ $(BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 $(BUILD)/stamps/final: $(FINAL_INPUTS) FORCE
 	$(stamp)
 
-$(BUILD)/stamps/functional_eco: $(FUNCTIONAL_ECO_INPUTS) FORCE
-	$(stamp)
-
 $(BUILD)/stamps/views: $(VIEWS_INPUTS) FORCE
 	$(stamp)
 
@@ -165,48 +149,14 @@ eco: $(BUILD)/5_3_eco.odb
 
 final: $(BUILD)/6_final.odb
 
-functional_eco: $(BUILD)/7_functional_eco.odb
-
-ifeq ($(LAYOUT_BASE),yes)
-# Base of the functional ECO
-# The base's final DEF must be that of release 1.2.1 to the byte, the hand-off
-# DEF whose checksum the 1.2.1 release notes give. The check runs whenever the
-# ECO stage is asked for, without making the stage run again.
-BASE_DEF_SHA256 = 3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148
-
-base-check: $(BUILD)/final.def
-	@grep -q '$(BASE_DEF_SHA256)' doc/release_notes.rst || { echo "base: $(BASE_DEF_SHA256) is not in the release notes"; exit 1; }
-	@echo "$(BASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum -c --quiet \
-	  || { echo "base: $(BUILD)/final.def is not the final DEF of release 1.2.1"; exit 1; }
-	@echo "base: $(BUILD)/final.def is the final DEF of release 1.2.1"
-
-# Functional ECO on the base's final layout, after the base is checked. The
-# stage rules of the base stay as they were, since the tree builder's stage
-# hashes them.
-$(BUILD)/7_functional_eco.odb: $(BUILD)/stamps/functional_eco $(BUILD)/6_final.odb | base-check
-	$(call layout_stage,functional_eco)
-	@grep -E '^functional_eco:' $(BUILD)/logs/functional_eco.log | grep -v ': spare ' || true
-
-$(BUILD)/patched.def $(BUILD)/patched.v $(BUILD)/patched.spef: $(BUILD)/7_functional_eco.odb ;
-
 # Layout of the release
-# The functional ECO's database, DEF, netlist, parasitics and GDS. The views
-# are written from it.
-LAYOUT_ODB = $(BUILD)/7_functional_eco.odb
-LAYOUT_DEF = $(BUILD)/patched.def
-LAYOUT_NETLIST = $(BUILD)/patched.v
-LAYOUT_SPEF = $(BUILD)/patched.spef
-LAYOUT_GDS = $(BUILD)/patched.gds
-
-else
-# Layout of the 1.20 GHz grade
-# The final stage's database, DEF, netlist, parasitics and GDS
+# The final stage's database, DEF, netlist, parasitics and GDS. The views are
+# written from it.
 LAYOUT_ODB = $(BUILD)/6_final.odb
 LAYOUT_DEF = $(BUILD)/final.def
 LAYOUT_NETLIST = $(BUILD)/final.v
 LAYOUT_SPEF = $(BUILD)/final.spef
 LAYOUT_GDS = $(BUILD)/final.gds
-endif
 export LAYOUT_ODB
 
 $(foreach view,eg_finder.lef eg_finder.v $(foreach corner,slow fast,eg_finder_$(corner).lib eg_finder_$(corner).spef) \
@@ -230,8 +180,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) > $(BUILD)/logs/klayout_tech.log
 
-# The base's GDS too, for the comparison of masks
-$(BUILD)/final.gds $(BUILD)/patched.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+$(BUILD)/final.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=eg_finder -rd in_def=$< \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds_$*.log 2>&1 \
@@ -291,9 +240,9 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@head -2 $@
 
 # The committed views, from a hand-off of the current layout. The 1.20 GHz
-# grade's go to a folder of their own, outside the names that the 1.08 GHz
-# level compares with its build.
-VIEWS_DIR = $(if $(filter yes,$(LAYOUT_BASE)),views,views/$(GRADE))
+# grade's and the derivative's go to folders of their own, outside the names
+# that the 1.08 GHz level compares with its build.
+VIEWS_DIR = $(if $(filter 1080,$(GRADE)),views,views/$(GRADE))
 
 views-update: handoff
 	@mkdir -p $(VIEWS_DIR)
@@ -623,7 +572,7 @@ ci-1080:
 	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	$(MAKE) GRADE=1080 reset-check
 	$(MAKE) GRADE=1080 LAYOUT_THREADS=4 place
-	$(MAKE) GRADE=1080 equiv EQUIV_RTL=base EQUIV_NETLIST=build/eg_finder/3_place.v
+	$(MAKE) GRADE=1080 equiv EQUIV_NETLIST=build/eg_finder/3_place.v
 	$(MAKE) GRADE=1080 early
 	$(MAKE) GRADE=1080 check-floorplan
 
@@ -645,14 +594,14 @@ ci-b8:
 
 # Released netlists
 # At sixteen banks the RTL must give both released netlists byte for byte:
-# release 1.3's reference at 27 cycles and the 1.20 GHz grade's at 30. The
-# sums file gives their SHA-256 under the paths that make builds them at.
+# the 1.08 GHz grade's at 27 cycles and the 1.20 GHz grade's at 30. The sums
+# file gives their SHA-256 under the paths that make builds them at.
 .PHONY: released-netlists released-netlists-test
 RELEASED_NETLISTS = scripts/released_netlists.sha256
 RELEASED_NETLISTS_TEST = build/tests/released_netlists
 
 released-netlists:
-	$(MAKE) --no-print-directory GRADE=1080 resynth
+	$(MAKE) --no-print-directory GRADE=1080 synth
 	$(MAKE) --no-print-directory GRADE=1200 synth
 	grep -v '^#' $(RELEASED_NETLISTS) | sha256sum -c
 
@@ -664,13 +613,13 @@ RELEASED_NETLISTS_FROM ?= .
 
 released-netlists-test:
 	rm -rf $(RELEASED_NETLISTS_TEST)
-	mkdir -p $(RELEASED_NETLISTS_TEST)/build/eg_finder/resynth $(RELEASED_NETLISTS_TEST)/build/eg_finder_1200
-	cp $(RELEASED_NETLISTS_FROM)/build/eg_finder/resynth/synth.v $(RELEASED_NETLISTS_TEST)/build/eg_finder/resynth/
+	mkdir -p $(RELEASED_NETLISTS_TEST)/build/eg_finder $(RELEASED_NETLISTS_TEST)/build/eg_finder_1200
+	cp $(RELEASED_NETLISTS_FROM)/build/eg_finder/synth.v $(RELEASED_NETLISTS_TEST)/build/eg_finder/
 	python3 tests/cases/netlist_cell_resized.py $(RELEASED_NETLISTS_FROM)/build/eg_finder_1200/synth.v \
 	  $(RELEASED_NETLISTS_TEST)/build/eg_finder_1200/synth.v
 	! (cd $(RELEASED_NETLISTS_TEST) && grep -v '^#' $(abspath $(RELEASED_NETLISTS)) | sha256sum -c) \
 	  > $(RELEASED_NETLISTS_TEST)/check.log 2>&1
-	grep -x 'build/eg_finder/resynth/synth.v: OK' $(RELEASED_NETLISTS_TEST)/check.log
+	grep -x 'build/eg_finder/synth.v: OK' $(RELEASED_NETLISTS_TEST)/check.log
 	grep -x 'build/eg_finder_1200/synth.v: FAILED' $(RELEASED_NETLISTS_TEST)/check.log
 
 # Sign-off
@@ -685,7 +634,7 @@ released-netlists-test:
 # With no GRADE, the three layouts are built side by side and then signed
 # off one after the other, each in its own build and sign-off folder.
 .PHONY: signoff-inputs $(addprefix signoff-inputs-,$(GRADES))
-signoff-inputs: $(LAYOUT_GDS) $(BUILD)/final.gds $(RESYNTH_NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+signoff-inputs: $(LAYOUT_GDS) $(NETLIST) $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 
 $(addprefix signoff-inputs-,$(GRADES)): signoff-inputs-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
@@ -716,34 +665,26 @@ OWN_DIR = $(BUILD)/own
 YOSYS ?= yosys -q
 SCAN_FLUSH ?= tools/scan_flush.sh
 
-OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout
-ifeq ($(LAYOUT_BASE),yes)
-OWN_CHECKS += eco-record eco-paths compare-masks
-else ifeq ($(GRADE),1200)
-OWN_CHECKS += compare-lef
-else
+OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout \
+  reset-enables
+ifeq ($(GRADE),b8)
 OWN_CHECKS += compare-pin-sides
+else
+OWN_CHECKS += compare-lef
 endif
 
 own-checks: $(OWN_CHECKS) equiv-final
 
-# Four-state reset check of the layout's netlist, where the spare flops of the
-# functional ECO have their reset folded into D. It must fail on a copy whose
-# flag register lost the reset term, or at 1.20 GHz, where the flag is a
-# synthesized register, on one whose flag register lost its D input.
+# Four-state reset check of the layout's netlist. It must fail on a copy whose
+# sorter flag register lost its D input.
 RESET_CHECK ?= sh tools/poppy_reset_check.sh
 RESET_TEST_DIR = $(BUILD)/tests/reset_x
 
 reset-check-layout: $(LAYOUT_NETLIST)
 	$(RESET_CHECK) netlist $(LAYOUT_NETLIST)
 
-ifeq ($(LAYOUT_BASE),yes)
-RESET_CUT = sed '/ spare_20_NOR2x1_1 (/,/;/ s/\.A(net1469)/.A(spare_20_low)/'
-RESET_CUT_REGISTER = spare_20_DFFHQNx1_0
-else
 RESET_CUT = sed '/ \\u_cand_sorter\.truncated\$$_SDFFE_PP0P_  (/,/;/ s/\.D([^)]*)/.D()/'
 RESET_CUT_REGISTER = u_cand_sorter.truncated
-endif
 
 reset-check-layout-test: $(LAYOUT_NETLIST)
 	@mkdir -p $(RESET_TEST_DIR)
@@ -776,9 +717,9 @@ reset-enables-test:
 	grep -F 'reset enables FAILED on $(LEVEL):' $(RESET_ENABLES_TEST)/check.log
 
 # Equivalence of the routed netlist with the RTL, beside the sign-off
-# command's own proof, with the registers free. The synthesis stages are left
-# out as hints, since the functional ECO's netlist does not come from them.
-# The hand-off check test shows it failing on an inverted output.
+# command's own proof, with the registers free and without the synthesis
+# stages as hints. The hand-off check test shows it failing on an inverted
+# output.
 equiv-final: $(OWN_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OWN_NETLIST) EQUIV_HINTS=no
 
@@ -831,109 +772,17 @@ check-floorplan-final: $(OWN_DEF)
 	  || { grep -E 'VIOLATION|check_floorplan|Error' $(OWN_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(outline|utilization|reservation|spares|check_floorplan):' $(OWN_DIR)/check_floorplan.log
 
-# Record of the functional ECO: used spares, nets routed again, paths and pictures
-.PHONY: eco-record eco-record-test eco-paths eco-paths-test eco-picture
-ECO_RECORD_DIR = $(BUILD)/eco_record
-ECO_LOG = $(BUILD)/logs/functional_eco.log
-
-eco-record: $(BUILD)/final.def $(LAYOUT_DEF)
-	@mkdir -p $(ECO_RECORD_DIR)
-	python3 scripts/eco_record.py --base $(BUILD)/final.def --eco $(LAYOUT_DEF) --log $(ECO_LOG) \
-	  --out $(ECO_RECORD_DIR)/eco_record.txt
-
-# The record must fail on an ECO'd DEF with one used spare moved a site.
-eco-record-test: $(BUILD)/final.def $(LAYOUT_DEF)
-	@mkdir -p $(ECO_RECORD_DIR)
-	DEF=$(LAYOUT_DEF) OUT=$(ECO_RECORD_DIR)/spare_moved.def python3 tests/cases/eco_record_spare_moved.py
-	! python3 scripts/eco_record.py --base $(BUILD)/final.def --eco $(ECO_RECORD_DIR)/spare_moved.def --log $(ECO_LOG) \
-	  > $(ECO_RECORD_DIR)/spare_moved.log
-	grep -E '^FAIL: spare_20_NOR2x1_0 moved from' $(ECO_RECORD_DIR)/spare_moved.log
-	rm -f $(ECO_RECORD_DIR)/spare_moved.def
-
-# One session for each corner and mode
-eco-paths: $(LAYOUT_DEF) $(LAYOUT_SPEF)
-	@mkdir -p $(ECO_RECORD_DIR)
-	@for corner in slow fast; do for mode in func shift; do \
-	  result=$(ECO_RECORD_DIR)/paths_$${corner}_$$mode; \
-	  CORNER=$$corner MODE=$$mode DEF=$(LAYOUT_DEF) SPEF=$(LAYOUT_SPEF) RESULT=$$result.txt timeout 900 $(OPENROAD) \
-	    scripts/eco_paths.tcl > $$result.log 2>&1 || { grep -E '^FAIL|Error' $$result.log; exit 1; }; \
-	  tail -1 $$result.txt; \
-	done; done
-
-# The paths must fail with the candidate output budget raised from 465 to 865 ps.
-eco-paths-test: $(LAYOUT_DEF) $(LAYOUT_SPEF)
-	@mkdir -p $(ECO_RECORD_DIR)/late_output
-	cp constraints/func.sdc $(ECO_RECORD_DIR)/late_output/
-	sed 's/? 465 :/? 865 :/' constraints/eg_finder.sdc > $(ECO_RECORD_DIR)/late_output/eg_finder.sdc
-	! CORNER=slow MODE=func SDC=$(ECO_RECORD_DIR)/late_output/func.sdc DEF=$(LAYOUT_DEF) SPEF=$(LAYOUT_SPEF) \
-	  RESULT=$(ECO_RECORD_DIR)/late_output.txt timeout 900 $(OPENROAD) scripts/eco_paths.tcl > $(ECO_RECORD_DIR)/late_output.log 2>&1
-	grep -E '^FAIL: setup slack -[0-9.]+ ps at cand_data\[63\] in func at slow' $(ECO_RECORD_DIR)/late_output.txt
-
-eco-picture: $(LAYOUT_DEF) scripts/eco_picture.tcl
-	@mkdir -p $(ECO_RECORD_DIR)
-	DEF=$(LAYOUT_DEF) LOG=$(ECO_LOG) IMAGE=$(ECO_RECORD_DIR)/eco_full.png ZOOM_IMAGE=$(ECO_RECORD_DIR)/eco_zoom.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl > $(ECO_RECORD_DIR)/eco_picture.log
-
-# Masks of the functional ECO against the base: only M1 to M7 and V1 to V6 may
-# differ. The comparison flattens both layouts and takes about two and a half
-# minutes.
-.PHONY: compare-masks compare-masks-test scan-mux-test
-MASKS_BEFORE ?= $(BUILD)/final.gds
-MASKS_AFTER ?= $(LAYOUT_GDS)
-
-compare-masks: $(MASKS_BEFORE) $(MASKS_AFTER)
-	@mkdir -p $(OWN_DIR)
-	timeout 900 $(KLAYOUT) -b -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) -r scripts/compare_masks.py \
-	  > $(OWN_DIR)/compare_masks.log 2>&1 || { grep -E '^(FAIL|compare_masks)|rror' $(OWN_DIR)/compare_masks.log \
-	  || tail -5 $(OWN_DIR)/compare_masks.log; exit 1; }
-	@grep -E '^(masks|compare_masks):' $(OWN_DIR)/compare_masks.log
-
-# The comparison must fail on a copy of the ECO's GDS with one cell moved.
-compare-masks-test: $(MASKS_BEFORE) $(MASKS_AFTER)
-	@mkdir -p $(OWN_TEST_DIR)
-	$(KLAYOUT) -b -rd gds=$(MASKS_AFTER) -rd out=$(OWN_TEST_DIR)/cell_moved.gds -r tests/cases/gds_cell_moved.py \
-	  > $(OWN_TEST_DIR)/cell_moved.log 2>&1
-	! timeout 900 $(KLAYOUT) -b -rd before=$(MASKS_BEFORE) -rd after=$(OWN_TEST_DIR)/cell_moved.gds \
-	  -r scripts/compare_masks.py > $(OWN_TEST_DIR)/compare_masks.log 2>&1
-	grep -E '^FAIL: layer 2/0 fin drawing differs' $(OWN_TEST_DIR)/compare_masks.log
-	rm -f $(OWN_TEST_DIR)/cell_moved.gds
-
-# Both tracers must reject the spare scan mux with its select swapped, and the
-# flush must fail on it with the chain list of the good netlist.
-SCAN_MUX_DEF ?= $(LAYOUT_DEF)
-SCAN_MUX_NETLIST ?= $(LAYOUT_NETLIST)
-SCAN_MUX_TEST = $(OWN_TEST_DIR)/scan_mux
-
-scan-mux-test: $(SCAN_MUX_DEF) $(SCAN_MUX_NETLIST) $(OWN_DIR)/scan_flush/cells.v
-	@mkdir -p $(SCAN_MUX_TEST)
-	DEF=$(SCAN_MUX_DEF) OUT=$(SCAN_MUX_TEST)/swapped.def timeout 300 $(OPENROAD) tests/cases/scan_mux_select_swapped.tcl \
-	  > $(SCAN_MUX_TEST)/swapped_def.log 2>&1
-	! DEF=$(SCAN_MUX_TEST)/swapped.def timeout 600 $(OPENROAD) scripts/check_floorplan.tcl > $(SCAN_MUX_TEST)/check_floorplan.log 2>&1
-	grep -E '^VIOLATION: scan mux \S+ has its select swapped' $(SCAN_MUX_TEST)/check_floorplan.log
-	NETLIST=$(SCAN_MUX_NETLIST) OUT=$(SCAN_MUX_TEST)/swapped.v timeout 300 $(OPENROAD) tests/cases/scan_mux_select_swapped.tcl \
-	  > $(SCAN_MUX_TEST)/swapped_netlist.log 2>&1
-	! NETLIST=$(SCAN_MUX_TEST)/swapped.v timeout 300 $(OPENROAD) scripts/scan_chains.tcl > $(SCAN_MUX_TEST)/chains.log 2>&1
-	grep -E '^FAIL: scan mux \S+ has its select swapped' $(SCAN_MUX_TEST)/chains.log
-	NETLIST=$(SCAN_MUX_NETLIST) timeout 300 $(OPENROAD) scripts/scan_chains.tcl > $(SCAN_MUX_TEST)/good_chains.log 2>&1
-	grep '^chain' $(SCAN_MUX_TEST)/good_chains.log > $(SCAN_MUX_TEST)/chains.txt
-	! $(SCAN_FLUSH) $(abspath $(SCAN_MUX_TEST)/swapped.v) $(SCAN_MUX_TEST)/chains.txt $(OWN_DIR)/scan_flush/cells.v \
-	  $(SCAN_MUX_TEST)/flush
-	grep -E '^scan flush: chain [0-7] on clk, [0-9]+ flops, 96 bits checked, [1-9][0-9]* wrong' $(SCAN_MUX_TEST)/flush/scan_flush.log
-	rm -f $(SCAN_MUX_TEST)/swapped.def
-
 # Each own check must fail on a bad input: a macro clocked through eight more
 # buffers, SLVT at 40% of the cells, and a flop whose scan enable is tied low.
 OWN_TEST_DEF ?= $(BUILD)/4_cts.def
 OWN_TEST_NETLIST ?= $(BUILD)/3_place.v
 OWN_TEST_DIR = $(BUILD)/tests/own
 
-OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test
-ifeq ($(LAYOUT_BASE),yes)
-OWN_CHECK_TESTS += compare-masks-test scan-mux-test eco-record-test eco-paths-test
-else ifeq ($(GRADE),1200)
-OWN_CHECK_TESTS += compare-lef-test
-else
+OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test reset-enables-test
+ifeq ($(GRADE),b8)
 OWN_CHECK_TESTS += compare-pin-sides-test
+else
+OWN_CHECK_TESTS += compare-lef-test
 endif
 
 own-checks-test: $(OWN_CHECK_TESTS)

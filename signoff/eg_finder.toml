@@ -1,17 +1,12 @@
 include = "signoff/eg_finder.limits.toml"
 design = "design.json"
 
-# Release 1.3 is the base layout of release 1.2.1 with a functional ECO in
-# metal, proved against the current RTL synthesized with the flow's settings.
+# The 1.08 GHz grade is its own layout of the current RTL at 27 cycles a
+# crossing, on the released outline and pins, in build/eg_finder.
 [files]
-synth = "build/eg_finder/resynth/synth.v"
-def = "build/eg_finder/patched.def"
-gds = "build/eg_finder/patched.gds"
-
-[frozen]
-start = "build/eg_finder/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+synth = "build/eg_finder/synth.v"
+def = "build/eg_finder/final.def"
+gds = "build/eg_finder/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,7 +34,7 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in every clock domain that they clear"
+reason = "each reset clears its own domain through reset_sync, asserted at once and released by two stages; their AND reaches the crossings' handshake registers through a sync_2ff on clk and on pclk"
 
 # Configuration and status handshakes
 [[crossing]]
@@ -73,18 +68,19 @@ reason = "the track word format ignores bits 30:29 and 63:32"
 # Each own check runs as make signoff runs it, with the layout it reads given
 # to make with -o. The copy's sources are newer than its build, so make would
 # otherwise synthesize and lay the design out again over the planted input.
+# A delay cell in place of one of bank 12's macro clock buffers
 [[fault]]
 name = "late_macro_clock"
-build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder/patched.def"
-command = "make -o build/eg_finder/patched.def -o build/eg_finder/patched.spef clock-report"
+build = "tclsh tests/faults/late_macro_clock.tcl build/eg_finder/final.def HB1xp67_ASAP7_75t_L"
+command = "make -o build/eg_finder/final.def -o build/eg_finder/final.spef clock-report"
 says = "FAIL: u_bank_12.u_sram.u_macro clock pins +"
 release = true
-needs = ["build/eg_finder/patched.def", "build/eg_finder/patched.spef"]
+needs = ["build/eg_finder/final.def", "build/eg_finder/final.spef"]
 
 [[fault]]
 name = "slvt_over_limit"
-build = "DEF=build/eg_finder/patched.def OUT=build/eg_finder/patched.def openroad -exit -no_init -threads 4 tests/cases/slvt_over_limit.tcl"
-command = "make -o build/eg_finder/patched.def vt-mix"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/slvt_over_limit.tcl"
+command = "make -o build/eg_finder/final.def vt-mix"
 says = "FAIL: SLVT is 40.00% of the cells, over 32%"
 
 [[fault]]
@@ -96,20 +92,20 @@ needs = ["build/eg_finder/2_floorplan.def", "build/eg_finder/3_place.def"]
 
 [[fault]]
 name = "reservation_removed"
-build = "tclsh tests/faults/reservation_removed.tcl build/eg_finder/patched.def"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "tclsh tests/faults/reservation_removed.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "VIOLATION: M7 track 1278 is not blocked"
 
 [[fault]]
 name = "strap_on_reserved_track"
-build = "tclsh tests/faults/strap_on_reserved_track.tcl build/eg_finder/patched.def"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "tclsh tests/faults/strap_on_reserved_track.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "VIOLATION: VDD strap at x 81.808 is not on a free M7 track"
 
 [[fault]]
 name = "core_rows_removed"
-build = "tclsh tests/faults/core_rows_removed.tcl build/eg_finder/patched.def"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "tclsh tests/faults/core_rows_removed.tcl build/eg_finder/final.def"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "VIOLATION: core 159.192 x 105.570 um is not the frozen 159.192 106.110"
 
 [[fault]]
@@ -121,16 +117,16 @@ needs = ["build/eg_finder/2_floorplan.def", "build/eg_finder/3_place.def"]
 
 [[fault]]
 name = "spares_removed"
-build = "DEF=build/eg_finder/patched.def OUT=build/eg_finder/patched.def openroad -exit -no_init -threads 4 tests/cases/spares_removed.tcl"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/spares_removed.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "VIOLATION: no spare INVx2_ASAP7_75t_L"
 
 [[fault]]
 name = "scan_enable_branch_cut"
-build = "NETLIST=build/eg_finder/patched.v OUT=build/eg_finder/patched.v openroad -exit -no_init -threads 4 tests/faults/scan_enable_branch_cut.tcl"
-command = "make -o build/eg_finder/patched.v scan-flush"
+build = "NETLIST=build/eg_finder/final.v OUT=build/eg_finder/final.v openroad -exit -no_init -threads 4 tests/faults/scan_enable_branch_cut.tcl"
+command = "make -o build/eg_finder/final.v scan-flush"
 says = "scan flush: chain 7 after"
-needs = ["build/eg_finder/patched.v"]
+needs = ["build/eg_finder/final.v"]
 
 [[fault]]
 name = "sorter_busy_without_reset"
@@ -140,45 +136,15 @@ says = "unknown core output"
 
 [[fault]]
 name = "signal_on_reserved_track"
-build = "DEF=build/eg_finder/patched.def OUT=build/eg_finder/patched.def openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "VIOLATION: M7 reserved track 1278 at x 81.808 um has a wire of signal net"
 
 [[fault]]
 name = "signal_above_m7"
-build = "DEF=build/eg_finder/patched.def OUT=build/eg_finder/patched.def LAYER=M8 openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
+build = "DEF=build/eg_finder/final.def OUT=build/eg_finder/final.def LAYER=M8 openroad -exit -no_init -threads 4 tests/cases/signal_on_reserved_track.tcl"
+command = "make -o build/eg_finder/final.def check-floorplan-final"
 says = "is routed on M8"
-
-# The spare scan multiplexer of the functional ECO, with its select swapped,
-# and the masks of the ECO against the base.
-[[fault]]
-name = "scan_mux_select_swapped"
-build = "DEF=build/eg_finder/patched.def OUT=build/eg_finder/patched.def openroad -exit -no_init -threads 4 tests/cases/scan_mux_select_swapped.tcl"
-command = "make -o build/eg_finder/patched.def check-floorplan-final"
-says = "VIOLATION: scan mux spare_19_AO22x1_0 has its select swapped"
-
-[[fault]]
-name = "scan_mux_select_swapped_flush"
-build = "NETLIST=build/eg_finder/patched.v OUT=build/eg_finder/patched.v openroad -exit -no_init -threads 4 tests/cases/scan_mux_select_swapped.tcl"
-command = "make -o build/eg_finder/patched.v scan-flush"
-says = "FAIL: scan mux spare_19_AO22x1_0 has its select swapped"
-needs = ["build/eg_finder/patched.v"]
-
-[[fault]]
-name = "gds_cell_moved"
-build = "klayout -b -rd gds=build/eg_finder/patched.gds -rd out=build/eg_finder/patched.gds -r tests/cases/gds_cell_moved.py"
-command = "make -o build/eg_finder/final.gds -o build/eg_finder/patched.gds compare-masks"
-says = "FAIL: layer 2/0 fin drawing differs"
-needs = ["build/eg_finder/final.gds", "build/eg_finder/patched.gds"]
-
-# The functional ECO must leave every base cell where it was. The copy's ECO
-# stage runs again on the base's database, without the base's stages.
-[[fault]]
-patch = "tests/faults/eco_moves_base_cell.patch"
-build = "make -o build/eg_finder/6_final.odb functional_eco"
-needs = ["build/eg_finder/6_final.odb", "build/eg_finder/final.def"]
-fails = "frozen:base_layers"
 
 # The reset check runs on the netlist too, which make synthesizes again from
 # the patched RTL of the copy, in seconds.
@@ -199,6 +165,22 @@ name = "read_done_holds_itself"
 patch = "tests/faults/read_done_holds_itself.patch"
 command = "make reset-check"
 says = "clock gate u_bank_0.u_data_gate.u_icg has an unknown enable at the end of the reset"
+
+# The enable check on a copy whose APB-side crossing reset asserts at once
+[[fault]]
+name = "crossing_reset_asynchronous"
+patch = "tests/faults/crossing_reset_asynchronous.patch"
+command = "make reset-enables"
+says = "FAIL: rst_n: register u_status_sync.copies"
+
+# The grade's abstract with one pin moved along its edge, against the
+# committed abstract
+[[fault]]
+name = "pin_moved_in_abstract"
+build = "python3 tests/cases/lef_pin_moved.py build/eg_finder/handoff/eg_finder.lef build/eg_finder/handoff/eg_finder.lef cand_valid"
+command = "make -o build/eg_finder/handoff/eg_finder.lef compare-lef"
+says = "FAIL: pin cand_valid differs in its port shapes"
+needs = ["build/eg_finder/handoff/eg_finder.lef"]
 
 # Committed hand-off views, which make views-update copies from make handoff
 [[rebuilt]]

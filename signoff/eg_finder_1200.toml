@@ -34,7 +34,7 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in every clock domain that they clear"
+reason = "each reset clears its own domain through reset_sync, asserted at once and released by two stages; their AND reaches the crossings' handshake registers through a sync_2ff on clk and on pclk"
 
 # Configuration and status handshakes
 [[crossing]]
@@ -169,6 +169,13 @@ name = "read_done_holds_itself"
 patch = "tests/faults/read_done_holds_itself.patch"
 command = "make GRADE=1200 reset-check"
 says = "clock gate u_bank_0.u_data_gate.u_icg has an unknown enable at the end of the reset"
+
+# The enable check on a copy whose APB-side crossing reset asserts at once
+[[fault]]
+name = "crossing_reset_asynchronous"
+patch = "tests/faults/crossing_reset_asynchronous.patch"
+command = "make GRADE=1200 reset-enables"
+says = "FAIL: rst_n: register u_status_sync.copies"
 
 # The grade's abstract with one pin moved along its edge, against the
 # released abstract

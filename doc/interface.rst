@@ -93,10 +93,12 @@ Port                    Dir    Clock  Use
 ``clk``                 in     --     core clock, 1.08 or 1.20 GHz
 ``rst_n``               in     async  core reset, active low
 ``tower_valid[3:0]``    in     clk    word valid, one bit for each stream s
-``tower_last[3:0]``     in     clk    last word of an event on stream s
+``tower_last[3:0]``     in     clk    last word of an event on stream s, read
+                                      only with its ``tower_valid`` bit
 ``tower_data[255:0]``   in     clk    stream s in bits 64s+63 to 64s
 ``track_valid``         in     clk    track word valid
-``track_last``          in     clk    last track word of an event
+``track_last``          in     clk    last track word of an event, read only
+                                      with ``track_valid``
 ``track_data[63:0]``    in     clk    track word
 ``cand_valid``          out    clk    candidate word valid
 ``cand_last``           out    clk    sixteenth word of an event
@@ -187,15 +189,17 @@ Tracks are numbered 0 to 31 in arrival order among the present words.
 
 The grid. After a core reset, and after any framing error, every input is
 unarmed. An unarmed input discards words up to and including its next ``*_last``
-and is then armed. The grid starts at the first cycle, with all four tower
-inputs armed, in which any ``tower_valid`` bit is high. That cycle is cycle 0 of
-the first frame, and frames then follow every 162 cycles without regard to the
-inputs.
+and is armed from the next cycle. The grid starts at the first cycle, with all
+four tower inputs armed, in which any ``tower_valid`` bit is high. That cycle is
+cycle 0 of the first frame, and frames then follow every 162 cycles without
+regard to the inputs.
 
 A frame is *eligible* when, at its cycle 0, all five inputs are armed and the
 core holds a configuration received after its last reset (see Configuration
 transfer). Every eligible frame gets a processing slot and an output packet. A
-frame that is not eligible is ignored and produces nothing.
+frame that is not eligible is ignored and produces nothing. The framing rules
+apply to it as well. A framing error in it is not counted, but at its cycle 161
+every input becomes unarmed and the grid stops.
 
 Framing errors. A frame has a framing error when any of these holds:
 
@@ -210,8 +214,9 @@ The ``FRAME_ERRORS`` count rises by one for each eligible frame with a framing
 error, however many rules it breaks. Such a frame's slot processes no tracks, so
 its packet is 16 all-zero words, sent at the usual time. At the end of that frame
 (cycle 161) every input becomes unarmed and the grid stops, so the next frame
-to be processed starts a new grid. A frame that has started is never cut short:
-earlier slots and packets complete on time.
+to be processed starts a new grid. A ``*_last`` in that cycle 161 does not arm
+its input. A frame that has started is never cut short: earlier slots and
+packets complete on time.
 
 Slots. The slot of the event of frame N starts in cycle 165 counted from cycle 0
 of frame N (cycle 3 of the next frame, the depth of the write pipeline) and lasts
@@ -411,7 +416,12 @@ Address  Name              Access  Reset       Fields
                                                bit 63 of the candidate word is
                                                ``truncated``.
 0x004    ``CFG_STATE``     RO      0           bit 0: a configuration transfer is
-                                               pending
+                                               pending, from the access phase of
+                                               each accepted write and while
+                                               either reset is low, until the
+                                               set has been sent, at most 250 ns
+                                               after the last such write or the
+                                               later reset release
 0x010    ``ET_MIN``        RW      0x00028     [16:0] least window ET
 0x014    ``EP_MIN``        RW      0x08        [7:0] least E/p, 1/16 a count
 0x018    ``EP_MAX``        RW      0x30        [7:0] largest E/p, 1/16 a count
@@ -431,21 +441,25 @@ Address  Name              Access  Reset       Fields
                                                configuration received
 =======  ================  ======  ==========  ==================================
 
-The slot figure is defined in Slot timing. The registers from 0x040 up are copies of the core's counters, renewed by the
-status transfer. A copy is never more than 250 ns older than the counters it
-reads back. They read 0 after an APB reset until the
-first copy arrives, and after a core reset they return to 0 with the next copy.
+The slot figure is defined in Slot timing. The registers from 0x040 up are
+copies of the core's counters, renewed by the status transfer. Outside a core
+reset, a copy is never more than 250 ns older than the counters it reads back.
+While ``rst_n`` is low the copies keep their last values, and after a core reset
+they return to 0 with the next copy, within 250 ns of the release. They read 0
+after an APB reset until the first copy arrives, which is within 250 ns of
+``presetn`` rising.
 
 Configuration transfer. The core works with thresholds that change only at a
 slot start, or at once while no slot is open, so an event never sees a change
 partway through. The APB side sends its whole register set to the core after
 every write, and after either reset, and the set reaches the core within
-100 ns of the write's access phase. The core takes the set into shadow
-registers as soon as it arrives and acknowledges at once, so a write never waits
-for traffic. The shadows become the working thresholds at the next slot start,
-or at once while no slot is open. ``CORE_STATE`` bit 1 is set once a set has
-arrived after the last core reset. The thresholds in use therefore always equal
-what software reads back once the transfer and the next slot start have passed.
+100 ns of the write's access phase or, after a reset, of the later release. The
+core takes the set into shadow registers as soon as it arrives and acknowledges
+at once, so a write never waits for traffic. The shadows become the working
+thresholds at the next slot start, or at once while no slot is open.
+``CORE_STATE`` bit 1 is set once a set has arrived after the last core reset.
+The thresholds in use therefore always equal what software reads back once the
+transfer and the next slot start have passed.
 
 Resets
 ------
@@ -483,9 +497,11 @@ crossings, which each reset clears in both clock domains.
 After ``rst_n`` rises, words presented in the first three ``clk`` cycles are
 ignored, and from the fourth cycle on each input looks for its next ``*_last``.
 The first of these cycles is the one in which ``rst_n`` rises. After
-``presetn`` rises, ``pready`` stays low for at most four ``pclk`` cycles, and an
-access started then waits for it. Both hold with ``test_mode`` at 0, and Test
-modes gives the cycles with ``test_mode`` at 1.
+``presetn`` rises, ``pready`` stays low for at most four ``pclk`` cycles,
+counting the one in which ``presetn`` rises as the first, and an access started
+then waits for it. An access under way when ``presetn`` falls waits through the
+reset and completes after it, on the reset values. Both hold with
+``test_mode`` at 0, and Test modes gives the cycles with ``test_mode`` at 1.
 
 Test modes
 ----------

@@ -589,6 +589,28 @@ slot-search-test: slot-search
 	grep -E '^ERROR eight banks: slot figure [0-9]+, beyond the 60-cycle request window' $(SLOT_SEARCH_DIR)_test.log
 	! grep -qx 'SEARCH PASS' $(SLOT_SEARCH_DIR)_test.log
 
+# One full event of 32 tracks through the slot model at sixteen banks, with the
+# arbiters as a core reset leaves them, against its expected figure
+SLOT_EVENT_DIR = build/slot_event
+SLOT_EVENT_FIGURE = 89
+.PHONY: slot-event slot-event-test
+
+slot-event:
+	rm -rf $(SLOT_EVENT_DIR)
+	mkdir -p $(dir $(SLOT_EVENT_DIR))
+	verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style -DEG_CROSSING_CYCLES=27 \
+	  --Mdir $(SLOT_EVENT_DIR) --top-module slot_event_89 -o slot_event tb/eg_model_pkg.sv tests/cases/slot_event_89.sv \
+	  > $(SLOT_EVENT_DIR).build.log 2>&1 || { tail -20 $(SLOT_EVENT_DIR).build.log; exit 1; }
+	$(SLOT_EVENT_DIR)/slot_event +expect=$(SLOT_EVENT_FIGURE) > $(SLOT_EVENT_DIR).log 2>&1; status=$$?; \
+	  grep -E '^FIGURE|ERROR' $(SLOT_EVENT_DIR).log; \
+	  [ $$status -eq 0 ] && grep -qx 'SLOT EVENT PASS' $(SLOT_EVENT_DIR).log
+
+# The check must fail on a wrong expected figure
+slot-event-test: slot-event
+	! $(SLOT_EVENT_DIR)/slot_event +expect=87 > $(SLOT_EVENT_DIR)_test.log 2>&1
+	grep -E '^ERROR slot figure 89, expected 87$$' $(SLOT_EVENT_DIR)_test.log
+	! grep -qx 'SLOT EVENT PASS' $(SLOT_EVENT_DIR)_test.log
+
 # Mutant 102 of the derivative's second mutant draw
 # The mutant loads engine 1's first-row register in every cycle. It is
 # proved equal to the RTL for one engine behind the arbiters' rule that a

@@ -446,8 +446,10 @@ checks that judge it. ``runs/eco.rst`` gives the patch and its figures.
        Makefile.
      - ``make base-check`` in the fresh clone's run
    * - F5
-     - No port stimulus can overrun a slot at six engines (at most 87 of
-       160 cycles in the model), so the overrun case of E5 cannot be built.
+     - No port stimulus was found that overruns a slot at six engines. The
+       model's worst-case search, a heuristic and not a bound, found 91 of
+       160 cycles at sixteen banks and 103 at eight, so the overrun case of
+       E5 could not be built.
        A stall forced inside the DUT matched the model in a scratch run,
        but sign-off's design check refuses a bench that reaches inside the
        DUT.

@@ -1513,12 +1513,13 @@ the bench and the models, not failures.
        The capture state was not run from
        an unknown state.
    * - bit 63 in an overrun
-     - no stimulus at the ports can overrun a slot with six engines (the
-       slot model's largest figure is 87, and a track may complete as late
-       as slot cycle 160). The bench's overrun case (``+test=overrun``)
-       therefore fails on its intent and is left out of the sign-off runs,
-       so the rule that bit 63 counts only completed survivors rests on the
-       model. A stall forced inside the design in a scratch copy matched the
+     - no stimulus at the ports was found that overruns a slot with six
+       engines (the model's worst-case search, a heuristic and not a bound,
+       found 91 cycles at sixteen banks and 103 at eight, and a track may
+       complete as late as slot cycle 160). The bench's overrun case
+       (``+test=overrun``) therefore fails on its intent and is left out of
+       the sign-off runs, so the rule that bit 63 counts only completed
+       survivors rests on the model. A stall forced inside the design in a scratch copy matched the
        model, but sign-off's design check refuses a bench that reaches
        inside the design.
    * - reset of the flag

@@ -417,11 +417,13 @@ Address  Name              Access  Reset       Fields
                                                ``truncated``.
 0x004    ``CFG_STATE``     RO      0           bit 0: a configuration transfer is
                                                pending, from the access phase of
-                                               each accepted write and while
-                                               either reset is low, until the
-                                               set has been sent, at most 250 ns
-                                               after the last such write or the
-                                               later reset release
+                                               each accepted write and, while
+                                               either reset is low, from the
+                                               fourth ``pclk`` edge after it
+                                               falls, until the set has been
+                                               sent, at most 250 ns after the
+                                               last such write or the later
+                                               reset release
 0x010    ``ET_MIN``        RW      0x00028     [16:0] least window ET
 0x014    ``EP_MIN``        RW      0x08        [7:0] least E/p, 1/16 a count
 0x018    ``EP_MAX``        RW      0x30        [7:0] largest E/p, 1/16 a count
@@ -465,7 +467,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously inside the
-block. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low from
+block. The handshake registers of the two crossings, which either reset
+clears, see it on their own clock instead, within three cycles of the fall. The outputs ``cand_valid``, ``cand_last`` and ``cand_data`` are low from
 the first ``clk`` edge after ``rst_n`` falls until the core leaves reset. They
 come straight from registers, so in the cycle in which ``rst_n`` falls they may
 still carry a word. ``prdata``, ``pready`` and ``pslverr`` fall as soon as

@@ -593,6 +593,8 @@ ci:
 ci-1080:
 	$(SIGNOFF) run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	$(MAKE) GRADE=1080 reset-check
+	$(MAKE) GRADE=1080 reset-enables
+	$(MAKE) GRADE=1080 crossing-reset
 	$(MAKE) GRADE=1080 LAYOUT_THREADS=4 place
 	$(MAKE) GRADE=1080 equiv EQUIV_NETLIST=build/eg_finder/3_place.v
 	$(MAKE) GRADE=1080 early
@@ -601,6 +603,8 @@ ci-1080:
 ci-1200:
 	$(SIGNOFF) run signoff/eg_finder_1200.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_1200
 	$(MAKE) GRADE=1200 reset-check
+	$(MAKE) GRADE=1200 reset-enables
+	$(MAKE) GRADE=1200 crossing-reset
 	$(MAKE) GRADE=1200 LAYOUT_THREADS=4 place
 	$(MAKE) GRADE=1200 equiv EQUIV_NETLIST=build/eg_finder_1200/3_place.v
 	$(MAKE) GRADE=1200 early
@@ -609,6 +613,8 @@ ci-1200:
 ci-b8:
 	$(SIGNOFF) run signoff/eg_finder_b8.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_b8
 	$(MAKE) GRADE=b8 reset-check
+	$(MAKE) GRADE=b8 reset-enables
+	$(MAKE) GRADE=b8 crossing-reset
 	$(MAKE) GRADE=b8 LAYOUT_THREADS=4 place
 	$(MAKE) GRADE=b8 equiv EQUIV_NETLIST=build/eg_finder_b8/3_place.v
 	$(MAKE) GRADE=b8 early
@@ -688,7 +694,7 @@ YOSYS ?= yosys -q
 SCAN_FLUSH ?= tools/scan_flush.sh
 
 OWN_CHECKS = clock-report vt-mix scan-flush check-floorplan check-floorplan-final reset-check reset-check-layout \
-  reset-enables
+  reset-enables crossing-reset
 ifeq ($(GRADE),b8)
 OWN_CHECKS += compare-pin-sides
 else
@@ -800,7 +806,8 @@ OWN_TEST_DEF ?= $(BUILD)/4_cts.def
 OWN_TEST_NETLIST ?= $(BUILD)/3_place.v
 OWN_TEST_DIR = $(BUILD)/tests/own
 
-OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test reset-enables-test
+OWN_CHECK_TESTS = clock-report-test vt-mix-test scan-flush-test reset-check-layout-test reset-enables-test \
+  crossing-reset-test
 ifeq ($(GRADE),b8)
 OWN_CHECK_TESTS += compare-pin-sides-test
 else

@@ -133,7 +133,7 @@ module crossing_reset_tb;
   // Enables and their clocks. In zero-delay simulation an enable that comes
   // from registers of its clock moves in the time step of that clock's rising
   // edge, so a move at any other time comes from an asynchronous reset.
-  localparam int ENABLES = 8;
+  localparam int ENABLES = 13;
   localparam int CROSSING_ENABLES = 4;
   wire [ENABLES-1:0] enable;
   string enable_name [ENABLES];
@@ -149,14 +149,24 @@ module crossing_reset_tb;
   assign enable[5] = dut.u_tower_loader.g_stream[1].u_input_gate.enable;
   assign enable[6] = dut.u_tower_loader.g_stream[2].u_input_gate.enable;
   assign enable[7] = dut.u_tower_loader.g_stream[3].u_input_gate.enable;
+  assign enable[8] = dut.u_tower_loader.g_stream[0].u_write_gate.enable;
+  assign enable[9] = dut.u_tower_loader.g_stream[1].u_write_gate.enable;
+  assign enable[10] = dut.u_tower_loader.g_stream[2].u_write_gate.enable;
+  assign enable[11] = dut.u_tower_loader.g_stream[3].u_write_gate.enable;
+  assign enable[12] = dut.u_track_store.u_input_gate.enable;
 
   initial begin
     enable_name = '{"u_cfg_sync.copy", "u_cfg_sync.start", "u_status_sync.load", "u_status_sync.copy",
                     "u_tower_loader.g_stream[0].u_input_gate.enable",
                     "u_tower_loader.g_stream[1].u_input_gate.enable",
                     "u_tower_loader.g_stream[2].u_input_gate.enable",
-                    "u_tower_loader.g_stream[3].u_input_gate.enable"};
-    enable_on_pclk = '{0, 1, 0, 1, 0, 0, 0, 0};
+                    "u_tower_loader.g_stream[3].u_input_gate.enable",
+                    "u_tower_loader.g_stream[0].u_write_gate.enable",
+                    "u_tower_loader.g_stream[1].u_write_gate.enable",
+                    "u_tower_loader.g_stream[2].u_write_gate.enable",
+                    "u_tower_loader.g_stream[3].u_write_gate.enable",
+                    "u_track_store.u_input_gate.enable"};
+    enable_on_pclk = '{0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     foreach (enable_moves[e]) begin
       enable_moves[e] = 0;
       enable_high_at_drop[e] = 0;

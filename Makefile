@@ -34,7 +34,6 @@ LAYOUT_VARIANT = b8
 MACRO_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 VARIANT_SETTINGS = flow/settings/common_b8.tcl
 VARIANT_FLOORPLAN = flow/settings/floorplan_b8.tcl $(BUILD)/stamps/outline
-VARIANT_ECO = flow/settings/eco_b8.tcl
 # The outline study gives the bank arrangement and the core on the command
 # line, and their values count as a floorplan input.
 B8_ARRANGEMENT ?=
@@ -89,7 +88,7 @@ GLOBAL_ROUTE_INPUTS = $(SETUP_INPUTS) flow/global_route.tcl flow/report.tcl flow
   flow/settings/cts.tcl flow/settings/route.tcl
 ROUTE_INPUTS = $(SETUP_INPUTS) flow/route.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
 ECO_INPUTS = $(SETUP_INPUTS) flow/eco.tcl flow/clock.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-  flow/settings/eco.tcl $(VARIANT_ECO)
+  flow/settings/eco.tcl
 FINAL_INPUTS = $(SETUP_INPUTS) flow/final.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl
 VIEWS_INPUTS = flow/views.tcl flow/settings/common.tcl $(VARIANT_SETTINGS) flow/settings/floorplan.tcl $(VARIANT_FLOORPLAN) \
   flow/settings/route.tcl $(CONSTRAINTS)

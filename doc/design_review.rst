@@ -835,3 +835,68 @@ layout and the planted faults.
        step between the two is reasoning.
      - ``make mutant-proof`` and ``make mutant-proof-test``
        (``tools/mutant_102_proof.rst``)
+
+Reset crossings
+---------------
+
+Rows X1 on were found in the resets' paths into the crossings and then in
+every enable that an asynchronously asserted reset reached. Each failing case
+was shown in simulation or by the structural check on the RTL of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ``presetn`` alone, falling within a few tens of ps of the ``clk`` edge
+       at which ``cfg_sync`` copies a new set, raised ``rst_any`` at once and
+       dropped ``copy``, the shadow gate's enable, inside its setup window.
+       The shadow could take some bits of each set (an ET_MIN of 0x00128
+       made of 0x00100 and 0x00028), ``cfg_received`` stayed set, and the
+       next slot ran on thresholds that software never wrote.
+     - serious
+     - ``rst_any`` and ``prst_any`` come from ``reset_sync_clocked``, a
+       ``sync_2ff`` on the domain's clock, so they assert as well as release
+       on that clock and every enable they reach moves only at its edges.
+       The least reset length is derived again (``doc/plan.rst``, Resets).
+     - ``make crossing-reset`` (1,726 drops a level; it fails on release
+       1.5's RTL at every level), ``make crossing-reset-test``,
+       ``make reset-enables``
+   * - X2
+     - ``rst_n`` alone, falling just before the ``pclk`` edge at which
+       ``status_sync`` copies the held bus, raised ``prst_any`` at once and
+       dropped the load of the 66 copy registers inside their setup window,
+       so the status registers could read values that the counters never
+       held.
+     - serious
+     - As X1.
+     - As X1, and the fault ``crossing_reset_asynchronous`` of each level
+   * - X3
+     - The core reset opened the clock gates of the tower input and write
+       registers and of the track input register, none of which is reset,
+       and stood in the load enables of the six gather engines' addresses,
+       rows and tower masks, which have no reset either. ``presetn`` stood
+       in the APB write enable, which sets ``cfg_sync``'s dirty flag, which
+       only the clocked ``prst_any`` clears. Each such enable could move
+       between clock edges when its reset port fell.
+     - moderate
+     - The gates take no reset, the engines load those registers on seed
+       and grant alone, and the write enable takes no reset. No register
+       that a reset port does not clear has an enable that the port reaches
+       between edges.
+     - ``make reset-enables`` (38 findings under ``rst_n`` and 5 under
+       ``presetn`` on release 1.5's RTL, none now), ``make
+       reset-enables-test``; the bench watches the tower and track gates
+   * - X4
+     - With both reset ports also at the D pins of the crossing resets' first
+       stages, the timer counted those two endpoints as unconstrained, and
+       the placement stage stopped on them.
+     - minor
+     - In function the reset ports get an input delay of 0 under the same
+       bounds, whose written reasons name the new paths.
+     - every layout stage's constraint check, sign-off ``constrained``

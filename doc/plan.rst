@@ -220,8 +220,8 @@ constraints         ``constraints/func.sdc``,    ``constraints/func_1200.sdc``,
 sign-off level      ``signoff/eg_finder.toml``   ``signoff/eg_finder_1200.toml``
 make                ``GRADE=1080`` (default)     ``GRADE=1200``
 build folder        ``build/eg_finder``          ``build/eg_finder_1200``
-layout              release 1.2.1 base and the   its own layout of the current
-                    functional ECO of 1.3        RTL
+layout              its own layout of the        its own layout of the current
+                    current RTL                  RTL
 ==================  ===========================  ================================
 
 What the specification gives in time stays in time, since the neighbours'
@@ -235,9 +235,9 @@ three-cycle read, the 22-cycle bound on a track without contention (20 cycles
 used), 16 words a packet and 128 words a tower stream an event.
 
 The least reset length stays 4 ``pclk`` and 8 ``clk`` cycles. With the
-derivation of Resets, a handshake register needs 2 T_pclk + 2 T_clk, which is
-21.9 ns at 925.9 ps and 21.7 ns at 833.3 ps, and the 4 ``pclk`` cycles (40 ns)
-cover both. Eight ``clk`` cycles are 7.4 ns and 6.7 ns.
+derivation of Resets, a handshake register on ``pclk`` needs 3 T_pclk + 2 T_clk,
+which is 31.9 ns at 925.9 ps and 31.7 ns at 833.3 ps, and the 4 ``pclk`` cycles
+(40 ns) cover both. Eight ``clk`` cycles are 7.4 ns and 6.7 ns.
 
 The crossing latencies come from the handshake. A configuration set that is
 written just after a transfer has started waits for that transfer's four
@@ -498,10 +498,9 @@ pins stand against the M5 tracks as bank 0's do, where the router reaches
 them along M4 (``runs/b8_closure.rst``). The pin channels are 5.464 um. The
 tree balances the 18 macro clock pins on the register tree, and the ECO
 stage repairs hold at the fast corner to 7 ps on parasitics read for each
-corner. Settings that differ
-from the released levels are in ``flow/settings/floorplan_b8.tcl`` and
-``flow/settings/common_b8.tcl`` and ``flow/settings/eco_b8.tcl``, which the
-shared scripts read only for ``GRADE=b8``. The trial through global route is
+corner, as at sixteen banks. Settings that differ from the sixteen-bank levels
+are in ``flow/settings/floorplan_b8.tcl`` and ``flow/settings/common_b8.tcl``,
+which the shared scripts read only for ``GRADE=b8``. The trial through global route is
 in ``runs/b8_trial.rst`` and the closure in ``runs/b8_closure.rst``.
 
 One RTL
@@ -512,10 +511,9 @@ address mapping, the arbiters' requesters, the engines' read order, the
 crossbar's selects and ``ID`` follow ``EG_TOWER_BANKS``, and the sixteen-bank
 text stands as it was beside the eight-bank text, so that every register
 keeps its name and declaration. Unset, the RTL synthesizes byte for byte to
-the released netlists: release 1.3's reference at 27 cycles a crossing and the
-1.20 GHz grade's at 30. CI compares both with their released checksums
-(``make released-netlists``). The six changed files that the 1.2.1 base
-synthesizes are kept under ``base/rtl``. Eight banks at 30 cycles a crossing
+the released netlists of the two grades, at 27 and 30 cycles a crossing. CI
+compares both with their released checksums (``make released-netlists``).
+Eight banks at 30 cycles a crossing
 is not a product, and elaboration refuses it.
 
 Engines and tests

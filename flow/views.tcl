@@ -101,10 +101,10 @@ if {$view in {func shift}} {
   write_sdc $work_dir/eg_finder_$view.sdc
 
   # Reference pins
-  # The budgets count from the register nearest the mean arrival at both
-  # corners among those without a clock gate. In shift the gates' test
-  # enables are held at 1, and OpenSTA passes no rising edge through such a
-  # gate, so a gated reference pin would leave the budgets without a clock.
+  # The budgets count from a register without a clock gate. In shift the
+  # gates' test enables are held at 1, and OpenSTA passes no rising edge
+  # through such a gate, so a gated reference pin would leave the budgets
+  # without a clock.
   set block [ord::get_db_block]
   proc gated {iterm} {
     set net [$iterm getNet]
@@ -129,37 +129,65 @@ if {$view in {func shift}} {
   proc rising_arrival {pin clock corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
     if {[regexp [string cat {\(} $clock { \^\) r ([-0-9.]+):([-0-9.]+)}] $text -> early late]} {
-      return [expr {($early + $late) / 2}]
+      return [list $early $late]
     }
     return {}
   }
+
+  # The project's constraints count from a register whose arrival at the
+  # corner is nearest the mean, so the pin can differ between corners. The
+  # hand-off pin is the ungated register whose early and late arrivals come
+  # nearest those of the project's pin at both corners, since the budgets
+  # follow the late arrival for setup and the early one for hold.
   set references {}
   foreach clock {clk pclk} {
-    set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
-    set best {}
+    set arrivals {}
+    set free {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
       set name [get_full_name $pin]
       set inst [$block findInst [file dirname $name]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [gated [$inst findITerm [file tail $name]]]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
-      set off 0
+      set pair {}
       foreach corner {slow fast} {
-        set arrival [rising_arrival $pin $clock $corner]
-        if {$arrival eq ""} {
-          set off Inf
-          break
+        lappend pair [rising_arrival $pin $clock $corner]
+      }
+      if {[lsearch -exact $pair {}] >= 0} {
+        continue
+      }
+      dict set arrivals $name $pair
+      if {![gated [$inst findITerm [file tail $name]]]} {
+        lappend free $name
+      }
+    }
+    if {![llength $free]} {
+      error "views: $clock reaches no register without a clock gate"
+    }
+    set targets {}
+    foreach corner {slow fast} index {0 1} {
+      set mean [mean_clock_arrival $clock $corner]
+      set nearest {}
+      dict for {name pair} $arrivals {
+        lassign [lindex $pair $index] early late
+        lappend nearest [list [expr {abs(($early + $late) / 2 - $mean)}] $name]
+      }
+      set project [lindex [lsort -real -index 0 [lsort -index 1 $nearest]] 0 1]
+      lappend targets [lindex [dict get $arrivals $project] $index]
+    }
+    set best {}
+    foreach name $free {
+      set off 0
+      foreach pair [dict get $arrivals $name] target $targets {
+        foreach arrival $pair goal $target {
+          set off [expr {max($off, abs($arrival - $goal))}]
         }
-        set off [expr {max($off, abs($arrival - [dict get $means $corner]))}]
       }
       lappend best [list $off $name]
     }
-    if {![llength $best]} {
-      error "views: $clock reaches no register without a clock gate"
-    }
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] off name
     dict set references $clock $name
-    puts [format "views: %s budgets count from %s, at most %.2f ps off the mean arrival" $clock $name $off]
+    puts [format "views: %s budgets count from %s, at most %.2f ps off the project's pin, early or late" $clock $name $off]
   }
 
   # Commands that differ only in their ports are joined into one, and a bus

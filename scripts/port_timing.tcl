@@ -93,14 +93,19 @@ if {$model eq ""} {
     if {[string match current_design* $line] || [string match "*get_lib_cells*fakeregfile_*" $line]} {
       continue
     }
-    if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)$} $line \
-      -> kind value clock side rest]} {
+    # A delay without -min or -max, such as the resets' in function, holds for both.
+    if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] (-(min|max) )?(.*)$} $line \
+      -> kind value clock - side rest]} {
       if {![regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $rest {} rest]} {
         error "port_timing: a port delay without a reference pin: $line"
       }
-      set arrival [dict get $arrivals $clock [dict get {min early max late} $side]]
-      set value [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
-      set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s %s" $kind $value $clock $side $rest]
+      foreach edge [expr {$side eq "" ? {min max} : $side}] {
+        set arrival [dict get $arrivals $clock [dict get {min early max late} $edge]]
+        set shifted [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
+        set rest [regsub {^-add_delay } $rest {}]
+        lappend lines [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay %s" $kind $shifted $clock $edge $rest]
+      }
+      continue
     }
     lappend lines $line
   }

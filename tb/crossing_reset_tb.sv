@@ -61,6 +61,7 @@ module crossing_reset_tb;
   logic [3:0] tower_last = '0;
   logic [255:0] tower_data = '0;
   logic track_valid = 1'b0;
+  logic test_mode = 1'b0;
   logic track_last = 1'b0;
   logic [63:0] track_data = '0;
   wire cand_valid;
@@ -98,7 +99,7 @@ module crossing_reset_tb;
     .prdata      (prdata),
     .pready      (pready),
     .pslverr     (pslverr),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (8'd0),
     .scan_out    (scan_out)
@@ -538,7 +539,44 @@ module crossing_reset_tb;
              status_sweep_span / 1000.0);
   endtask
 
-  string sweeps = "abc";
+  // Test-mode bypass. With test_mode at 1 the ports act directly, so the
+  // crossing resets must follow the AND of both ports at every step, and
+  // leave reset at the first edge after both ports are high.
+  int bypass_drops = 0;
+  int bypass_faults = 0;
+  bit bypass_watch = 0;
+
+  always @(rst_n, presetn, dut.rst_any, dut.prst_any) begin
+    #0;
+    if (bypass_watch && (dut.rst_any !== !(rst_n && presetn) || dut.prst_any !== !(rst_n && presetn))) begin
+      bypass_faults++;
+      if (bypass_faults <= 5) begin
+        $error("test mode: rst_any %b and prst_any %b with rst_n %b and presetn %b at %0.3f ns", dut.rst_any,
+               dut.prst_any, rst_n, presetn, $time / 1000.0);
+      end
+    end
+  end
+
+  task automatic bypass_sweep();
+    watching = 0;
+    @(posedge pclk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge pclk);
+    bypass_watch = 1;
+    for (int n = 0; n < 3; n++) begin
+      @(posedge clk);
+      #(CLK_PERIOD / 3);
+      rst_n = n != 1 ? 1'b0 : rst_n;
+      presetn = n != 0 ? 1'b0 : presetn;
+      bypass_drops++;
+      release_resets();
+      repeat (4) @(posedge pclk);
+    end
+    bypass_watch = 0;
+    $display("test mode: %0d drops, %0d bypass faults", bypass_drops, bypass_faults);
+  endtask
+
+  string sweeps = "abct";
   longint watchdog = 10_000_000_000; // 10 ms
 
   initial begin
@@ -571,6 +609,7 @@ module crossing_reset_tb;
         "a": write_sweep();
         "b": status_sweep();
         "c": phase_sweep();
+        "t": bypass_sweep();
         default: begin
           other_faults++;
           $error("no sweep %s", sweeps[s]);
@@ -592,11 +631,11 @@ module crossing_reset_tb;
     end
     $display("drops: %0d after a write, %0d in status handshakes, %0d at both clock edges", sweep_drops[0],
              sweep_drops[1], sweep_drops[2]);
-    if (enable_faults == 0 && read_faults == 0 && other_faults == 0 && drops > 0) begin
+    if (enable_faults == 0 && read_faults == 0 && other_faults == 0 && bypass_faults == 0 && drops > 0) begin
       $display("CROSSING RESET PASS: %0d drops", drops);
     end else begin
-      $error("CROSSING RESET FAIL: %0d drops, %0d enable moves between edges, %0d read faults, %0d other faults",
-             drops, enable_faults, read_faults, other_faults);
+      $error("CROSSING RESET FAIL: %0d drops, %0d enable moves between edges, %0d read faults, %0d other faults, %0d bypass faults",
+             drops, enable_faults, read_faults, other_faults, bypass_faults);
     end
     $finish;
   end

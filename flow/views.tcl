@@ -134,11 +134,13 @@ if {$view in {func shift}} {
     return {}
   }
 
-  # The project's constraints count from a register whose arrival at the
-  # corner is nearest the mean, so the pin can differ between corners. The
-  # hand-off pin is the ungated register whose early and late arrivals come
-  # nearest those of the project's pin at both corners, since the budgets
-  # follow the late arrival for setup and the early one for hold.
+  # The project's constraints count, at each corner, from a register whose
+  # midway arrival is nearest the mean. Many registers lie within a fraction
+  # of a ps of it, with early to late spreads that differ by 10 ps and more,
+  # so its early and late arrivals are known only to that range. The hand-off
+  # pin is the ungated register whose early and late arrivals come nearest
+  # the middle of those ranges at both corners.
+  set reference_window 0.5
   set references {}
   foreach clock {clk pclk} {
     set arrivals {}
@@ -146,7 +148,7 @@ if {$view in {func shift}} {
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
       set name [get_full_name $pin]
       set inst [$block findInst [file dirname $name]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
       set pair {}
@@ -167,13 +169,24 @@ if {$view in {func shift}} {
     set targets {}
     foreach corner {slow fast} index {0 1} {
       set mean [mean_clock_arrival $clock $corner]
-      set nearest {}
+      set early_range {}
+      set late_range {}
       dict for {name pair} $arrivals {
         lassign [lindex $pair $index] early late
-        lappend nearest [list [expr {abs(($early + $late) / 2 - $mean)}] $name]
+        if {abs(($early + $late) / 2 - $mean) <= $reference_window} {
+          lappend early_range $early
+          lappend late_range $late
+        }
       }
-      set project [lindex [lsort -real -index 0 [lsort -index 1 $nearest]] 0 1]
-      lappend targets [lindex [dict get $arrivals $project] $index]
+      if {![llength $early_range]} {
+        error "views: no $clock register within $reference_window ps of the mean arrival at $corner"
+      }
+      set early_target [expr {([tcl::mathfunc::min {*}$early_range] + [tcl::mathfunc::max {*}$early_range]) / 2}]
+      set late_target [expr {([tcl::mathfunc::min {*}$late_range] + [tcl::mathfunc::max {*}$late_range]) / 2}]
+      lappend targets [list $early_target $late_target]
+      puts [format "views: %s at %s, %d registers within %.1f ps of the mean, early %.1f to %.1f, late %.1f to %.1f ps" \
+        $clock $corner [llength $early_range] $reference_window [tcl::mathfunc::min {*}$early_range] \
+        [tcl::mathfunc::max {*}$early_range] [tcl::mathfunc::min {*}$late_range] [tcl::mathfunc::max {*}$late_range]]
     }
     set best {}
     foreach name $free {
@@ -187,7 +200,7 @@ if {$view in {func shift}} {
     }
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] off name
     dict set references $clock $name
-    puts [format "views: %s budgets count from %s, at most %.2f ps off the project's pin, early or late" $clock $name $off]
+    puts [format "views: %s budgets count from %s, at most %.2f ps off the middle of those ranges" $clock $name $off]
   }
 
   # Commands that differ only in their ports are joined into one, and a bus

@@ -31,6 +31,10 @@ LEVEL = eg_finder_b8
 DESIGN_JSON = design_b8.json
 GRADE_SDC = _b8
 LAYOUT_VARIANT = b8
+# The derivative keeps the pins of its released abstract, from which
+# scripts/pin_places.py wrote this file.
+PIN_PLACES = flow/settings/pin_places_b8.tcl
+export PIN_PLACES
 MACRO_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 VARIANT_SETTINGS = flow/settings/common_b8.tcl
 VARIANT_FLOORPLAN = flow/settings/floorplan_b8.tcl $(BUILD)/stamps/outline

@@ -28,9 +28,7 @@ set macro_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set macro_clock_first_size BUFx6f_ASAP7_75t_L
-if {![info exists macro_clock_tap_depth]} {
-  set macro_clock_tap_depth 3
-}
+set macro_clock_tap_depth 3
 set macro_clock_gate_master ICGx4_ASAP7_75t_SL
 set macro_balance_limit 10
 

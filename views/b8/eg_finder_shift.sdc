@@ -16,20 +16,20 @@ create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 28.0000 pclk
 set_clock_uncertainty -hold 8.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_cfg_sync.held[27]$_DFFE_PP_/CLK}] [get_ports {paddr* penable presetn psel pwdata* pwrite scan_in[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_cfg_sync.held[27]$_DFFE_PP_/CLK}] [get_ports {paddr* penable presetn psel pwdata* pwrite scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dup_table.waiting_entry[4][18]$_DFFE_PP_/CLK}] [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_status_sync.pclk_settle[0]$_DFF_P_/CLK}] [get_ports {paddr* penable presetn psel pwdata* pwrite scan_in[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_status_sync.pclk_settle[0]$_DFF_P_/CLK}] [get_ports {paddr* penable presetn psel pwdata* pwrite scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_test.stage_seed[2][6]$_DFF_P_/CLK}] [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] test_mode tower_data* tower_last* tower_valid* track_data* track_last \
     track_valid}]
-set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dup_table.waiting_entry[4][18]$_DFFE_PP_/CLK}] [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_test.stage_seed[2][6]$_DFF_P_/CLK}] [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] test_mode tower_data* tower_last* tower_valid* track_data* track_last \
     track_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_dup_table.waiting_entry[4][18]$_DFFE_PP_/CLK}] [get_ports {cand_data* cand_last cand_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_test.stage_seed[2][6]$_DFF_P_/CLK}] [get_ports {cand_data* cand_last cand_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_dup_table.waiting_entry[4][18]$_DFFE_PP_/CLK}] [get_ports {cand_data* cand_last cand_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
+set_output_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_test.stage_seed[2][6]$_DFF_P_/CLK}] [get_ports {cand_data* cand_last cand_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_cfg_sync.held[27]$_DFFE_PP_/CLK}] [get_ports {prdata* pready pslverr scan_out[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_cfg_sync.held[27]$_DFFE_PP_/CLK}] [get_ports {prdata* pready pslverr scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_status_sync.pclk_settle[0]$_DFF_P_/CLK}] [get_ports {prdata* pready pslverr scan_out[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_status_sync.pclk_settle[0]$_DFF_P_/CLK}] [get_ports {prdata* pready pslverr scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
     -to [get_clocks {pclk}] 925.9000

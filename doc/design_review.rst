@@ -352,6 +352,10 @@ specification, the RTL and the sign-off configuration before the change was
 made. Rows E1 to E5 are that reading's findings. Rows F1 to F6 were found
 while the change was made, on the 1.2.1 netlist, the ECO's layout and the
 checks that judge it. ``runs/eco.rst`` gives the patch and its figures.
+From release 1.6 the 1.08 GHz grade is laid out from the current RTL, so the
+base, the ECO and the checks named below that judge them (``make
+base-check``, ``make functional_eco``, the ECO record, the ECO paths and the
+mask comparison) run at commit 91c0791 and are no longer part of the build.
 
 .. list-table::
    :header-rows: 1

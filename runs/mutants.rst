@@ -491,3 +491,48 @@ On the unchanged RTL ``make read-compare`` (8.0 s) and
 draw are unchanged, so mutant 12 stays a survivor. A copy of the new target
 without the force, one with the force on ``wen``, and one with a simulator that
 cannot start all fail. Scan shift and the netlists were not simulated.
+
+Release 1.6
+-----------
+
+The clocked crossing resets add a wrapper and change five modules, so the
+draw changes at every level. In the whole sign-off run of a fresh clone of
+5a6626a the bench caught these (``signoff run``, check ``mutants``):
+
+=============  ================  ===============  ===============================
+Level          whole design      control          survivors
+=============  ================  ===============  ===============================
+1.08 GHz       26 of 30 (86.7%)  19 of 20 (95%)   3, 12, 19, 26; control 90
+1.20 GHz       26 of 30 (86.7%)  18 of 20 (90%)   3, 12, 19, 26; control 90, 106
+eight banks    27 of 30 (90%)    19 of 20 (95%)   4, 20, 26; control 90
+=============  ================  ===============  ===============================
+
+Mutant 13 at sixteen banks was proved equivalent and is not counted, and
+control mutant 106 (107 at eight banks) was set aside at 1.08 GHz and at eight
+banks. Survivors 3, 4 and 26 invert the clock of one entry gate of the
+candidate store or the duplicate table, like 3 and 25 above, and 12 is the
+``wen_in`` mutant of bank 4 (Release 1.1). The new ones are 19 and 20::
+
+   19,all,survived,,rtl/reset_sync_clocked.sv:29: u_prst_any_sync.test_off stuck at 1 at pin B1 of u_prst_any_sync.u_bypass
+
+With ``test_off`` held at 1 the bypass cell gives the synchronizer's output
+OR'ed with the combined reset, so while ``test_mode`` is high ``prst_any``
+still waits for the synchronizer when the ports rise, where it must follow
+the ports. The main bench keeps ``test_mode`` low, where the cell is unchanged.
+The crossing reset bench's test-mode sweep (``make crossing-reset``) holds
+``test_mode`` high and checks that both crossing resets follow the ports at
+every step, and it fails on this change. Sign-off's mutant check runs only
+the main bench, so the mutant stays a survivor of the draw.
+
+Branch coverage fell from 99.4% to 98.4% at 1.08 GHz (98.7% at 1.20 GHz,
+98.5% at eight banks). Besides the two branches of ``slot_control`` missed
+before, the sign-off run lists::
+
+   rtl/tower_loader.sv:82   tower_loader  else  if (tower_valid[s]) begin
+   rtl/tower_loader.sv:165  tower_loader  else  if (write[s]) begin
+   rtl/track_store.sv:93    track_store   else  if (track_valid) begin
+
+Each register loads under the same condition that opens its clock gate. Up to
+release 1.5 the gates also opened on the core reset, so the simulator saw
+edges with the condition low. Now it sees none, and the implicit ``else``
+cannot be reached.

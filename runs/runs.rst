@@ -392,3 +392,34 @@ here is an estimate.
      - the ECO reads parasitics by corner and repairs hold to 7 ps (commit
        8c93291); hold cells 1.92%; signed off as release 1.5's derivative
        (:doc:`b8_closure`, run 2)
+   * - r16-1080
+     - 6_final
+     - 18.6
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 7,945.2
+     - release 1.6 RTL at 1.08 GHz, its own layout with the released pins;
+       hold cells 1.96%; sign-off +24.6 / +9.7 ps (:doc:`reset_crossings`)
+   * - r16-1200
+     - 6_final
+     - 10.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 8,306.7
+     - release 1.6 RTL at 1.20 GHz; hold cells 2.47%; sign-off +15.6 / +9.1
+       ps (:doc:`reset_crossings`)
+   * - r16-b8
+     - 6_final
+     - 11.8
+     - 0
+     - 1.8
+     - 0
+     - 0
+     - 7,944.7
+     - release 1.6 RTL at eight banks, release 1.5's pins, macro taps at
+       depth 3; hold cells 2.00%; sign-off +16.3 / +3.9 ps
+       (:doc:`reset_crossings`)

@@ -3,8 +3,8 @@ eg_finder integration
 
 ``eg_finder`` is placed in the correlator top level as a hard block, one for
 each detector region. The block is 163.512 x 110.430 um and holds 17
-``fakeregfile_64x64`` register files, about 45,700 standard cells and 43
-clusters of spare cells for metal-only changes. It has two asynchronous
+``fakeregfile_64x64`` register files and about 45,700 standard cells, among
+them 43 clusters of spare cells for metal-only changes. It has two asynchronous
 clocks, four tower streams on the west edge, tracks and APB3 on the south
 edge, candidates on the east edge and eight scan chains on the north edge.
 What is seen at the ports and registers is specified in ``doc/interface.rst``,
@@ -33,7 +33,7 @@ removed, moved or resized, and fill, taps and the power grid are untouched.
 The outline, the pins and their order, the power grid and every base layer are
 those of 1.2.1, so the top keeps its floorplan, its pin placement and its
 power connection. It must take the GDS and the DEF anew, because the metal
-changed (Spare cells lists the masks), and with them the rebuilt netlist, both
+changed (M2 to M7 and V1 to V6), and with them the rebuilt netlist, both
 SPEF files, both Liberty models and both SDC files. The LEF is written from
 the outline, the pins and the M7 reservation, which the change keeps, and it
 came out equal to 1.2.1's byte for byte, as did both SDC views. Both Liberty
@@ -41,43 +41,78 @@ models changed: ``cand_data[63]`` has arcs of its own, and the tables move by
 rounding.
 
 Release 1.4 adds a 1.20 GHz grade of the block, laid out from the same RTL
-(Speed grades below). The 1.08 GHz grade of release 1.4 is release 1.3,
-layout and views unchanged. Outside Speed grades every view and figure here
+(Speed grades below), and release 1.5 an eight-bank derivative for a smaller
+slot (The eight-bank derivative). Releases 1.3 to 1.5 shipped the 1.08 GHz
+grade as the layout of 1.2.1 with the metal-only change of 1.3, and its views
+did not change after 1.3.
+
+Release 1.6 changes how the two crossing resets assert. ``rst_any`` and
+``prst_any`` carry the AND of both reset ports to the handshake registers of
+the crossings. They now come from ``reset_sync_clocked``, a ``sync_2ff`` on
+the domain's clock with the same test-mode bypass, so they assert as well as
+release on that clock. ``rst`` and ``prst`` still come from ``reset_sync`` and
+assert at once (``doc/plan.rst``, Resets). The tower input and write gates and
+the track input gate no longer take the core reset, the gather engines load
+their address, row and mask registers without it, and the APB write enable no
+longer takes ``presetn``. The ports behave as before (``doc/interface.rst``),
+and ``ID`` is unchanged. ``doc/design_review.rst`` (Reset crossings, rows X1
+to X4) gives the failures that these changes remove.
+
+The change reaches the tower loader, the track store, the gather engines and
+the APB block, too much for metal alone, so all three levels are laid out
+again. The 1.08 GHz grade is now its own layout of the current RTL, as the
+1.20 GHz grade is, on the released outline and with every signal pin where
+the released abstract has it (``flow/settings/pin_places.tcl``). The
+derivative keeps the pins of its release 1.5 abstract in the same way
+(``flow/settings/pin_places_b8.tcl``). For a top that took the views of
+release 1.5 this means the following.
+
+* The LEF of every level came out byte for byte equal to release 1.5's, so
+  the top keeps its floorplan, pin placement and power connection for each
+  (The eight-bank derivative says what was compared for the derivative).
+* The GDS, the DEF, the netlist, both SPEF files, both Liberty models and
+  both SDC files of every level are new and must be taken anew.
+* The hand-off SDC gives ``rst_n`` and ``presetn`` an input delay of 0 in
+  function (Constraints).
+* The four flops of the clocked synchronizers are on the scan chains, so the
+  chains are longer (Scan).
+* Every spare cell is free again, since the metal-only change of release 1.3
+  is no longer in the layout (Spare cells).
+
+Outside Speed grades and The eight-bank derivative every view and figure here
 is the 1.08 GHz grade's.
 
-Every figure of release 1.2 comes from the layout of commit a8e7fac and from
-two runs on it in a fresh clone of that commit. "Sign-off" is the whole
-sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` there, which gave
+Figures of release 1.6 come from two runs in one fresh clone. The whole
+sign-off run (``make signoff``) of a fresh clone of commit 5a6626a built every
+level from the committed files, with its own checks in ``build/<level>/own``.
+Commit 5a6626a differs from its parent 9eef64d only in a fault that sign-off
+plants in the derivative, so the design and its views are those of 9eef64d.
+``make handoff`` then ran in the same clone at commit 8286700, which adds only
+the record of the sign-off run. It wrote the views of each level's final
+layout (``build/<level>/final.*`` and its logs) and ended with the hand-off
+check, whose reports are in ``build/<level>/handoff_check``. The manifests of
+all three hand-offs name commit 8286700 without uncommitted changes, and every
+view committed under ``views/`` is byte for byte the one in its hand-off.
+"Sign-off" figures of release 1.6 are from the first run, and hand-off check
+figures from the second.
+
+Figures of release 1.2 come from the layout of commit a8e7fac and from two
+runs on it in a fresh clone of that commit. The whole sign-off run there gave
 ``SIGNOFF OPEN``: every check passed but the proof of the routed netlist
 against the RTL. The whole sign-off run of release 1.2.1, on the same layout
-built again from commit 2b03602, gave ``SIGNOFF PASS`` with the same figures.
-The clock report, the floorplan check, the scan flush and the
-equivalence of the routed netlist with the RTL are the project's own checks
-in that run, and all of them passed. The clone's final DEF equals the one
-built in the project's checkout bit for bit.
-
-Figures of release 1.3 come from the functional ECO stage (``make
-functional_eco``) on a base rebuilt from the committed files, whose final DEF
-``make base-check`` found equal to 1.2.1's (SHA-256
-3dc4e2806e16056ee02fd78acad168b47835a2a7e3cae989ab25390ad5d90148), and from
-the project's own checks on the ECO's layout (``build/eg_finder/patched.def``,
-``patched.v``, ``patched.spef`` and ``patched.gds``). Because the change keeps
-the outline, the pins, the straps and the register files, the tables of the
-abstract hold for 1.3 as they stand. The whole sign-off run of 1.3, in a
-fresh clone of 0d85890, gave ``SIGNOFF PASS`` (30 passed) with the setup,
-hold, power and drop figures of 1.2.1 (+23.0 ps, +9.6 ps, 50.5 mW, 0.74% and
-1.04%), and its own checks and hand-off check passed. Figures of earlier
-releases below are named as such.
+built again from commit 2b03602, gave ``SIGNOFF PASS`` with the same
+figures. Release 1.3 was the functional ECO (``make functional_eco``) on that
+layout rebuilt from the committed files. Its whole sign-off run, in a fresh
+clone of 0d85890, gave ``SIGNOFF PASS`` (30 passed) with the setup, hold,
+power and drop figures of 1.2.1 (+23.0 ps, +9.6 ps, 50.5 mW, 0.74% and
+1.04%). Figures of earlier releases below are named as such and appear only
+for comparison.
 
 The hand-off check is the check that ``make handoff`` ends with, on the views
 of the same layout. "Final DEF" is the routed layout of that build, handed off
 as ``eg_finder.def``, and "the LEF" is its abstract, committed as
-``views/eg_finder.lef``. From release 1.3 the handed-off DEF is the ECO's
-``patched.def``, and "base DEF" names the final DEF of 1.2.1 that the change
-starts from. Each table names its source in its caption. A figure
-of release 1.0 or 1.1 appears only for comparison and is named as such.
-Figures that rest on the register file's abstract, typical-only model are
-marked as estimates.
+``views/eg_finder.lef``. Each table names its source in its caption. Figures that rest on
+the register file's abstract, typical-only model are marked as estimates.
 
 Speed grades
 ------------
@@ -109,7 +144,7 @@ abstracts, models and netlists name the cell ``eg_finder``.
      - 10 ns each
      - 10 ns each
    * - layout
-     - release 1.2.1's base with the ECO of 1.3
+     - its own layout of the current RTL
      - its own layout of the current RTL
    * - committed views
      - ``views/``
@@ -123,29 +158,29 @@ abstracts, models and netlists name the cell ``eg_finder``.
 
 The two grades share the outline (163.512 x 110.430 um), every pin with its
 layer, rectangle and order, the macro places, the power grid and its M9
-pins, and the reserved M7 tracks. The 1.20 GHz floorplan takes every signal
-pin from the released abstract (``flow/settings/pin_places.tcl``) rather
-than from the pin placer. ``make GRADE=1200 compare-lef``, part of the
-grade's hand-off check, compares the two abstracts: outline, class and
-origin agree, all 501 pins agree in direction, use and shape, the same 852
-M7 tracks are free over the whole height, and the M8 cover is the same. The
-M4 and M5 obstructions have the same counts (333 and 172) but other shapes,
-since they follow each layout's own wires. A block placed for one grade
+pins, and the reserved M7 tracks. Both floorplans take every signal pin from
+the released abstract (``flow/settings/pin_places.tcl``) rather than from
+the pin placer. ``make GRADE=1200 compare-lef``, part of that grade's
+hand-off check, compares the two abstracts: outline, class and origin agree,
+all 501 pins agree in direction, use and shape, the same 852 M7 tracks are
+free over the whole height, and the M8 cover is the same. In release 1.6 the
+two LEFs are byte for byte equal (the same SHA-256 in both manifests), and
+equal to release 1.5's. A block placed for one grade
 therefore takes the other without a change to the top's floorplan, pin
 access or power connection.
 
 The 43 spare clusters stand at the same sites, which the floorplan
 computes. Their cells are legalized with each layout, so within a cluster
-they sit up to 4.8 um from their place in the other grade (cluster centres
-up to 3.6 um, from the two final DEFs). A metal-only change of a grade takes
-that grade's DEF.
+they sit up to 5.1 um from their place in the other grade (cluster centres
+up to 1.9 um, from the two final DEFs of release 1.6). A metal-only change of
+a grade takes that grade's DEF.
 
 At the top the grades differ in the clock period, in the port timing of
 the Liberty models and in the constraints' period and the four period-long
 max-delay bounds. The port budgets are the same in ps in both. Timed through each grade's
 Liberty models against the block's own port budgets, the ports keep this
 least slack (setup / hold, in ps; ``model_slow.txt`` and ``model_fast.txt``
-of each grade's hand-off check on the layouts of commit 34c301d):
+of each grade's hand-off check of the release 1.6 layout):
 
 .. list-table:: Least port slack through the models (setup / hold, ps)
    :header-rows: 1
@@ -157,30 +192,32 @@ of each grade's hand-off check on the layouts of commit 34c301d):
      - 1.08 GHz, fast
      - 1.20 GHz, fast
    * - ``tower_*``
-     - +123.5 / +27.1
-     - +41.2 / +44.1
-     - +285.1 / +8.6
-     - +198.3 / +24.3
+     - +149.9 / +24.5
+     - +72.8 / +15.6
+     - +307.6 / +8.0
+     - +201.8 / +11.5
    * - ``track_*``
-     - +205.6 / +35.3
-     - +116.2 / +42.1
-     - +294.2 / +14.5
-     - +203.1 / +20.6
+     - +138.2 / +44.3
+     - +113.1 / +47.8
+     - +258.4 / +14.9
+     - +206.2 / +20.1
    * - ``cand_*``
-     - +282.8 / +89.7
-     - +209.9 / +82.5
-     - +358.3 / +42.9
-     - +268.3 / +41.3
+     - +287.1 / +95.4
+     - +186.2 / +87.1
+     - +352.5 / +49.5
+     - +261.5 / +43.7
    * - APB
-     - +5387.3 / +31.8
-     - +5376.5 / +33.7
-     - +5656.9 / +10.5
-     - +5654.3 / +12.8
+     - +5262.2 / +34.3
+     - +5356.8 / +35.3
+     - +5596.3 / +12.2
+     - +5644.0 / +11.7
 
-The 1.20 GHz grade's setup slack at the ports is 73 to 89 ps less at the
-slow corner, close to the 92.6 ps by which the period shrinks, and its
-tower inputs keep +41.2 ps, the least of any port group. A top that meets the budgets of
-``doc/plan.rst`` needs no other change for the faster grade. The
+At the slow corner the 1.20 GHz grade's setup slack at the ``clk`` ports is
+25 to 101 ps less than the 1.08 GHz grade's (tracks 25 ps, towers 77 ps,
+candidates 101 ps), against the 92.6 ps by which the period shrinks. The two
+layouts place their port logic independently, so the differences spread
+around that figure. The 1.20 GHz tower inputs keep +72.8 ps, the least of any
+port group. A top that meets the budgets of ``doc/plan.rst`` needs no other change for the faster grade. The
 ``ID`` value, the 180-cycle frame and the status and configuration
 latencies in ``clk`` cycles are what software sees of the grade.
 
@@ -192,18 +229,19 @@ The derivative (level ``eg_finder_b8``) is the same block for a correlator
 slot 10% smaller than release 1.2's. It has the function, ports, clocks and
 port budgets of the 1.08 GHz grade, but holds the towers in eight
 ``fakeregfile_128x64`` banks instead of sixteen of 64 words, so it has nine
-register files in place of seventeen (``doc/interface.rst``, The eight-bank
+register files in place of seventeen (``doc/interface.rst``, Eight-bank
 derivative). Its cell is also ``eg_finder``, and its views are in
 ``views/b8`` (``make GRADE=b8 handoff``, ``build/eg_finder_b8/handoff``).
-Figures here come from the layout of commit edf5b16, release 1.5, and its
-release run in a fresh clone.
+Figures here come from the derivative's release 1.6 layout and its hand-off
+check (``make handoff`` in the clone at 8286700), and sign-off figures from the
+sign-off run of the fresh clone of 5a6626a.
 
 .. list-table:: The derivative's slot against the released abstract
    :header-rows: 1
    :widths: 26 37 37
 
    * - Item
-     - ``eg_finder`` (release 1.3)
+     - ``eg_finder`` (1.08 GHz)
      - ``eg_finder_b8``
    * - outline
      - 163.512 x 110.430 um (18,057 um2)
@@ -230,13 +268,24 @@ abstract: towers on the west edge (M4), tracks, APB, clocks and resets on the
 south edge (M5), candidates on the east edge (M4) and the test pins on the
 north edge (M5). ``make GRADE=b8 compare-pin-sides`` compares the two
 abstracts. The 18 north-edge pins keep the released order, but along the
-other three edges the derivative's pin placer set its own order for its
-netlist (the west edge's 264 tower pins share no place with the released
-order, the east edge's 66 share 2, the south edge's 151 share 26). The
-positions also differ, since the edges are shorter. A top level that
-places the derivative therefore routes its buses to the derivative's own pin
-order and positions, as its abstract gives them, and does not reuse the
-released pin placement.
+other three edges the order is the one that the pin placer set for the
+derivative's netlist in release 1.5 (the west edge's 264 tower pins share no
+place with the released order, the east edge's 66 share 2, the south edge's
+151 share 26). The positions also differ, since the edges are shorter. A top
+level that places the derivative therefore routes its buses to the
+derivative's own pin order and positions, as its abstract gives them, and does
+not reuse the released pin placement.
+
+Release 1.6 keeps every signal pin where the derivative's release 1.5
+abstract has it (``flow/settings/pin_places_b8.tcl``, written by
+``scripts/pin_places.py`` from that abstract), so a top placed for the
+derivative of release 1.5 keeps its pin placement. The release 1.6 LEF came
+out byte for byte equal to release 1.5's: the committed
+``views/b8/eg_finder.lef`` has not changed since commit edf5b16 of release
+1.5, and the hand-off manifest gives it the same SHA-256. Every pin with its
+layer, rectangle and place in the order, every obstruction and the reserved M7
+tracks are therefore those of release 1.5. The hand-off check found all 501
+ports of that LEF in the final DEF in the same layer, rectangle and direction.
 
 The reserved M7 tracks follow the same rule (every third track, starting at
 the first), so the top's layer-2 links cross the derivative on the same
@@ -249,8 +298,8 @@ one above the other at least 104.784 um (2,183 x 0.048 um).
 
 Timed through the derivative's Liberty models against the block's own port
 budgets, the ports keep this least slack (setup / hold, in ps;
-``model_slow.txt`` and ``model_fast.txt`` of ``make GRADE=b8 handoff`` on the
-layout of commit edf5b16):
+``model_slow.txt`` and ``model_fast.txt`` of the derivative's hand-off check
+of the release 1.6 layout):
 
 .. list-table:: Least port slack of the derivative through its models (setup / hold, ps)
    :header-rows: 1
@@ -261,27 +310,57 @@ layout of commit edf5b16):
      - fast
      - 1.08 GHz grade, slow
    * - ``tower_*``
-     - +120.3 / +34.4
-     - +283.5 / +19.7
-     - +123.5 / +27.1
+     - +144.3 / +15.5
+     - +298.0 / +2.7
+     - +149.9 / +24.5
    * - ``track_*``
-     - +213.7 / +36.9
-     - +300.5 / +14.5
-     - +205.6 / +35.3
+     - +123.7 / +20.4
+     - +247.5 / +12.3
+     - +138.2 / +44.3
    * - ``cand_*``
-     - +263.1 / +95.3
-     - +346.1 / +46.0
-     - +282.8 / +89.7
+     - +262.6 / +94.3
+     - +349.8 / +46.2
+     - +287.1 / +95.4
    * - APB
-     - +5262.3 / +34.4
-     - +5596.1 / +12.6
-     - +5387.3 / +31.8
+     - +5296.7 / +34.1
+     - +5619.1 / +12.4
+     - +5262.2 / +34.3
 
-The workload draws 41.2 mW at the typical corner, of which 24.4 mW is the
-nine register files' clock and access power as their Liberty states it
-(an estimate, since the macros' models are typical only), against 50.5 mW for
-release 1.3 with seventeen. Static drop is 1.10% with 1.0 mW for each
-macro. Both figures are from the derivative's sign-off run (``runs/signoff.rst``).
+The least hold slack of any port is at the tower inputs at the fast corner,
++2.7 ps through the model and +3.65 ps timed flat, both at ``tower_last[1]``.
+Timed flat on its hand-off netlist and SPEF, the derivative's worst setup
+slack is +11.95 ps at the slow corner, and its worst hold slack is that of
+``tower_last[1]`` (``flat_slow.txt`` and ``flat_fast.txt`` of its hand-off
+check). Sign-off, which extracts the layout afresh, reads +16.3 ps of setup
+slack and +3.9 ps of hold slack, the hold again from ``tower_last[1]`` into
+its register in the tower loader.
+
+The derivative's clock report (``handoff/clock_report.txt`` of its release 1.6
+layout) gives ``clk`` at its 11,235 flop clock pins 214.7 to 239.4 ps after
+the clock pin at the slow corner (mean 226.9 ps) and 123.0 to 143.8 ps at the
+fast corner (mean 132.7 ps), on the late edge with the 5% derate. Over every
+flop and macro clock pin the skew is 24.7 ps at the slow corner and 20.9 ps at
+the fast one, and ``pclk`` reaches its 205 flops within 3.5 and 3.2 ps. The
+nine register files' clock gate pairs tap the tree at the same depth as in the
+sixteen-bank layouts (Clock insertion). Their arrival, an estimate because the
+macro's Liberty states no internal clock delay, lies from 3.5 ps before to
+3.0 ps after the flop mean at the slow corner and from 1.1 to 7.6 ps after it
+at the fast corner (bank 0 the latest), by the late and the midway readings,
+against the plan's 10 ps. The 2,379 hold cells take 158.9 um2 of the
+7,944.7 um2 of cell area, 2.00%, which the report counts as just over the
+plan's 2% budget and which is far under the 10% limit. The 169 clock gates
+(an ``ICGx4`` at each of the 18 macro clock pins and 151 ``ICGx1``) keep at
+least 151.1 ps of setup slack on their enables at the slow corner and 57.3 ps
+of hold slack at the fast corner.
+
+The workload draws 41.3 mW at the typical corner, of which 24.4 mW is the nine
+register files: the fixed 1.0 mW a macro and their clock and access power as
+their Liberty states it (an estimate, since the macros' models are typical
+only). The 1.08 GHz grade draws 51.0 mW with seventeen. Static drop is 0.86%
+on VDD and 1.04% on VSS with 1.0 mW for each macro, over the 14 M9 straps of
+each net on the smaller die. Both figures are from the derivative's sign-off
+run. Release 1.5's layout drew 41.2 mW and dropped 1.10%
+(``runs/signoff.rst``).
 
 At the top the derivative differs from the released grades in its outline,
 its pin positions and order along three edges, its M9 supply pins and
@@ -297,12 +376,12 @@ Abstract
 The die is 163.512 x 110.430 um (18,057 um2), with a core of 159.192 x
 106.110 um inset by 2.16 um on every side. Every signal pin lies on the die
 edge. A pin on M4 is 0.084 x 0.024 um and a pin on M5 0.024 x 0.084 um, each
-reaching 84 nm into the die. The pin placer orders the bits of a bus by their
+reaching 84 nm into the die. The pin placer ordered the bits of a bus by their
 registers rather than by index (``tower_data[0]`` stands at y = 57.804 um and
-``tower_data[255]`` at y = 46.668 um), so the top takes every position from
-the LEF.
+``tower_data[255]`` at y = 46.668 um), and release 1.6 keeps those places, so
+the top takes every position from the LEF.
 
-.. list-table:: Pins by edge (LEF and final DEF of release 1.2, hand-off check of release 1.2)
+.. list-table:: Pins by edge (LEF of releases 1.2 to 1.6, hand-off check of release 1.6)
    :header-rows: 1
    :widths: 9 40 7 7 20 17
 
@@ -356,9 +435,10 @@ the LEF.
      - see Power straps
      - 10.8 um for each net
 
-The hand-off check compared all 501 ports of the LEF with the final DEF in
-layer, rectangle and direction, and found 264 signal pins on the west edge, 151
-on the south, 66 on the east and 18 on the north.
+The hand-off check of release 1.6 compared all 501 ports of the LEF with the
+final DEF in layer, rectangle and direction at both grades, and found 264
+signal pins on the west edge, 151 on the south, 66 on the east and 18 on the
+north.
 
 The pin sides hold with the block placed in ``R0``. Its M4 and M5 pins sit on
 the platform's tracks (offset 0.012 um, pitch 0.048 um) and its M7 on the M7
@@ -381,7 +461,7 @@ Reserved M7 tracks
 One third of the M7 tracks are left to the top's layer-2 links. M7 runs
 vertically, so the reservation takes no horizontal track.
 
-.. list-table:: M7 reservation (final DEF and LEF of release 1.2, floorplan check of its sign-off)
+.. list-table:: M7 reservation (LEF of releases 1.2 to 1.6, hand-off check of release 1.6)
    :header-rows: 1
    :widths: 30 70
 
@@ -403,12 +483,12 @@ vertically, so the reservation takes no horizontal track.
        852 obstructions of the full die height, 851 of 0.096 um between the
        slots and one of 0.056 um at the east edge
    * - the block's own M7
-     - signals (11,390 shapes in 1,231 nets) and the M7 power straps, only on
-       the two free tracks between reserved ones
+     - signals and the M7 power straps, only on the two free tracks between
+       reserved ones
 
 The top routes its links at the M7 minimum width of 0.032 um on exactly these
-tracks. The hand-off check found no reserved track within the layer's spacing
-of an obstruction or of the block's metal. The block's M7 power straps run to
+tracks. The hand-off check of release 1.6 found no reserved track within the
+layer's spacing of an obstruction or of the block's metal, at either grade. The block's M7 power straps run to
 the north and south die edges, so their ends are small pins of ``VDD`` and
 ``VSS`` (60 shapes for each net in the LEF). They lie under the M7 cover and
 the supply is joined on M9 only, but a top wire that meets the block's north or
@@ -422,7 +502,7 @@ M1 and M2 carry the cell rails, M5 straps run at 5.4 um over the core and at
 needs only the straps below. Positions are strap centres in block
 coordinates.
 
-.. list-table:: Upper power straps (final DEF of release 1.2)
+.. list-table:: Upper power straps (final DEFs of releases 1.2 and 1.6)
    :header-rows: 1
    :widths: 14 12 9 11 22 22 10
 
@@ -467,13 +547,13 @@ Register files and the GDS
 
 The kit's ``fakeregfile_64x64`` has a LEF, a typical-only Liberty and a
 Verilog model, but no layout. In ``eg_finder.gds`` it is an empty cell, and its
-17 instances are black boxes. The hand-off check of release 1.2 found a top
+17 instances are black boxes. The hand-off check of release 1.6 found a top
 cell of 163.512 x 110.430 um from the origin, the size of the abstract, with
-the 17 instances of the netlist as empty cells and the 184 other cells all
-drawn. DRC and the metal trace at the top see the register files as their LEF
+the 17 instances of the netlist as empty cells and the 188 other cells all
+drawn (186 at 1.20 GHz). DRC and the metal trace at the top see the register files as their LEF
 pins only, as the block's sign-off did.
 
-.. list-table:: Register files, 8.36 x 28 um each (final DEF of release 1.2)
+.. list-table:: Register files, 8.36 x 28 um each (final DEFs of releases 1.2 and 1.6)
    :header-rows: 1
    :widths: 30 22 20 28
 
@@ -499,7 +579,7 @@ What the LEF obstructs
 
 The abstract is written by ``flow/views.tcl``.
 
-.. list-table:: Obstructions by layer (LEF of release 1.2)
+.. list-table:: Obstructions by layer (LEF of releases 1.2 to 1.6)
    :header-rows: 1
    :widths: 18 82
 
@@ -525,9 +605,10 @@ The abstract is written by ``flow/views.tcl``.
 The covers beside the pins and the M7 cover state the layer's minimum width
 (``DESIGNRULEWIDTH`` 0.024 um on M4 and M5, 0.032 um on M7), so the top's router
 spaces its wires from them as from minimum-width metal. The block's metal there
-is no wider. The hand-off check of release 1.2 found each of the layout's
-13,238 M7, 920 M8 and 330 M9 shapes under an obstruction or inside a pin of its
-own net, and none wider than its obstruction states. The top therefore reaches
+is no wider. The hand-off check of release 1.6 found each of the layout's
+12,583 M7, 920 M8 and 330 M9 shapes (14,190 M7 shapes at 1.20 GHz) under an
+obstruction or inside a pin of its own net, and none wider than its
+obstruction states. The top therefore reaches
 a signal pin only from the die edge on the pin's layer, and crosses the block
 only on the reserved M7 tracks and on M9 clear of the supply pins.
 
@@ -537,19 +618,18 @@ Hand-off views
 ``make handoff`` writes the views of the final layout into
 ``build/eg_finder/handoff`` and then runs the hand-off check
 (``make handoff-check``), whose reports are in ``build/eg_finder/handoff_check``.
-The hand-off check of release 1.2 passed in every part: the GDS cells, the
-abstract against the final DEF, both Liberty models against flat timing, both
-SDC files read back against the project's constraints, and equivalence of the
-netlist with the RTL (with ``scan_en`` at 0 and the scan outputs left out).
-``make handoff-check-test``, which plants a fault for each check, passed on
-the layout of release 1.2 in the project's checkout: each check failed on its
-fault. Its SDC test had to accept the planted 100 ps budget change as the
-+101.65 ps that it now shows at ``tower_data[0]``.
+The hand-off check of the release 1.6 layout passed in every part at all three
+levels: the GDS cells, the abstract against the final DEF, both Liberty models
+against flat timing, both SDC files read back against the project's
+constraints, and equivalence of the netlist with the current RTL (with
+``scan_en`` at 0 and the scan outputs left out). At 1.20 GHz it also ran
+``compare-lef`` (Speed grades), and for the derivative ``compare-pin-sides``
+(The eight-bank derivative). ``make handoff-check-test``, which plants a fault
+for each check, passed on the layout of release 1.2, where each check failed
+on its fault. It was not run on the layouts of release 1.6.
 
-From release 1.3 the views are written from the ECO's layout
-(``7_functional_eco.odb`` and the ``patched`` files), and the netlist check
-proves the netlist against the current RTL. The hand-off check of release 1.3
-passed every check in the fresh clone of 0d85890.
+Every level writes its views from its own final layout (``6_final.odb`` and
+the ``final`` files).
 
 .. list-table:: Hand-off files (``make handoff``)
    :header-rows: 1
@@ -567,8 +647,8 @@ passed every check in the fresh clone of 0d85890.
      - the block's constraints of each mode as the timer read them on the
        final layout, with the port budgets tied to one reference register
    * - ``eg_finder.v``
-     - routed netlist, without taps and fill, with the spare cells, used and
-       free
+     - routed netlist, without taps and fill, with the spare cells (all free
+       in release 1.6)
    * - ``eg_finder_slow.spef``, ``eg_finder_fast.spef``
      - parasitics for flat timing. The platform has one set of RC rules, so
        the two files differ only in the nodes that some coupling capacitors
@@ -582,7 +662,7 @@ passed every check in the fresh clone of 0d85890.
      - the router's database of the final layout, which OpenROAD cannot read
        (use the DEF there)
    * - ``clock_report.txt``
-     - the clock report of the same build, equal to ``runs/clock_report.txt``
+     - the clock report of the same build
    * - ``manifest.txt``
      - the SHA-256 of each file above and the commit the views were built
        from
@@ -590,10 +670,16 @@ passed every check in the fresh clone of 0d85890.
 The LEF, both Liberty files and both SDC files are also committed under
 ``views/``, and ``make views-update`` copies them from a hand-off. Sign-off's
 rebuilt check compares each committed view with the one built from the layout
-under sign-off. In the sign-off of release 1.2 all five matched, and the copies
-in the hand-off folder are byte for byte the files in ``views/``.
-In release 1.3 the two Liberty models differ from 1.2.1's and were updated
-by ``make views-update``. The LEF and both SDC files are unchanged.
+under sign-off. In release 1.3 the two Liberty models differ from 1.2.1's and
+were updated by ``make views-update``, and the LEF and both SDC files stayed.
+In release 1.6 both Liberty models and both SDC files of every level are new,
+and the LEF of every level is release 1.5's byte for byte. The copies in
+``build/eg_finder/handoff``, ``build/eg_finder_1200/handoff`` and
+``build/eg_finder_b8/handoff`` are byte for byte the files in ``views/``,
+``views/1200/`` and ``views/b8/``. The rebuilt check of the sign-off of
+release 1.6 passed at every level: each LEF and SDC file equals the one built
+from the layout under sign-off, and no entry of either Liberty model
+differs.
 
 The manifest of release 1.2 names commit a8e7fac "with uncommitted changes",
 because ``--record`` had rewritten ``runs/signoff.csv`` in the clone. No
@@ -631,27 +717,28 @@ Which views to use
      - ``eg_finder.v``, the corner's SPEF, ``eg_finder_shift.sdc``
 
 Flat timing also needs the kit's cell Liberty of the corner (LVT, SLVT, and
-RVT for the 159 ``ICGx1`` clock gates and two buffers ahead of the macro clock
-gates) and ``fakeregfile_64x64.lib``. The top must carry the block's
-exceptions into its own SDC, all of them in ``constraints/eg_finder.sdc`` with
-their reasons: the 10% derate on the register files, the ``set_max_delay`` of
-one core period between ``clk`` and ``pclk`` with hold cut, the same bound on
-``rst_n`` and ``presetn``, and the case analysis of ``scan_en``, ``test_mode``
-and, in shift, the resets.
+RVT for the 159 ``ICGx1`` clock gates) and ``fakeregfile_64x64.lib``. The top
+must carry the block's exceptions into its own SDC, all of them in
+``constraints/eg_finder.sdc`` with their reasons: the 10% derate on the
+register files, the ``set_max_delay`` of one core period between ``clk`` and
+``pclk`` with hold cut, the same bound on ``rst_n`` and ``presetn`` with their
+input delay of 0 in function (Constraints), and the case analysis of
+``scan_en``, ``test_mode`` and, in shift, the resets.
 
 Timed flat on the hand-off netlist and SPEF with the project's constraints, the
-block's worst setup slack is +18.5 ps at the slow corner and its worst hold
-slack +9.2 ps at the fast corner (hand-off check of release 1.2). Sign-off,
-which extracts the layout afresh, reads +23.0 ps and +9.6 ps. A flat run at the
-top on the block's SPEF should therefore expect the smaller figures.
+1.08 GHz block's worst setup slack is +18.67 ps at the slow corner and its
+worst hold slack +9.80 ps at the fast corner (``flat_slow.txt`` and
+``flat_fast.txt`` of the hand-off check of the release 1.6 layout). The
+1.20 GHz grade's are +10.34 ps and +10.11 ps. Sign-off, which extracts the
+layout afresh, reads +24.6 ps of setup and +9.7 ps of hold slack at 1.08 GHz
+and +15.6 ps and +9.1 ps at 1.20 GHz. A flat run at the top on the block's
+SPEF should expect the hand-off check's figures.
 
-The paths that release 1.3 changed are short. ``cand_data[63]`` has about
-+300 ps of setup slack at the slow corner with its 465 ps output budget, and
-the tightest hold through the ECO's cells is about +22 ps, from the flag's
-``QN`` to the ``SI`` pin of ``u_cand_sorter.data_q[60]``. The block's worst
-setup and hold in release 1.3 are those of 1.2.1, +23.0 ps and +9.6 ps
-(sign-off). Its worst output is now ``cand_data[63]``, +281.0 ps at the slow
-corner, where 1.2.1's was +299.6 ps with bit 63 constant.
+From release 1.6 the truncation flag (``u_cand_sorter.truncated``) and bit 63's
+port register are ordinary cells of the layout, as they have been at 1.20 GHz
+since release 1.4. Timed flat at the slow corner, ``cand_data[63]`` keeps
++309.9 ps of its 465 ps output budget, and the worst candidate output is
+``cand_data[26]`` with +289.8 ps.
 
 What the models cover
 ~~~~~~~~~~~~~~~~~~~~~
@@ -702,10 +789,10 @@ allows for the table interpolation and for the port nets, which the model
 lumps into pin capacitances that the port drivers, the clock port among them,
 see in place of the net. The pessimistic side is wider because the model is
 written by the router's timer, whose delays through cells behind slowly
-switching nets differ from OpenSTA's. In release 1.2 the model comes out most
-pessimistic at the APB address and write data and at ``tower_valid[0]``.
+switching nets differ from OpenSTA's. In release 1.6 the model comes out most
+pessimistic at the APB write data and at ``tower_valid[2]``.
 
-.. list-table:: Model slack less flat slack, worst of each group, in ps (hand-off check of release 1.2)
+.. list-table:: Model slack less flat slack, worst of each group, in ps (``liberty.txt`` of the hand-off check of the release 1.6 layout, 1.08 GHz)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -715,60 +802,83 @@ pessimistic at the APB address and write data and at ``tower_valid[0]``.
      - Fast, setup
      - Fast, hold
    * - towers
-     - +0.93 (``tower_valid[0]``)
-     - -6.39 (``tower_valid[0]``)
-     - +1.00 (``tower_data[106]``)
-     - -4.01 (``tower_valid[0]``)
+     - +2.20 (``tower_data[53]``)
+     - -7.81 (``tower_valid[2]``)
+     - +2.26 (``tower_data[53]``)
+     - -5.11 (``tower_valid[2]``)
    * - tracks
-     - +0.85 (``track_data[31]``)
-     - -1.23 (``track_data[16]``)
-     - +1.04 (``track_valid``)
-     - -1.37 (``track_data[16]``)
+     - +2.12 (``track_data[23]``)
+     - -2.99 (``track_data[24]``)
+     - +2.24 (``track_last``)
+     - -2.80 (``track_data[24]``)
    * - candidates
-     - -1.32 (``cand_data[40]``)
-     - +0.76 (``cand_data[23]``)
-     - -1.49 (``cand_data[12]``)
-     - +0.90 (``cand_data[63]``)
+     - -2.79 (``cand_data[43]``)
+     - +2.04 (``cand_data[43]``)
+     - -2.86 (``cand_data[10]``)
+     - +2.28 (``cand_data[29]``)
    * - APB3
-     - -7.14 (``paddr[3]``)
-     - -11.78 (``pwdata[10]``)
-     - -4.03 (``paddr[6]``)
-     - -6.58 (``pwdata[10]``)
+     - -1.09 (``prdata[8]``)
+     - -10.76 (``pwdata[9]``)
+     - -0.56 (``prdata[4]``)
+     - -6.06 (``pwdata[9]``)
    * - scan and test
-     - -1.74 (``scan_out[2]``)
-     - +1.10 (``scan_out[2]``)
-     - -1.51 (``scan_out[1]``)
-     - -1.36 (``scan_in[1]``)
+     - -2.99 (``scan_out[6]``)
+     - -2.78 (``scan_in[6]``)
+     - -2.89 (``scan_out[3]``)
+     - -2.72 (``scan_in[3]``)
 
 The check compared the 442 ports that have a path in both the block and the
 model at each corner (264 tower, 32 track, 66 candidate, 64 APB3 and 16 scan
 ports), and all were within the tolerance. The clocks, the resets, ``scan_en``
-and ``test_mode`` are left out of it. No port came out more than 1.10 ps
-optimistic. The APB write data came out up to 11.78 ps pessimistic, 3.2 ps
-inside the tolerance, so a top that times ``pwdata`` through the slow model
-sees it up to about 12 ps worse than it is.
+and ``test_mode`` are left out of it. No port came out more than 2.34 ps
+optimistic (``scan_out[4]``, fast hold), 0.66 ps inside the tolerance. The APB
+write data came out up to 10.76 ps pessimistic, 4.2 ps inside the tolerance,
+so a top that times ``pwdata`` through the slow model sees it up to about
+11 ps worse than it is. At 1.20 GHz the same check found at most 0.81 ps
+optimistic and up to 13.98 ps pessimistic (``pwdata[8]``, slow hold), 1.0 ps
+inside the tolerance.
 
 Constraints
 ~~~~~~~~~~~
 
 The hand-off SDC files stand alone, and a top that reads the timing models
 does not need them. Their port budgets count from one register clock pin
-(``-reference_pin``), chosen once for both corners as the register without a
-clock gate nearest the mean arrival of its clock. The timer takes that pin's
-arrival at the corner it runs, so one file serves both corners.
+(``-reference_pin``) for each clock, chosen once for both corners by
+``flow/views.tcl``. At each corner it takes the registers whose midway arrival
+lies within 0.5 ps of the mean, and picks the register without a clock gate
+whose early and late arrivals come nearest the middle of those registers'
+early and late ranges. At 1.08 GHz the pin is at most 1.31 ps off those
+middles on ``clk`` and 0.05 ps on ``pclk`` (1.07 and 0.12 ps at 1.20 GHz).
+The timer takes that pin's arrival at the corner it runs, so one file serves
+both corners.
+
+In ``func`` the hand-off SDC gives ``rst_n`` an input delay of 0 against
+``clk`` and ``presetn`` one of 0 against ``pclk``, each with its clock's
+reference pin and without ``-min`` or ``-max``, so that it holds for both.
+It stands beside the ``set_max_delay`` of one core period from both ports
+without clock latency and the false hold from them, which are unchanged. From
+release 1.6 the ports also reach the ``D`` pins of the first stages of the
+clocked crossing-reset synchronizers, and the delay gives those paths a
+clocked start, so that the timer counts them as constrained. The max-delay
+bound still decides every path from the ports. A top that constrains the
+block's reset ports itself should give them a clocked start too, or its timer
+may count those endpoints as unconstrained. Timed flat at the slow corner, ``rst_n``
+keeps +575.2 ps and ``presetn`` +743.3 ps of setup slack (``flat_slow.txt``).
+In ``shift`` both ports are held at 1 by case analysis, as before.
 
 The hand-off check reads each SDC back. It times the hand-off netlist and SPEF
 in each mode at each corner once with the hand-off SDC and once with the
-project's constraints, and compares each port's slack within 3 ps either way.
+project's constraints, and compares each port's slack within 5 ps either way.
 The two differ only in the register pin that the budgets count from, because
 the project's constraints choose it at each corner, and in shift from the
-ungated registers alone. In the hand-off check of release 1.2 every port was
-within the tolerance. The largest difference was 1.65 ps in ``func`` and
-1.66 ps in ``shift``, both at the slow corner. There the ports timed from
-``clk`` registers moved together, the tower and track inputs, ``scan_in`` and
-in shift ``rst_n`` by that much more slack with the hand-off SDC and the
-candidate outputs by that much less. The APB ports, timed from ``pclk``
-registers, differed by at most 0.13 ps.
+ungated registers alone. In the hand-off check of the release 1.6 layout every
+port was within the tolerance. At 1.08 GHz the largest difference was 2.85 ps
+in ``func`` at the slow corner, 2.15 ps inside the tolerance, and 0.35 ps in
+``shift``. There the ports timed from ``clk`` registers moved together, the
+tower and track inputs, ``scan_in`` and ``rst_n`` by that much more slack with
+the hand-off SDC and the candidate outputs by that much less. The APB ports
+and ``presetn``, timed from ``pclk`` registers, differed by at most 0.12 ps.
+At 1.20 GHz the largest difference was 1.24 ps (``shift``, fast corner).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -779,7 +889,7 @@ edge when the block's registers do, which is the arrival at the block's clock
 pin plus the mean insertion below. A top branch built from the same kit's
 buffers scales between the corners much as the block's tree does.
 
-.. list-table:: Insertion from the clock pin, in ps (sign-off and clock report of release 1.2)
+.. list-table:: Insertion from the clock pin, in ps (sign-off of release 1.6, clock report of the release 1.6 layout)
    :header-rows: 1
    :widths: 8 9 16 23 8 36
 
@@ -792,73 +902,77 @@ buffers scales between the corners much as the block's tree does.
        estimate)
    * - ``clk``
      - slow
-     - 214.4
-     - 220.5, 234.5, 250.9
-     - 30.4
-     - -3.4 to +1.1, -0.2 to +4.0
+     - 211.5
+     - 221.8, 232.7, 254.8
+     - 33.1
+     - -4.6 to +2.8, -1.6 to +5.4
    * - ``clk``
      - typical
-     - 158.3
+     - 155.7
      -
      -
      -
    * - ``clk``
      - fast
-     - 127.2
-     - 124.3, 137.3, 153.4
-     - 29.1
-     - -2.7 to +5.4, -1.2 to +6.0
+     - 124.7
+     - 126.4, 135.5, 146.4
+     - 20.0
+     - +0.6 to +9.5, +1.6 to +9.8
    * - ``pclk``
      - slow
-     - 66.5
-     - 72.6, 74.3, 76.0
-     - 3.4
+     - 85.7
+     - 92.5, 93.6, 94.7
+     - 2.2
      -
    * - ``pclk``
      - typical
-     - 48.8
+     - 63.3
      -
      -
      -
    * - ``pclk``
      - fast
-     - 38.8
-     - 41.0, 42.6, 44.5
-     - 3.4
+     - 50.4
+     - 53.1, 54.5, 55.7
+     - 2.6
      -
 
 Sign-off's mean is taken over the register clock pins, midway between the
 early and late arrival, and is what the budgets are measured from. The clock
 report gives the late arrival with the 5% derate, and its skew spans every flop
 and macro clock pin of the clock. It also holds each macro to the midway mean
-of the flops (215.5 ps at the slow corner and 127.2 ps at the fast one for
-``clk``). The report reads the router's SPEF, while sign-off extracts the
-layout afresh. The macro column counts the register file's internal clock
-arrival as 0 ps, because its Liberty states none. Every macro is within 6.0 ps
+of the flops (213.9 ps at the slow corner and 125.6 ps at the fast one for
+``clk``). The hand-off check, on the hand-off SPEF, finds the same means to
+0.1 ps (213.90 and 125.59 ps for ``clk``, 86.39 and 50.70 ps for ``pclk``, in
+``flat_slow.txt`` and ``flat_fast.txt``). The report reads the router's SPEF,
+while sign-off extracts the layout afresh, and its means come 0.3 to 2.4 ps
+earlier. The macro column counts the register file's internal clock arrival
+as 0 ps, because its Liberty states none. Every macro is within 9.8 ps
 of the flop mean at both corners by both readings, against the plan's 10 ps.
-Sign-off finds every ``clk`` port register within 12.2 ps of the mean at the
-slow corner.
+The margin is smallest at the fast corner, where bank 3 comes +9.5 ps late and
++9.8 ps midway and banks 4 to 7 +3.8 to +8.0 ps. At 1.20 GHz every macro is
+within 3.3 ps. Sign-off finds every ``clk`` port register within 14.3 ps
+of the mean at the slow corner, against its limit of 46.3 ps.
 
-Release 1.3 adds one sink to ``clk``, the flag register
-``spare_20_DFFHQNx1_0`` on the leaf net ``clknet_leaf_229_clk``. The clock
-report of the ECO's layout gives it a late arrival of 225.2 ps at the slow
-corner (9.3 ps below the flop mean) and 132.5 ps at the fast corner, beside
-225.0 and 132.3 ps at the port register of ``cand_data[63]``.
+Release 1.3 had added the spare flag register to ``clk``. In release 1.6 no
+spare flop is on a clock, and the flag is an ordinary register of the tree.
 
 Every register-file clock pin sits behind its own clock gate (``ICGx4`` in
 SLVT), which stands in the macro's pin channel beside the clock pins and hangs
-with its twin on a pair of buffers. In release 1.2 every pair taps the tree net
-that feeds the fourth buffer from the clock port, the same depth for every
-macro. In the smaller core a tap a fixed number of levels above the nearest
-leaf, as in 1.1, reached the root for some macros and a deeper net for bank
-10. The read registers of the banks
-(16 gates) and 143 register groups elsewhere sit behind ``ICGx1`` gates on the
-tree. The clock report lists all 193 gates with their clock and output arrival
-at both corners, and the worst slack of their enables is 102.4 ps for setup at
-the slow corner and 59.5 ps for hold at the fast corner. A gate passes the
-clock only in cycles that use it, so the edge at a macro pin comes in few
-cycles, but always at the balanced time. The gates open in scan shift, so
-every register and macro pin is clocked there as before.
+with its twin on a pair of buffers. In the sixteen-bank layouts every pair taps
+the tree net that feeds the fourth buffer from the clock port, the same depth
+for every macro, as it has since release 1.2. In the smaller core a tap a
+fixed number of levels above the nearest leaf, as in 1.1, reached the root for
+some macros and a deeper net for bank 10. The derivative's pairs tap the tree
+at the same depth (The eight-bank derivative gives their balance). The read
+registers of the banks (16 gates) and 143 register groups elsewhere sit behind
+``ICGx1`` gates on the tree. The clock report lists all 193 gates with their
+clock and output arrival at both corners, and the worst slack of their enables
+is 157.0 ps for setup at the slow corner and 39.4 ps for hold at the fast
+corner, at the input gates of tower stream 3 and of the track store. A gate
+passes the clock only in cycles that use it, so the edge at a macro pin comes
+in few cycles, but always at the balanced time. The gates open in scan shift,
+so every register and macro pin is clocked there as before.
 
 Power
 -----
@@ -872,39 +986,43 @@ cycles in which it reads or writes. Every figure in the table below rests on
 that model and is an estimate. ``runs/power.rst`` explains the model on the
 runs of releases 1.0 and 1.1.
 
-.. list-table:: Power and static drop (sign-off of release 1.2, sign-off of release 1.1 in brackets)
+.. list-table:: Power and static drop (sign-off of release 1.6, sign-off of release 1.2 in brackets)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - workload power, ``func``, typical corner
-     - 50.5 mW over 5,929 ns, 299.6 nJ (50.7 mW)
+     - 51.0 mW over 5,929 ns, 302.2 nJ (50.5 mW over 5,929 ns, 299.6 nJ)
    * - of which the 17 register files
-     - 33.5 mW, of which 17.0 mW is the fixed 1.0 mW a macro (33.5 mW)
+     - 33.5 mW, of which 17.0 mW is the fixed 1.0 mW a macro (the same)
    * - of which standard cells
-     - 17.0 mW: clock 4.7, registers 10.0, logic 2.3 (17.1 mW)
+     - 17.4 mW: clock 5.2, registers 9.9, logic 2.3 (17.0 mW: clock 4.7,
+       registers 10.0, logic 2.3)
    * - leakage, in the total
-     - 2.3 mW (2.3 mW)
+     - 2.3 mW (the same)
    * - static drop, VDD
-     - 0.74% (5.2 mV) at the clock buffer ``clkbuf_leaf_124_clk``, in the
-       pin channel west of bank 13 in the south row (0.56%)
+     - 0.68%, 4.76 mV, at a clock buffer just east of the track store
+       (0.74%, 5.2 mV, at a clock buffer in the pin channel west of bank 13
+       in the south row)
    * - static drop, VSS
-     - 1.04% (7.25 mV) at a cell at (74.25, 101.52) um, in the pin channel
-       west of bank 5 in the north row (0.65%)
+     - 1.07%, 7.46 mV, at a cell in the pin channel west of bank 6 in the
+       north row (1.04%, 7.25 mV, at a cell in the pin channel west of bank 5
+       in the north row)
 
-The power barely changed from 1.1, but the drop rose. The worst points are
-now cells in the rows of the pin channels, which 1.1 did not have, and the
-same current comes in through 15 straps of each net instead of 17.
+Release 1.2 moved the worst points into the rows of the pin channels, which
+1.1 did not have, and fed the same current through 15 straps of each net
+instead of 17, so its drop rose from 1.1's 0.56% and 0.65% at about the same
+power.
 
 The specification's limit of 3% a rail covers the drop from the top's supply to
-every cell, and the drops of the two levels add. The block uses 0.74% of VDD
-and 1.04% of VSS, so the top must keep its own drop, up to and along the
-block's M9 straps, within 2.25% (15.7 mV) on VDD and 1.96% (13.7 mV) on VSS,
-both rounded down. The block draws about 72 mA at 0.7 V through the 15 straps
-of each net, most of it at the two bank rows. The block's power falls with
-activity: with no event in flight the register files draw only their leakage
-and the fixed estimate.
+every cell, and the drops of the two levels add. The block uses 0.68% of VDD
+and 1.07% of VSS, so the top must keep its own drop, up to and along the
+block's M9 straps, within 2.3% on VDD and 1.9% on VSS, both rounded down. The
+block draws about 73 mA at 0.7 V through the 15 straps of each net, most of it
+at the two bank rows. The block's power falls
+with activity: with no event in flight the register files draw only their
+leakage and the fixed estimate.
 
 The activity comes from a run without cell delays, so glitch power is left out.
 Sign-off gives power at the typical corner only, so no figure at the slow or
@@ -969,28 +1087,42 @@ every release.
      - 1.0 to 1.2.1
      - always 0
    * - 0x45470002
-     - 1.3
+     - 1.3 to 1.6
      - ``truncated``: 1 in all 16 words of a packet whose event left more
        than 16 survivors, 0 in every word of any other packet
+   * - 0x45470102
+     - 1.4 to 1.6, 1.20 GHz grade
+     - as for 0x45470002
+   * - 0x45471002
+     - 1.5 and 1.6, eight-bank derivative
+     - as for 0x45470002
 
 A survivor is a candidate that reached the duplicate table by the end of its
 slot and was not dropped there. Tracks that an overrun dropped are therefore
 not counted, and ``OVERRUNS`` reports them. Logic downstream that relied on
 bits 63:58 being zero must mask bit 63, or use it, from 0x45470002 on.
 
+Release 1.6 keeps every ``ID``, since the ports behave as in 1.5, so software
+cannot tell it from releases 1.3 to 1.5 by ``ID``.
+
 Scan
 ----
 
-Scan is full, with every flop on a chain except the eight of the reset
-synchronizers and the free spare flops. In release 1.3 the chains hold 11,540
-flops, the 11,539 scan flops and the truncation flag, a spare flop behind a
-multiplexer of spare cells. No chain mixes clocks, so the phase between the
-two shift clocks is free. An inverting chain shows at ``scan_out``
-the complement of the bit shifted in, since every flop drives its next stage
-from ``QN``. The polarity follows the order of the chain, and a new layout may
+Scan is full, with every flop on a chain except the four of the two
+asynchronous reset synchronizers (``u_rst_sync`` and ``u_prst_sync``) and
+the free spare flops. The four flops of the clocked crossing-reset
+synchronizers (``u_rst_any_sync.u_sync`` and ``u_prst_any_sync.u_sync``,
+stages ``meta`` and ``q``) are plain flops of the RTL from release 1.6 and
+are on the chains (at 1.08 GHz the ``clk`` pair on chain 3 and the ``pclk``
+pair on chain 7). In release 1.6
+the 1.08 GHz chains hold 11,544 flops, every scan flop of the final netlist,
+and 1.20 GHz ones 12,132. No chain mixes clocks, so the phase between the
+two shift clocks is free. An inverting chain shows at ``scan_out`` the
+complement of the bit shifted in, since every flop drives its next stage from
+``QN``. The polarity follows the order of the chain, and a new layout may
 change it, so it is read again from each build.
 
-.. list-table:: Chains of release 1.3 (floorplan check and scan flush on the ECO's layout, LEF of release 1.2)
+.. list-table:: Chains of release 1.6 at 1.08 GHz (scan stitching in ``logs/global_place.log`` and the final netlist of the release 1.6 layout, LEF of releases 1.2 to 1.6)
    :header-rows: 1
    :widths: 8 10 10 22 22 18
 
@@ -1002,10 +1134,10 @@ change it, so it is read again from each build.
      - Polarity
    * - 0
      - ``clk``
-     - 1,619
+     - 1,620
      - 7.836
      - 19.212
-     - inverting
+     - same
    * - 1
      - ``clk``
      - 1,620
@@ -1020,10 +1152,10 @@ change it, so it is read again from each build.
      - same
    * - 3
      - ``clk``
-     - 1,619
+     - 1,620
      - 76.092
      - 87.420
-     - inverting
+     - same
    * - 4
      - ``clk``
      - 1,620
@@ -1044,20 +1176,17 @@ change it, so it is read again from each build.
      - inverting
    * - 7
      - ``pclk``
-     - 201
+     - 203
      - 158.364
      - 159.852
      - inverting
 
-Chains 0 to 5 and 7 are those of release 1.2. Chain 6 had 1,620 flops and
-the same polarity until release 1.3, which puts the flag register
-``spare_20_DFFHQNx1_0`` between ``u_cand_sorter.data_q[63]`` and
-``data_q[60]``. The flag is a plain flop, so a spare ``AO22x1``
-(``spare_19_AO22x1_0``) ahead of its ``D`` passes the chain, the ``QN`` of
-``data_q[63]``, while ``scan_en`` is 1 and the complement of the flag's next
-state while it is 0. A spare ``INVx2`` (``spare_19_INVx2_0``) gives the
-inverted select. The flag's ``QN`` drives the ``SI`` pin of ``data_q[60]``, so
-the chain gains a flop and an inversion.
+The polarity was read by following each chain back from ``scan_out`` through
+the final netlist, counting the ``QN`` stages and inverters. At 1.20 GHz
+chains 0 to 5 hold 1,704 flops each and keep the bit, chain 6 holds 1,705
+and chain 7 203, both inverting. At 1.08 GHz release 1.5 had 1,619 to 1,621
+flops on the ``clk`` chains and 201 on chain 7, 11,540 in all, so a tester
+program written for it must take the new lengths and polarities.
 
 ``scan_en`` stands at x = 81.756 um and ``test_mode`` at x = 82.764 um on the
 north edge.
@@ -1088,12 +1217,13 @@ north edge.
      - as the tester applies them, not timed by the block's constraints
 
 To shift, the tester holds both resets at 1, sets ``test_mode`` and
-``scan_en`` to 1 and runs both clocks at 10 ns. ``test_mode`` takes the reset
-synchronizers out of the path, so a reset port then acts directly on its
+``scan_en`` to 1 and runs both clocks at 10 ns. ``test_mode`` takes all four
+reset synchronizers out of the path, so a reset port then acts directly on its
 domain. Every clock gate is open while ``scan_en`` is 1. After L rising edges
 of its clock, ``scan_out[c]`` shows the bit that stood on ``scan_in[c]`` L
 edges earlier, complemented on an inverting chain. A full load therefore takes
-1,621 ``clk`` edges (1,620 before release 1.3) and 201 ``pclk`` edges.
+1,621 ``clk`` edges and 203 ``pclk`` edges at 1.08 GHz, and 1,705 and 203 at
+1.20 GHz.
 
 To capture, the tester drops ``scan_en`` to 0 with ``test_mode`` still at 1.
 The flops then take their functional next state and the clock gates work as in
@@ -1108,8 +1238,12 @@ in the capture state (the ``reset_core`` and ``reset_apb`` runs), and those
 runs passed on the RTL and on the synthesized and routed netlists in the same
 sign-off. Capture was otherwise not timed or simulated, and no test patterns
 were generated. In the sign-off of release 1.3 the scan flush passed on every
-chain of the ECO's netlist, chain 6 with 1,621 flops, and the bench's reset
-runs passed on the RTL and both netlists.
+chain of the ECO's netlist, and the bench's reset runs passed on the RTL and
+both netlists. In the sign-off of release 1.6 the scan flush shifted 96 bits
+through every chain of the routed netlist at each level and found none wrong,
+and the bench's reset runs (``reset_core``, ``reset_apb``, ``reset_both`` and
+``reset_output``) passed on the RTL and on the synthesized and routed
+netlists.
 
 Spare cells
 -----------
@@ -1120,79 +1254,70 @@ cells and a tie cell, 645 cells of 73.4 um2 in all (0.9% of the cell area).
 The kit has no multiplexer cell, so a 2:1 multiplexer is an ``AO22x1`` with an
 ``INVx2`` for the select.
 
-.. list-table:: Spare cells and their reach (floorplan check on the final DEF of release 1.2.1 and on the ECO's layout of release 1.3)
+.. list-table:: Spare cells and their reach (floorplan check on the final DEFs of releases 1.2.1 and 1.6)
    :header-rows: 1
-   :widths: 28 12 12 12 18 18
+   :widths: 30 14 14 21 21
 
    * - Cell
      - In each cluster
      - In the block
-     - Used in 1.3
      - Reach in 1.2.1 (um)
-     - Reach in 1.3 (um)
+     - Reach in 1.6 (um)
    * - ``INVx2_ASAP7_75t_L``
      - 2
      - 86
-     - 3
      - 21.9
      - 22.6
    * - ``BUFx2_ASAP7_75t_L``
      - 2
      - 86
-     - 0
      - 22.3
-     - 22.3
+     - 22.1
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
      - 86
-     - 2
      - 22.5
-     - 24.4
+     - 22.2
    * - ``NOR2x1_ASAP7_75t_L``
      - 2
      - 86
-     - 3
      - 22.8
-     - 24.1
+     - 23.0
    * - ``AO21x1_ASAP7_75t_L``
      - 1
      - 43
-     - 1
      - 22.9
-     - 24.1
+     - 22.7
    * - ``OA21x2_ASAP7_75t_L``
      - 1
      - 43
-     - 0
      - 23.4
-     - 23.4
+     - 22.8
    * - ``AO22x1_ASAP7_75t_L``
      - 1
      - 43
-     - 1
      - 23.2
      - 23.2
    * - ``AOI22x1_ASAP7_75t_L``
      - 1
      - 43
-     - 1
      - 22.0
-     - 23.2
+     - 22.4
    * - ``DFFHQNx1_ASAP7_75t_L``
      - 2
      - 86
-     - 1
      - 21.7
-     - 21.7
+     - 22.2
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
      - 43
      -
      -
-     -
 
 The reach is the largest Manhattan distance from a point of the core to the
-nearest free spare of the type, and the floorplan check fails above 25 um. A
+nearest free spare of the type, and the floorplan check fails above 25 um. In
+release 1.6 it is 21.3 to 23.1 um at 1.20 GHz and 22.4 to 23.8 um in the
+derivative (floorplan checks of the sign-off run). A
 wire of 25 um adds about 0.8 kohm and 4.3 fF, about 10 ps behind an x2 driver
 at the slow corner.
 
@@ -1202,7 +1327,7 @@ the core, where a grid point is free of the macros, their halos and their
 channels. The cells are legalized onto the rows around each site, so a
 cluster covers about 3 x 1.5 um.
 
-.. list-table:: Cluster places, centres rounded (final DEF of release 1.2)
+.. list-table:: Cluster places, centres rounded (final DEFs of releases 1.2 and 1.6)
    :header-rows: 1
    :widths: 30 36 34
 
@@ -1241,198 +1366,47 @@ no pin left on a tie net. A spare between the two, or one with a pin on
 another cluster's tie net, fails the check. The check lists the used spares
 and counts the reach over the free ones only. A used spare flop adds a sink to
 the clock tree, so the clock report must still pass, and it must be on a
-chain, through a scan multiplexer built of spares as in Scan.
+chain, through a scan multiplexer built of spares (an ``AO22x1`` with an
+``INVx2`` for the select), as release 1.3's flag was.
 
-Spares used in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+In release 1.6 every spare is free at all three levels: no spare output drives
+a net, and every spare input is on its own cluster's tie net (final netlists
+of both sixteen-bank grades, and the floorplan check of each level, which
+finds none in use). The derivative carries 47 clusters, 705 cells of
+80.2 um2.
 
-Release 1.3 takes 12 spares from clusters 17, 19 and 20. Nets named like
-``_11406_`` or ``net1469`` are those of the 1.2.1 netlist, and nets named
-``eco_*`` are new. Where a term of the logic is taken from a register's
-``QN``, the net carries it inverted.
+The change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Used spares (``flow/settings/functional_eco.tcl``, floorplan check on the ECO's layout)
-   :header-rows: 1
-   :widths: 26 8 30 36
-
-   * - Spare
-     - Cluster
-     - Function
-     - Pins and nets
-   * - ``spare_20_NOR2x1_0``
-     - 20
-     - a 17th survivor: a record is fetched while the list holds 16
-     - A ``_11406_`` (``fetch_valid``, ``QN``), B ``_11320_``
-       (``list_valid[15]``, ``QN``), Y ``eco_survivor_17``
-   * - ``spare_20_AO21x1_0``
-     - 20
-     - the flag, or a 17th survivor
-     - A1 and A2 ``eco_survivor_17``, B ``eco_truncated``, Y
-       ``eco_truncated_hold``
-   * - ``spare_20_NOR2x1_1``
-     - 20
-     - keep the flag: neither reset nor walk start
-     - A ``net1469`` (reset), B ``_14407_`` (walk start), Y
-       ``eco_truncated_keep``
-   * - ``spare_20_NAND2x1_0``
-     - 20
-     - complement of the flag's next state
-     - A ``eco_truncated_hold``, B ``eco_truncated_keep``, Y
-       ``eco_truncated_next_n``
-   * - ``spare_19_INVx2_0``
-     - 19
-     - scan enable, inverted
-     - A ``scan_enable_0_197``, Y ``eco_scan_en_n``
-   * - ``spare_19_AO22x1_0``
-     - 19
-     - scan multiplexer
-     - A1 ``scan_enable_0_197``, A2 ``_00348_`` (``data_q[63]``, ``QN``,
-       the chain), B1 ``eco_scan_en_n``, B2 ``eco_truncated_next_n``, Y
-       ``eco_truncated_d``
-   * - ``spare_20_DFFHQNx1_0``
-     - 20
-     - the flag register. ``D`` holds the complement of the next state with
-       the reset folded in, and ``QN`` is the flag.
-     - CLK ``clknet_leaf_229_clk``, D ``eco_truncated_d``, QN
-       ``eco_truncated``
-   * - ``spare_20_NAND2x1_1``
-     - 20
-     - the flag and the output select, inverted
-     - A ``eco_truncated``, B ``_15322_`` (sending, ``list_valid[0]`` and
-       not reset), Y ``eco_data_63_n``
-   * - ``spare_20_INVx2_0``
-     - 20
-     - ``D`` of bit 63's port register
-     - A ``eco_data_63_n``, Y ``eco_data_63``
-   * - ``spare_17_NOR2x1_0``
-     - 17
-     - read bit 0 unless ``ID`` is read
-     - A ``_14543_`` (read bit 0, inverted), B ``_14608_`` (read of
-       ``ID``, the ``D`` of ``read_q[30]``), Y ``eco_read_0``
-   * - ``spare_19_AOI22x1_0``
-     - 19
-     - NOR of the ``ID`` read and the old read bit 1
-     - A1 and A2 ``_14608_``, B1 and B2 ``_14553_``, Y ``eco_read_1_n``
-   * - ``spare_19_INVx2_1``
-     - 19
-     - read bit 1, set also when ``ID`` is read
-     - A ``eco_read_1_n``, Y ``eco_read_1``
-
-Four pins of base cells moved: the ``D`` of
-``u_cand_sorter.data_q[63]$_DFF_P_`` from its own tie cell to
-``eco_data_63``, the ``SI`` of ``u_cand_sorter.data_q[60]$_DFF_P_`` from
-``_00348_`` to ``eco_truncated``, and the ``D`` of
-``u_apb_regs.read_q[0]$_SDFF_PP0_`` and ``read_q[1]``. Bit 63 keeps the port
-register that 1.2.1 already had. Each of ``data_q[63:58]`` has its own scan
-flop with ``D`` on its own tie cell, followed by an inverter and an output
-buffer, and the ``same_signal`` of ``cand_data[62:58]`` in the Liberty views
-comes from equal arcs, not from a shared driver. The flag register is
-therefore the only new flop.
-
-Clusters 20 (150.4, 29.0 um, beside the sorter) and 17 (128.2, 11.5 um, beside
-the APB block) are the nearest. A cluster holds a single copy of each AND-OR
-and OR-AND cell, and a first mapping that took every gate from these two left
-the free spares' reach at 29.5 um for AO21 and 26.6 um for AO22 and OA21, over
-the limit. The scan multiplexer with its inverter and the OR of read bit 1
-therefore come from cluster 19 (130.7, 29.6 um), and bit 63's AND is a NAND2
-with an inverter.
-
-The stage routed 28 nets again, the 25 that changed and three tie nets, and
-their wire grew from 167.5 um to 411.8 um (ECO record). The router reported no
-violation. Two nets of the base, ``_14544_`` and ``net3026``, were left with
-only their driver, because no cell is removed.
-
-Masks changed in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mask comparison of the base's GDS with the ECO's (``final.gds`` against
-``patched.gds``) found 12 layers different, all from M2 to M7.
-
-.. list-table:: Layers that differ (mask comparison of release 1.3)
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Layer
-     - Shapes in the XOR
-   * - M2
-     - 162
-   * - V1
-     - 121
-   * - V2
-     - 241
-   * - M3
-     - 135
-   * - V3
-     - 105
-   * - M4
-     - 69
-   * - V4
-     - 46
-   * - M5
-     - 39
-   * - V5
-     - 35
-   * - M6
-     - 18
-   * - V6
-     - 2
-   * - M7
-     - 1
-
-Every layer below M1 (well, fin, gate, gcut, active, the selects, LIG, LISD
-and V0), M1, V7, M8, V8, M9, every pin and label layer and SDT are equal. A
-mask set of 1.2.1 therefore keeps its base layers, M1 and everything above
-V6, and needs these 12 layers anew.
-
-What the spares still allow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The four clusters east of the track store carry most of what a change in the
-sorter or the APB block would use.
-
-.. list-table:: Clusters near the east edge after release 1.3 (floorplan check on the ECO's layout)
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - Cluster
-     - Used in 1.3
-     - Free
-   * - 17
-     - one NOR2
-     - all but one NOR2
-   * - 18
-     - none
-     - all 14 cells
-   * - 19
-     - both INVx2, the AO22, the AOI22
-     - two BUFx2, two NAND2, two NOR2, the AO21, the OA21, two DFFHQN
-   * - 20
-     - both NAND2, both NOR2, the AO21, one INVx2, one DFFHQN
-     - one INVx2, two BUFx2, the OA21, the AO22, the AOI22, one DFFHQN
-
-A next change in the sorter finds no NOR2, NAND2 or AO21 left in cluster 20.
-The nearest clusters that still hold them are 28 in the middle band and 18
-south of cluster 20, each 17 to 19 um away, and cluster 19, 20 um west. In
-the APB block cluster 17 still has every type, and cluster 16 in the track
-store's pin channel comes next. The reach of the free NAND2 is already
-24.4 um, and that of NOR2 and AO21 24.1 um, so taking another of these near
-the east edge can put the reach over 25 um. The floorplan check then fails,
-and the cell must come from another cluster.
+Release 1.3 made bit 63 of the candidate word and the new ``ID`` in metal
+alone on the layout of 1.2.1. It took 12 spares from clusters 17, 19 and 20,
+among them a spare flop for the flag behind a scan multiplexer of spares on
+chain 6, moved four pins of base cells and routed 28 nets again. Twelve mask
+layers changed, M2 to M7 and V1 to V6, and every other layer stayed. Release
+1.6 lays the grade out
+afresh from the RTL, where the same functions are ordinary logic, so the
+spares of 1.3 are free again. ``runs/eco.rst`` records the change, and this
+document at commit 91c0791 lists each spare, net and mask layer of it.
 
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only change keeps every base layer, so no cell is added, moved or
-resized. Release 1.3 was made in these steps, by ``flow/functional_eco.tcl``
-with its data in ``flow/settings/functional_eco.tcl``, and a next change can
-follow them.
+resized. Release 1.3 was made by ``flow/functional_eco.tcl`` with its data in
+``flow/settings/functional_eco.tcl``. Both are still in the tree, but their
+make rules (``make base-check``, ``make functional_eco``) and the ECO's own
+checks (the ECO record, the timing of the ECO's paths, the mask comparison and
+the scan multiplexer's test) left the build in release 1.6 and stand at commit
+91c0791. ``base/rtl`` still holds the RTL of 1.2.1, the base of 1.3. A change
+on a release 1.6 layout takes those rules back, with the grade's release 1.6
+final DEF as its base, and follows the steps of release 1.3.
 
 1. ``make base-check`` compares the base's final DEF with the checksum of the
    release that the change starts from, and ``make functional_eco`` runs it
    first. The base's stage inputs, its RTL included, must stay as they were,
    because a stage runs again whenever the content of one of its inputs
-   changes. The RTL files that the change edits are kept as they were under
-   ``base/rtl``.
+   changes. The RTL files that the change edits are kept as they were for the
+   base, as ``base/rtl`` did for 1.3.
 2. The settings list the change explicitly: the existing nets that it uses,
    every spare by name with each pin and its net (an existing net or a new
    one named ``eco_*``), and the base pins that move to new nets. Each gate
@@ -1463,36 +1437,36 @@ follow them.
 Known limitations
 -----------------
 
-Release 1.3 is the signed-off layout of release 1.2.1 changed in metal. The
-whole sign-off run of its layout gave ``SIGNOFF PASS eg_finder: 30 passed``,
-and every own check passed. Its own checks add the
-ECO record, the timing of the ECO's paths, the four-state reset check of the
-layout's netlist and the mask comparison to those of 1.2.1. The bench's
-overrun case fails on its intent and is left out of the sign-off runs (see the
-table). Release 1.2.1 gave ``SIGNOFF PASS eg_finder: 29 passed`` in its whole
-sign-off run, the release run beside the locked limits passed too, and every
-own check passed (the clock report, the Vt mix, the scan flush, the floorplan
-check, the four-state reset check and the equivalence of the routed netlist
-with the RTL). Release 1.2 had failed the proof of its routed netlist against
-the RTL, on the same layout, because of how three arrays of the RTL were
-declared (``runs/rtl_proof.rst``). The items below are limits of the checks,
-the bench and the models, not failures.
+Release 1.6 is a new layout at every level. The whole sign-off run of a fresh
+clone of 5a6626a gave ``SIGNOFF PASS`` at all three levels (30 passed at each)
+with every own check passed, and the hand-off check in the same clone at
+8286700 passed at all three (Hand-off views). Before it, the whole sign-off
+run of 1.3 gave ``SIGNOFF PASS eg_finder: 30 passed`` and that of 1.2.1
+``SIGNOFF PASS eg_finder: 29 passed``, with every own check passed. Release 1.2 had failed
+the proof of its routed netlist against the RTL because of how three arrays
+of the RTL were declared (``runs/rtl_proof.rst``). The bench's overrun case
+fails on its intent and is left out of the sign-off runs (see the table). The
+items below are limits of the checks, the bench and the models, not failures.
 
-.. list-table:: Limitations (sign-offs of releases 1.2.1 and 1.3, hand-off check of release 1.2)
+.. list-table:: Limitations (hand-off check and sign-off of release 1.6)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - State
-   * - hold at the scan inputs
-     - +9.6 ps at the fast corner in release 1.2.1, the block's worst hold, at
-       the ``SI`` pin of ``u_read_crossbar.port_data[422]``. In release 1.3
-       the block's worst hold is the same +9.6 ps.
+   * - hold
+     - the block's worst hold is +9.80 ps at the fast corner in the hand-off
+       check of release 1.6 (+10.11 ps at 1.20 GHz), and +9.7 ps at
+       sign-off, at the ``SI`` pin of ``g_engine[3].u_gather.tag_mask[11]``
+       (+9.1 ps at 1.20 GHz, and +9.6 ps in release 1.5, at the ``SI`` pin of
+       ``u_read_crossbar.port_data[422]``).
    * - DRC
-     - the deck runs on sampled windows. In the sign-off of release 1.2 it
-       ran on 41 of the die's 204 windows and found nothing outside the 14
-       rules that stock blocks break too (22,327 markers there). No other
-       draws were run on this layout, so most of the die stays unchecked.
+     - the deck runs on sampled windows. In the sign-off of release 1.6 it
+       ran on 41 of the die's 204 windows at each sixteen-bank grade and
+       found nothing outside the rules that stock blocks break too (14 rules
+       at 1.08 GHz, 15 at 1.20 GHz). In release 1.2 it ran on 41 windows and
+       found nothing outside the 14 rules that stock blocks break too. Most
+       of the die stays unchecked.
    * - LVS
      - ASAP7 has no LVS deck. Sign-off traces the GDS's metal to the cells'
        pins without extracting devices, and the register files are black
@@ -1500,18 +1474,31 @@ the bench and the models, not failures.
    * - register file model
      - paths through the register files, their clock arrival and their power
        rest on the typical-only model and are estimates
+   * - macro clock balance
+     - at 1.08 GHz bank 3 comes +9.8 ps after the flop mean at the fast
+       corner by the clock report's midway reading, against the plan's
+       10 ps. At 1.20 GHz every macro is within 3.3 ps, and in the derivative
+       within 7.6 ps.
    * - Liberty model tolerance
      - asymmetric. The hand-off check accepts a model up to 15 ps pessimistic
-       at a port but only 3 ps optimistic. On release 1.2 the APB write data
-       came out 11.8 ps pessimistic through the slow model.
+       at a port but only 3 ps optimistic. On release 1.6 the APB write data
+       came out 10.76 ps pessimistic through the slow model at 1.08 GHz and
+       13.98 ps at 1.20 GHz.
+   * - reset drops at the crossings
+     - the crossing reset bench (``make crossing-reset``) drops the reset
+       ports against both clocks in RTL simulation without delays, 1,726
+       drops at 1.08 GHz, with a test-mode sweep. ``make reset-enables``
+       checks the RTL's structure. Neither runs on the synthesized or routed
+       netlist, so the clocked assertion is not checked with the layout's
+       delays beyond the timer's constraints (Constraints).
    * - four-state reset check
      - runs from an unknown state on the RTL and the synthesized netlist, with
-       ``test_mode`` at 0 (``tools/README.rst``), and passed on both in the
-       sign-off of release 1.2. From release 1.3 it also runs on the ECO's
-       routed netlist, where it holds every spare flop on a clock to a known
-       state after reset, and passed there in the sign-off of release 1.3.
-       The capture state was not run from
-       an unknown state.
+       ``test_mode`` at 0 (``tools/README.rst``), and from release 1.3 also on
+       the routed netlist, where it holds every spare flop on a clock to a
+       known state after reset. In the sign-off of release 1.6 it passed on
+       the RTL and on both netlists at every level, from three seeds each,
+       with no reset register, clock-gate enable or macro clock pin left
+       unknown. The capture state was not run from an unknown state.
    * - bit 63 in an overrun
      - no stimulus at the ports was found that overruns a slot with six
        engines (the model's worst-case search, a heuristic and not a bound,
@@ -1526,7 +1513,8 @@ the bench and the models, not failures.
      - a core reset clears the flag, and so does every walk start. Every
        packet follows a walk start, so no port shows the reset's clear. The
        four-state reset check of the layout's netlist covers it, and its
-       test fails on a copy whose flag lost the reset term.
+       test fails on a copy whose flag register ``u_cand_sorter.truncated``
+       lost its ``D`` input.
    * - scan stages of spares
      - the floorplan check and the scan flush accept a scan stage built of
        spares only in the form of release 1.3: an ``AO22x1`` with the chain
@@ -1534,15 +1522,20 @@ the bench and the models, not failures.
        of it, driving the ``D`` of one ``DFFHQNx1`` whose ``QN`` continues
        the chain. They follow the ``scan_en`` tree through ``BUF`` and
        ``HB`` cells only, so another multiplexer, or an enable taken through
-       any other cell, reads as a broken chain.
+       any other cell, reads as a broken chain. No spare is in use in
+       release 1.6.
    * - size
-     - about 45,700 standard cells besides taps, fill and spares, under the
-       planned 50,000, at the largest legal ``N_ENGINES`` (6)
+     - 45,720 standard cells besides taps and fill at 1.08 GHz, the 645
+       spares among them, 47,789 at 1.20 GHz and 45,936 in the derivative
+       (final stage logs), under
+       the planned 50,000, at the largest legal ``N_ENGINES`` (6)
    * - eight-bank derivative
-     - signed off in release 1.5 with +24.9 ps setup and +9.9 ps hold. Its
-       pins keep the released edges and layers but not the released order
-       along the west, south and east edges. Its deck ran on 36 of the
-       die's 176 windows. Its register files' paths and power rest on the
-       typical-only models of both macros. Its overrun case stays out of
-       reach as at sixteen banks: the model's worst-case search found 103
-       cycles, a heuristic and not a bound.
+     - ``SIGNOFF PASS`` (30 passed) in release 1.6. Its pins keep those of
+       its release 1.5 abstract, on the released edges and layers but not in
+       the released order along the west, south and east edges. Its worst
+       hold is at the input ``tower_last[1]``, +3.9 ps at sign-off and
+       +3.65 ps in the hand-off check. Its deck ran on 36 of the die's 176
+       windows. Its register files' paths and
+       power rest on the typical-only models of both macros. Its overrun
+       case stays out of reach as at sixteen banks: the model's worst-case
+       search found 103 cycles, a heuristic and not a bound.

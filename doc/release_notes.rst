@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends the resets of the two clock-domain crossings in all three
+levels. Up to release 1.5 ``rst_any`` and ``prst_any``, which carry the AND of
+both reset ports into ``clk`` and ``pclk`` for the crossings' handshake
+registers, were asserted asynchronously, and they sat in the enables of the
+configuration shadow, the held buses and the status copies, which they do not
+clear. Either port falling close before a clock edge could leave the shadow
+or the copies with a mixture of two sets (``doc/design_review.rst``, X1 and
+X2). The figures below are from the sign-off run of commit 5a6626a in
+a fresh clone.
+
+The RTL
+~~~~~~~
+
+``rst_any`` and ``prst_any`` come from ``reset_sync_clocked``, a ``sync_2ff``
+on the domain's clock with the same test-mode bypass, so they assert as well
+as release on that clock. No register that a reset port does not clear takes
+an enable that the port reaches between clock edges: the tower input and
+write gates and the track input gate take no reset, the gather engines load
+their addresses, rows and tower masks on seed and grant alone, and the APB
+write enable takes no reset (X3). ``make reset-enables`` checks that
+structurally on the RTL of each level, and ``make crossing-reset`` drops each
+reset port close before the edges of both clocks through a configuration
+transfer and through status copies and fails on any watched enable that moves
+between edges. Both fail on release 1.5's RTL and pass now. The function at
+the ports is unchanged and the least reset length stays 4 ``pclk`` and 8
+``clk`` cycles (``doc/plan.rst``, Resets). The released netlists of both
+grades are those of this RTL (``make released-netlists``).
+
+The layouts
+~~~~~~~~~~~
+
+The change reaches five modules, more than a metal-only change on the base of
+1.2.1 could carry, so the 1.08 GHz grade is now laid out from the current RTL
+as the 1.20 GHz grade is, on the released outline and pin places, and all
+three levels were laid out again. The functional ECO of 1.3, the base RTL and
+their own checks stay in the tree (``flow/functional_eco.tcl``,
+``base/rtl``, ``scripts/eco_record.py``, ``scripts/compare_masks.py``); they
+run at commit 91c0791. Every level's ECO now reads the parasitics for each
+corner and repairs hold to 7 ps, the derivative keeps every signal pin where
+its release 1.5 abstract has it, and the reset ports have an input delay of 0
+in function (``runs/reset_crossings.rst``).
+
+The three layouts at sign-off, against release 1.5 (paths through the
+register files, power and drop are estimates on the macro's typical-only
+model):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``eg_finder``
+     - ``eg_finder_1200``
+     - ``eg_finder_b8``
+   * - setup at SS, hold at FF (ps)
+     - +24.6, +9.7 (1.5: +23.0, +9.6)
+     - +15.6, +9.1 (1.5: +14.4, +9.8)
+     - +16.3, +3.9 (1.5: +24.9, +9.9)
+   * - shift setup at SS (ps)
+     - +759.0
+     - +650.9
+     - +785.3
+   * - workload power at TT (mW)
+     - 50.96 (1.5: 50.54)
+     - 53.79 (1.5: 53.55)
+     - 41.30 (1.5: 41.24)
+   * - static drop, VDD and VSS
+     - 0.68%, 1.07%
+     - 0.94%, 1.10%
+     - 0.86%, 1.04%
+   * - hold cells of the cell area
+     - 1.96% (1.5: 1.74%)
+     - 2.47% (1.5: 2.51%)
+     - 2.0001% (1.5: 1.92%)
+   * - clock insertion and skew at SS (ps)
+     - 254.8, 33.1
+     - 254.3, 32.3
+     - 239.4, 24.7
+   * - SLVT share of the cells
+     - 7.49%
+     - 11.19%
+     - 9.81%
+
+Sign-off
+~~~~~~~~
+
+A fresh clone of 5a6626a beside the locked limits, with an empty ``HOME``,
+ran ``make signoff SIGNOFF_FLAGS=--record`` in 78 minutes on 15 cores and
+gave ``SIGNOFF PASS`` for ``eg_finder`` (30 passed, 16 of 16 planted faults),
+``eg_finder_1200`` (30 passed, 16 of 16) and ``eg_finder_b8`` (30 passed, 23
+of 23). Every own check of the three levels passed, and each routed netlist
+is equivalent to the RTL. ``signoff run --release`` of each configuration in the same
+clone, lock, faults and record compared, gave ``SIGNOFF PASS eg_finder: 31
+passed`` (17 of 17 faults), ``SIGNOFF PASS eg_finder_1200: 31 passed`` (17 of
+17) and ``SIGNOFF PASS eg_finder_b8: 31 passed`` (24 of 24), and ``make
+handoff`` passed for all three. ``runs/signoff.rst``
+gives the runs.
+
+Known weaknesses of this release: the derivative's hold slack is +3.9 ps on
+``tower_last[1]``, the hold cells take 2.47% of the cell area at 1.20 GHz and
+2.0001% in the derivative, over the plan's 2%, the hand-off SDC check allows
+5 ps, and branch coverage fell to 98.4% because three implicit ``else``
+branches behind the tower and track gates cannot be reached (README, Open
+items).
+
+Views
+~~~~~
+
+All three levels' views are new (``views/``, ``views/1200``, ``views/b8``).
+Every pin keeps its edge and layer, and the 1.08 and 1.20 GHz abstracts keep
+the released outline, pins and free M7 tracks (``make compare-lef``). The
+hand-off SDC names the reset ports with an input delay of 0 in function, and
+its reference pins are chosen against the project's own at both corners.
+
 Release 1.5
 -----------
 

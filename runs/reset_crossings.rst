@@ -101,7 +101,7 @@ Tests
      - +10.8 / +10.0
      - +11.8 / +1.8
      - +16.3 / +3.9
-     - 2.00%
+     - 2.0001%
 
 Every final layout has no overflow at global route and no router or deck
 violation at sign-off. The ECO of each final layout read +10.1 to +10.3 ps of
@@ -133,7 +133,8 @@ inputs took hold cells: 2.45% of the cell area with the placer's pins and
 signal pin where its release 1.5 abstract has it
 (``flow/settings/pin_places_b8.tcl``, 2dfb903) and taps at depth 3 as
 before (6a55e9b). With those pins the tree gives every macro within 3.5 ps
-of the flop mean and the hold cells take 2.00%.
+of the flop mean and the hold cells take 2.0001% of the cell area, just
+over the plan's 2%.
 
 The hand-off SDC counts the port budgets from a register pin of the layout,
 and its check compares them with the budgets of the project's constraints,

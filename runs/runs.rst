@@ -421,5 +421,5 @@ here is an estimate.
      - 0
      - 7,944.7
      - release 1.6 RTL at eight banks, release 1.5's pins, macro taps at
-       depth 3; hold cells 2.00%; sign-off +16.3 / +3.9 ps
+       depth 3; hold cells 2.0001%; sign-off +16.3 / +3.9 ps
        (:doc:`reset_crossings`)

@@ -1,6 +1,81 @@
 Whole sign-off run
 ==================
 
+Release 1.6, three levels
+-------------------------
+
+A fresh clone of 5a6626a beside the locked limits and bench, with an empty
+``HOME`` and its ``build/`` linked to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` in 78 minutes on 15 cores. It built the three
+layouts side by side from the committed files and then ran the whole sign-off
+and the own checks of each level in turn. Every own check passed, among them
+the equivalence of each routed netlist with the RTL (EQUIVALENT at all three
+levels), ``make reset-enables`` and ``make crossing-reset``. The record took
+the new figures of all three levels::
+
+   SIGNOFF PASS eg_finder: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS eg_finder_1200: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS eg_finder_b8: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 1.08 GHz level, from ``build/signoff_full``::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  faults       16 of 16 items passed
+   setup/func/SS 0.024554 ns (at least 0), g_engine[1].u_test.stage_seed[2][0]$_DFF_P_/QN to g_engine[1].u_test.stage_remainder[3][1]$_DFF_P_/D
+   hold/func/FF 0.009688 ns (at least 0), g_engine[3].u_gather.tag_valid[5]$_SDFF_PP0_/QN to g_engine[3].u_gather.tag_mask[11]$_DFF_P_/SI
+   drop/VDD 0.67943 % (at most 3), 4.76 mV at clkbuf_5_20__f_clk (127.98, 24.03)
+   drop/VSS 1.0661 % (at most 3), 7.46 mV at _51064_ (86.454, 98.82)
+
+The derivative's worst hold path, from ``build/signoff_full_b8``::
+
+   hold/func/FF 0.003928 ns (at least 0), tower_last[1] to u_tower_loader.word_last[1]$_DFF_P_/D
+
+==========================  ==================  ==================  =================
+Figure                      ``eg_finder``       ``eg_finder_1200``  ``eg_finder_b8``
+==========================  ==================  ==================  =================
+setup at SS, hold at FF     +24.6, +9.7 ps      +15.6, +9.1 ps      +16.3, +3.9 ps
+shift setup at SS           +759.0 ps           +650.9 ps           +785.3 ps
+power at TT, workload       50.96 mW            53.79 mW            41.30 mW
+register files' power       33.52 mW            33.63 mW            24.41 mW
+drop, VDD and VSS           0.68%, 1.07%        0.94%, 1.10%        0.86%, 1.04%
+bench slot figure           72                  73                  91
+mutants, control mutants    86.7%, 95%          86.7%, 90%          90%, 95%
+lines, branches             99.77%, 98.44%      99.77%, 98.73%      99.77%, 98.46%
+planted faults              16 of 16            16 of 16            23 of 23
+==========================  ==================  ==================  =================
+
+A fresh clone of 9eef64d had run the same command an hour before, in 88
+minutes beside a CI run. It built the three layouts byte for byte as above
+(the final DEFs, the record and the clock reports are equal) and gave the
+same two verdicts for the sixteen-bank levels, but the derivative failed::
+
+   ERROR faults       22 of 23 items passed, 376 s
+           error b8_wrap_skipped: patch exited with 1: 1 out of 1 hunk ignored -- saving rejects to file rtl/gather_engine.sv.rej
+   SIGNOFF FAIL eg_finder_b8 (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+The planted fault removed a branch of the gather engine that release 1.6
+split in two, so the patch no longer applied. 5a6626a writes it against the
+new engine, and ``signoff run --only faults`` then caught all 23.
+
+The clone was then brought to 8286700, which adds only that record, and
+``signoff run --release`` of each configuration ran there one after the
+other, the first two beside ``make handoff`` for the three levels (38
+minutes, every check passed, each hand-off netlist EQUIVALENT)::
+
+   SIGNOFF PASS eg_finder: 31 passed; not applicable: frozen, antenna, levels
+   release eg_finder exit 0 after 1239 s
+   SIGNOFF PASS eg_finder_1200: 31 passed; not applicable: frozen, antenna, levels
+   release eg_finder_1200 exit 0 after 1018 s
+   SIGNOFF PASS eg_finder_b8: 31 passed; not applicable: frozen, antenna, levels
+   release eg_finder_b8 exit 0 after 1209 s
+
+Each compared the record (16 of 16 figures) and caught every planted fault
+including those planted only at a release (17, 17 and 24).
+
 Release 1.5, three levels
 -------------------------
 
